@@ -1,0 +1,25 @@
+// Behavioural model of fakeram7_128x64
+
+module fakeram7_128x64 (
+  output logic [63:0] rd_out,
+  input  logic [6:0]   addr_in,
+  input  logic         we_in,
+  input  logic [63:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [63:0] storage [0:127];
+
+  // Write, or read with one cycle of latency; a write leaves rd_out as it was
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        storage[addr_in] <= wd_in;
+      end else begin
+        rd_out <= storage[addr_in];
+      end
+    end
+  end
+
+endmodule
