@@ -1,0 +1,77 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written.
+Each row gives a case that failed on the plan as first drawn, the fix that is
+now in the plan and the specification, and the test or run that covers it.
+Rows C1 to C4 come from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With "nearest 22,000 cells over 3 to 8 lanes", a five-lane slice at 23,000 cells picks four lanes (``T`` = 512, over the interval of 384), and one at 20,500 picks six lanes, where three of eighteen lane slots idle in every element.
+     - high
+     - ``LANES`` is one of 3, 4, 5 and 8. The interval and latency follow the chosen value.
+     - lane trial counts in the run records; ``update_cycles`` of the workload run
+   * - R2
+     - Back-to-back commands: the next start reaches the slices about 15 cycles before the end of an update, and the east neighbour's new edge phases overwrite the ones that elements 126 and 127 still need.
+     - high
+     - The east halo input has two banks, chosen by update parity.
+     - workload run, every element of every slice checked bit-exact over several back-to-back updates
+   * - R3
+     - A receive stage whose valid register is clock-gated on ``rx_in_valid`` repeats a one-cycle sample, a gated mapper repeats ``drv_valid``, and gated registers never see the synchronous reset.
+     - high
+     - Clock gates gate data registers only. Valid bits, control and registers with a reset value run on the free clock.
+     - receive run with isolated one-cycle valids; one ``drv_valid`` pulse per element; core reset in mid-update; four-state reset simulation
+   * - R4
+     - A two-stage synchronizer on ``hresetn`` holds the slave in reset for two cycles after the rise, so a write in the first cycle after reset gets OKAY and is lost.
+     - high
+     - ``hresetn`` resets the host side directly as a synchronous input. Only the status that crosses to ``core_clk`` is synchronized.
+     - access in the first ``hclk`` cycle after ``hresetn`` rises, written and read back
+   * - R5
+     - A receive pipeline that is reset with the core drops about N + 2 samples during an N-cycle core reset, although ``rx_in`` cannot be refused.
+     - high
+     - The receive pipeline has no reset.
+     - receive stream through a core reset alone
+   * - R6
+     - Fifteen serial reads of the calibration SRAM at a start put the first multiply at cycle 18 or later, which breaks the interval.
+     - medium
+     - The fifteen edge calibration words are kept in a buffer that host writes update in the same cycle. The front is budgeted at 12 cycles and the back at 20.
+     - ``update_cycles`` and ``update_latency_cycles`` in the workload run; single command after idle; host write to an edge word just before a command
+   * - R7
+     - The second revision's north strip (about 11.8 um) cannot carry 257 receive bits beside the distribution wiring.
+     - medium
+     - The receive legs run on M6 over the upper slice row, with pins on the west and east edges at that height.
+     - receive-leg check and kept-pin comparison on both revisions
+   * - R8
+     - Slices at y = 5.4 um put every M4 pin 24 nm off the top's M4 tracks.
+     - medium
+     - Slice origins and sizes lie on the common grid of rows, sites and M4 and M5 tracks. The south strip is 6.48 um.
+     - floorplan check in CI (pins on tracks, slice origins on the grid)
+   * - C1
+     - A reset of one clock domain makes the other half of the access bridge see a completed or a new access: a core reset that sets the answer flag looks like a completion, and after ``hresetn`` a late answer is taken for a new access.
+     - high
+     - Four-phase level flags that reset to zero, with synchronizers that reset to the busy value. Each half waits for the other's flag to go low before a new exchange. The minimum ``hresetn`` length covers the longest access.
+     - reset runs: each reset alone at its minimum length, asserted in every cycle of an access, followed by accesses whose data are checked
+   * - C2
+     - An asynchronous assertion of ``core_rst_n`` close to a clock edge reaches synchronous-reset registers in different cycles, so an SRAM write enable can survive a cycle in which its address control is already cleared.
+     - high
+     - The reset synchronizer is followed by two plain register stages, and every synchronous reset comes from their output.
+     - the reset path is timed as an ordinary ``core_clk`` path; core reset asserted at random phases during host writes, followed by a read-back of every written word
+   * - C3
+     - A command taken in the first cycle after a core reset reaches the slices before the edge buffer is reloaded, or a kept buffer misses a host write.
+     - high
+     - A core reset clears the edge buffer and reloads it, and ``cmd_ready`` stays low until every slice has reloaded (at most 64 cycles).
+     - command offered during and right after a core reset, first update checked bit-exact
+   * - C4
+     - The top's drop analysis could run with no current for the eight slices, although their straps carry it.
+     - medium
+     - Each slice instance is analysed at the top with its own run's power, which includes the SRAM power of the slice limits.
+     - the top's static drop run (not run yet)
