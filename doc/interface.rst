@@ -336,9 +336,10 @@ A write with the broadcast bit set writes the same word in all eight slices
 (the slice field is ignored). A read with the broadcast bit set ends with an
 ERROR response.
 
-A write to a read-only register is ignored and ends OKAY. Every other address,
-any size other than 32 bits and any address with ``ahb_haddr[1:0]`` not zero
-end with the two-cycle ERROR response of AHB-Lite, and have no effect.
+A write to a read-only register is ignored and ends OKAY. Every other address
+(including a calibration address with offset bits ``[4:3]`` not zero), any size
+other than 32 bits and any address with ``ahb_haddr[1:0]`` not zero end with
+the two-cycle ERROR response of AHB-Lite, and have no effect.
 
 Host access timing
 ------------------
@@ -370,7 +371,9 @@ Host writes and updates on the same word
   update. Each field that the write changes (a coefficient, ``offset``,
   ``scale`` or ``ceiling``) is then taken, for that update, either with its old
   value or with its new one; the order is free, and the choice can differ
-  between fields. Every later update sees the new value.
+  between fields. An element's phase is formed once in each update, so every
+  power that uses it sees the same offset. Every later update sees the new
+  value.
 - A read during an update returns the stored word and does not disturb the
   update.
 
