@@ -1,0 +1,49 @@
+{
+  "top": "opa_slice",
+  "files": [
+    "rtl/opa_clock_gate.sv",
+    "rtl/opa_sram_64x256.sv",
+    "rtl/opa_sram_128x64.sv",
+    "rtl/opa_csa_tree.sv",
+    "rtl/opa_mac.sv",
+    "rtl/opa_mapper.sv",
+    "rtl/opa_phase_gen.sv",
+    "rtl/opa_halo.sv",
+    "rtl/opa_slice_access.sv",
+    "rtl/opa_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "more_resets": [],
+  "bench": {
+    "top": "opa_tb",
+    "files": [
+      "rtl/opa_sync.sv",
+      "rtl/opa_reset_sync.sv",
+      "rtl/opa_ahb_slave.sv",
+      "rtl/opa_access_bridge.sv",
+      "rtl/opa_cmd_port.sv",
+      "rtl/opa_sequencer.sv",
+      "rtl/opa_access_fabric.sv",
+      "rtl/opa_rx_stage.sv",
+      "rtl/opa_top.sv",
+      "tb/opa_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice_0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/slice_interface.rst",
+  "model": "model/opa_model.py",
+  "macros": ["fakeram7_64x256", "fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/opa_slice.cfg.tcl", "sdc": ["flow/opa_slice.func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,113 @@
+# opa_slice sign-off
+
+include = "signoff/opa_slice.limits.toml"
+design = "designs/opa_slice.json"
+
+[files]
+synth = "build/opa_slice/1_synth.v"
+odb = "build/opa_slice/final.odb"
+gds = "build/opa_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/opa_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/opa_slice.shift.sdc"]
+
+# SRAMs
+# The kit ships only an empty stub of these two, so the project's models stand in.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.sv"]
+
+# Port budgets
+# Each budget is what the top may spend outside the slice, counted from the
+# mean clock arrival at the slice's registers, so the slice keeps
+# 943 - 28 - budget for its own part of the path.
+#
+# Halo links run from an output register of one slice across a channel of at
+# most 12 um into an input register of its neighbour. With 620 ps out and
+# 620 ps in, each slice keeps 295 ps for a register-to-pin or pin-to-register
+# leg, and the top path holds 2 x 295 = 590 ps inside the slices, which
+# leaves 943 - 28 - 590 = 325 ps for the channel wire, the clock skew between
+# the two slices and the spread of their port registers about the mean
+# (30 ps each way). The early input arrival of -40 ps makes the slice hold
+# its inputs against a neighbour clocked up to 40 ps sooner.
+#
+# Start, command fields and host requests come from the second distribution
+# stage in the north strip, at most half the die (about 240 um) away; ready
+# and the host answers go back to the access fabric and sequencer there.
+# 450 ps covers clock-to-output, about 150 ps of buffered wire and the skew
+# against the top's registers, and leaves the slice 465 ps for its input
+# register or output path. The -20 ps early arrival covers that skew for hold.
+#
+# The drive-code stream leaves the south edge through a 6.48 um strip to
+# pins with the specification's 380 ps output budget. A 500 ps budget here
+# keeps the slice's part at 415 ps or less, which leaves the strip's buffer,
+# wire and clock offset 943 - 28 - 380 - 415 = 120 ps.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "seq_*"
+modes = ["func"]
+input_ns = [-0.020, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "acc_*"
+modes = ["func"]
+input_ns = [-0.020, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [-0.020, 0.450]
+
+[[timing.port]]
+name = "slice_index*"
+modes = ["func"]
+input_ns = [-0.020, 0.450]
+
+[[timing.port]]
+name = "halo_*_in_*"
+modes = ["func"]
+input_ns = [-0.040, 0.620]
+
+[[timing.port]]
+name = "halo_*_out_*"
+modes = ["func"]
+output_ns = [0.0, 0.620]
+
+[[timing.port]]
+name = "drv_*"
+modes = ["func"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops and stitched into the chain after synthesis; scan_mode only forces the clock gates open"
