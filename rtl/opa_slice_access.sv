@@ -116,9 +116,6 @@ module opa_slice_access (
             state <= IDLE;
           end
         end
-        ANSWER: begin
-          state <= IDLE;
-        end
         default: begin
           state <= IDLE;
         end
