@@ -23,7 +23,7 @@ Rows C1 to C4 come from a second reading of the plan.
    * - R2
      - Back-to-back commands: the next start reaches the slices about 15 cycles before the end of an update, and the east neighbour's new edge phases overwrite the ones that elements 126 and 127 still need.
      - high
-     - The east halo input has two banks, chosen by update parity.
+     - The slice's own front is five cycles, so the next update's edge phases are captured in cycle 3 after the start, and the update in progress has shifted its last east phase into the window by cycle ``4 - E``. The plan's second bank would never be read and is left out. The slice interface states the timing that this rests on.
      - workload run, every element of every slice checked bit-exact over several back-to-back updates
    * - R3
      - A receive stage whose valid register is clock-gated on ``rx_in_valid`` repeats a one-cycle sample, a gated mapper repeats ``drv_valid``, and gated registers never see the synchronous reset.

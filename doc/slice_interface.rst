@@ -96,9 +96,14 @@ Rules between the top and the slices
 - Halo outputs change only at a fixed cycle after ``seq_start`` (the same in
   every slice), when the new update's edge phases are formed, and hold until
   the next update's. A slice samples its halo inputs at a fixed later cycle.
-  The east input is kept in two banks chosen by update parity, because the
-  neighbour's next edge phases arrive while elements 121 to 127 of the current
-  update still need the old ones.
+- With the cycle numbered 0 in which ``seq_start`` is at the slice's pins, the
+  halo outputs are loaded at the end of cycle 2, the halo inputs are captured
+  at the end of cycle 3, and element 0 starts in cycle 5 (``F_s = 5``). When
+  starts come exactly ``T`` apart, the update in progress shifts its last east
+  phase into the window in cycle ``4 - E`` (at most cycle 2), before the next
+  update's east phases are captured. The east input therefore needs a single
+  register. A second bank, chosen by update parity, would be needed only if the
+  capture moved to cycle ``4 - E`` or earlier.
 - The top holds at most one request to each slice until its answer. A slice
   answers within ``4 * E + 8`` cycles while updates run.
 - On a core reset a slice drops ``drv_valid`` and ``seq_ready``, clears its
