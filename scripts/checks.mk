@@ -6,7 +6,7 @@ CHECK_OUT ?= build/checks
 SIGNOFF_JOBS ?= 4
 
 # Databases that the flow leaves for the checks
-SLICE_FLOORPLAN_DB ?= build/opa_slice/2_floorplan.odb
+SLICE_FLOORPLAN_DB ?= build/opa_slice/2_3_pins.odb
 SLICE_PLACED_DB ?= build/opa_slice/3_place.odb
 TOP_FLOORPLAN_DB ?= build/opa_top/2_floorplan.odb
 TOP_EARLY_INPUT ?= build/opa_top/1_synth.v
@@ -20,18 +20,18 @@ check-signoff-function:
 	$(SIGNOFF) run signoff/opa_slice.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(CHECK_OUT)/opa_slice.function
 	$(SIGNOFF) run signoff/opa_top.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(CHECK_OUT)/opa_top.function
 
-check-early:
+check-early: $(SLICE_PLACED_DB) $(TOP_EARLY_INPUT)
 	$(SIGNOFF) run signoff/opa_slice.toml --early $(SLICE_PLACED_DB) -j $(SIGNOFF_JOBS) --out $(CHECK_OUT)/opa_slice.early
 	$(SIGNOFF) run signoff/opa_top.toml --early $(TOP_EARLY_INPUT) -j $(SIGNOFF_JOBS) --out $(CHECK_OUT)/opa_top.early
 
-check-floorplan:
+check-floorplan: $(SLICE_FLOORPLAN_DB) $(SLICE_PLACED_DB) $(TOP_FLOORPLAN_DB)
 	$(PYTHON) scripts/check_floorplan.py slice --config flow/opa_slice.cfg.tcl \
 	  --floorplan $(SLICE_FLOORPLAN_DB) --placed $(SLICE_PLACED_DB)
 	$(PYTHON) scripts/check_floorplan.py top --config flow/opa_top.cfg.tcl \
 	  --floorplan $(TOP_FLOORPLAN_DB)
 
-# Each fault must make the floorplan check fail with its own message
-check-floorplan-faults:
+# Plant each fault and expect the floorplan check to fail with its message
+check-floorplan-faults: $(SLICE_FLOORPLAN_DB) $(SLICE_PLACED_DB) $(TOP_FLOORPLAN_DB)
 	CHECK_OUT=$(CHECK_OUT) SLICE_FLOORPLAN_DB=$(SLICE_FLOORPLAN_DB) SLICE_PLACED_DB=$(SLICE_PLACED_DB) \
 	  TOP_FLOORPLAN_DB=$(TOP_FLOORPLAN_DB) PYTHON=$(PYTHON) bash tests/faults/run_floorplan_faults.sh
 

@@ -4,7 +4,7 @@ include = "signoff/opa_slice.limits.toml"
 design = "designs/opa_slice.json"
 
 [files]
-synth = "build/opa_slice/1_synth.v"
+synth = "build/opa_slice/synth.v"
 odb = "build/opa_slice/final.odb"
 gds = "build/opa_slice/final.gds"
 

@@ -12,7 +12,7 @@ failed=0
 # Database, settings and check log of a clean level
 inputs() {
   case $1 in
-    slice) echo "${SLICE_FLOORPLAN_DB:-build/opa_slice/2_floorplan.odb} ${SLICE_PLACED_DB:-build/opa_slice/3_place.odb}" ;;
+    slice) echo "${SLICE_FLOORPLAN_DB:-build/opa_slice/2_3_pins.odb} ${SLICE_PLACED_DB:-build/opa_slice/3_place.odb}" ;;
     top) echo "${TOP_FLOORPLAN_DB:-build/opa_top/2_floorplan.odb} -" ;;
   esac
 }
@@ -55,7 +55,7 @@ for fault in tests/faults/floorplan_*.tcl; do
         source_db=$placed
       fi
       damaged=$out/$name.odb
-      if ! FAULT_IN=$source_db FAULT_OUT=$damaged openroad -no_splash -exit "$fault" >"$out/$name.plant.log" 2>&1; then
+      if ! FAULT_IN=$source_db FAULT_OUT=$damaged openroad -no_init -no_splash -exit "$fault" >"$out/$name.plant.log" 2>&1; then
         echo "  FAIL could not plant the fault, see $out/$name.plant.log"
         failed=$((failed + 1))
         continue
