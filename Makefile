@@ -1,0 +1,132 @@
+# Dambulla-OPA build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: FORCE
+
+export TMPDIR := /tmp
+export FLOW_HOME ?= /opt/orfs/flow
+
+THREADS := 4
+YOSYS := yosys
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+TOOL_VERSIONS := $(shell $(YOSYS) -V; openroad -version)
+
+.PHONY: all
+all: slice-views
+
+# Read one setting of a level
+setting = $(shell tclsh flow/scripts/setting.tcl flow/$(1).cfg.tcl '$(2)')
+
+# Show the flow's own progress lines, the tools' warnings and errors
+PROGRESS := awk '/^[a-z_ ]+: |^\[(WARNING|ERROR)|^Error/ { print; fflush() }'
+
+# Write a stamp with the hashes of a stage's inputs, the tool versions and
+# the run's settings. Its date moves only when one of them changes, so a
+# stage reruns on a change of content, never of date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(TOOL_VERSIONS)"; echo "$(STAMP_EXTRA)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+# One OpenROAD stage: $(call openroad_stage,RUN,STAGE,SCRIPT,INPUTS)
+define openroad_stage
+$$($(1)_OUT)/stamps/$(2): $(3) $(4) $$($(1)_COMMON) FORCE
+	$$(stamp)
+
+$$($(1)_OUT)/$(2).odb: $$($(1)_OUT)/stamps/$(2)
+	@mkdir -p $$($(1)_OUT)/logs
+	@echo "make: $(1) $(2)"
+	@start=$$$$SECONDS; \
+	env $$($(1)_ENV) $$(OPENROAD) $(3) 2>&1 | tee $$($(1)_OUT)/logs/$(2).log | $$(PROGRESS); \
+	echo "make: $(1) $(2) took $$$$((SECONDS - start)) s" | tee -a $$($(1)_OUT)/logs/$(2).log
+endef
+
+# Stage rules of one run of a level:
+# $(call flow_run,RUN,LEVEL,OUT,SYNTH_SCRIPT,SYNTH_ENV)
+define flow_run
+$(1)_CFG := flow/$(2).cfg.tcl
+$(1)_OUT := $(3)
+$(1)_DESIGN := $$(call setting,$(2),design(file))
+$(1)_RTL := $$(shell jq -r '.files[]' $$($(1)_DESIGN))
+$(1)_SDC := $$(call setting,$(2),timing(sdc))
+$(1)_ENV := FLOW_CONFIG=$$($(1)_CFG) FLOW_OUT=$(3) FLOW_THREADS=$(THREADS)
+$(1)_COMMON := $$($(1)_CFG) $$($(1)_DESIGN) $$($(1)_SDC) flow/scripts/platform.tcl flow/scripts/load.tcl
+
+$(3)/stamps/synth: STAMP_EXTRA := $(5)
+$(3)/stamps/synth: $$($(1)_RTL) $$($(1)_CFG) $$($(1)_DESIGN) $(4) flow/yosys/synth.tcl flow/scripts/platform.tcl FORCE
+	$$(stamp)
+
+$(3)/synth.v: $(3)/stamps/synth
+	@mkdir -p $(3)/logs
+	@echo "make: $(1) synthesis"
+	@start=$$$$SECONDS; \
+	env $$($(1)_ENV) $(5) $$(YOSYS) -q -l $(3)/logs/1_1_yosys.log -c $(4) 2>&1 | $$(PROGRESS); \
+	echo "make: $(1) synthesis took $$$$((SECONDS - start)) s" | tee -a $(3)/logs/1_1_yosys.log
+
+$$(eval $$(call openroad_stage,$(1),1_synth,flow/scripts/synth.tcl,$(3)/synth.v))
+$(3)/scan_exclude.txt: $(3)/synth.v
+
+$$(eval $$(call openroad_stage,$(1),2_1_floorplan,flow/scripts/floorplan.tcl,$(3)/1_synth.odb $(3)/scan_exclude.txt scripts/scan_swap.tcl $$(call setting,$(2),floorplan(script))))
+$$(eval $$(call openroad_stage,$(1),2_2_pdn,flow/scripts/pdn.tcl,$(3)/2_1_floorplan.odb $$(call setting,$(2),pdn(script))))
+$$(eval $$(call openroad_stage,$(1),2_floorplan,flow/scripts/pins.tcl,$(3)/2_2_pdn.odb $$(call setting,$(2),floorplan(pins_script))))
+$$(eval $$(call openroad_stage,$(1),3_1_global_place,flow/scripts/global_place.tcl,$(3)/2_floorplan.odb))
+$$(eval $$(call openroad_stage,$(1),3_place,flow/scripts/place.tcl,$(3)/3_1_global_place.odb))
+endef
+
+# Timing view of a placed level at one corner: $(call view_rule,RUN,LEVEL,CORNER)
+define view_rule
+$$($(1)_OUT)/stamps/view_$(3): flow/scripts/views.tcl $$($(1)_OUT)/3_place.odb $$($(1)_COMMON) FORCE
+	$$(stamp)
+
+$$($(1)_OUT)/views/$(2)_$(3).lib: $$($(1)_OUT)/stamps/view_$(3)
+	@mkdir -p $$($(1)_OUT)/logs
+	@echo "make: $(1) $(3) view"
+	@env $$($(1)_ENV) FLOW_CORNER=$(3) FLOW_VIEW_STAGE=3_place $$(OPENROAD) flow/scripts/views.tcl \
+	  2>&1 | tee $$($(1)_OUT)/logs/view_$(3).log | $$(PROGRESS)
+endef
+
+# Slice
+$(eval $(call flow_run,opa_slice,opa_slice,build/opa_slice,flow/yosys/synth.tcl,))
+$(foreach corner,slow typical fast,$(eval $(call view_rule,opa_slice,opa_slice,$(corner))))
+build/opa_slice/views/opa_slice.lef: build/opa_slice/views/opa_slice_slow.lib
+	@test -f $@
+
+.PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-views ci-slice
+slice-synth: build/opa_slice/1_synth.odb
+slice-floorplan: build/opa_slice/2_floorplan.odb
+slice-global-place: build/opa_slice/3_1_global_place.odb
+slice-place: build/opa_slice/3_place.odb
+slice-views: build/opa_slice/views/opa_slice.lef $(foreach corner,slow typical fast,build/opa_slice/views/opa_slice_$(corner).lib)
+
+# Synthesis, floorplan, grid and global placement of the slice. Each stage
+# stops the run on an SDC object that matches nothing, an illegal macro, an
+# open supply pin or an unconstrained endpoint.
+ci-slice: build/opa_slice/3_1_global_place.odb
+	@echo "ci-slice: passed"
+
+# Continuous integration; other make files add their checks to it
+.PHONY: ci
+ci: ci-slice
+
+# Lane count trial
+LANES_VALUES := 3 4 5 8
+$(foreach lanes,$(LANES_VALUES),$(eval $(call flow_run,opa_slice_lanes$(lanes),opa_slice,build/opa_slice/lanes/$(lanes),flow/yosys/lanes.tcl,FLOW_LANES=$(lanes))))
+
+.PHONY: lanes
+lanes: $(foreach lanes,$(LANES_VALUES),build/opa_slice/lanes/$(lanes)/3_place.odb)
+	@for lanes in $(LANES_VALUES); do \
+	  echo "lanes $$lanes: $$(grep -h '^cells' build/opa_slice/lanes/$$lanes/reports/1_synth_cells.txt) synthesized, $$(grep -h '^cells' build/opa_slice/lanes/$$lanes/reports/3_place_cells.txt) placed"; \
+	done
+
+.PHONY: clean-slice
+clean-slice:
+	rm -rf build/opa_slice/stamps build/opa_slice/logs build/opa_slice/reports build/opa_slice/views build/opa_slice/*.odb build/opa_slice/synth.v
+
+ifneq ($(wildcard flow/opa_top.mk),)
+include flow/opa_top.mk
+endif
+-include scripts/checks.mk

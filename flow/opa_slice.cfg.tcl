@@ -1,0 +1,58 @@
+# Slice flow settings
+
+# Design
+set design(file) designs/opa_slice.json
+set design(vt) {LVT RVT SLVT}
+
+# Timing
+set timing(sdc) {flow/opa_slice.func.sdc}
+set timing(clock_wire_layer) M5
+
+# Synthesis
+# ABC aims at the 943 ps period less 28 ps of uncertainty and about 70 ps of
+# register overhead, with the 5% derate taken off and a tenth held back for
+# placed wires.
+set synth(abc_delay_ps) [expr {round((943 - 28 - 70) / 1.05 * 0.9)}]
+set synth(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+set synth(abc_driver) BUFx2_ASAP7_75t_L
+set synth(abc_load_ff) 3.9
+set synth(tie_high) {TIEHIx1_ASAP7_75t_L H}
+set synth(tie_low) {TIELOx1_ASAP7_75t_L L}
+set synth(scan_exclude_modules) {opa_sync}
+
+# Floorplan
+set floorplan(script) flow/slice/floorplan.tcl
+set floorplan(pins_script) flow/slice/pins.tcl
+set floorplan(site) asap7sc7p5t
+set floorplan(utilization) 0.53
+set floorplan(aspect) [expr {221.0 / 52.0}]
+set floorplan(grid) {0.432 2.16}
+set floorplan(core_margin) 0.54
+set floorplan(macro_halo) {1.08 0.54}
+set floorplan(halo_band) 17.28
+set floorplan(hold_room) {2.16 0.5}
+set floorplan(pin_pitch) {0.144 0.096}
+set floorplan(tap_cell) TAPCELL_ASAP7_75t_L
+set floorplan(tap_distance) 25
+set floorplan(tracks) $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
+
+# Scan
+set scan(swap) 1
+set scan(enable_port) scan_en
+
+# Power grid
+set pdn(script) flow/slice/pdn.tcl
+set pdn(nets) {VDD VSS}
+set pdn(rail_width) 0.018
+set pdn(strap) {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+
+# Placement
+set place(density) 0.62
+set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+set place(routing_layers) {M2 M5}
+set place(clock_layers) {M4 M5}
+set place(max_slvt_share) 0.32
+set place(setup_margin_ps) 0
+
+# Views
+set views(corners) {slow typical fast}

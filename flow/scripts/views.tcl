@@ -1,0 +1,27 @@
+# Abstract and timing view
+
+# Read the SDC without any driving cell, because write_timing_model adds a
+# port driver's delay to every arc of the view. Inputs are driven by the
+# level above, which times its own drivers.
+set ::write_views 1
+rename set_driving_cell set_driving_cell_kept
+proc set_driving_cell {args} {}
+
+source flow/scripts/load.tcl
+set stage $::env(FLOW_VIEW_STAGE)
+load_checkpoint $stage
+
+set view_dir $out/views
+file mkdir $view_dir
+estimate_parasitics -placement
+
+# The model counts from the clock port, so the clock's source latency is zero
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name $design(name)_$corner -cell_name $design(name) $view_dir/$design(name)_$corner.lib
+puts "views: wrote $view_dir/$design(name)_$corner.lib from $stage"
+
+# Write the abstract once, from the slow session
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design(name).lef
+  puts "views: wrote $view_dir/$design(name).lef from $stage"
+}
