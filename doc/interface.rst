@@ -239,8 +239,8 @@ A command is taken at a rising edge of ``core_clk`` at which ``cmd_valid`` and
 Each taken command starts one update of all 1,024 elements.
 
 ``cmd_ready`` is a register output. After a command is taken at edge ``a``,
-``cmd_ready`` is 0 from edge ``a`` until edge ``a + T``, where it returns to 1
-(``T`` is the update interval below). A source that holds ``cmd_valid`` at 1
+``cmd_ready`` is 0 at edges ``a + 1`` to ``a + T - 1`` and 1 again at edge
+``a + T`` (``T`` is the update interval below). A source that holds ``cmd_valid`` at 1
 therefore has its commands taken exactly ``T`` cycles apart, and updates run
 back to back with no idle cycle. ``cmd_ready`` is also 0 while the core is in
 reset and until the slices have loaded their edge calibration words after the
@@ -271,8 +271,8 @@ Receive pass-through
 --------------------
 
 ``rx_out_valid`` and ``rx_out_data`` repeat ``rx_in_valid`` and ``rx_in_data``
-exactly two ``core_clk`` cycles later: a sample present at the inputs at edge
-``n`` is at the outputs from just after edge ``n + 2`` until edge ``n + 3``.
+exactly two ``core_clk`` cycles later. The value that the inputs hold at rising
+edge ``n`` is the value that the outputs hold at rising edge ``n + 2``.
 Every valid sample is passed, each exactly once; an isolated one-cycle valid
 gives an isolated one-cycle ``rx_out_valid``. While ``rx_out_valid`` is 0,
 ``rx_out_data`` holds the last sample that came with a valid. The pipeline has
@@ -388,7 +388,7 @@ periods, with ``core_clk`` running.
 
 A core reset alone:
 
-- stops any update at once. ``drv_valid`` is 0 from at most four cycles after
+- stops any update at once. ``drv_valid`` is 0 from at most five cycles after
   ``core_rst_n`` falls until the first code of an update taken after the reset.
   No code of an interrupted update appears after the reset.
 - sets ``cmd_ready`` to 0. After ``core_rst_n`` rises, ``cmd_ready`` stays 0
