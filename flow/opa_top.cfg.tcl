@@ -1,0 +1,97 @@
+# Top flow settings
+
+# Design
+set design(name) opa_top
+set design(rtl) {
+  rtl/opa_clock_gate.sv
+  rtl/opa_sync.sv
+  rtl/opa_reset_sync.sv
+  rtl/opa_ahb_slave.sv
+  rtl/opa_access_bridge.sv
+  rtl/opa_access_fabric.sv
+  rtl/opa_cmd_port.sv
+  rtl/opa_sequencer.sv
+  rtl/opa_rx_stage.sv
+  rtl/opa_top.sv
+}
+set design(vt) {LVT RVT SLVT}
+set design(threads) 4
+
+# Hardened slice
+set slice(master) opa_slice
+set slice(count) 8
+set slice(prefix) u_slice_
+set slice(views) [expr {[info exists ::env(OPA_SLICE_VIEWS)] ? $::env(OPA_SLICE_VIEWS) : "build/opa_slice/views"}]
+set slice(lef) $slice(views)/opa_slice.lef
+set slice(lib,slow) $slice(views)/opa_slice_slow.lib
+set slice(lib,fast) $slice(views)/opa_slice_fast.lib
+
+# Timing
+set timing(sdc) {flow/opa_top.func.sdc}
+set timing(corners) {slow fast}
+set timing(report_corner) slow
+set timing(clock_period_ps) 943
+
+# Synthesis
+# SLVT stays out of mapping, so that only timing repair spends it.
+set synth(vt) {LVT RVT}
+set synth(abc_delay_ps) 800
+set synth(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+set synth(tie_high) {TIEHIx1_ASAP7_75t_L H}
+set synth(tie_low) {TIELOx1_ASAP7_75t_L L}
+set synth(scan_exclude_modules) {opa_sync opa_reset_sync}
+
+# Floorplan
+set floorplan(site) asap7sc7p5t
+set floorplan(row_height) 0.27
+set floorplan(site_width) 0.054
+set floorplan(track_pitch) 0.048
+set floorplan(west_margin) 6.0
+set floorplan(east_margin) 6.0
+set floorplan(channel) 8.0
+set floorplan(channel_max) 12.0
+set floorplan(south_rows) 24
+set floorplan(core_inset_rows) 1
+set floorplan(north_strip) 27.0
+set floorplan(revision_shift_pct) 6
+set floorplan(revision) [expr {[info exists ::env(OPA_REVISION)] ? $::env(OPA_REVISION) : 1}]
+set floorplan(slice_halo) 1.08
+set floorplan(tap_cell) TAPCELL_ASAP7_75t_L
+set floorplan(tap_distance) 25
+set floorplan(tracks) $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
+
+# Pins
+set pins(north_layer) M5
+set pins(south_layer) M5
+set pins(receive_layer) M6
+set pins(north_pitch) 0.576
+set pins(receive_pitch) 0.128
+set pins(receive_top_clearance) 1.0
+set pins(south_edge_clearance) 2.0
+
+# Power grid
+set pdn(nets) {VDD VSS}
+set pdn(rail_width) 0.018
+set pdn(M5) {width 0.12 spacing 0.072 pitch 2.16 offset 1.5}
+set pdn(M6) {width 0.288 spacing 0.096 pitch 10.8 offset 2.7}
+set pdn(M7) {width 0.544 spacing 0.16 pitch 10.8 offset 5.4}
+set pdn(pin_layer) M7
+set pdn(M6_M7_cut_pitch) {0.34 0.08}
+
+# Scan
+set scan(swap) 1
+set scan(enable_port) scan_en
+set scan(exclude) {*.first_stage* *.second_stage* u_core_reset_sync.*}
+
+# Receive stages
+set receive(stages) {u_rx_stage_0 u_rx_stage_1}
+set receive(fraction,u_rx_stage_0) [expr {1.0 / 3.0}]
+set receive(fraction,u_rx_stage_1) [expr {2.0 / 3.0}]
+set receive(utilization) 0.5
+
+# Placement
+set place(density) 0.55
+set place(routing_layers) {M2 M7}
+set place(clock_layers) {M4 M7}
+set place(setup_margin_ps) 0
+set place(max_slvt_share) 0.32

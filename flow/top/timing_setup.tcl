@@ -1,0 +1,24 @@
+# Top timing setup
+
+# Read the constraints
+set sdc_files $timing(sdc)
+if {[info exists ::env(FLOW_SDC)] && $::env(FLOW_SDC) ne ""} {
+  set sdc_files $::env(FLOW_SDC)
+}
+foreach path $sdc_files {
+  # Stop on any warning while the constraints are read, so that a command
+  # whose objects match nothing fails the stage.
+  utl::teeStringBegin
+  read_sdc $path
+  set messages [utl::teeStringEnd]
+  set warnings [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $messages]
+  if {[llength $warnings] > 0} {
+    error "timing_setup: [llength $warnings] warnings while reading $path:\n[join $warnings \n]"
+  }
+  puts "timing_setup: read $path"
+}
+
+# Set wire models and cells kept out
+# The derates come with the constraints.
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_dont_use $synth(dont_use)
