@@ -39,7 +39,7 @@ repair_design
 # Repair setup
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $place(setup_margin_ps) -skip_last_gasp
+repair_timing -setup -setup_margin $place(setup_margin_ps)
 
 # Legalize
 detailed_placement

@@ -62,3 +62,14 @@ foreach index {0 1 2} {
     [expr {$index + 1}] [llength $values] [tcl::mathfunc::min {*}$values] \
     [expr {$total / [llength $values]}] [tcl::mathfunc::max {*}$values]]
 }
+
+# Report each leg's worst setup slack
+lassign $receive(stages) first second
+set legs [list \
+  [list -from [get_ports {rx_in_valid rx_in_data[*]}]] \
+  [list -from [get_cells $first.*] -to [get_cells $second.*]] \
+  [list -to [get_ports {rx_out_valid rx_out_data[*]}]]]
+foreach leg $legs index {1 2 3} {
+  set path [lindex [find_timing_paths {*}$leg -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  puts [format "rx_report: leg %d worst setup slack %.1f ps" $index [get_property $path slack]]
+}
