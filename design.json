@@ -6,6 +6,7 @@
     "rtl/opa_reset_sync.sv",
     "rtl/opa_sram_64x256.sv",
     "rtl/opa_sram_128x64.sv",
+    "rtl/opa_csa_tree.sv",
     "rtl/opa_mac.sv",
     "rtl/opa_mapper.sv",
     "rtl/opa_phase_gen.sv",
@@ -22,25 +23,63 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "hclk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "hclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "opa_tb",
-    "files": ["tb/opa_tb.sv"],
+    "files": [
+      "tb/opa_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/opa_model.py",
-  "macros": ["fakeram7_64x256", "fakeram7_128x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/opa_top.cfg.tcl", "sdc": ["flow/opa_top.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/opa_top.cfg.tcl",
+    "sdc": [
+      "flow/opa_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
