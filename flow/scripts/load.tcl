@@ -157,11 +157,13 @@ proc report_timing_summary {stage} {
   global out
   set wns [sta::worst_slack -max]
   set tns [sta::total_negative_slack -max]
+  set hold [sta::worst_slack -min]
   set channel [open $out/reports/${stage}_timing.txt w]
   puts $channel "stage $stage"
   puts $channel "setup_wns_ps [format %.1f $wns]"
   puts $channel "setup_tns_ps [format %.1f $tns]"
+  puts $channel "hold_wns_ps [format %.1f $hold]"
   close $channel
-  puts [format "timing: %s setup WNS %.1f ps, TNS %.1f ps" $stage $wns $tns]
+  puts [format "timing: %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (ideal clock)" $stage $wns $tns $hold]
   report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $out/reports/${stage}_setup.txt
 }

@@ -32,5 +32,8 @@ estimate_parasitics -placement
 report_timing_summary 3_place
 set slvt_share [report_cells 3_place]
 puts [format "vt: SLVT share %.1f%% against at most %.0f%%" [expr {100 * $slvt_share}] [expr {100 * $place(max_slvt_share)}]]
+if {$slvt_share > $place(max_slvt_share)} {
+  utl::error FLW 6 "SLVT cells exceed their share"
+}
 report_design_area
 save_checkpoint 3_place
