@@ -15,6 +15,7 @@ if {$scan(swap)} {
   source scripts/scan_swap.tcl
 }
 
+# Find the greatest common divisor of two integers
 proc gcd {a b} {
   while {$b != 0} {
     lassign [list $b [expr {$a % $b}]] a b
@@ -22,6 +23,7 @@ proc gcd {a b} {
   return $a
 }
 
+# Round a length up to a whole number of grid steps
 proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-6) * $grid}]
 }

@@ -6,6 +6,7 @@ set die_top [expr {[$die yMax] / double($dbu)}]
 set die_right [expr {[$die xMax] / double($dbu)}]
 set second_north_edge $die_height_2
 
+# Read the pin layers' tracks
 foreach {layer direction} {M5 X M6 Y} {
   set grid [$block findTrackGrid [$tech findLayer $layer]]
   set track_list($layer) {}
@@ -14,6 +15,7 @@ foreach {layer direction} {M5 X M6 Y} {
   }
 }
 
+# Snap a position to the nearest track of a layer
 proc nearest_track {layer value} {
   set best {}
   foreach track $::track_list($layer) {
@@ -24,6 +26,7 @@ proc nearest_track {layer value} {
   return $best
 }
 
+# List the ports of a bus in bit order
 proc port_bits {pattern} {
   set names {}
   foreach bterm [$::block getBTerms] {
@@ -34,6 +37,7 @@ proc port_bits {pattern} {
   return [lsort -dictionary $names]
 }
 
+# Place one pin at the die edge and remember it
 proc put_pin {name layer x y} {
   if {$layer eq "M6"} {
     set size {0.5 0.032}
@@ -58,7 +62,7 @@ proc slice_pin_x {port} {
 
 set placed_pins [dict create]
 
-# place_pin reports every pin that it moves from the edge to its center, as all are here.
+# place_pin reports every pin that it moves from the edge to its centre, as all are here.
 suppress_message PPL 70
 
 # North edge, shared by both revisions

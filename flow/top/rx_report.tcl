@@ -1,5 +1,6 @@
 # Receive leg report
 
+# Find the centres of cells and pins in um
 proc cell_center {inst} {
   set box [$inst getBBox]
   set dbu $::dbu
@@ -12,6 +13,7 @@ proc pin_center {name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# Measure a Manhattan distance
 proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
@@ -53,7 +55,7 @@ set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
 dict for {stage points} $centers {
   set x [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / [llength $points]}]
   set y [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / [llength $points]}]
-  puts [format "rx_report: %s centered at (%.1f, %.1f) um, %.3f of the die width" $stage $x $y [expr {$x / $die_width}]]
+  puts [format "rx_report: %s centred at (%.1f, %.1f) um, %.3f of the die width" $stage $x $y [expr {$x / $die_width}]]
 }
 foreach index {0 1 2} {
   set values [lindex $legs $index]
