@@ -6,7 +6,7 @@ CHECK_OUT ?= build/checks
 SIGNOFF_JOBS ?= 4
 
 # Databases that the flow leaves for the checks
-SLICE_FLOORPLAN_DB ?= build/opa_slice/2_3_pins.odb
+SLICE_FLOORPLAN_DB ?= build/opa_slice/2_floorplan.odb
 SLICE_PLACED_DB ?= build/opa_slice/3_place.odb
 TOP_FLOORPLAN_DB ?= build/opa_top/2_floorplan.odb
 TOP_EARLY_INPUT ?= build/opa_top/1_synth.v

@@ -12,7 +12,7 @@ failed=0
 # Database, settings and check log of a clean level
 inputs() {
   case $1 in
-    slice) echo "${SLICE_FLOORPLAN_DB:-build/opa_slice/2_3_pins.odb} ${SLICE_PLACED_DB:-build/opa_slice/3_place.odb}" ;;
+    slice) echo "${SLICE_FLOORPLAN_DB:-build/opa_slice/2_floorplan.odb} ${SLICE_PLACED_DB:-build/opa_slice/3_place.odb}" ;;
     top) echo "${TOP_FLOORPLAN_DB:-build/opa_top/2_floorplan.odb} -" ;;
   esac
 }
