@@ -93,5 +93,7 @@ set receive(utilization) 0.5
 set place(density) 0.55
 set place(routing_layers) {M2 M7}
 set place(clock_layers) {M4 M7}
+set place(slew_margin_pct) 20
+set place(cap_margin_pct) 10
 set place(setup_margin_ps) 0
 set place(max_slvt_share) 0.32

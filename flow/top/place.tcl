@@ -33,8 +33,10 @@ foreach tie [list $synth(tie_high) $synth(tie_low)] {
 }
 
 # Repair slew, capacitance and fanout
+# The margins make repair meet the limits as the reports measure them; without
+# them it leaves the broadcast nets to all eight slices about 30 ps over.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $place(slew_margin_pct) -cap_margin $place(cap_margin_pct)
 
 # Repair setup
 detailed_placement

@@ -18,6 +18,15 @@ foreach path $sdc_files {
   puts "timing_setup: read $path"
 }
 
+# Free the scan controls
+# The functional constraints hold scan_en and scan_mode at 0, which keeps
+# repair from buffering their nets. The flow lets them switch instead, so that
+# they reach every scan flop and clock gate buffered.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+# Drop their setup at the core period, which no mode has: the functional mode
+# holds them and the shift mode gives them 4 ns of a 10 ns period.
+set_false_path -setup -from [get_ports {scan_en scan_mode}]
+
 # Set wire models and cells kept out
 # The derates come with the constraints.
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
