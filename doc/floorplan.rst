@@ -14,7 +14,7 @@ the distribution registers sit in a strip across the north.
 The script ``flow/top/floorplan.tcl`` reads the slice outline from the slice's
 abstract and derives every size below from it and from the settings in
 ``flow/opa_top.cfg.tcl``. The figures in this document are those of a slice
-outline of 51.84 x 220.32 um. If the slice outline changes, you rerun
+outline of 54.864 x 228.96 um, the slice's placed abstract. If the slice outline changes, you rerun
 ``make top-floorplan`` and read the new figures in
 ``build/opa_top/reports/floorplan.txt``.
 
@@ -42,13 +42,13 @@ Slice row
      - Value
    * - slice outline
      - from the slice's abstract, on the 0.432 x 2.16 um grid
-     - 51.84 x 220.32 um
+     - 54.864 x 228.96 um
    * - west margin
      - at least 6 um, rounded up to the x step
      - 6.048 um
    * - slice pitch
      - slice width plus at least 8 um, rounded up to the x step
-     - 60.048 um
+     - 63.072 um
    * - channel
      - slice pitch less slice width, at most 12 um
      - 8.208 um
@@ -56,16 +56,16 @@ Slice row
      - at least 6 um, die width rounded up to the x step
      - 6.048 um
    * - die width
-     - 2 x 6.048 + 8 x 51.84 + 7 x 8.208
-     - 484.272 um
+     - 2 x 6.048 + 8 x 54.864 + 7 x 8.208
+     - 508.464 um
 
 The west and east margins hold the receive pins and their port buffers, 257 on
 each side. The buffers gather in the 35 um band beside the receive pins, where
-they use about a tenth of the rows.
+they fill about 15% of the rows.
 
 A channel carries the 168 halo wires between two slices on M4, straight
 across, three pairs of M5 power straps, and the repeaters of the receive legs,
-which cross the slice row on M6 and can drop into a channel every 60 um. Each
+which cross the slice row on M6 and can drop into a channel every 63 um. Each
 slice keeps a 1.08 um band free of cells on every side, so that its edge pins
 stay reachable, which leaves 6.048 um (112 sites) of rows in each channel.
 Because the kit's tap cell also serves as the end cap, every channel row gets
@@ -87,22 +87,22 @@ Strips and die height
      - 6.48 um
    * - slice top
      - south strip plus slice height
-     - 226.80 um
+     - 235.44 um
    * - die height, first revision
      - slice top plus at least 27 um, rounded up to 50 rows
-     - 256.50 um
+     - 270.00 um
    * - north strip, first revision
      - die height less slice top
-     - 29.70 um
+     - 34.56 um
    * - die height, second revision
      - 94% of the first
-     - 241.11 um
+     - 253.80 um
    * - north strip, second revision
      - die height less slice top
-     - 14.31 um
+     - 18.36 um
    * - aspect ratio
      - width over height
-     - 1.888 and 2.008
+     - 1.883 and 2.003
 
 The south strip holds the port buffers of the 192 drive-code outputs. Its
 height also sets the slices on the y step.
@@ -110,8 +110,10 @@ height also sets the slices on the y step.
 The second revision moves the north edge south by 6% of the outline height.
 The first revision's height is therefore a whole number of 50-row blocks, 6% of
 which is exactly three rows, so that the second revision's north edge is also
-a row boundary. Here the edge moves by 57 rows, 15.39 um. Nothing but the north
-pins moves with it.
+a row boundary. Here the edge moves by 60 rows, 16.2 um. Nothing but the north
+pins moves with it. The rounding leaves the first revision's north strip 7.6 um
+above its minimum. The top's logic, about 850 um2 of cells, fills 5% of it and
+10% of the second revision's.
 
 The core starts one row above the south edge and ends one row below the north
 edge. A rail that lies on the die edge loses its vias to the straps, which
@@ -148,9 +150,9 @@ Pins
      - M5
      - 0.576 um apart, ``core_clk`` at the middle of the die, the ``hclk`` side to its west, the command port and the top's scan ports to its east
 
-The receive pins take the band from 190.74 to 225.74 um, 35 um over the upper
+The receive pins take the band from 199.25 to 234.38 um, 35 um over the upper
 part of the slice row. The slices route only up to M5, so M6 over them is free
-but for the top's power straps. The band lies 15.4 um below the second
+but for the top's power straps. The band lies 19.4 um below the second
 revision's north edge. Every west, east and south pin is therefore the same in
 both revisions, and each north pin keeps its x position and order. The
 floorplan stage stops if a pin other than a north pin lies above the second
@@ -162,26 +164,26 @@ Receive stages
 The receive bus crosses the die in two cycles. The first stage
 (``u_rx_stage_0``) is fenced in the north strip around a third of the die
 width, and the second (``u_rx_stage_1``) around two thirds, so that each of the
-three legs is about 160 um long. Each fence starts in the first row above the
-slices' keep-out band (227.88 um) and ends at the second revision's core top
-(240.84 um), so both revisions place the stages alike. Its width follows from
-the stage's cell area at 50% use, 14.5 um for 257 scan flops and a clock gate.
+three legs is about 170 um long. Each fence starts in the first row above the
+slices' keep-out band (236.52 um) and ends at the second revision's core top
+(253.53 um), so both revisions place the stages alike. Its width follows from
+the stage's cell area at 50% use, 11.07 um for 257 scan flops and a clock gate.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Fence (um)
+     - Fence, west to east (um)
      - Centre of its flops (um)
    * - ``u_rx_stage_0``
-     - 154.17 to 168.70
-     - 163.1, 234.4 (0.337 of the width)
+     - 163.94 to 175.01
+     - 170.7, 245.0 (0.336 of the width)
    * - ``u_rx_stage_1``
-     - 315.58 to 330.10
-     - 321.2, 234.4 (0.663 of the width)
+     - 333.45 to 344.52
+     - 337.8, 245.1 (0.664 of the width)
 
-Measured from pin to flop and from flop to flop, the legs are 160 to 216 um
-long, 189 um on average for the first and third and 159 um for the second.
+Measured from pin to flop and from flop to flop, the legs are 160 to 224 um
+long, 199 um on average for the first and third and 169 um for the second.
 The vertical part of the first and last legs is the rise from the pin band to
 the north strip.
 
