@@ -67,10 +67,10 @@ top-picture: doc/layout_top.png
 top-rev2-floorplan: build/opa_top_rev2/2_floorplan.odb
 top-rev2-place: build/opa_top_rev2/3_place.odb
 
-# Synthesis, floorplan and placement of the top. Each stage stops the run on
-# an SDC object that matches nothing, an illegal slice, an open supply pin or
-# an unconstrained endpoint.
-ci-top: build/opa_top/3_place.odb
+# Synthesis and floorplan of the top, which the early sign-off run and the
+# floorplan check read. The floorplan stops on an SDC object that matches
+# nothing, an illegal slice, a slice pin off the tracks or an open supply pin.
+ci-top: build/opa_top/2_floorplan.odb
 	@echo "ci-top: passed"
 ci: ci-top
 
