@@ -30,6 +30,7 @@ set slice(lib,fast) $slice(views)/opa_slice_fast.lib
 set timing(sdc) {flow/opa_top.func.sdc}
 set timing(corners) {slow fast}
 set timing(report_corner) slow
+set timing(hold_corner) fast
 set timing(clock_period_ps) 943
 
 # Synthesis

@@ -6,7 +6,7 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails and straps over the whole die
+# Add rails and straps
 define_pdn_grid -name top -voltage_domains CORE -pins $pdn(pin_layer)
 foreach layer {M1 M2} {
   add_pdn_stripe -grid top -layer $layer -width $pdn(rail_width) -followpins
@@ -20,7 +20,7 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 
-# Space the M6 to M7 cuts
+# Space the M6 to M7 cuts apart
 # pdngen's default array puts these cuts 34 nm apart, under the deck's 45 nm.
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $pdn(M6_M7_cut_pitch)
 

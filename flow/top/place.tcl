@@ -52,7 +52,9 @@ check_placement -verbose
 estimate_parasitics -placement
 set wns [sta::worst_slack -corner $corner -max]
 set tns [sta::total_negative_slack -corner $corner -max]
-puts [format "place: after detailed placement, %s corner setup WNS %.1f ps, TNS %.1f ps" $corner $wns $tns]
+set hold [sta::worst_slack -corner $timing(hold_corner) -min]
+puts [format "place: after detailed placement, %s corner setup WNS %.1f ps, TNS %.1f ps, %s corner hold WNS %.1f ps before the clock tree" \
+  $corner $wns $tns $timing(hold_corner) $hold]
 report_checks -path_delay max -corner $corner -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $out/reports/3_place_setup.txt
 report_checks -path_delay max -corner $corner -fields {slew cap fanout} -digits 1
@@ -75,8 +77,11 @@ set share [expr {double($slvt) / $cells}]
 puts [format "place: %d placed cells besides taps and slices, %d SLVT (%.1f%%, at most %.0f%%)" \
   $cells $slvt [expr {100 * $share}] [expr {100 * $place(max_slvt_share)}]]
 set record [open $out/reports/3_place.txt w]
-puts $record "cells $cells\nslvt $slvt\nsetup_wns_ps [format %.1f $wns]\nsetup_tns_ps [format %.1f $tns]"
+puts $record "cells $cells\nslvt $slvt\nsetup_wns_ps [format %.1f $wns]\nsetup_tns_ps [format %.1f $tns]\nhold_wns_ps [format %.1f $hold]"
 close $record
+if {$share > $place(max_slvt_share)} {
+  error "place: SLVT cells exceed their share"
+}
 write_db $out/3_place.odb
 puts "place: wrote $out/3_place.odb"
 
