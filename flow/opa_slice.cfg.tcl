@@ -29,7 +29,6 @@ set floorplan(aspect) [expr {221.0 / 52.0}]
 set floorplan(grid) {0.432 2.16}
 set floorplan(core_margin) 0.54
 set floorplan(macro_halo) {1.08 0.54}
-set floorplan(halo_band) 17.28
 set floorplan(hold_room) {2.16 0.5}
 set floorplan(pin_pitch) {0.144 0.096}
 set floorplan(tap_cell) TAPCELL_ASAP7_75t_L

@@ -65,7 +65,10 @@ The RTL is that of commit e9d6446, and the flow that of commit 6a0d736.
 Five lanes come nearest, 681 cells under the estimate, so ``LANES`` stays at
 its default of 5, and the update interval of 384 cycles stands. The run at
 five lanes gives the same netlist, byte for byte, and the same placed counts
-as the slice flow's own run.
+as the slice flow's own run. The trial used the first slice floorplan, with
+the matrix SRAMs in the middle of the east edge. With the SRAMs in the
+south-east corner (see the record of the slice's SRAM position), the same
+netlist places at 21,178 cells, which changes no ranking.
 
 A lane costs about 1,270 placed cells from three to five lanes and about 1,190
 from five to eight. Placement adds 468 port buffers and a few repair buffers

@@ -75,26 +75,22 @@ lassign [macro_size $calibration] width height
 set x [expr {$core_x0 + [snap_down [expr {$core_x1 - $width - $core_x0}] $site_width]}]
 set y [snap_down [expr {$core_y1 - $height}] $track]
 place_macro_at $calibration $x $y
-set calibration_bottom $y
 
-# Leave a band on both side edges below it for the halo links
-lassign $floorplan(macro_halo) halo_x halo_y
-set band_top [expr {$calibration_bottom - $halo_y}]
-set band_bottom [expr {$band_top - $floorplan(halo_band)}]
-
-# Stack the matrix SRAMs below the band, odd rows above even rows
-lassign [macro_size $matrix_odd] width height
+# Stack the matrix SRAMs in the south-east corner, even rows below odd rows.
+# Higher up they would leave only the narrow column beside them for the
+# wiring between the phase generator and the multiply-accumulate unit.
+lassign [macro_size $matrix_even] width height
 set x [expr {$core_x0 + [snap_down [expr {$core_x1 - $width - $core_x0}] $site_width]}]
-set y [snap_down [expr {$band_bottom - $halo_y - $height}] $track]
-place_macro_at $matrix_odd $x $y
-set y [expr {$y - $height}]
+set y [expr {ceil($core_y0 / $track - 1e-6) * $track}]
 place_macro_at $matrix_even $x $y
+place_macro_at $matrix_odd $x [expr {$y + $height}]
 set matrix_west $x
 set matrix_bottom $y
 set matrix_top [expr {$y + 2 * $height}]
 
 # Keep placement at half density in a strip along the matrix SRAM pins, so
 # that the hold buffers of about 520 SRAM inputs find room there later
+lassign $floorplan(macro_halo) halo_x halo_y
 lassign $floorplan(hold_room) strip_width strip_density
 set strip [odb::dbBlockage_create $block \
   [expr {round(($matrix_west - $halo_x - $strip_width) * $dbu)}] [expr {round($matrix_bottom * $dbu)}] \

@@ -133,10 +133,12 @@ foreach name $north_east x $east_tracks {
 puts [format "pins: north edge %.3f to %.3f um" \
   [expr {double([lindex $west_tracks end]) / $dbu}] [expr {double([lindex $east_tracks end]) / $dbu}]]
 
-# Centre the drive-code stream on the south edge
+# Centre the drive-code stream on the south edge of the column beside the
+# matrix SRAMs
 set south [ports_bits {drv_valid drv_index drv_code}]
 set half [expr {[llength $south] / 2}]
-set center [nearest $free_x [expr {round($die_width / 2 * $dbu)}]]
+set matrix [$block findInst u_matrix_even.u_macro]
+set center [nearest $free_x [expr {[[$matrix getBBox] xMin] / 2}]]
 set south_tracks [concat \
   [lreverse [pick_tracks $free_x $center $half $edge_pitch -1]] \
   [lrange [pick_tracks $free_x $center [expr {[llength $south] - $half + 1}] $edge_pitch 1] 1 end]]
