@@ -3,8 +3,7 @@ opa_slice,lanes3,3_place,6.1,0.0,-29.7,,,2765.2,18779,6a0d736
 opa_slice,lanes4,3_place,29.7,0.0,-30.3,,,2909.8,19859,6a0d736
 opa_slice,lanes5,3_place,29.3,0.0,-29.9,,,3089.6,21319,6a0d736
 opa_slice,lanes8,3_place,-2.4,-2.4,-30.0,,,3556.2,24894,6a0d736
-opa_slice,first,3_place,29.3,0.0,-29.9,,,3089.6,21319,6a0d736
-opa_slice,sram_middle,3_place,29.3,0.0,-29.9,12456,,3089.6,21319,4f93b44
+opa_slice,first,3_place,29.3,0.0,-29.9,12456,,3089.6,21319,6a0d736
 opa_slice,sram_south,3_place,33.9,0.0,-29.7,916,,3080.8,21172,4f93b44
 opa_slice,sram_strip,3_place,22.4,0.0,-30.1,4058,,3083.3,21256,4f93b44
-opa_slice,sram_south_pins,3_place,31.6,0.0,-30.0,825,,3081.4,21178,4f93b44
+opa_slice,sram_south_pins,3_place,31.6,0.0,-30.0,825,,3081.4,21178,7278bad
