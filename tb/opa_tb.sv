@@ -875,9 +875,11 @@ module opa_tb;
 
     // A code in every stream
     if (accept_cycle_q.size() == 0) begin
-      if (!cut_pending) begin
-        fail($sformatf("drive codes at core cycle %0d with no update in progress (index %0d, core_rst_n %0d, last fell at cycle %0d)",
-                       core_cycle, drv_index[6:0], core_rst_n, fall_cycle));
+      if (!cut_pending && core_cycle - fall_cycle <= 2 * DRIVE_STOP_LIMIT) begin
+        fail($sformatf("drv_valid is still 1 at core_clk edge %0d after core_rst_n fell (element %0d, core cycle %0d), past the limit of %0d cycles",
+                       core_cycle - fall_cycle, drv_index[6:0], core_cycle, DRIVE_STOP_LIMIT));
+      end else if (!cut_pending) begin
+        fail($sformatf("drive codes at core cycle %0d with no update in progress (index %0d)", core_cycle, drv_index[6:0]));
       end
       return;
     end
@@ -2031,17 +2033,25 @@ module opa_tb;
     host_write(SCRATCH_ADDRESS, random_word() | 32'h1);
     wait_command_ready();
 
-    $display("core reset: in mid-update with cmd_valid held through the reset");
     stream_stop = 1'b0;
     fork
       run_stream(-1);
     join_none
-    wait_completions(2);
-    core_step(random_between(20, 300));
-    fork
-      core_reset_at_random_phase(random_between(CORE_RESET_CYCLES, 40));
-      host_during_core_reset();
-    join
+    for (int phase = 0; phase < ELEMENT_CYCLES; phase++) begin
+      $display("core reset: in mid-update, %0d cycles after a drive code, with cmd_valid held through the reset", phase);
+      wait_completions(2);
+      core_step(random_between(20, 300));
+      while (drv_valid != 8'hFF) begin
+        core_step();
+      end
+
+      // Fall in the cycle that starts phase edges after the code was launched
+      #((phase + random_between(300, 950) / 1000.0) * core_period - core_drive_delay);
+      fork
+        core_reset_hold(phase == 0 ? CORE_RESET_CYCLES : random_between(CORE_RESET_CYCLES, 40));
+        host_during_core_reset();
+      join
+    end
     wait_completions(3);
     stream_stop = 1'b1;
     wait (!stream_running);
@@ -2501,6 +2511,9 @@ module opa_tb;
     end
     tests_start = 1'b1;
     wait (test_done);
+    if (updates_checked > 0 && test_name != "workload") begin
+      $display("FIGURE update_latency_cycles %0d", latency_max);
+    end
     core_step(8);
     $display("opa_tb: %0d updates checked (%0d element groups against host writes in flight), %0d host transfers, %0d receive samples",
              updates_checked, field_updates, transfer_total, receive_out_count);
