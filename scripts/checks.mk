@@ -12,12 +12,18 @@ TOP_FLOORPLAN_DB ?= build/opa_top/2_floorplan.odb
 TOP_EARLY_INPUT ?= build/opa_top/1_synth.v
 
 # Checks of the RTL and testbench at each level
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: check-signoff-function check-early check-floorplan check-floorplan-faults check-model
+.PHONY: check-signoff-function check-signoff-function-slice check-signoff-function-top
+.PHONY: check-early check-floorplan check-floorplan-faults check-model
 
-check-signoff-function:
+# Run the two levels apart, so that make -j can overlap their simulator builds
+check-signoff-function: check-signoff-function-slice check-signoff-function-top
+
+check-signoff-function-slice:
 	$(SIGNOFF) run signoff/opa_slice.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(CHECK_OUT)/opa_slice.function
+
+check-signoff-function-top:
 	$(SIGNOFF) run signoff/opa_top.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(CHECK_OUT)/opa_top.function
 
 check-early: $(SLICE_PLACED_DB) $(TOP_EARLY_INPUT)
