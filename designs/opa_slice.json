@@ -44,11 +44,21 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 25,
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=single",
+      "+test=host_traffic",
+      "+test=host_traffic +seed=2",
+      "+test=regmap",
+      "+test=core_reset",
+      "+test=host_reset",
+      "+test=reset_sweep",
+      "+test=reset_sweep +seed=2",
+      "+test=receive",
+      "+test=vectors"
     ]
   },
   "spec": "doc/slice_interface.rst",
