@@ -374,7 +374,7 @@ module opa_tb;
                      key[17] ? (key >> 2) & 1 : (key >> 2) & 7);
   endfunction
 
-  // Update the reference with a write that every after_access update sees
+  // Update the reference with a write that every later update sees
   function automatic void apply_write(write_record_t record);
     int element;
     for (int s = 0; s < SLICES; s++) begin
@@ -1696,6 +1696,8 @@ module opa_tb;
     host_check(STATUS_ADDRESS);
     wait_idle();
     expect_idle_status();
+    $display("single: codes %0d (full scale), %0d (negative power), %0d and %0d (array ends), %0d (ceiling 1000), %0d (ceiling 0), %0d (scale 0)",
+             observed[300], observed[384], observed[0], observed[1023], observed[638], observed[640], observed[641]);
 
     $display("single: a one-cycle cmd_valid while cmd_ready is 0");
     offer_command(next_command());
@@ -2487,7 +2489,7 @@ module opa_tb;
     end
     random_state = name_hash(test_name) ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
     host_phase = random_below(4000) / 1000.0;
-    watchdog_us = test_name == "vectors" ? 1500.0 : 800.0;
+    watchdog_us = test_name == "vectors" ? 600.0 : 200.0;
     $display("opa_tb: test %s, seed %0d, core_clk %0.3f ns, hclk %0.1f ns from %0.3f ns", test_name, seed, core_period, HCLK_PERIOD,
              host_phase);
     foreach (observed[e]) begin
