@@ -26,16 +26,26 @@ tapcell \
 # beside a macro get none by default, yet cells may still be placed there.
 set block [ord::get_db_block]
 set tap_master [[ord::get_db] findMaster $floorplan(tap_cell)]
-set rows_tapped [dict create]
+set taps [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $floorplan(tap_cell)} {
-    dict set rows_tapped [[$inst getBBox] yMin] 1
+  if {[$inst getMaster] eq $tap_master} {
+    set tap [$inst getBBox]
+    dict lappend taps [$tap yMin] [list [$tap xMin] [$tap xMax]]
   }
 }
 set added 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[dict exists $rows_tapped [$box yMin]]} {
+  set tapped 0
+  if {[dict exists $taps [$box yMin]]} {
+    foreach span [dict get $taps [$box yMin]] {
+      if {[lindex $span 0] >= [$box xMin] && [lindex $span 1] <= [$box xMax]} {
+        set tapped 1
+        break
+      }
+    }
+  }
+  if {$tapped} {
     continue
   }
   set tap [odb::dbInst_create $block $tap_master TAP_ROW_[incr added]]

@@ -59,23 +59,21 @@ proc save_checkpoint {name} {
 
 # Count cells by kind and threshold flavour, and the SLVT share
 proc report_cells {stage} {
-  global out design
-  set block [ord::get_db_block]
-  set counts [dict create]
+  global out
+  set counts [dict create cells 0 flops 0 clock_gates 0 macros 0 physical 0 vt_L 0 vt_R 0 vt_SL 0]
   set area 0.0
-  set cells 0
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     if {[$master isBlock]} {
       dict incr counts macros
       continue
     }
-    if {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
       dict incr counts physical
       continue
     }
-    incr cells
+    dict incr counts cells
     set area [expr {$area + [$master getWidth] * [$master getHeight] / 1.0e6}]
     regexp {_ASAP7_75t_([A-Z]+)$} $name -> flavour
     dict incr counts vt_$flavour
@@ -86,25 +84,21 @@ proc report_cells {stage} {
       dict incr counts clock_gates
     }
   }
-  set slvt [expr {[dict exists $counts vt_SL] ? [dict get $counts vt_SL] : 0}]
-  set lines [list \
-    "stage $stage" \
-    "cells $cells" \
-    "cell_area_um2 [format %.1f $area]" \
-    "flops [expr {[dict exists $counts flops] ? [dict get $counts flops] : 0}]" \
-    "clock_gates [expr {[dict exists $counts clock_gates] ? [dict get $counts clock_gates] : 0}]" \
-    "macros [expr {[dict exists $counts macros] ? [dict get $counts macros] : 0}]" \
-    "physical [expr {[dict exists $counts physical] ? [dict get $counts physical] : 0}]"]
-  foreach flavour {L R SL} {
-    set count [expr {[dict exists $counts vt_$flavour] ? [dict get $counts vt_$flavour] : 0}]
-    lappend lines "vt_${flavour} $count"
+  set cells [dict get $counts cells]
+  set share [expr {$cells ? double([dict get $counts vt_SL]) / $cells : 0}]
+  set lines [list "stage $stage"]
+  dict for {key value} $counts {
+    lappend lines "$key $value"
+    if {$key eq "cells"} {
+      lappend lines "cell_area_um2 [format %.1f $area]"
+    }
   }
-  lappend lines "slvt_share [format %.3f [expr {$cells ? double($slvt) / $cells : 0}]]"
+  lappend lines "slvt_share [format %.3f $share]"
   set channel [open $out/reports/${stage}_cells.txt w]
   puts $channel [join $lines \n]
   close $channel
   puts "cells: [join $lines {, }]"
-  return [expr {$cells ? double($slvt) / $cells : 0}]
+  return $share
 }
 
 # Fail on a macro that is unplaced, off the manufacturing grid, outside the
@@ -113,9 +107,12 @@ proc check_macros {} {
   set block [ord::get_db_block]
   set grid [[ord::get_db_tech] getManufacturingGrid]
   set core [$block getCoreArea]
-  set macros [lmap inst [$block getInsts] {
-    expr {[[$inst getMaster] isBlock] ? $inst : [continue]}
-  }]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
   set faults {}
   foreach inst $macros {
     set name [$inst getName]
