@@ -53,7 +53,7 @@ $(1)_OUT := $(3)
 $(1)_DESIGN := $$(call setting,$(2),design(file))
 $(1)_RTL := $$(shell jq -r '.files[]' $$($(1)_DESIGN))
 $(1)_SDC := $$(call setting,$(2),timing(sdc))
-$(1)_ENV := FLOW_CONFIG=$$($(1)_CFG) FLOW_OUT=$(3) FLOW_THREADS=$(THREADS) FLOW_SDC= FLOW_RTL=
+$(1)_ENV := FLOW_CONFIG=$$($(1)_CFG) FLOW_OUT=$(3) FLOW_THREADS=$(THREADS) FLOW_SDC=
 $(1)_COMMON := $$($(1)_CFG) $$($(1)_DESIGN) $$($(1)_SDC) flow/scripts/platform.tcl flow/scripts/load.tcl
 
 $(3)/stamps/synth: STAMP_EXTRA := $(5)

@@ -9,11 +9,7 @@ set top $design(name)
 set out $::env(FLOW_OUT)
 file mkdir $out/reports
 
-set rtl $design(rtl)
-if {[info exists ::env(FLOW_RTL)] && $::env(FLOW_RTL) ne ""} {
-  set rtl $::env(FLOW_RTL)
-}
-puts "synth: $top from [llength $rtl] files"
+puts "synth: $top from [llength $design(rtl)] files"
 
 # Read cells and macros as black boxes
 set cell_libs [kit_lib_files $design(vt) slow {}]
@@ -30,7 +26,7 @@ if {[info exists top_parameters]} {
     puts "synth: $name = $value"
   }
 }
-read_slang {*}$slang_args {*}$rtl
+read_slang {*}$slang_args {*}$design(rtl)
 setattr -unset init
 hierarchy -check -top $top
 yosys proc
