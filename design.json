@@ -75,7 +75,8 @@
   "model": "model/opa_model.py",
   "macros": [
     "fakeram7_64x256",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "opa_slice"
   ],
   "platform": "asap7",
   "flow": {

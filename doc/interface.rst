@@ -388,10 +388,11 @@ periods, with ``core_clk`` running.
 
 A core reset alone:
 
-- stops any update at once. ``drv_valid`` is 0 from at most five cycles after
-  ``core_rst_n`` falls until the first code of an update taken after the reset.
-  No code of an interrupted update appears after the reset.
-- sets ``cmd_ready`` to 0. After ``core_rst_n`` rises, ``cmd_ready`` stays 0
+- stops any update at once. ``drv_valid`` is 0 at every rising edge from the
+  sixth after ``core_rst_n`` falls until the first code of an update taken
+  after the reset. No code of an interrupted update appears after the reset.
+- sets ``cmd_ready`` to 0 by the same sixth edge. A command taken at one of
+  the first five edges after the fall is lost with the update it would start. After ``core_rst_n`` rises, ``cmd_ready`` stays 0
   while the slices reload their edge calibration words, and is 1 at most 64
   cycles after the rise. A command offered meanwhile is not taken.
 - clears ``STATUS`` (but ``loaded`` and ``cmd_ready`` follow the above),

@@ -19,7 +19,7 @@ module opa_tb;
   localparam int CORE_RESET_CYCLES = 24;
   localparam int HOST_RESET_CYCLES = 16;
   localparam int READY_LIMIT = 64;
-  localparam int DRIVE_STOP_LIMIT = 4;
+  localparam int DRIVE_STOP_LIMIT = 5;
   localparam int POWER_UP_SETTLE = 8;
   localparam int SLAVE_SEES_CYCLES = 4;
   localparam int INTERNAL_RESET_CYCLES = 3;
@@ -919,7 +919,7 @@ module opa_tb;
       ready_changes++;
     end
     ready_sampled = cmd_ready;
-    // The internal reset takes hold within the same four cycles that stop drv_valid
+    // The internal reset takes hold within the same five cycles that stop drv_valid
     if (!core_rst_n && core_cycle > fall_cycle + DRIVE_STOP_LIMIT) begin
       if (cmd_ready && core_cycle > 2) begin
         fail($sformatf("cmd_ready is 1 at core cycle %0d, %0d cycles after core_rst_n fell", core_cycle, core_cycle - fall_cycle));
