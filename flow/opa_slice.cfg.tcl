@@ -51,6 +51,7 @@ set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 set place(routing_layers) {M2 M5}
 set place(clock_layers) {M4 M5}
 set place(max_slvt_share) 0.32
+set place(constant_ports) {scan_en scan_mode}
 set place(setup_margin_ps) 0
 
 # Views

@@ -67,8 +67,9 @@ its default of 5, and the update interval of 384 cycles stands. The run at
 five lanes gives the same netlist, byte for byte, and the same placed counts
 as the slice flow's own run. The trial used the first slice floorplan, with
 the matrix SRAMs in the middle of the east edge. With the SRAMs in the
-south-east corner (see the record of the slice's SRAM position), the same
-netlist places at 21,178 cells, which changes no ranking.
+south-east corner (see the record of the slice's SRAM position) and buffer
+trees on the scan enable and scan mode nets, which the trial left unbuffered,
+the same netlist places at 21,320 cells. Neither change moves the ranking.
 
 A lane costs about 1,270 placed cells from three to five lanes and about 1,190
 from five to eight. Placement adds 468 port buffers and a few repair buffers

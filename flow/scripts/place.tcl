@@ -7,9 +7,16 @@ set_routing_layers -signal [join $place(routing_layers) -] -clock [join $place(c
 set_dont_use $place(dont_use)
 estimate_parasitics -placement
 
-# Buffer the ports, then repair slew, capacitance and fanout
+# Buffer the ports, then repair slew, capacitance and fanout. The functional
+# SDC holds the scan ports constant, and repair_design skips constant nets,
+# which would leave every SE pin on one unbuffered net. Lift the case
+# analysis for the repair and read the SDC again after it.
 buffer_ports -inputs -outputs
+foreach port $place(constant_ports) {
+  unset_case_analysis [get_ports $port]
+}
 repair_design
+read_constraints
 
 # Repair setup at the slow corner
 repair_timing -setup -setup_margin $place(setup_margin_ps)
@@ -30,6 +37,8 @@ check_macros
 
 estimate_parasitics -placement
 report_timing_summary 3_place
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/3_place_electrical.txt
+puts "electrical: [expr {[file size $out/reports/3_place_electrical.txt] ? {violations, see reports/3_place_electrical.txt} : {no slew, capacitance or fanout violation}}]"
 set slvt_share [report_cells 3_place]
 puts [format "vt: SLVT share %.1f%% against at most %.0f%%" [expr {100 * $slvt_share}] [expr {100 * $place(max_slvt_share)}]]
 if {$slvt_share > $place(max_slvt_share)} {
