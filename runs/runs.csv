@@ -7,3 +7,4 @@ opa_slice,first,3_place,29.3,0.0,-29.9,12456,,3089.6,21319,6a0d736
 opa_slice,sram_south,3_place,33.9,0.0,-29.7,916,,3080.8,21172,4f93b44
 opa_slice,sram_strip,3_place,22.4,0.0,-30.1,4058,,3083.3,21256,4f93b44
 opa_slice,sram_south_pins,3_place,31.6,0.0,-30.0,825,,3081.4,21178,7278bad
+opa_slice,scan_enable_tree,3_place,31.6,0.0,-30.0,,,3127.0,21320,124511b
