@@ -330,7 +330,7 @@ The AHB-Lite slave decodes ``ahb_haddr[19:0]``. Every access is a 32-bit word
      - offset ``[15]`` broadcast, ``[14:12]`` slice, ``[11:5]`` element ``j``, ``[2]`` word; ``[4:3]`` must be 0
 
 An update is complete when its last drive code appears. ``STATUS`` and
-``UPDATE_COUNT`` change in the cycle after that code.
+``UPDATE_COUNT`` change two cycles after that code.
 
 A write with the broadcast bit set writes the same word in all eight slices
 (the slice field is ignored). A read with the broadcast bit set ends with an

@@ -85,8 +85,16 @@ module opa_sequencer #(
     seq_base <= base_stage;
   end
 
-  // Spot the last drive code of an update on slice 0
-  assign update_done = first_drv_valid & (&first_drv_index);
+  // Spot the last drive code of an update on slice 0. The flag is registered
+  // once on its way up, because slice 0's drive-code pins are at the south
+  // edge, a slice height away from this logic.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      update_done <= 1'b0;
+    end else begin
+      update_done <= first_drv_valid & (&first_drv_index);
+    end
+  end
 
   // Count updates in flight
   always_ff @(posedge clk) begin
