@@ -11,6 +11,9 @@ SLICE_PLACED_DB ?= build/opa_slice/3_place.odb
 TOP_FLOORPLAN_DB ?= build/opa_top/2_floorplan.odb
 TOP_EARLY_INPUT ?= build/opa_top/1_synth.v
 
+# Slice views that the top's configuration names at every corner
+SLICE_VIEWS ?= $(addprefix build/opa_slice/views/,opa_slice.lef opa_slice_slow.lib opa_slice_typical.lib opa_slice_fast.lib)
+
 # Checks of the RTL and testbench at each level
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 
@@ -26,7 +29,7 @@ check-signoff-function-slice:
 check-signoff-function-top:
 	$(SIGNOFF) run signoff/opa_top.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(CHECK_OUT)/opa_top.function
 
-check-early: $(SLICE_PLACED_DB) $(TOP_EARLY_INPUT)
+check-early: $(SLICE_PLACED_DB) $(SLICE_VIEWS) $(TOP_EARLY_INPUT)
 	$(SIGNOFF) run signoff/opa_slice.toml --early $(SLICE_PLACED_DB) -j $(SIGNOFF_JOBS) --out $(CHECK_OUT)/opa_slice.early
 	$(SIGNOFF) run signoff/opa_top.toml --early $(TOP_EARLY_INPUT) -j $(SIGNOFF_JOBS) --out $(CHECK_OUT)/opa_top.early
 
