@@ -25,6 +25,7 @@ set slice(views) [expr {[info exists ::env(OPA_SLICE_VIEWS)] ? $::env(OPA_SLICE_
 set slice(lef) $slice(views)/opa_slice.lef
 set slice(lib,slow) $slice(views)/opa_slice_slow.lib
 set slice(lib,fast) $slice(views)/opa_slice_fast.lib
+set slice(gds) build/opa_slice/final.gds
 
 # Timing
 set timing(sdc) {flow/opa_top.func.sdc}
@@ -83,6 +84,8 @@ set pdn(M6_M7_cut_pitch) {0.34 0.08}
 set scan(swap) 1
 set scan(enable_port) scan_en
 set scan(exclude) {*.first_stage* *.second_stage* u_core_reset_sync.*}
+# Chains 0 to 7 run through the slices in the RTL; the top stitches its own two.
+set scan(top_chains) {{index 8 clock core_clk} {index 9 clock hclk}}
 
 # Receive stages
 set receive(stages) {u_rx_stage_0 u_rx_stage_1}
@@ -98,3 +101,27 @@ set place(slew_margin_pct) 20
 set place(cap_margin_pct) 10
 set place(setup_margin_ps) 0
 set place(max_slvt_share) 0.32
+
+# Clock trees
+set cts(wire_layer) M5
+set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts(root_buffer) BUFx16f_ASAP7_75t_L
+set cts(setup_margin_ps) 10
+set cts(hold_margin_ps) 15
+
+# Routing
+set route(layers) {M2 M7}
+set route(clock_layers) {M4 M7}
+set route(adjustment) 0.25
+set route(congestion_iterations) 50
+set route(setup_margin_ps) 10
+set route(hold_margin_ps) 10
+set route(end_iteration) 64
+
+# Fill, every row in the flavour of its cells
+set final(fill_cells) {}
+foreach tag {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend final(fill_cells) ${cell}_ASAP7_75t_$tag
+  }
+}

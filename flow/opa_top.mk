@@ -11,6 +11,16 @@ TOP_SLICE_LEF := $(call setting,opa_top,slice(lef))
 TOP_SLICE_LIBS := $(call setting,opa_top,slice(lib,slow)) $(call setting,opa_top,slice(lib,fast))
 TOP_COMMON := $(TOP_CFG) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIBS) flow/scripts/platform.tcl \
   flow/top/libraries.tcl flow/top/timing_setup.tcl
+TOP_SLICE_GDS := $(call setting,opa_top,slice(gds))
+
+# Detailed routing is the one stage that takes more threads
+TOP_ROUTE_THREADS ?= 8
+
+# Layout files that the GDS is streamed with
+TOP_KIT := $(FLOW_HOME)/platforms/asap7
+TOP_STREAM_LEFS := $(TOP_KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,L R SL,$(TOP_KIT)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(TOP_SLICE_LEF)
+TOP_STREAM_GDS := $(foreach tag,L R SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) $(TOP_SLICE_GDS)
 
 # Stage rules of one revision: $(call top_run,RUN,OUT,REVISION)
 define top_run
@@ -34,16 +44,52 @@ $(2)/stamps/2_floorplan: $(2)/1_synth.v $(2)/scan_exclude.txt $(TOP_COMMON) scri
 	$$(stamp)
 
 $(2)/stamps/3_place: $(2)/2_floorplan.odb $(TOP_COMMON) \
-  flow/top/place.tcl flow/top/rx_stages.tcl flow/top/rx_report.tcl FORCE
+  flow/top/place.tcl flow/top/rx_stages.tcl flow/top/rx_report.tcl flow/top/scan_stitch.tcl FORCE
 	$$(stamp)
 
-$(2)/2_floorplan.odb $(2)/3_place.odb: $(2)/%.odb: $(2)/stamps/%
+$(2)/stamps/4_cts: $(2)/3_place.odb $(TOP_COMMON) flow/top/cts.tcl flow/top/clock_report.tcl FORCE
+	$$(stamp)
+
+$(2)/stamps/5_grt: $(2)/4_cts.odb $(TOP_COMMON) flow/top/grt.tcl FORCE
+	$$(stamp)
+
+$(2)/stamps/6_route: STAMP_EXTRA += , detailed routing on $(TOP_ROUTE_THREADS) threads
+$(2)/stamps/6_route: $(2)/5_grt.odb $(TOP_COMMON) flow/top/route.tcl FORCE
+	$$(stamp)
+
+$(2)/stamps/7_final: $(2)/6_route.odb $(TOP_COMMON) flow/top/final.tcl flow/top/clock_report.tcl FORCE
+	$$(stamp)
+
+$(2)/2_floorplan.odb $(2)/3_place.odb $(2)/4_cts.odb $(2)/5_grt.odb $(2)/6_route.odb: $(2)/%.odb: $(2)/stamps/%
 	@mkdir -p $(2)/logs
 	@echo "make: $(1) $$*"
 	@start=$$$$SECONDS; \
-	env $$($(1)_ENV) $$(OPENROAD) flow/top/$$(word 2,$$(subst _, ,$$*)).tcl 2>&1 \
+	env $$($(1)_ENV) FLOW_ROUTE_THREADS=$(TOP_ROUTE_THREADS) $$(OPENROAD) flow/top/$$(word 2,$$(subst _, ,$$*)).tcl 2>&1 \
 	  | tee $(2)/logs/$$*.log | $$(PROGRESS); \
 	echo "make: $(1) $$* took $$$$((SECONDS - start)) s" | tee -a $(2)/logs/$$*.log
+
+# Final database, DEF and netlist, timed with extracted parasitics
+$(2)/final.odb: $(2)/stamps/7_final
+	@mkdir -p $(2)/logs
+	@echo "make: $(1) final"
+	@start=$$$$SECONDS; \
+	env $$($(1)_ENV) $$(OPENROAD) flow/top/final.tcl 2>&1 | tee $(2)/logs/7_final.log | $$(PROGRESS); \
+	echo "make: $(1) final took $$$$((SECONDS - start)) s" | tee -a $(2)/logs/7_final.log
+$(2)/final.def $(2)/final.v: $(2)/final.odb
+
+# GDS, with the kit's cells and the slices as instances of their own layouts
+# The LEF paths in the technology file count from the DEF's folder.
+$(2)/stamps/gds: $(2)/final.def $(TOP_STREAM_LEFS) $(TOP_STREAM_GDS) FORCE
+	$$(stamp)
+
+$(2)/final.gds: $(2)/stamps/gds
+	@echo "make: $(1) GDS"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_KIT)/KLayout/asap7.lyt \
+	  --output $(2)/klayout.lyt --lef-files $(TOP_STREAM_LEFS) --reference-dir $(2)
+	@klayout -zz -rd design_name=opa_top -rd in_def=$(2)/final.def -rd in_files="$(TOP_STREAM_GDS)" \
+	  -rd seal_file="" -rd out_file=$$@ -rd tech_file=$(2)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(2)/logs/6_gds.log | grep -E '^\[(ERROR|WARNING)\]' || true
+	@if grep -q '^\[ERROR\]' $(2)/logs/6_gds.log; then rm -f $$@; echo "make: $(1) GDS failed"; exit 1; fi
 endef
 
 $(eval $(call top_run,opa_top,build/opa_top,1))
@@ -59,10 +105,16 @@ doc/layout_top.png: build/opa_top/stamps/picture
 	  --highlight "u_rx_stage_0.*=receive stage 0" --highlight "u_rx_stage_1.*=receive stage 1" \
 	  --mark "$$(awk '$$1 == "second_north_edge" {print $$2}' build/opa_top/reports/floorplan.txt)=second revision north edge"
 
-.PHONY: top-synth top-floorplan top-place top-picture top-rev2-floorplan top-rev2-place ci-top clean-top
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-picture
+.PHONY: top-rev2-floorplan top-rev2-place ci-top clean-top
 top-synth: build/opa_top/1_synth.v
 top-floorplan: build/opa_top/2_floorplan.odb
 top-place: build/opa_top/3_place.odb
+top-cts: build/opa_top/4_cts.odb
+top-grt: build/opa_top/5_grt.odb
+top-route: build/opa_top/6_route.odb
+top-final: build/opa_top/final.odb
+top-gds: build/opa_top/final.gds
 top-picture: doc/layout_top.png
 top-rev2-floorplan: build/opa_top_rev2/2_floorplan.odb
 top-rev2-place: build/opa_top_rev2/3_place.odb
@@ -76,4 +128,23 @@ ci: ci-top
 
 clean-top:
 	rm -rf $(foreach out,build/opa_top build/opa_top_rev2,$(out)/stamps $(out)/logs $(out)/reports \
-	  $(out)/1_synth.v $(out)/scan_exclude.txt $(out)/2_floorplan.odb $(out)/3_place.odb)
+	  $(out)/1_synth.v $(out)/scan_exclude.txt $(out)/2_floorplan.odb $(out)/3_place.odb \
+	  $(out)/4_cts.odb $(out)/5_grt.odb $(out)/6_route.odb $(out)/maze.log $(out)/klayout.lyt \
+	  $(out)/final.odb $(out)/final.def $(out)/final.v $(out)/final.gds)
+
+# Scan shift simulation of the top's own chains
+TOP_SCAN_SIM = $(PYTHON_EXE) scripts/scan_shift_sim_top.py --netlist build/opa_top/final.v \
+  --chains build/opa_top/reports/scan_chains.txt --slice-lib $(OPA_SLICE_VIEWS)/opa_slice_typical.lib
+
+.PHONY: check-scan-top check-scan-top-faults
+check-scan-top: build/opa_top/final.v
+	$(TOP_SCAN_SIM) --out build/own_checks/scan_shift_top
+
+# Cut each chain in its middle and expect the simulation to fail
+check-scan-top-faults: build/opa_top/final.v
+	@for chain in 8 9; do \
+	  if $(TOP_SCAN_SIM) --break-chain $$chain --out build/own_checks/scan_shift_top_break_$$chain; then \
+	    echo "check-scan-top-faults: chain $$chain was cut and the simulation still passed"; exit 1; \
+	  fi; \
+	  echo "check-scan-top-faults: chain $$chain was cut and the simulation failed"; \
+	done

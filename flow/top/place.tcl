@@ -19,6 +19,10 @@ source flow/top/rx_stages.tcl
 # Place globally
 set_routing_layers -signal [join $place(routing_layers) -] -clock [join $place(clock_layers) -]
 global_placement -density $place(density) -timing_driven -skip_io
+
+# Stitch the top's scan chains
+source flow/top/scan_stitch.tcl
+
 estimate_parasitics -placement
 set corner $timing(report_corner)
 puts [format "place: after global placement, %s corner setup WNS %.1f ps, TNS %.1f ps" $corner \

@@ -1,0 +1,61 @@
+# Clock tree report
+
+# Read the slice's insertion delay at a corner from its Liberty view
+proc slice_insertion_ps {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set values {}
+  foreach kind {min max} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;.*?cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+      error "clock_report: $path has no ${kind}_clock_tree_path arc"
+    }
+    lappend values $value
+  }
+  return $values
+}
+
+# Summarize a list of numbers
+proc spread {values} {
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  return [list [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+}
+
+report_clock_skew -setup -digits 1
+report_clock_latency -digits 1
+
+# Compare the top's registers with the slices' own registers
+set slice_names [::clock_arrival::macros]
+set latencies [::clock_arrival::latencies]
+set record [open $out/reports/${clock_stage}_clocks.txt w]
+foreach clock_name [lsort [dict keys $latencies]] {
+  foreach scene $timing(corners) {
+    set top {}
+    set slices {}
+    dict for {pin corners} [dict get $latencies $clock_name] {
+      if {![dict exists $corners $scene]} {
+        continue
+      }
+      set time [expr {[dict get $corners $scene] * 1e12}]
+      if {[[[$pin instance] cell] name] in $slice_names} {
+        lappend slices $time
+      } else {
+        lappend top $time
+      }
+    }
+    lassign [spread $top] low mean high
+    set line [format "clock %s corner %s registers %d insertion_ps %.1f min_ps %.1f max_ps %.1f skew_ps %.1f" \
+      $clock_name $scene [llength $top] $mean $low $high [expr {$high - $low}]]
+    if {[llength $slices] > 0} {
+      lassign [slice_insertion_ps $slice(lib,$scene)] inner_min inner_max
+      set inner [expr {($inner_min + $inner_max) / 2.0}]
+      lassign [spread $slices] slice_low slice_mean slice_high
+      append line [format " slice_pins_ps %.1f to %.1f slice_inner_ps %.1f slice_registers_ps %.1f top_minus_slices_ps %.1f" \
+        $slice_low $slice_high $inner [expr {$slice_mean + $inner}] [expr {$mean - $slice_mean - $inner}]]
+    }
+    puts "clock_report: $line"
+    puts $record $line
+  }
+}
+close $record

@@ -1,0 +1,71 @@
+# Top clock trees
+
+source flow/top/libraries.tcl
+read_db $out/3_place.odb
+source flow/top/timing_setup.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set corner $timing(report_corner)
+
+# Set the clock wire model
+# The platform's clock model has M5's capacitance at 51 ohm/um; the trees run
+# on M5 and above, at 19 ohm/um.
+set_wire_rc -clock -layer $cts(wire_layer)
+set_routing_layers -signal [join $place(routing_layers) -] -clock [join $place(clock_layers) -]
+
+# Build both trees
+# The builder balances each slice's clock pin by the insertion delay in the
+# slice's Liberty view, so that the top's registers are clocked with the
+# slices' own registers.
+clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) -sink_clustering_enable -repair_clock_nets
+
+# Time with the built trees
+# The port budgets move to the mean register arrival once the SDC is read again.
+set ::clock_tree_built 1
+source flow/top/timing_setup.tcl
+set_wire_rc -clock -layer $cts(wire_layer)
+estimate_parasitics -placement
+puts [format "cts: after the trees, %s corner setup WNS %.1f ps, TNS %.1f ps, %s corner hold WNS %.1f ps" \
+  $corner [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+  $timing(hold_corner) [sta::worst_slack -corner $timing(hold_corner) -min]]
+
+# Legalize the clock buffers
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup, then hold at both corners
+repair_timing -setup -setup_margin $cts(setup_margin_ps) -repair_tns 100
+repair_timing -hold -hold_margin $cts(hold_margin_ps) -setup_margin $cts(setup_margin_ps)
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the trees
+set clock_stage 4_cts
+source flow/top/clock_report.tcl
+
+# Report timing at both corners
+set wns [sta::worst_slack -corner $corner -max]
+set tns [sta::total_negative_slack -corner $corner -max]
+set fast_wns [sta::worst_slack -corner $timing(hold_corner) -max]
+set hold [sta::worst_slack -corner $timing(hold_corner) -min]
+set slow_hold [sta::worst_slack -corner $corner -min]
+puts [format "cts: after repair, setup WNS %.1f ps at %s and %.1f ps at %s, TNS %.1f ps, hold WNS %.1f ps at %s and %.1f ps at %s" \
+  $wns $corner $fast_wns $timing(hold_corner) $tns $hold $timing(hold_corner) $slow_hold $corner]
+report_checks -path_delay max -corner $corner -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $out/reports/4_cts_setup.txt
+report_checks -path_delay min -corner $timing(hold_corner) -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $out/reports/4_cts_hold.txt
+report_design_area
+
+set record [open $out/reports/4_cts.txt w]
+puts $record [format "setup_wns_ps %.1f\nsetup_tns_ps %.1f\nfast_setup_wns_ps %.1f\nhold_wns_ps %.1f\nslow_hold_wns_ps %.1f" \
+  $wns $tns $fast_wns $hold $slow_hold]
+close $record
+
+write_db $out/4_cts.odb
+puts "cts: wrote $out/4_cts.odb"
