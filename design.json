@@ -68,7 +68,8 @@
       "+test=reset_sweep",
       "+test=reset_sweep +seed=2",
       "+test=receive",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=power_up +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/interface.rst",

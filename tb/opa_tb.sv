@@ -993,6 +993,7 @@ module opa_tb;
     longint ready_changes;
     bit ready;
     bit pending;
+    int queued;
     bit in_reset;
     bit recovering;
     longint count;
@@ -1010,6 +1011,7 @@ module opa_tb;
     now.ready_changes = ready_changes;
     now.ready = ready_sampled;
     now.pending = accept_cycle_q.size() > 0;
+    now.queued = accept_cycle_q.size();
     now.in_reset = !core_rst_n;
     now.recovering = ready_recovering;
     now.count = count_since_reset;
@@ -1045,6 +1047,12 @@ module opa_tb;
     end
     if (before_access.accepts == after_access.accepts && before_access.completes == after_access.completes && value[0] != before_access.pending) begin
       fail($sformatf("STATUS %08x has busy %0d, expected %0d", value, value[0], before_access.pending));
+    end
+
+    // An update that was running before the access and had not ended after it keeps busy set throughout
+    if (after_access.completes - before_access.completes < before_access.queued && !value[0]) begin
+      fail($sformatf("STATUS %08x has busy 0 while %0d of %0d updates taken before the read were still running", value,
+                     before_access.queued - (after_access.completes - before_access.completes), before_access.queued));
     end
     if (before_access.ready_changes == after_access.ready_changes && value[1] != before_access.ready) begin
       fail($sformatf("STATUS %08x has cmd_ready %0d while the port is %0d", value, value[1], before_access.ready));
@@ -1581,6 +1589,7 @@ module opa_tb;
 
   task automatic test_workload();
     realtime start_time;
+    longint taken_before;
     load_memory();
     receive_mode = RECEIVE_RANDOM;
     wait_command_ready();
@@ -1594,6 +1603,16 @@ module opa_tb;
           host_check(STATUS_ADDRESS);
           host_check(COUNT_ADDRESS);
           core_step(random_between(100, 600));
+        end
+
+        // Read STATUS while the previous update finishes, when two updates are in flight
+        $display("workload: STATUS read right after each of four acceptances");
+        for (int n = 0; n < 4 && stream_running; n++) begin
+          taken_before = accept_total;
+          wait (accept_total != taken_before || !stream_running);
+          if (stream_running) begin
+            host_check(STATUS_ADDRESS);
+          end
         end
       end
     join
@@ -2382,6 +2401,52 @@ module opa_tb;
     check_registers();
   endtask
 
+  // Update over the memories' power-up contents
+  // The run's +verilator+rand+reset+2 gives the SRAMs and the slices' edge buffers independent random start values, so that
+  // the first update shows whether the slices loaded their buffers from the calibration SRAM.
+  task automatic test_power_up();
+    logic [31:0] value;
+    logic [31:0] first_word;
+    bit uniform;
+    int element;
+
+    // Leave every edge calibration word as it powered up, so that only the slices' own load fills their buffers
+    $display("power-up: broadcast rows and inner calibration words, edge calibration words left untouched");
+    for (int j = 0; j < SLICE_ELEMENTS; j++) begin
+      write_row(0, j, random_row(), 1'b1);
+      if (j > REACH && j < SLICE_ELEMENTS - REACH) begin
+        write_calibration(0, j, random_calibration(), 1'b1);
+      end
+    end
+
+    $display("power-up: reading back the edge calibration words of every slice");
+    uniform = 1'b1;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int n = 0; n < 2 * REACH + 1; n++) begin
+        element = SLICE_ELEMENTS * s + edge_element(n);
+        host_read(calibration_address(s, edge_element(n), 0), value);
+        if (s == 0 && n == 0) begin
+          first_word = value;
+        end
+        uniform &= value == first_word;
+        offset[element] = int'(value[11:0]);
+        scale[element] = int'(value[31:16]);
+        host_read(calibration_address(s, edge_element(n), 1), value);
+        ceiling[element] = int'(value[15:0]);
+      end
+    end
+    if (uniform) begin
+      fail($sformatf("every edge calibration word powered up as %08x, so the run does not start from random contents", first_word));
+    end
+
+    $display("power-up: one command over the words as read");
+    wait_command_ready();
+    offer_command(next_command());
+    wait_idle();
+    expect_idle_status();
+    check_registers();
+  endtask
+
   // Each test in a process of its own keeps every generated coroutine small
   bit tests_start = 1'b0;
   bit test_done = 1'b0;
@@ -2458,6 +2523,14 @@ module opa_tb;
     end
   end
 
+  initial begin
+    wait (tests_start);
+    if (test_name == "power_up") begin
+      test_power_up();
+      test_done = 1'b1;
+    end
+  end
+
   // Power-up
   task automatic power_up();
     host_step(HOST_RESET_CYCLES + 4);
@@ -2507,7 +2580,7 @@ module opa_tb;
     join_none
     power_up();
     if (!(test_name inside {"workload", "single", "host_traffic", "regmap", "core_reset", "host_reset", "reset_sweep", "receive",
-                            "vectors"})) begin
+                            "vectors", "power_up"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
