@@ -30,7 +30,7 @@ model = ["rtl/macros/fakeram7_128x64.sv"]
 [[macro]]
 name = "opa_slice"
 lef = "build/opa_slice/views/opa_slice.lef"
-gds = "build/opa_slice/views/opa_slice.gds"
+gds = "build/opa_slice/final.gds"
 lib = { slow = "build/opa_slice/views/opa_slice_slow.lib", typical = "build/opa_slice/views/opa_slice_typical.lib", fast = "build/opa_slice/views/opa_slice_fast.lib" }
 
 # Core reset
