@@ -32,8 +32,12 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
+# Threads of a stage: four, or eight for detailed routing
+stage_threads = $(if $(filter 5_route,$(1)),8,$(THREADS))
+
 # One OpenROAD stage: $(call openroad_stage,RUN,STAGE,SCRIPT,INPUTS)
 define openroad_stage
+$(if $(filter 5_route,$(2)),$$($(1)_OUT)/stamps/$(2): STAMP_EXTRA += threads $$(call stage_threads,$(2)))
 $$($(1)_OUT)/stamps/$(2): $(3) $(4) $$($(1)_COMMON) FORCE
 	$$(stamp)
 
@@ -41,7 +45,9 @@ $$($(1)_OUT)/$(2).odb: $$($(1)_OUT)/stamps/$(2)
 	@mkdir -p $$($(1)_OUT)/logs
 	@echo "make: $(1) $(2)"
 	@start=$$$$SECONDS; \
-	env $$($(1)_ENV) $$(OPENROAD) $(3) 2>&1 | tee $$($(1)_OUT)/logs/$(2).log | $$(PROGRESS); \
+	env $$($(1)_ENV) FLOW_THREADS=$$(call stage_threads,$(2)) \
+	  openroad -no_init -no_splash -threads $$(call stage_threads,$(2)) -exit $(3) 2>&1 \
+	  | tee $$($(1)_OUT)/logs/$(2).log | $$(PROGRESS); \
 	echo "make: $(1) $(2) took $$$$((SECONDS - start)) s" | tee -a $$($(1)_OUT)/logs/$(2).log
 endef
 
@@ -74,18 +80,24 @@ $$(eval $$(call openroad_stage,$(1),2_1_floorplan,flow/scripts/floorplan.tcl,$(3
 $$(eval $$(call openroad_stage,$(1),2_2_pdn,flow/scripts/pdn.tcl,$(3)/2_1_floorplan.odb $$(call setting,$(2),pdn(script))))
 $$(eval $$(call openroad_stage,$(1),2_floorplan,flow/scripts/pins.tcl,$(3)/2_2_pdn.odb $$(call setting,$(2),floorplan(pins_script))))
 $$(eval $$(call openroad_stage,$(1),3_1_global_place,flow/scripts/global_place.tcl,$(3)/2_floorplan.odb))
-$$(eval $$(call openroad_stage,$(1),3_place,flow/scripts/place.tcl,$(3)/3_1_global_place.odb))
+$$(eval $$(call openroad_stage,$(1),3_2_scan,flow/scripts/scan.tcl,$(3)/3_1_global_place.odb scripts/scan_stitch.tcl))
+$$(eval $$(call openroad_stage,$(1),3_place,flow/scripts/place.tcl,$(3)/3_2_scan.odb))
+$$(eval $$(call openroad_stage,$(1),4_1_cts,flow/scripts/cts.tcl,$(3)/3_place.odb))
+$$(eval $$(call openroad_stage,$(1),4_cts,flow/scripts/cts_repair.tcl,$(3)/4_1_cts.odb))
+$$(eval $$(call openroad_stage,$(1),5_1_global_route,flow/scripts/global_route.tcl,$(3)/4_cts.odb))
+$$(eval $$(call openroad_stage,$(1),5_route,flow/scripts/route.tcl,$(3)/5_1_global_route.odb))
+$$(eval $$(call openroad_stage,$(1),6_final,flow/scripts/final.tcl,$(3)/5_route.odb))
 endef
 
-# Timing view of a placed level at one corner: $(call view_rule,RUN,LEVEL,CORNER)
+# Timing view of a routed level at one corner: $(call view_rule,RUN,LEVEL,CORNER)
 define view_rule
-$$($(1)_OUT)/stamps/view_$(3): flow/scripts/views.tcl $$($(1)_OUT)/3_place.odb $$($(1)_COMMON) FORCE
+$$($(1)_OUT)/stamps/view_$(3): flow/scripts/views.tcl $$($(1)_OUT)/6_final.odb $$($(1)_COMMON) FORCE
 	$$(stamp)
 
 $$($(1)_OUT)/views/$(2)_$(3).lib: $$($(1)_OUT)/stamps/view_$(3)
 	@mkdir -p $$($(1)_OUT)/logs
 	@echo "make: $(1) $(3) view"
-	@env $$($(1)_ENV) FLOW_CORNER=$(3) FLOW_VIEW_STAGE=3_place $$(OPENROAD) flow/scripts/views.tcl \
+	@env $$($(1)_ENV) FLOW_CORNER=$(3) FLOW_VIEW_STAGE=6_final $$(OPENROAD) flow/scripts/views.tcl \
 	  2>&1 | tee $$($(1)_OUT)/logs/view_$(3).log | $$(PROGRESS)
 endef
 
@@ -95,12 +107,38 @@ $(foreach corner,slow typical fast,$(eval $(call view_rule,opa_slice,opa_slice,$
 build/opa_slice/views/opa_slice.lef: build/opa_slice/views/opa_slice_slow.lib
 	@test -f $@
 
-.PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-views ci-slice
+# GDS of the routed slice, streamed by KLayout with the kit's cell layouts.
+# The kit ships no layout of the SRAMs, so they stay empty cells.
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+SLICE_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(shell jq -r '.macros[]' designs/opa_slice.json),$(KIT_DIR)/lef/$(macro).lef)
+SLICE_CELL_GDS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+build/opa_slice/stamps/gds: build/opa_slice/6_final.odb scripts/stream_gds.py FORCE
+	$(stamp)
+
+build/opa_slice/final.gds: build/opa_slice/stamps/gds
+	@echo "make: opa_slice GDS"
+	@klayout -b -r scripts/stream_gds.py -rd tech_file=$(KIT_DIR)/KLayout/asap7.lyt -rd def_file=build/opa_slice/final.def \
+	  -rd top=opa_slice -rd lefs="$(SLICE_LEFS)" -rd gds_files="$(SLICE_CELL_GDS)" -rd allow_empty='fakeram7_.*' \
+	  -rd out=$@.new 2>&1 | tee build/opa_slice/logs/gds.log | grep '^stream: '
+	@mv $@.new $@
+
+.PHONY: slice-synth slice-floorplan slice-global-place slice-scan slice-place slice-cts slice-route slice-final
+.PHONY: slice-views slice-signoff ci-slice
 slice-synth: build/opa_slice/1_synth.odb
 slice-floorplan: build/opa_slice/2_floorplan.odb
 slice-global-place: build/opa_slice/3_1_global_place.odb
+slice-scan: build/opa_slice/3_2_scan.odb
 slice-place: build/opa_slice/3_place.odb
+slice-cts: build/opa_slice/4_cts.odb
+slice-route: build/opa_slice/5_route.odb
+slice-final: build/opa_slice/final.gds
 slice-views: build/opa_slice/views/opa_slice.lef $(foreach corner,slow typical fast,build/opa_slice/views/opa_slice_$(corner).lib)
+
+# Whole sign-off run of the routed slice, both modes
+slice-signoff: build/opa_slice/final.gds build/opa_slice/synth.v
+	signoff run signoff/opa_slice.toml --out build/signoff/opa_slice
 
 # Synthesis, floorplan, grid and global placement of the slice. Each stage
 # stops the run on an SDC object that matches nothing, an illegal macro, an
@@ -124,9 +162,11 @@ lanes: $(foreach lanes,$(LANES_VALUES),build/opa_slice/lanes/$(lanes)/3_place.od
 
 .PHONY: clean-slice
 clean-slice:
-	rm -rf build/opa_slice/stamps build/opa_slice/logs build/opa_slice/reports build/opa_slice/views build/opa_slice/*.odb build/opa_slice/synth.v
+	rm -rf build/opa_slice/stamps build/opa_slice/logs build/opa_slice/reports build/opa_slice/views build/opa_slice/*.odb build/opa_slice/synth.v \
+	  build/opa_slice/final.*
 
 ifneq ($(wildcard flow/opa_top.mk),)
 include flow/opa_top.mk
 endif
 -include scripts/checks.mk
+include scripts/backend_checks.mk

@@ -38,6 +38,7 @@ set floorplan(tracks) $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 # Scan
 set scan(swap) 1
 set scan(enable_port) scan_en
+set scan(band_height) 2.16
 
 # Power grid
 set pdn(script) flow/slice/pdn.tcl
@@ -53,6 +54,38 @@ set place(clock_layers) {M4 M5}
 set place(max_slvt_share) 0.32
 set place(constant_ports) {scan_en scan_mode}
 set place(setup_margin_ps) 0
+
+# Clock tree
+set cts(corners) {slow fast}
+set cts(root_buffer) BUFx16f_ASAP7_75t_L
+set cts(buffers) {BUFx12_ASAP7_75t_L}
+set cts(options) {}
+set cts(macro_clock_pin) clk
+set cts(macro_lead_ps) 100
+set cts(macro_buffer) BUFx12_ASAP7_75t_L
+set cts(macro_buffer_offset) 3.0
+set cts(tap_reach) 60
+set cts(setup_margin_ps) 10
+set cts(hold_margin_ps) 5
+set cts(last_hold_margin_ps) 0
+set cts(early_gates) {u_halo.u_west_gate.u_icg u_halo.u_east_gate.u_icg}
+set cts(early_gate_lead_ps) 35
+set cts(hold_buffer_percent) 25
+set cts(hold_cells) {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Routing
+# The vertical layers keep more of their tracks than the kit's 0.25: every
+# wire between the north of the slice and its south-west logic passes the
+# 21 um column beside the matrix SRAMs, which block M2 to M4 above them.
+# At 0.25 that column overflowed vertically, and the router's detours over
+# the SRAMs overflowed where they have no horizontal track at all.
+set route(layer_adjustments) {M2 0.25 M3 0.15 M4 0.25 M5 0.15}
+set route(congestion_iterations) 100
+set route(end_iteration) 64
+
+# Final layout
+set final(fill_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set final(rc_rules) $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 # Views
 set views(corners) {slow typical fast}

@@ -9,20 +9,37 @@ set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow
 file mkdir $out/reports
 set_thread_count $::env(FLOW_THREADS)
 
-# Silence the kit's known Liberty warning (an output timing group)
+# Silence the kit's known Liberty warnings: an output timing group, arcs
+# that one corner's file has and another's lacks, and the SRAMs' single
+# view read again for a second corner
 suppress_message STA 1212
+suppress_message STA 1111
+suppress_message STA 1140
 
-# Read the kit
+# Read the kit, at one corner or, where a stage sets stage_corners before
+# this file, at each of those
 foreach lef [kit_lef_files $design(vt) $design(macros)] {
   read_lef $lef
 }
-foreach lib [kit_lib_files $design(vt) $corner $design(macros)] {
-  read_liberty $lib
+if {[info exists stage_corners]} {
+  define_corners {*}$stage_corners
+  foreach stage_corner $stage_corners {
+    foreach lib [kit_lib_files $design(vt) $stage_corner $design(macros)] {
+      read_liberty -corner $stage_corner $lib
+    }
+  }
+} else {
+  foreach lib [kit_lib_files $design(vt) $corner $design(macros)] {
+    read_liberty $lib
+  }
 }
 
 # Read constraints and wire models
 proc read_constraints {} {
   global timing kit_dir
+  source $kit_dir/setRC.tcl
+  set_wire_rc -clock -layer $timing(clock_wire_layer)
+
   set sdc_files $timing(sdc)
   if {[info exists ::env(FLOW_SDC)] && $::env(FLOW_SDC) ne ""} {
     set sdc_files $::env(FLOW_SDC)
@@ -39,14 +56,18 @@ proc read_constraints {} {
     }
     puts "constraints: read $sdc"
   }
-
-  source $kit_dir/setRC.tcl
-  set_wire_rc -clock -layer $timing(clock_wire_layer)
 }
 
+# Read a checkpoint and its constraints. Once the tree is built, give the
+# wires their estimated parasitics first, so that the port budgets find
+# their mean register clock arrival on the tree as placed.
 proc load_checkpoint {name} {
   global out
   read_db $out/$name.odb
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    source $::kit_dir/setRC.tcl
+    estimate_parasitics -placement
+  }
   read_constraints
   puts "load: $out/$name.odb"
 }
@@ -150,6 +171,77 @@ proc check_constrained {} {
   puts "constraints: every endpoint is constrained"
 }
 
+# Skew, insertion delay and clock-pin slew of a built tree. Latencies are
+# the SDC helper's, midway between early and late, over the register clock
+# pins that set the port budgets' mean, at each corner of the session.
+# Slews and the SRAMs' arrivals are the worst over the session's corners.
+proc report_clock_tree {stage} {
+  global out
+  set block [ord::get_db_block]
+  set lines [list "stage $stage"]
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  set by_corner {}
+  dict for {pin corners} $latencies {
+    dict for {corner seconds} $corners {
+      dict lappend by_corner $corner [expr {$seconds * 1e12}]
+    }
+  }
+
+  # Walk the tree from the clock port for its buffers, gates and sinks
+  set nets [list [[$block findBTerm core_clk] getNet]]
+  set sinks {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(BUF|ICG|INV)} [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+
+  # Summarize each corner
+  foreach scene_corner [dict keys $by_corner] {
+    set values [lsort -real [dict get $by_corner $scene_corner]]
+    set count [llength $values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / $count}]
+    lappend lines [format "corner %s registers %d latency_min_ps %.1f latency_mean_ps %.1f latency_max_ps %.1f skew_ps %.1f" \
+      $scene_corner $count [lindex $values 0] $mean [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
+  }
+  set worst [dict create tree {0.0 -} sink {0.0 -}]
+  foreach sink $sinks {
+    set pin [get_pins $sink]
+    set value [get_property $pin slew_max]
+    set kind [expr {[get_property $pin is_register_clock] || [string match */clk $sink] ? "sink" : "tree"}]
+    if {$value > [lindex [dict get $worst $kind] 0]} {
+      dict set worst $kind [list $value $sink]
+    }
+  }
+  lappend lines [format "clock_pins %d sink_slew_max_ps %.1f at %s tree_slew_max_ps %.1f at %s" [llength $sinks] \
+    {*}[dict get $worst sink] {*}[dict get $worst tree]]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set name [$inst getName]/clk
+      lappend lines [format "macro %s latency_max_ps %.1f" $name [get_property [get_pins $name] arrival_max_rise]]
+    }
+  }
+  set channel [open $out/reports/${stage}_clock.txt w]
+  puts $channel [join $lines \n]
+  close $channel
+  foreach line [lrange $lines 1 end] {
+    if {![string match "macro *" $line]} {
+      puts "clock: $line"
+    }
+  }
+}
+
 proc report_timing_summary {stage} {
   global out
   set wns [sta::worst_slack -max]
@@ -161,6 +253,7 @@ proc report_timing_summary {stage} {
   puts $channel "setup_tns_ps [format %.1f $tns]"
   puts $channel "hold_wns_ps [format %.1f $hold]"
   close $channel
-  puts [format "timing: %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (ideal clock)" $stage $wns $tns $hold]
+  set clocks [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? "propagated clock" : "ideal clock"}]
+  puts [format "timing: %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (%s)" $stage $wns $tns $hold $clocks]
   report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $out/reports/${stage}_setup.txt
 }

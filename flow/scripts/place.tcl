@@ -1,7 +1,7 @@
 # Placement repair and legalization
 
 source flow/scripts/load.tcl
-load_checkpoint 3_1_global_place
+load_checkpoint 3_2_scan
 
 set_routing_layers -signal [join $place(routing_layers) -] -clock [join $place(clock_layers) -]
 set_dont_use $place(dont_use)

@@ -1,0 +1,23 @@
+# Global route
+
+source $::env(FLOW_CONFIG)
+set stage_corners $cts(corners)
+set ::clock_tree_built 1
+source flow/scripts/load.tcl
+load_checkpoint 4_cts
+
+set_routing_layers -signal [join $place(routing_layers) -] -clock [join $place(clock_layers) -]
+foreach {layer adjustment} $route(layer_adjustments) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Stop on any overflow: detailed routing does not start from a congested guide
+global_route \
+  -congestion_iterations $route(congestion_iterations) \
+  -congestion_report_file $out/reports/5_1_global_route_congestion.rpt \
+  -verbose
+
+estimate_parasitics -global_routing
+report_timing_summary 5_1_global_route
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/5_1_global_route_electrical.txt
+save_checkpoint 5_1_global_route
