@@ -78,7 +78,8 @@ $(2)/final.odb: $(2)/stamps/7_final
 $(2)/final.def $(2)/final.v: $(2)/final.odb
 
 # GDS, with the kit's cells and the slices as instances of their own layouts
-# The LEF paths in the technology file count from the DEF's folder.
+# The LEF paths in the technology file count from the DEF's folder. The kit
+# ships no layout of the SRAMs inside the slices, so those cells stay empty.
 $(2)/stamps/gds: $(2)/final.def $(TOP_STREAM_LEFS) $(TOP_STREAM_GDS) FORCE
 	$$(stamp)
 
@@ -86,7 +87,7 @@ $(2)/final.gds: $(2)/stamps/gds
 	@echo "make: $(1) GDS"
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_KIT)/KLayout/asap7.lyt \
 	  --output $(2)/klayout.lyt --lef-files $(TOP_STREAM_LEFS) --reference-dir $(2)
-	@klayout -zz -rd design_name=opa_top -rd in_def=$(2)/final.def -rd in_files="$(TOP_STREAM_GDS)" \
+	@GDS_ALLOW_EMPTY='fakeram7_.*' klayout -zz -rd design_name=opa_top -rd in_def=$(2)/final.def -rd in_files="$(TOP_STREAM_GDS)" \
 	  -rd seal_file="" -rd out_file=$$@ -rd tech_file=$(2)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(2)/logs/6_gds.log | grep -E '^\[(ERROR|WARNING)\]' || true
 	@if grep -q '^\[ERROR\]' $(2)/logs/6_gds.log; then rm -f $$@; echo "make: $(1) GDS failed"; exit 1; fi
@@ -95,14 +96,15 @@ endef
 $(eval $(call top_run,opa_top,build/opa_top,1))
 $(eval $(call top_run,opa_top_rev2,build/opa_top_rev2,2))
 
-# Layout picture of the placed top, with the second revision's north edge
-build/opa_top/stamps/picture: build/opa_top/3_place.odb build/opa_top/2_floorplan.odb scripts/layout_picture.py FORCE
+# Layout picture of the routed top, with the clock trees and the second revision's north edge
+build/opa_top/stamps/picture: build/opa_top/final.odb build/opa_top/2_floorplan.odb scripts/layout_picture.py FORCE
 	$(stamp)
 
 doc/layout_top.png: build/opa_top/stamps/picture
 	@echo "make: opa_top layout picture"
-	@$(PYTHON_EXE) scripts/layout_picture.py build/opa_top/3_place.odb $@ \
+	@$(PYTHON_EXE) scripts/layout_picture.py build/opa_top/final.odb $@ \
 	  --highlight "u_rx_stage_0.*=receive stage 0" --highlight "u_rx_stage_1.*=receive stage 1" \
+	  --highlight "clkbuf*=" \
 	  --mark "$$(awk '$$1 == "second_north_edge" {print $$2}' build/opa_top/reports/floorplan.txt)=second revision north edge"
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-picture

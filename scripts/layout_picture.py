@@ -40,6 +40,9 @@ puts $out "dbu\t[$block getDbUnitsPerMicron]"
 emit $out die [$block getName] [$block getDieArea]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+    continue
+  }
   set kind [expr {[$master isBlock] ? "block" : ([$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]] ? "tap" : "cell")}]
   emit $out $kind [$inst getName] [$inst getBBox]
 }

@@ -58,4 +58,18 @@ foreach clock_name [lsort [dict keys $latencies]] {
     puts $record $line
   }
 }
+
+# Report the worst slew at the clock pins of registers, clock gates and slices
+set worst_slew 0.0
+set worst_pin {}
+foreach pin [concat [sta::all_registers -clock_pins] [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "direction == input && name == CLK"]] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+set line [format "clock_pin_slew_ps %.1f at %s" $worst_slew $worst_pin]
+puts "clock_report: $line"
+puts $record $line
 close $record

@@ -10,7 +10,6 @@ set_routing_layers -signal [join $route(layers) -] -clock [join $route(clock_lay
 set_thread_count $route_threads
 puts "route: detailed routing on $route_threads threads"
 detailed_route -output_drc $out/reports/6_route_drc.rpt -output_maze $out/maze.log \
-  -bottom_routing_layer [lindex $route(layers) 0] -top_routing_layer [lindex $route(layers) 1] \
   -droute_end_iter $route(end_iteration) -verbose 1
 set_thread_count $design(threads)
 
