@@ -106,6 +106,7 @@ set place(max_slvt_share) 0.32
 set cts(wire_layer) M5
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts(root_buffer) BUFx16f_ASAP7_75t_L
+set cts(max_wire_um) 60
 set cts(setup_margin_ps) 10
 set cts(hold_margin_ps) 15
 
