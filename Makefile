@@ -121,11 +121,21 @@ build/opa_slice/final.gds: build/opa_slice/stamps/gds
 	@echo "make: opa_slice GDS"
 	@klayout -b -r scripts/stream_gds.py -rd tech_file=$(KIT_DIR)/KLayout/asap7.lyt -rd def_file=build/opa_slice/final.def \
 	  -rd top=opa_slice -rd lefs="$(SLICE_LEFS)" -rd gds_files="$(SLICE_CELL_GDS)" -rd allow_empty='fakeram7_.*' \
-	  -rd out=$@.new 2>&1 | tee build/opa_slice/logs/gds.log | grep '^stream: '
-	@mv $@.new $@
+	  -rd out=build/opa_slice/final.new.gds 2>&1 | tee build/opa_slice/logs/gds.log | grep "^stream: "
+	@mv build/opa_slice/final.new.gds $@
+
+# Layout picture of the routed slice
+build/opa_slice/stamps/picture: build/opa_slice/6_final.odb scripts/layout_picture.py FORCE
+	$(stamp)
+
+doc/layout_slice.png: build/opa_slice/stamps/picture
+	@echo "make: opa_slice layout picture"
+	@python3 scripts/layout_picture.py build/opa_slice/6_final.odb $@ --width 500 \
+	  --highlight "u_phase_gen.*=phase generator" --highlight "u_mac.*=multiply-accumulate" \
+	  --highlight "u_mapper.*=mapper" --highlight "u_halo.*=halo exchange"
 
 .PHONY: slice-synth slice-floorplan slice-global-place slice-scan slice-place slice-cts slice-route slice-final
-.PHONY: slice-views slice-signoff ci-slice
+.PHONY: slice-views slice-picture slice-signoff ci-slice
 slice-synth: build/opa_slice/1_synth.odb
 slice-floorplan: build/opa_slice/2_floorplan.odb
 slice-global-place: build/opa_slice/3_1_global_place.odb
@@ -134,11 +144,12 @@ slice-place: build/opa_slice/3_place.odb
 slice-cts: build/opa_slice/4_cts.odb
 slice-route: build/opa_slice/5_route.odb
 slice-final: build/opa_slice/final.gds
+slice-picture: doc/layout_slice.png
 slice-views: build/opa_slice/views/opa_slice.lef $(foreach corner,slow typical fast,build/opa_slice/views/opa_slice_$(corner).lib)
 
 # Whole sign-off run of the routed slice, both modes
 slice-signoff: build/opa_slice/final.gds build/opa_slice/synth.v
-	signoff run signoff/opa_slice.toml --out build/signoff/opa_slice
+	signoff run signoff/opa_slice.toml -j $(THREADS) --out build/signoff/opa_slice
 
 # Synthesis, floorplan, grid and global placement of the slice. Each stage
 # stops the run on an SDC object that matches nothing, an illegal macro, an

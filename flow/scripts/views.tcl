@@ -7,13 +7,33 @@ set ::write_views 1
 rename set_driving_cell set_driving_cell_kept
 proc set_driving_cell {args} {}
 
-source flow/scripts/load.tcl
+# A routed database is timed with its propagated tree and its extracted
+# parasitics, which are read before the SDC so that the port budgets find
+# their mean clock arrival on the routed tree
 set stage $::env(FLOW_VIEW_STAGE)
-load_checkpoint $stage
+set routed [expr {$stage eq "6_final"}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
+source flow/scripts/load.tcl
+read_db $out/$stage.odb
+if {$routed} {
+  read_spef $out/final.spef
+}
+read_constraints
+if {!$routed} {
+  estimate_parasitics -placement
+}
+puts "load: $out/$stage.odb at the $corner corner"
 
 set view_dir $out/views
 file mkdir $view_dir
-estimate_parasitics -placement
+
+# Report the corner's timing and tree, which the views carry to the top
+if {$routed} {
+  report_timing_summary views_$corner
+  report_clock_tree views_$corner
+}
 
 # The model counts from the clock port, so the clock's source latency is zero
 set_clock_latency -source 0 [all_clocks]
