@@ -29,6 +29,7 @@ set floorplan(aspect) [expr {221.0 / 52.0}]
 set floorplan(grid) {0.432 2.16}
 set floorplan(core_margin) 0.54
 set floorplan(macro_halo) {1.08 0.54}
+set floorplan(macro_gap) 0.48
 set floorplan(hold_room) {2.16 0.5}
 set floorplan(pin_pitch) {0.144 0.096}
 set floorplan(tap_cell) TAPCELL_ASAP7_75t_L
@@ -84,7 +85,7 @@ set route(congestion_iterations) 100
 set route(end_iteration) 64
 
 # Final layout
-set final(fill_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set final(fill_cells) {FILLER FILLERxp5}
 set final(rc_rules) $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 # Views

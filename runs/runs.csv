@@ -8,3 +8,7 @@ opa_slice,sram_south,3_place,33.9,0.0,-29.7,916,,3080.8,21172,4f93b44
 opa_slice,sram_strip,3_place,22.4,0.0,-30.1,4058,,3083.3,21256,4f93b44
 opa_slice,sram_south_pins,3_place,31.6,0.0,-30.0,825,,3081.4,21178,7278bad
 opa_slice,scan_enable_tree,3_place,31.6,0.0,-30.0,,,3127.0,21320,124511b
+opa_slice,tree_first_repair,4_cts,-44.0,-3238.3,7.5,,,3467.4,24035,8d8a041
+opa_slice,tree_halo_gates,4_cts,6.8,0.0,0.8,,,3407.2,23413,8d8a041
+opa_slice,global_route_025,5_1_global_route,,,,1088,,3396.3,23264,8d8a041
+opa_slice,routed_abutted_srams,6_final,-25.3,-189.5,0.7,0,1,3407.2,23413,813f2c3

@@ -10,7 +10,7 @@ load_checkpoint 5_route
 set fill_cells {}
 foreach cell $final(fill_cells) {
   foreach vt $design(vt) {
-    lappend fill_cells [regsub {_[A-Z]+$} $cell _[vt_tag $vt]]
+    lappend fill_cells ${cell}_ASAP7_75t_[vt_tag $vt]
   }
 }
 filler_placement $fill_cells

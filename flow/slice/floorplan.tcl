@@ -82,11 +82,14 @@ place_macro_at $calibration $x $y
 lassign [macro_size $matrix_even] width height
 set x [expr {$core_x0 + [snap_down [expr {$core_x1 - $width - $core_x0}] $site_width]}]
 set y [expr {ceil($core_y0 / $track - 1e-6) * $track}]
+# Leave a gap of whole M4 tracks between them: abutted, the odd SRAM's
+# lowest pin sits 48 nm above the even SRAM's M4 obstruction, and its
+# wire breaks the M4 spacing rule there.
 place_macro_at $matrix_even $x $y
-place_macro_at $matrix_odd $x [expr {$y + $height}]
+place_macro_at $matrix_odd $x [expr {$y + $height + $floorplan(macro_gap)}]
 set matrix_west $x
 set matrix_bottom $y
-set matrix_top [expr {$y + 2 * $height}]
+set matrix_top [expr {$y + 2 * $height + $floorplan(macro_gap)}]
 
 # Keep placement at half density in a strip along the matrix SRAM pins, so
 # that the hold buffers of about 520 SRAM inputs find room there later
