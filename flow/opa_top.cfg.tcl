@@ -25,7 +25,7 @@ set slice(views) [expr {[info exists ::env(OPA_SLICE_VIEWS)] ? $::env(OPA_SLICE_
 set slice(lef) $slice(views)/opa_slice.lef
 set slice(lib,slow) $slice(views)/opa_slice_slow.lib
 set slice(lib,fast) $slice(views)/opa_slice_fast.lib
-set slice(gds) build/opa_slice/final.gds
+set slice(gds) [expr {[info exists ::env(OPA_SLICE_GDS)] ? $::env(OPA_SLICE_GDS) : "build/opa_slice/final.gds"}]
 
 # Timing
 set timing(sdc) {flow/opa_top.func.sdc}
@@ -107,6 +107,7 @@ set cts(wire_layer) M5
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts(root_buffer) BUFx16f_ASAP7_75t_L
 set cts(max_wire_um) 60
+set cts(balance_tolerance_ps) 20
 set cts(setup_margin_ps) 10
 set cts(hold_margin_ps) 15
 

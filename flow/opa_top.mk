@@ -3,7 +3,8 @@
 TOP_CFG := flow/opa_top.cfg.tcl
 PYTHON_EXE ?= python3
 OPA_SLICE_VIEWS ?= build/opa_slice/views
-export OPA_SLICE_VIEWS
+OPA_SLICE_GDS ?= build/opa_slice/final.gds
+export OPA_SLICE_VIEWS OPA_SLICE_GDS
 
 TOP_RTL := $(call setting,opa_top,design(rtl))
 TOP_SDC := $(call setting,opa_top,timing(sdc))
@@ -26,7 +27,7 @@ TOP_STREAM_GDS := $(foreach tag,L R SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(tag)_2201
 define top_run
 $(1)_ENV := FLOW_CONFIG=$(TOP_CFG) FLOW_OUT=$(2) OPA_REVISION=$(3)
 
-$(2)/stamps/%: STAMP_EXTRA := revision $(3), slice views $(OPA_SLICE_VIEWS)
+$(2)/stamps/%: STAMP_EXTRA := revision $(3), slice views $(OPA_SLICE_VIEWS), slice layout $(OPA_SLICE_GDS)
 
 $(2)/stamps/synth: $(TOP_RTL) $(TOP_CFG) $(TOP_SLICE_LIBS) flow/top/synth.tcl flow/scripts/platform.tcl FORCE
 	$$(stamp)
@@ -47,7 +48,7 @@ $(2)/stamps/3_place: $(2)/2_floorplan.odb $(TOP_COMMON) \
   flow/top/place.tcl flow/top/rx_stages.tcl flow/top/rx_report.tcl flow/top/scan_stitch.tcl FORCE
 	$$(stamp)
 
-$(2)/stamps/4_cts: $(2)/3_place.odb $(TOP_COMMON) flow/top/cts.tcl flow/top/clock_report.tcl FORCE
+$(2)/stamps/4_cts: $(2)/3_place.odb $(TOP_COMMON) flow/top/cts.tcl flow/top/clock_balance.tcl flow/top/slice_clock.tcl flow/top/clock_report.tcl FORCE
 	$$(stamp)
 
 $(2)/stamps/5_grt: $(2)/4_cts.odb $(TOP_COMMON) flow/top/grt.tcl FORCE
@@ -57,7 +58,7 @@ $(2)/stamps/6_route: STAMP_EXTRA += , detailed routing on $(TOP_ROUTE_THREADS) t
 $(2)/stamps/6_route: $(2)/5_grt.odb $(TOP_COMMON) flow/top/route.tcl FORCE
 	$$(stamp)
 
-$(2)/stamps/7_final: $(2)/6_route.odb $(TOP_COMMON) flow/top/final.tcl flow/top/clock_report.tcl FORCE
+$(2)/stamps/7_final: $(2)/6_route.odb $(TOP_COMMON) flow/top/final.tcl flow/top/slice_clock.tcl flow/top/clock_report.tcl FORCE
 	$$(stamp)
 
 $(2)/2_floorplan.odb $(2)/3_place.odb $(2)/4_cts.odb $(2)/5_grt.odb $(2)/6_route.odb: $(2)/%.odb: $(2)/stamps/%

@@ -1,20 +1,6 @@
 # Clock tree report
 
-# Read the slice's insertion delay at a corner from its Liberty view
-proc slice_insertion_ps {path} {
-  set channel [open $path]
-  set text [read $channel]
-  close $channel
-  set values {}
-  foreach kind {min max} {
-    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;.*?cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}]
-    if {![regexp $pattern $text -> value]} {
-      error "clock_report: $path has no ${kind}_clock_tree_path arc"
-    }
-    lappend values $value
-  }
-  return $values
-}
+source flow/top/slice_clock.tcl
 
 # Summarize a list of numbers
 proc spread {values} {
@@ -48,8 +34,7 @@ foreach clock_name [lsort [dict keys $latencies]] {
     set line [format "clock %s corner %s registers %d insertion_ps %.1f min_ps %.1f max_ps %.1f skew_ps %.1f" \
       $clock_name $scene [llength $top] $mean $low $high [expr {$high - $low}]]
     if {[llength $slices] > 0} {
-      lassign [slice_insertion_ps $slice(lib,$scene)] inner_min inner_max
-      set inner [expr {($inner_min + $inner_max) / 2.0}]
+      set inner [slice_insertion_ps $slice(lib,$scene)]
       lassign [spread $slices] slice_low slice_mean slice_high
       append line [format " slice_pins_ps %.1f to %.1f slice_inner_ps %.1f slice_registers_ps %.1f top_minus_slices_ps %.1f" \
         $slice_low $slice_high $inner [expr {$slice_mean + $inner}] [expr {$mean - $slice_mean - $inner}]]
@@ -62,8 +47,10 @@ foreach clock_name [lsort [dict keys $latencies]] {
 # Report the worst slew at the clock pins of registers, clock gates and slices
 set worst_slew 0.0
 set worst_pin {}
-foreach pin [concat [sta::all_registers -clock_pins] [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "direction == input && name == CLK"]] {
-  set slew [get_property $pin slew_max]
+set gate_pins [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "direction == input && name == CLK"]
+foreach pin [concat [sta::all_registers -clock_pins] $gate_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set slew [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]
   if {$slew > $worst_slew} {
     set worst_slew $slew
     set worst_pin [get_full_name $pin]

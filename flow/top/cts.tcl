@@ -27,6 +27,10 @@ clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) -sink_c
 # arrivals by some 20 ps against the balance.
 repair_clock_nets -max_wire_length $cts(max_wire_um)
 
+# Clock the top's registers with the slices' mean register arrival
+set_propagated_clock [all_clocks]
+source flow/top/clock_balance.tcl
+
 # Time with the built trees
 # The port budgets move to the mean register arrival once the SDC is read again.
 set ::clock_tree_built 1
