@@ -89,15 +89,20 @@ $$(eval $$(call openroad_stage,$(1),5_route,flow/scripts/route.tcl,$(3)/5_1_glob
 $$(eval $$(call openroad_stage,$(1),6_final,flow/scripts/final.tcl,$(3)/5_route.odb))
 endef
 
-# Timing view of a routed level at one corner: $(call view_rule,RUN,LEVEL,CORNER)
+# Stage that the views are written from. CI writes them from the placed
+# slice, so that the top's floorplan and early checks run without routing.
+VIEW_STAGE ?= 6_final
+
+# Timing view of a level at one corner: $(call view_rule,RUN,LEVEL,CORNER)
 define view_rule
-$$($(1)_OUT)/stamps/view_$(3): flow/scripts/views.tcl $$($(1)_OUT)/6_final.odb $$($(1)_COMMON) FORCE
+$$($(1)_OUT)/stamps/view_$(3): STAMP_EXTRA := view stage $(VIEW_STAGE)
+$$($(1)_OUT)/stamps/view_$(3): flow/scripts/views.tcl $$($(1)_OUT)/$(VIEW_STAGE).odb $$($(1)_COMMON) FORCE
 	$$(stamp)
 
 $$($(1)_OUT)/views/$(2)_$(3).lib: $$($(1)_OUT)/stamps/view_$(3)
 	@mkdir -p $$($(1)_OUT)/logs
 	@echo "make: $(1) $(3) view"
-	@env $$($(1)_ENV) FLOW_CORNER=$(3) FLOW_VIEW_STAGE=6_final $$(OPENROAD) flow/scripts/views.tcl \
+	@env $$($(1)_ENV) FLOW_CORNER=$(3) FLOW_VIEW_STAGE=$(VIEW_STAGE) $$(OPENROAD) flow/scripts/views.tcl \
 	  2>&1 | tee $$($(1)_OUT)/logs/view_$(3).log | $$(PROGRESS)
 endef
 
@@ -180,4 +185,5 @@ ifneq ($(wildcard flow/opa_top.mk),)
 include flow/opa_top.mk
 endif
 -include scripts/checks.mk
+-include scripts/own_checks.mk
 include scripts/backend_checks.mk

@@ -15,7 +15,7 @@ TOP_EARLY_INPUT ?= build/opa_top/1_synth.v
 SLICE_VIEWS ?= $(addprefix build/opa_slice/views/,opa_slice.lef opa_slice_slow.lib opa_slice_typical.lib opa_slice_fast.lib)
 
 # Checks of the RTL and testbench at each level
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: check-signoff-function check-signoff-function-slice check-signoff-function-top
 .PHONY: check-early check-floorplan check-floorplan-faults check-model
@@ -46,3 +46,6 @@ check-floorplan-faults: $(SLICE_FLOORPLAN_DB) $(SLICE_PLACED_DB) $(TOP_FLOORPLAN
 
 check-model:
 	$(PYTHON) model/test_opa_model.py
+
+# Checks that CI runs beside the flow through global placement
+ci: check-signoff-function check-early check-floorplan check-floorplan-faults check-model

@@ -41,3 +41,6 @@ check-flat-timing-placed: $(OWN_CHECK_TOP_DB) $(OWN_CHECK_SLICE_DB)
 check-own-faults: $(OWN_CHECK_TOP_DB) $(OWN_CHECK_SLICE_DB)
 	OWN_CHECK_OUT=$(OWN_CHECK_OUT) OWN_CHECK_TOP_DB=$(OWN_CHECK_TOP_DB) OWN_CHECK_SLICE_DB=$(OWN_CHECK_SLICE_DB) \
 	  PYTHON=$(PYTHON) bash tests/faults/own/run_own_faults.sh
+
+# Own checks that need no routed layout run in CI
+ci: check-reset-sim check-cell-count check-vt-share check-own-faults
