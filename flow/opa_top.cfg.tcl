@@ -70,6 +70,7 @@ set pins(north_pitch) 0.576
 set pins(receive_pitch) 0.128
 set pins(receive_top_clearance) 1.0
 set pins(south_edge_clearance) 2.0
+set pins(strap_clearance) 0.048
 
 # Power grid
 set pdn(nets) {VDD VSS}
@@ -118,12 +119,14 @@ set route(adjustment) 0.25
 set route(congestion_iterations) 50
 set route(setup_margin_ps) 10
 set route(hold_margin_ps) 10
+set route(slew_margin_pct) 35
 set route(end_iteration) 64
 
 # Fill, every row in the flavour of its cells
+# Decap cells stay out: abutted, they break the deck's gate cut rule GCUT.AUX.1.
 set final(fill_cells) {}
 foreach tag {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach cell {FILLER FILLERxp5} {
     lappend final(fill_cells) ${cell}_ASAP7_75t_$tag
   }
 }

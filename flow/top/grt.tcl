@@ -33,7 +33,9 @@ report_checks -path_delay max -corner $corner -group_path_count 5 -fields {slew 
 
 # Repair with global route parasitics
 global_route -start_incremental
-repair_design -slew_margin $place(slew_margin_pct) -cap_margin $place(cap_margin_pct)
+# Leave a wider slew margin than at placement: the broadcast nets to the
+# slices came out of detailed routing up to 6% over the estimate.
+repair_design -slew_margin $route(slew_margin_pct) -cap_margin $place(cap_margin_pct)
 repair_timing -setup -setup_margin $route(setup_margin_ps) -repair_tns 100
 repair_timing -hold -hold_margin $route(hold_margin_ps) -setup_margin $route(setup_margin_ps)
 detailed_placement

@@ -15,15 +15,65 @@ foreach {layer direction} {M5 X M6 Y} {
   }
 }
 
-# Snap a position to the nearest track of a layer
-proc nearest_track {layer value} {
-  set best {}
-  foreach track $::track_list($layer) {
-    if {$best eq "" || abs($track - $value) < abs($best - $value)} {
-      set best $track
+# Collect the cross-section of a layer's power straps, along x or y
+proc strap_spans {layer axis} {
+  set spans {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer} {
+          continue
+        }
+        if {$axis eq "x"} {
+          lappend spans [list [expr {[$wire xMin] / double($::dbu)}] [expr {[$wire xMax] / double($::dbu)}]]
+        } else {
+          lappend spans [list [expr {[$wire yMin] / double($::dbu)}] [expr {[$wire yMax] / double($::dbu)}]]
+        }
+      }
     }
   }
-  return $best
+  return [lsort -unique $spans]
+}
+
+# Tell whether a position lies on a strap or within the clearance beside it
+proc on_strap {value spans clearance} {
+  foreach span $spans {
+    lassign $span low high
+    if {$value > $low - $clearance && $value < $high + $clearance} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Snap a north or south pin to the nearest M5 track that is clear of the M5
+# straps and of the pins already placed on that edge
+proc free_track {value edge} {
+  set first [lindex $::track_list(M5) 0]
+  set pitch [expr {[lindex $::track_list(M5) 1] - $first}]
+  set count [llength $::track_list(M5)]
+  set low [expr {int(floor(($value - $first) / $pitch))}]
+  set high [expr {$low + 1}]
+  while {$low >= 0 || $high < $count} {
+    set low_distance [expr {$low >= 0 ? abs([lindex $::track_list(M5) $low] - $value) : 1e9}]
+    set high_distance [expr {$high < $count ? abs([lindex $::track_list(M5) $high] - $value) : 1e9}]
+    if {$low_distance <= $high_distance} {
+      set index $low
+      incr low -1
+    } else {
+      set index $high
+      incr high
+    }
+    if {[dict exists $::blocked_tracks $index] || [dict exists $::used_tracks $edge,$index]} {
+      continue
+    }
+    dict set ::used_tracks $edge,$index 1
+    return [lindex $::track_list(M5) $index]
+  }
+  error "pins: no free M5 track on the $edge edge"
 }
 
 # List the ports of a bus in bit order
@@ -62,6 +112,20 @@ proc slice_pin_x {port} {
 
 set placed_pins [dict create]
 
+# Keep the north and south pins off the M5 straps, which run to the core's edge
+set first_track [lindex $track_list(M5) 0]
+set track_pitch [expr {[lindex $track_list(M5) 1] - $first_track}]
+set blocked_tracks [dict create]
+foreach span [strap_spans M5 x] {
+  lassign $span low high
+  set low_index [expr {int(floor(($low - $pins(strap_clearance) - $first_track) / $track_pitch)) + 1}]
+  set high_index [expr {int(ceil(($high + $pins(strap_clearance) - $first_track) / $track_pitch)) - 1}]
+  for {set index $low_index} {$index <= $high_index} {incr index} {
+    dict set blocked_tracks $index 1
+  }
+}
+set used_tracks [dict create]
+
 # place_pin reports every pin that it moves from the edge to its centre, as all are here.
 suppress_message PPL 70
 
@@ -78,7 +142,7 @@ set east_of_clock [concat core_rst_n cmd_valid [port_bits cmd_data*] cmd_ready \
   scan_en scan_mode {scan_in[8]} {scan_in[9]} {scan_out[8]} {scan_out[9]}]
 set x [expr {$die_middle - [llength $west_of_clock] * $pins(north_pitch)}]
 foreach name [concat $west_of_clock core_clk $east_of_clock] {
-  put_pin $name $pins(north_layer) [nearest_track M5 $x] $die_top
+  put_pin $name $pins(north_layer) [free_track $x north] $die_top
   set x [expr {$x + $pins(north_pitch)}]
 }
 
@@ -89,7 +153,7 @@ for {set index 0} {$index < $slice(count)} {incr index} {
     if {$x eq ""} {
       error "pins: $name does not reach a slice pin"
     }
-    put_pin $name $pins(north_layer) $x $die_top
+    put_pin $name $pins(north_layer) [free_track $x north] $die_top
   }
 }
 
@@ -105,28 +169,15 @@ for {set index 0} {$index < $slice(count)} {incr index} {
   foreach name $stream {
     set x [slice_pin_x $name]
     if {$x eq ""} {
-      set x [nearest_track M5 $spread_x]
+      set x $spread_x
     }
-    put_pin $name $pins(south_layer) $x 0
+    put_pin $name $pins(south_layer) [free_track $x south] 0
     set spread_x [expr {$spread_x + $step}]
   }
 }
 
 # Find the M6 tracks left free by the power straps
-set strap_spans {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    continue
-  }
-  foreach swire [$net getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire isVia] || [[$wire getTechLayer] getName] ne $pins(receive_layer)} {
-        continue
-      }
-      lappend strap_spans [list [expr {[$wire yMin] / double($dbu)}] [expr {[$wire yMax] / double($dbu)}]]
-    }
-  }
-}
+set strap_spans [strap_spans $pins(receive_layer) y]
 set strap_clearance [expr {$pins(receive_pitch) / 2.0}]
 
 # West and east edges, the receive bus over the upper slice row
@@ -146,15 +197,7 @@ foreach y [lreverse $track_list($pins(receive_layer))] {
   if {$y > $y_limit || ($last_y ne "" && $last_y - $y < $pins(receive_pitch) - 1e-6)} {
     continue
   }
-  set blocked 0
-  foreach span $strap_spans {
-    lassign $span low high
-    if {$y > $low - $strap_clearance && $y < $high + $strap_clearance} {
-      set blocked 1
-      break
-    }
-  }
-  if {$blocked} {
+  if {[on_strap $y $strap_spans $strap_clearance]} {
     continue
   }
   set bit [lindex $receive_bits 0]
