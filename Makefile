@@ -37,7 +37,7 @@ stage_threads = $(if $(filter 5_route,$(1)),8,$(THREADS))
 
 # One OpenROAD stage: $(call openroad_stage,RUN,STAGE,SCRIPT,INPUTS)
 define openroad_stage
-$(if $(filter 5_route,$(2)),$$($(1)_OUT)/stamps/$(2): STAMP_EXTRA += threads $$(call stage_threads,$(2)))
+$(if $(filter 5_route,$(2)),$$($(1)_OUT)/stamps/$(2): private STAMP_EXTRA += threads $$(call stage_threads,$(2)))
 $$($(1)_OUT)/stamps/$(2): $(3) $(4) $$($(1)_COMMON) FORCE
 	$$(stamp)
 
@@ -95,7 +95,7 @@ VIEW_STAGE ?= 6_final
 
 # Timing view of a level at one corner: $(call view_rule,RUN,LEVEL,CORNER)
 define view_rule
-$$($(1)_OUT)/stamps/view_$(3): STAMP_EXTRA := view stage $(VIEW_STAGE)
+$$($(1)_OUT)/stamps/view_$(3): private STAMP_EXTRA := view stage $(VIEW_STAGE)
 $$($(1)_OUT)/stamps/view_$(3): flow/scripts/views.tcl $$($(1)_OUT)/$(VIEW_STAGE).odb $$($(1)_COMMON) FORCE
 	$$(stamp)
 

@@ -12,3 +12,4 @@ opa_slice,tree_first_repair,4_cts,-44.0,-3238.3,7.5,,,3467.4,24035,8d8a041
 opa_slice,tree_halo_gates,4_cts,6.8,0.0,0.8,,,3407.2,23413,8d8a041
 opa_slice,global_route_025,5_1_global_route,,,,1088,,3396.3,23264,8d8a041
 opa_slice,routed_abutted_srams,6_final,-25.3,-189.5,0.7,0,1,3407.2,23413,813f2c3
+opa_slice,routed_sram_gap,6_final,-20.3,-36.0,-5.3,0,1,3407.9,23341,34568bd

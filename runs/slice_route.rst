@@ -93,16 +93,22 @@ Timing after routing fell to -25.3 ps at the slow corner on the row select
 fan-out (``row_select`` to 256 row register muxes through six buffer levels,
 slews up to 166 ps). Estimated at placement it had met timing. The global
 route stage now repairs setup and hold on the global route's parasitics
-before detailed routing. In the run with the SRAM gap, the worst path moved
-to the mapper's scale product (``power[31]`` to ``u_mapper.product_sum``),
-and the total fell from -189.5 to -36.7 ps.
+before detailed routing. In the run with the SRAM gap the row select paths
+met, and 3 halo inputs are left at up to -20.3 ps. The repair at global route
+closed hold there with no margin, and 10 host write data inputs came out
+5.3 ps short at FF once routed.
+
+Each stage's stamp now records the detailed route's thread count for that
+stage alone. Inherited by the stages before it, the count had made every
+stage run again whenever a make target ended before routing.
 
 Results
 -------
 
 Figures at the slow corner (SS) and fast corner (FF) are from the sign-off
-run's extraction. Insertion delay is the mean latency of the register clock
-pins from an undriven clock port, as the views give it to the top.
+runs' extraction, except where the flow's own estimate is marked.
+Insertion delay is the mean latency of the register clock pins from an
+undriven clock port, as the views give it to the top.
 
 .. list-table::
    :header-rows: 1
@@ -142,13 +148,15 @@ pins from an undriven clock port, as the views give it to the top.
      - 0
      - 1
      - 23,413
-   * - routed, SRAM gap, repair at global route (flow estimate)
-     - -21.1
-     - -36.7
-     -
+   * - routed, SRAM gap, repair at global route
+     - -20.3
+     - -36.0
+     - -5.3
      - 0
      - 1
      - 23,341
+
+The second routed run, from the views' sessions:
 
 .. list-table::
    :header-rows: 1
@@ -158,30 +166,47 @@ pins from an undriven clock port, as the views give it to the top.
      - register skew (ps)
      - worst register clock pin slew (ps)
    * - slow
-     - 228.0
-     - 35.1
-     - 32.7
+     - 231.6
+     - 53.6
+     - 37.5
    * - typical
-     - 173.2
-     - 26.7
-     - 26.3
+     - 176.0
+     - 40.9
+     - 31.5
    * - fast
-     - 142.5
-     - 22.9
-     - 23.6
+     - 145.0
+     - 35.7
+     - 29.7
+
+Sign-off of the second routed run, both modes:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/FF: 6 pins over; worst _26918_/C1 0.3225 ns (at most 0.32)
+   FAIL  slack        33 of 36 items passed
+           fail hold/func/FF: -0.005325 ns (at least 0), acc_req_wdata[24] to u_access.request_wdata_q[24]$_DFF_P_/D
+           fail hold/shift/FF: -0.003894 ns (at least 0), u_mac.lanes_total[18]$_DFF_P_/QN to u_access.request_wdata_q[27]$_DFF_P_/SI
+           fail setup/func/SS: -0.020316 ns (at least 0), halo_e_in_phase[72] to u_halo.east_q[72]$_DFF_P_/D
+   FAIL  routing      5 of 7 items passed
+           fail rules/Short/M4: 1 ... inst:u_matrix_odd.u_macro and net1513 at 21.102 69.564 um
+   SIGNOFF FAIL opa_slice (not signed off): 24 passed; failed: routing, slack, electrical; open: record
+
+Its clock figures were 264 ps of latency and 50 ps of skew at SS, 31 ps of
+port skew and 31.5 ps of clock-pin slew at the typical corner. DRC found
+nothing beyond the kit's stock markers, LVS and the gate-level runs passed,
+the static drop was 0.33% and the power 24.0 mW.
 
 What failed or was not run
 --------------------------
 
-The sign-off run of the routed slice with abutted SRAMs gave SIGNOFF OPEN once
-its stale rows were dropped. Its misses were the setup miss and the M4 marker
-above, and the bench's ``power_up`` run from an all-ones start, which failed
-alike on the synthesized and the final netlist. Hold met at every corner
-(+0.7 ps at FF), port skew was 19 ps, clock-pin slew 26.3 ps at the typical
-corner, DRC found nothing beyond the kit's stock markers and the static drop
-was 0.33%. The routed slice with the SRAM gap has no sign-off run in this
-record, so its figures above are the flow's own.
+The slice is not signed off. The misses above stand in the pending list with
+their causes. The halo input window is too narrow for the slice alone to
+close against its port budgets, the short at the SRAM pin needs that net
+routed again, and the slew and hold misses need a repair after detailed
+routing, which the flow does not run yet. The first routed run, with the
+SRAMs abutted, had hold met at every corner and no slew miss, but missed
+setup on 23 endpoints and had an M4 spacing marker.
 
-The setup misses are not closed. The halo inputs hold only a narrow window
-between their -40 ps and 620 ps arrivals, and the row select and the mapper's
-sign bit each drive a wide fan-out from a single register.
+The shift simulation passed on both routed netlists. No sign-off figures are
+recorded in the sign-off table yet, since no run has passed.
