@@ -39,9 +39,9 @@ Clock tree
 The tree is built from BUFx12 cells under a BUFx16f root, with clock wires
 estimated on M5. The SRAM clock pins are taken off the net before the tree is
 built and hung afterwards on a tap about 100 ps ahead of the register mean,
-each through a buffer of its own beside the SRAM. Built with the tree
-builder's own macro tree, the SRAM inputs needed hold delay at the fast
-corner while their outputs had about 90 ps of hold to spare.
+each through a buffer of its own beside the SRAM. Before the tree the SRAM
+inputs needed hold delay at the fast corner, while the paths from the SRAM
+outputs had about 90 ps of hold to spare.
 
 The halo inputs were the hard case. Their ports arrive from -40 ps to 620 ps
 about the mean register clock arrival, and the 5% derate applies to the whole
@@ -49,7 +49,7 @@ clock path of both the capturing register and the reference register, with
 no common-path credit between them. At 276 ps of mean insertion at the slow
 corner that takes about 28 ps of the setup window and 16 ps of the hold
 window. Repair first filled the window with delay cells and then broke setup
-by 44 ps on all 168 halo inputs. The clock gates of the two halo input
+by 44 ps on the halo inputs. The clock gates of the two halo input
 register banks are now moved to an earlier tap, 35 ps ahead at the slow
 corner, which clocks those registers about 20 ps before the mean. Setup
 after the tree then rose from -44 to +6.8 ps, with hold at +0.8 ps.
