@@ -9,7 +9,7 @@ straight for the south pins. The top's own logic, the two receive stages and
 the distribution registers sit in a strip across the north.
 
 .. image:: layout_top.png
-   :alt: Placed top level with the eight slices, the receive stages and the second revision's north edge
+   :alt: Routed top level with the eight slices, the receive stages, the clock buffers and the second revision's north edge
 
 The script ``flow/top/floorplan.tcl`` reads the slice outline from the slice's
 abstract and derives every size below from it and from the settings in
@@ -150,6 +150,12 @@ Pins
      - M5
      - 0.576 um apart, ``core_clk`` at the middle of the die, the ``hclk`` side to its west, the command port and the top's scan ports to its east
 
+The M5 straps run to the core's edge, 0.25 um from the die edge, so a north or
+south pin that lay on one would short to the supply. Every north and south pin
+takes the nearest M5 track that lies at least 0.048 um clear of the M5 straps
+and is not yet taken, so a pin can sit a few tracks beside the slice pin or
+the position that it aims for.
+
 The receive pins take the band from 199.25 to 234.38 um, 35 um over the upper
 part of the slice row. The slices route only up to M5, so M6 over them is free
 but for the top's power straps. The band lies 19.4 um below the second
@@ -215,6 +221,137 @@ default array puts the cuts closer than the rule deck allows. The receive
 pins avoid the M6 straps, and the M6 pitch leaves about 156 free tracks between
 two strap pairs.
 
+Scan chains
+-----------
+
+The top's own flops are swapped for scan flops at the floorplan, except the
+synchronizer stages and the two reset synchronizer flops with an
+asynchronous reset. After global placement they are stitched into two chains,
+one for each clock, so that no chain crosses between ``core_clk`` and
+``hclk``. The slices' chains pass through the RTL from ``scan_in[s]`` to the
+slice and from the slice to ``scan_out[s]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Path
+     - Flops
+   * - 0 to 7
+     - ``core_clk``
+     - ``scan_in[s]``, slice ``s``, ``scan_out[s]``
+     - the slice's own
+   * - 8
+     - ``core_clk``
+     - ``scan_in[8]``, the top's ``core_clk`` flops, ``scan_out[8]``
+     - 898
+   * - 9
+     - ``hclk``
+     - ``scan_in[9]``, the top's ``hclk`` flops, ``scan_out[9]``
+     - 85
+
+Each chain is ordered in two nearest-neighbour tours. The first leaves from
+the scan input through the flops west of the ports, and the second is built
+backwards from the scan output through those east of them. Both ends of a
+chain therefore lie beside its ports, where the clock tree gives a flop about
+its mean arrival. The scan flops have an inverted output only, so each link
+inverts the shifted bit. ``build/opa_top/reports/scan_chains.txt`` lists every
+chain in order, and ``make check-scan-top`` shifts a random pattern through
+both chains of the final netlist in Icarus. ``make check-scan-top-faults``
+cuts each chain in its middle and expects that simulation to fail.
+
+Clock trees
+-----------
+
+``core_clk`` reaches the eight slices' clock pins and the top's own
+registers, and ``hclk`` only the top's host side. Each slice's Liberty view
+gives its insertion delay, the time from its clock pin to its own registers.
+The tree builder balances each slice pin by that delay, so that the top's
+registers are clocked together with the slices' registers. This keeps the
+halo links, the start and access distribution and the drive-code ports on the
+budgets that the slices were built to. No clock latency is set on any pin.
+
+The builder leaves long unbuffered wires from its branches to the end
+slices, so the flow buffers every clock wire over 60 um again after the tree.
+Once the tree is built, the constraints are read again with
+``clock_tree_built`` set, so that every port budget counts from the mean
+register arrival, and setup and hold are repaired at both corners.
+
+The figures below are those of the final database, extracted by the flow
+with the kit's one set of RC rules, on the slice views of the routed slice.
+Insertion is the mean clock arrival at the top's registers, skew the spread of
+those arrivals, and the slices' register arrival is the mean slice pin arrival
+plus the mean of the slice view's earliest and latest internal arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Insertion (ps)
+     - Skew (ps)
+     - Slice pins (ps)
+     - Slices' registers (ps)
+     - Top against slices (ps)
+   * - ``core_clk``
+     - SS
+     - 904
+     - 336.7
+     - 39.2
+     - 96.0 to 166.6
+     - 344.8
+     - -8.0
+   * - ``core_clk``
+     - FF
+     - 904
+     - 199.1
+     - 23.9
+     - 56.9 to 98.8
+     - 210.8
+     - -11.7
+   * - ``hclk``
+     - SS
+     - 89
+     - 53.8
+     - 0.2
+     -
+     -
+     -
+   * - ``hclk``
+     - FF
+     - 89
+     - 31.6
+     - 0.2
+     -
+     -
+     -
+
+The tree builder balances a slice pin by the latest internal arrival in the
+view, not the mean, which put the top's registers 92 ps after the slices'
+registers at SS. The flow therefore takes delay buffers out of the chains
+that the builder put ahead of the register tree and of the two clock gates,
+one from each chain at a time, until the top's mean arrival lies within half
+a buffer delay of the slices'. ``build/opa_top/reports/4_cts_clocks.txt`` and
+``7_final_clocks.txt`` hold these figures for each run.
+
+Routing and streaming
+---------------------
+
+Signals route on M2 to M7 and clocks on M4 to M7, with the kit's layer
+adjustment of 0.25. After global routing the flow repairs slew, setup and
+hold with the global routes' parasitics and routes the changed nets again.
+Every row is then filled with the kit's filler cells of its own threshold
+flavour, before detailed routing, so that the router sees them. Decap cells
+are left out, because abutted decap cells break the rule deck's gate cut
+rule.
+
+The final database (``build/opa_top/final.odb``), DEF and netlist are written
+before extraction. The GDS is streamed with the kit's cell layouts and the
+slice's own GDS, so that each slice is an instance of one ``opa_slice`` cell.
+The kit ships no layout of the SRAMs, which stay empty cells inside it.
+
 Building it
 -----------
 
@@ -229,11 +366,25 @@ Building it
      - ``build/opa_top/2_floorplan.odb``: scan flops, slices, taps, grid and pins
    * - ``make top-place``
      - ``build/opa_top/3_place.odb``: fenced receive stages, placement, repair, legalization
+   * - ``make top-cts``
+     - ``build/opa_top/4_cts.odb``: both clock trees, repair of setup and hold at both corners
+   * - ``make top-grt``
+     - ``build/opa_top/5_grt.odb``: global routes, repair, fill
+   * - ``make top-route``
+     - ``build/opa_top/6_route.odb``: detailed routes, on eight threads
+   * - ``make top-final``
+     - ``build/opa_top/final.odb``, ``final.def`` and ``final.v``, timed with extracted parasitics
+   * - ``make top-gds``
+     - ``build/opa_top/final.gds``, with the slices from ``build/opa_slice/final.gds``
    * - ``make top-picture``
-     - ``doc/layout_top.png`` from the placed database
+     - ``doc/layout_top.png`` from the routed database
+   * - ``make check-scan-top``
+     - shift simulation of chains 8 and 9 on the final netlist
    * - ``make top-rev2-place``
      - the second revision in ``build/opa_top_rev2``
 
 Each stage reruns only when the content of one of its inputs changes. The
-slice views are read from ``build/opa_slice/views``; set ``OPA_SLICE_VIEWS`` to
-read them from elsewhere.
+slice views are read from ``build/opa_slice/views`` and the slice's layout
+from ``build/opa_slice/final.gds``. Set ``OPA_SLICE_VIEWS`` and
+``OPA_SLICE_GDS`` to read a copy of them instead, so that the top does not
+rebuild the slice while it is being worked on.

@@ -13,3 +13,7 @@ opa_slice,tree_halo_gates,4_cts,6.8,0.0,0.8,,,3407.2,23413,8d8a041
 opa_slice,global_route_025,5_1_global_route,,,,1088,,3396.3,23264,8d8a041
 opa_slice,routed_abutted_srams,6_final,-25.3,-189.5,0.7,0,1,3407.2,23413,813f2c3
 opa_slice,routed_sram_gap,6_final,-20.3,-36.0,-5.3,0,1,3407.9,23341,34568bd
+opa_top,tree_latest_arrival,4_cts,17.8,0.0,14.0,,,,,4f3a120
+opa_top,tree_mean_arrival,4_cts,19.0,0.0,14.0,,,1541.7,,ebe74e3
+opa_top,routed_pins_on_straps,final,162.1,0.0,-11.3,0,0,1547.7,6456,ebe74e3
+opa_top,routed_pins_off_straps,final,162.1,0.0,-11.3,0,0,1558.7,6513,ffb41a6
