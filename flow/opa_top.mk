@@ -54,7 +54,7 @@ $(2)/stamps/4_cts: $(2)/3_place.odb $(TOP_COMMON) flow/top/cts.tcl flow/top/cloc
 $(2)/stamps/5_grt: $(2)/4_cts.odb $(TOP_COMMON) flow/top/grt.tcl FORCE
 	$$(stamp)
 
-$(2)/stamps/6_route: STAMP_EXTRA += , detailed routing on $(TOP_ROUTE_THREADS) threads
+$(2)/stamps/6_route: private STAMP_EXTRA += , detailed routing on $(TOP_ROUTE_THREADS) threads
 $(2)/stamps/6_route: $(2)/5_grt.odb $(TOP_COMMON) flow/top/route.tcl FORCE
 	$$(stamp)
 
