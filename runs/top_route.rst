@@ -91,7 +91,7 @@ only, and the repair after global routing keeps a 35% slew margin in place of
      - 0
      - 0
      - 0
-     - see the sign-off report
+     - none judged
 
 Figures of the second run
 -------------------------
@@ -129,6 +129,28 @@ counts from a reference register that the constraints pick before the
 parasitics are read. Sign-off, which picks it after extraction, passes slack.
 The fill brings about a million filler instances, which makes the final
 database 290 MB and the layout picture slow to draw.
+
+Sign-off of the second run
+--------------------------
+
+The whole sign-off run on the second layout, with the same slice views and
+GDS, passed timing, clocks, slew, routing, DRC and LVS. Its figures differ
+from the flow's because it extracts and times each corner in a session of its
+own and picks the port budgets' reference register after extraction.
+
+.. code-block:: text
+
+   setup/func/SS   0.075604 ns (at least 0), u_sequencer.update_done$_SDFF_PN0_/QN to u_sequencer.update_count[31]$_SDFFE_PN0P_/D
+   port_skew/func/SS/core_clk   0.021798 ns (at most 0.04715) ... 0 of 550 port registers over
+   slew/func/TT   40.391 ps (at most 60), u_access_fabric.acc_req_valid[7]$_SDFF_PN0_/CLK; 0 of 993 pins over
+   drop/VDD: 1.418 % (at most 1), 9.93 mV at clkbuf_leaf_34_core_clk_regs (361.206, 236.52)
+   SIGNOFF FAIL opa_top (not signed off): ... open: ir, levels, record
+
+Every other failure was a pending row under which nothing failed any more.
+The drop of VDD is in the rows just above slice 5. The M5 straps stop at the
+slices' keep-out band, so the rows between the slice top (235.4 um) and the
+first M6 strap above it (241.0 um) are fed along 0.12 um M5. The slices count
+with their Liberty power only in this run, so the figure is an estimate.
 
 Not done
 --------
