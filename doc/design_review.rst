@@ -73,5 +73,5 @@ Rows C1 to C4 come from a second reading of the plan.
    * - C4
      - The top's drop analysis could run with no current for the eight slices, although their straps carry it.
      - medium
-     - Each slice instance is analysed at the top with its own run's power, which includes the SRAM power of the slice limits.
-     - the top's static drop run (not run yet)
+     - The top's configuration gives every slice instance 24.0 mW, the power of the slice's own workload run with its SRAMs, so that the drop analysis never falls back to the slice's Liberty power. The case held: a top run that had no slice run for its slice layout took the slices at Liberty power and read 1.42%, and a run with 24.0 mW a slice read 2.65%, both over the top's 1.0%.
+     - the top's static drop run; still open in the pending list

@@ -86,3 +86,10 @@ reason = "flops are swapped for scan flops and stitched into the chains after sy
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "HTRANS[0] separates SEQ from NONSEQ and BUSY from IDLE, which the slave treats alike"
+
+# Each slice draws the power of its own routed workload run (24.0 mW, SRAMs
+# included). It is stated here so that the top's drop analysis never takes a
+# slice at its Liberty power alone, as it does when no slice run has judged
+# the slice layout that the top was built with.
+[power]
+macro_mw.opa_slice = 24.0
