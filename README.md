@@ -10,17 +10,18 @@ sequencer, the links between slices and a 257-bit receive bus pass-through.
 
 ![Top level](doc/layout_top.png)
 
-The design is **not signed off**. The slice is routed to GDS and has a whole
-`signoff` run. The top is routed on the routed slice's views and its first
-whole run is the next result. Every open item stands in `signoff/pending` with
-its figure and cause.
+The design is **not signed off**. Both levels are routed to GDS and have a
+whole `signoff` run. Every open item stands in `signoff/pending` with its
+figure and cause: at the slice a few picoseconds of setup and hold, six slew
+pins and one router short; at the top the static drop of VDD and a rebuild on
+the slice's newest layout.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 943 ps at SS, 5% derates | setup -25.3 ps (23 endpoints, row select fan-out), hold +0.7 ps | slice `signoff run`, flow commit 813f2c3 |
-| Core clock, top | 943 ps at SS | setup +195.6 ps after placement on the placed slice's views; routed figures not yet signed | top placement, commit dba020b |
+| Core clock, slice | 943 ps at SS, 5% derates | setup -20.3 ps (3 halo inputs), hold -5.3 ps at FF | slice `signoff run`, commit 1647cf2 (runs/slice_route.rst) |
+| Core clock, top | 943 ps at SS | setup +75.6 ps at SS, hold +6.0 ps at FF | top `signoff run` on the slice views of 813f2c3, commit 08ba3a5 (runs/top_route.rst) |
 | Update interval | at most 384 cycles | 384 cycles | bench workload run, `signoff --only design,bench`, commit 3dc8c71 |
 | Command to last drive code | interval + 40 | interval + 22 (406 cycles) | same run |
 | Lanes | 3, 4, 5 or 8, placed count nearest 22,000 | 5 lanes, 21,319 placed cells a slice | lane trial (runs/lanes.rst) |
@@ -30,8 +31,9 @@ its figure and cause.
 | Outline | about 2 : 1 | 508.464 x 270.0 um (1.88 : 1, 137,285 um2); second revision 508.464 x 253.8 um | top floorplan, commit 43376a2 |
 | Channels between slices | at most 12 um | 8.208 um | floorplan check in CI |
 | Receive bus | two cycles, each leg a third of the width | two stages at 0.336 and 0.664 of the width | top placement |
-| Static IR drop, slice | 2.0% | 0.33% at 24.0 mW (estimate: SRAM power is typed in) | slice `signoff run`, commit 813f2c3 |
-| Slice DRC and LVS | no marker beyond a stock block's | both pass; one router marker (M4 spacing at the abutted SRAMs) | slice `signoff run`, commit 813f2c3 |
+| Static IR drop, slice | 2.0% | 0.33% at 24.0 mW (estimate: SRAM power is typed in) | slice `signoff run`, commit 1647cf2 |
+| Static IR drop, top | 1.0% | 1.42% with slices at Liberty power, 2.65% with 24.0 mW a slice (estimates) | top `signoff run`, commit 08ba3a5 |
+| DRC and LVS | no marker beyond a stock block's | pass at both levels; one router short at a slice SRAM pin | `signoff run` at each level |
 | Mutants | 26 of 30 and 14 of 20 | top 28 and 20, slice 29 and 20 | CI, commit 05dcc61 |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | CI, commit 05dcc61 |
 
