@@ -33,11 +33,12 @@ define stamp
 endef
 
 # Threads of a stage: four, or eight for detailed routing
-stage_threads = $(if $(filter 5_route,$(1)),8,$(THREADS))
+ROUTE_STAGES := 5_route 5_2_eco
+stage_threads = $(if $(filter $(ROUTE_STAGES),$(1)),8,$(THREADS))
 
 # One OpenROAD stage: $(call openroad_stage,RUN,STAGE,SCRIPT,INPUTS)
 define openroad_stage
-$(if $(filter 5_route,$(2)),$$($(1)_OUT)/stamps/$(2): private STAMP_EXTRA += threads $$(call stage_threads,$(2)))
+$(if $(filter $(ROUTE_STAGES),$(2)),$$($(1)_OUT)/stamps/$(2): private STAMP_EXTRA += threads $$(call stage_threads,$(2)))
 $$($(1)_OUT)/stamps/$(2): $(3) $(4) $$($(1)_COMMON) FORCE
 	$$(stamp)
 
@@ -86,7 +87,8 @@ $$(eval $$(call openroad_stage,$(1),4_1_cts,flow/scripts/cts.tcl,$(3)/3_place.od
 $$(eval $$(call openroad_stage,$(1),4_cts,flow/scripts/cts_repair.tcl,$(3)/4_1_cts.odb))
 $$(eval $$(call openroad_stage,$(1),5_1_global_route,flow/scripts/global_route.tcl,$(3)/4_cts.odb))
 $$(eval $$(call openroad_stage,$(1),5_route,flow/scripts/route.tcl,$(3)/5_1_global_route.odb))
-$$(eval $$(call openroad_stage,$(1),6_final,flow/scripts/final.tcl,$(3)/5_route.odb))
+$$(eval $$(call openroad_stage,$(1),5_2_eco,flow/scripts/eco.tcl,$(3)/5_route.odb))
+$$(eval $$(call openroad_stage,$(1),6_final,flow/scripts/final.tcl,$(3)/5_2_eco.odb))
 endef
 
 # Stage that the views are written from. CI writes them from the placed
@@ -139,7 +141,7 @@ doc/layout_slice.png: build/opa_slice/stamps/picture
 	  --highlight "u_phase_gen.*=phase generator" --highlight "u_mac.*=multiply-accumulate" \
 	  --highlight "u_mapper.*=mapper" --highlight "u_halo.*=halo exchange"
 
-.PHONY: slice-synth slice-floorplan slice-global-place slice-scan slice-place slice-cts slice-route slice-final
+.PHONY: slice-synth slice-floorplan slice-global-place slice-scan slice-place slice-cts slice-route slice-eco slice-final
 .PHONY: slice-views slice-picture slice-signoff ci-slice
 slice-synth: build/opa_slice/1_synth.odb
 slice-floorplan: build/opa_slice/2_floorplan.odb
@@ -148,6 +150,7 @@ slice-scan: build/opa_slice/3_2_scan.odb
 slice-place: build/opa_slice/3_place.odb
 slice-cts: build/opa_slice/4_cts.odb
 slice-route: build/opa_slice/5_route.odb
+slice-eco: build/opa_slice/5_2_eco.odb
 slice-final: build/opa_slice/final.gds
 slice-picture: doc/layout_slice.png
 slice-views: build/opa_slice/views/opa_slice.lef $(foreach corner,slow typical fast,build/opa_slice/views/opa_slice_$(corner).lib)
@@ -187,3 +190,4 @@ endif
 -include scripts/checks.mk
 -include scripts/own_checks.mk
 include scripts/backend_checks.mk
+-include scripts/ir_checks.mk

@@ -68,7 +68,10 @@ set cts(macro_buffer_offset) 3.0
 set cts(tap_reach) 60
 set cts(setup_margin_ps) 10
 set cts(hold_margin_ps) 5
-set cts(last_hold_margin_ps) 0
+# The last hold repairs keep 5 ps: the routed wires came out a few ps faster
+# than the global route's estimate (hold -5.3 ps at FF in the second routed
+# run), and hold inside the slice reads 4 to 6 ps worse in flat timing.
+set cts(last_hold_margin_ps) 5
 set cts(early_gates) {u_halo.u_west_gate.u_icg u_halo.u_east_gate.u_icg}
 set cts(early_gate_lead_ps) 35
 set cts(hold_buffer_percent) 25
@@ -83,6 +86,17 @@ set cts(hold_cells) {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*
 set route(layer_adjustments) {M2 0.25 M3 0.15 M4 0.25 M5 0.15}
 set route(congestion_iterations) 100
 set route(end_iteration) 64
+# Slew repair after global routing keeps 10% in hand: net1246 of the second
+# routed run (58 loads beside the SRAM stack) came out 2.5 ps over the
+# 320 ps limit at FF with no repair after the tree.
+set route(slew_margin_pct) 10
+set route(cap_margin_pct) 10
+
+# Repair on the routed database (stage 5_2_eco), with extracted parasitics
+# at both corners
+set eco(hold_margin_ps) 5
+set eco(setup_margin_ps) 0
+set eco(slew_margin_pct) 5
 
 # Final layout
 set final(fill_cells) {FILLER FILLERxp5}

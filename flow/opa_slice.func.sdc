@@ -47,12 +47,16 @@ set_output_delay {*}$core_outside -max 450 $north_outputs
 set_output_delay {*}$core_outside -min 0 $north_outputs
 
 # Halo links across the channels
-# The inputs' early arrival of -40 ps leaves room for the clock skew between
-# neighbouring slices, which the slice alone cannot see.
+# The outputs' early figure of -20 ps makes each halo output change at least
+# 20 ps after the slice's mean register clock, and the inputs' early arrival
+# of -20 ps then holds against a neighbour clocked up to 40 ps sooner:
+# -20 = 20 ps from the neighbour's output, 0 ps or more of channel wire,
+# -40 ps of clock offset between the two slices. The slice's hold delay is
+# so split between the two ends of a link.
 set_input_delay {*}$core_outside -max 620 [get_ports {halo_w_in_phase[*] halo_e_in_phase[*]}]
-set_input_delay {*}$core_outside -min -40 [get_ports {halo_w_in_phase[*] halo_e_in_phase[*]}]
+set_input_delay {*}$core_outside -min -20 [get_ports {halo_w_in_phase[*] halo_e_in_phase[*]}]
 set_output_delay {*}$core_outside -max 620 [get_ports {halo_w_out_phase[*] halo_e_out_phase[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {halo_w_out_phase[*] halo_e_out_phase[*]}]
+set_output_delay {*}$core_outside -min -20 [get_ports {halo_w_out_phase[*] halo_e_out_phase[*]}]
 
 # Drive-code stream to the south strip
 set_output_delay {*}$core_outside -max 500 [get_ports {drv_code[*] drv_index[*] drv_valid}]

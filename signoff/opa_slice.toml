@@ -37,8 +37,13 @@ model = ["rtl/macros/fakeram7_128x64.sv"]
 # leg, and the top path holds 2 x 295 = 590 ps inside the slices, which
 # leaves 943 - 28 - 590 = 325 ps for the channel wire, the clock skew between
 # the two slices and the spread of their port registers about the mean
-# (30 ps each way). The early input arrival of -40 ps makes the slice hold
-# its inputs against a neighbour clocked up to 40 ps sooner.
+# (30 ps each way). The early figures split the hold delay of a link between
+# its two ends: each halo output changes at least 20 ps after its slice's
+# mean register clock (output -min of -20 ps), and each input holds from
+# -20 ps, so a link holds against a neighbour clocked up to 40 ps sooner
+# (20 ps from the output, no credit for the channel wire, 40 ps of offset).
+# With the whole 40 ps taken at the inputs, the hold delay that filled it at
+# FF ran about 3.4 times slower at SS and left the inputs' setup 20 ps short.
 #
 # Start, command fields and host requests come from the second distribution
 # stage in the north strip, at most half the die (about 240 um) away; ready
@@ -81,12 +86,12 @@ input_ns = [-0.020, 0.450]
 [[timing.port]]
 name = "halo_*_in_*"
 modes = ["func"]
-input_ns = [-0.040, 0.620]
+input_ns = [-0.020, 0.620]
 
 [[timing.port]]
 name = "halo_*_out_*"
 modes = ["func"]
-output_ns = [0.0, 0.620]
+output_ns = [-0.020, 0.620]
 
 [[timing.port]]
 name = "drv_*"

@@ -20,9 +20,8 @@ repair_timing -hold -hold_margin $cts(hold_margin_ps) -max_buffer_percent $cts(h
 set_dont_use $cts(hold_cells)
 
 # Finish hold with plain buffers and a small margin. The halo inputs'
-# window between the -40 ps early and the 620 ps late arrival is too
-# narrow for a second delay cell at the slow corner, and repair stops
-# there short of the margin.
+# window between the -20 ps early and the 620 ps late arrival is too
+# narrow for a second delay cell at the slow corner.
 repair_timing -hold -hold_margin $cts(last_hold_margin_ps) -max_buffer_percent $cts(hold_buffer_percent)
 
 # Legalize, then repair once more on the legal placement, where the hold

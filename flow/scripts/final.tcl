@@ -2,7 +2,7 @@
 
 set ::clock_tree_built 1
 source flow/scripts/load.tcl
-load_checkpoint 5_route
+load_checkpoint 5_2_eco
 
 # Fill every row gap, then tie the new cells to the supplies. Each
 # threshold flavour has its own implant, so the filler of each flavour in

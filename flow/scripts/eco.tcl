@@ -1,0 +1,141 @@
+# Repair on the routed database
+#
+# The routed wires are extracted and read at both corners, and the last
+# hold, slew and setup misses are repaired on them. Cells that the repair
+# leaves alone are locked while the new and resized cells are legalized;
+# the global route is updated for the changed nets, and the detailed
+# router then routes the block again along the updated guides.
+
+source $::env(FLOW_CONFIG)
+set stage_corners $cts(corners)
+set ::clock_tree_built 1
+source flow/scripts/load.tcl
+load_checkpoint 5_route
+
+set block [ord::get_db_block]
+set_routing_layers -signal [join $place(routing_layers) -] -clock [join $place(clock_layers) -]
+
+# Extract the routed wires with the kit's rules, one set for both corners
+define_process_corner -ext_model_index 0 X
+proc read_routed_parasitics {name} {
+  global out final stage_corners
+  extract_parasitics -ext_model_file $final(rc_rules)
+  write_spef $out/$name.spef
+  foreach stage_corner $stage_corners {
+    read_spef -corner $stage_corner $out/$name.spef
+  }
+}
+
+# Count the slew and capacitance violators at both corners. (The fanout
+# count, sta::max_fanout_violation_count, crashes OpenROAD here; fanout
+# violators stand in the electrical report.)
+proc eco_summary {stage} {
+  global out
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  report_timing_summary $stage
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/${stage}_electrical.txt
+  report_checks -path_delay min -group_path_count 5 -digits 1 > $out/reports/${stage}_hold.txt
+  puts "eco: $stage slew violators $slew, capacitance violators $cap"
+  return [list [sta::worst_slack -max] [sta::worst_slack -min] $slew $cap]
+}
+
+read_routed_parasitics 5_2_eco_routed
+lassign [eco_summary 5_2_eco_before] setup hold slew cap
+set need [expr {$setup < $eco(setup_margin_ps) || $hold < $eco(hold_margin_ps) || $slew > 0 || $cap > 0}]
+
+if {!$need} {
+  puts "eco: nothing to repair"
+  save_checkpoint 5_2_eco
+  return
+}
+
+# Note each cell's master and place before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Repair slew, then hold with the kit's delay cells freed, then setup
+set_dont_use $place(dont_use)
+global_route -start_incremental
+repair_design -slew_margin $eco(slew_margin_pct) -cap_margin $eco(slew_margin_pct)
+unset_dont_use $cts(hold_cells)
+repair_timing -hold -hold_margin $eco(hold_margin_ps) -setup_margin $eco(setup_margin_ps) \
+  -max_buffer_percent $cts(hold_buffer_percent)
+set_dont_use $cts(hold_cells)
+repair_timing -setup -setup_margin $eco(setup_margin_ps) -skip_buffer_removal
+
+# Legalize only the new and resized cells: lock the others meanwhile
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Count the cells that the repair added, resized, moved or removed
+set changed_cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    incr changed_cells
+  }
+}
+set removed_cells 0
+dict for {name entry} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed_cells
+  }
+}
+
+# Take the wires off every signal and clock net and route them again along
+# the updated guides. A detailed route over the kept wires of the other nets
+# did not converge here: OpenROAD's router assigned tracks to every net again
+# with the old wires in place, its first pass stood at 776,794 markers at
+# 80%, and the trial was stopped. A route from the guides alone starts as
+# the first detailed route did.
+set rewired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+puts "eco: $changed_cells new, resized or moved cells, $removed_cells removed, $rewired nets to route again"
+
+global_route -end_incremental -congestion_report_file $out/reports/5_2_eco_congestion.rpt
+detailed_route \
+  -droute_end_iter $route(end_iteration) \
+  -output_drc $out/reports/5_2_eco_drc.rpt \
+  -verbose 1
+set violations [detailed_route_num_drvs]
+puts "eco: $violations violations after detailed routing"
+if {$violations > 0} {
+  utl::error FLW 60 "$violations router violations after the repair on the routed database"
+}
+
+# Judge the result on its own extracted wires
+read_routed_parasitics 5_2_eco_rerouted
+eco_summary 5_2_eco
+report_cells 5_2_eco
+save_checkpoint 5_2_eco
