@@ -16,6 +16,27 @@ foreach layer {M5 M6 M7} {
   add_pdn_stripe -grid top -layer $layer -width [dict get $strap width] \
     -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
+
+# Add an M6 pair right above the slice row
+# The core's M5 straps stop at the slices' halo, so without it the rows just
+# above the slices drew their current along up to 5.5 um of M5 from the next
+# regular M6 strap (1.42% of VDD at the first routed run).
+set slice_top 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $slice(master)} {
+    set slice_top [expr {max($slice_top, [[$inst getBBox] yMax] / double($dbu))}]
+  }
+}
+set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set strap $pdn(M6)
+# Centre the pair's lower strap one strap step above the halo, where the M5
+# straps of both nets have begun: at the halo's edge the VSS strap met M5
+# over 48 nm only and got no via.
+set north_offset [expr {$slice_top + $floorplan(slice_halo) + [dict get $strap width] + [dict get $strap spacing] - $core_bottom}]
+add_pdn_stripe -grid top -layer M6 -width [dict get $strap width] -spacing [dict get $strap spacing] \
+  -pitch [dict get $strap pitch] -offset $north_offset -number_of_straps 1
+puts [format "grid: M6 pair above the slice row at %.3f um" [expr {$core_bottom + $north_offset}]]
+
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
