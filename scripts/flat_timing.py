@@ -59,13 +59,21 @@ def write_netlist(database, netlist, estimate, timeout):
         print(f"flat_timing: wrote {estimate}, parasitics estimated from the placement", flush=True)
 
 
+# Name each corner as the sign-off runs name their parasitics
+SIGNOFF_CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+
+
+def corner_path(pattern, corner):
+    return pattern.replace("{corner}", corner).replace("{signoff_corner}", SIGNOFF_CORNERS[corner])
+
+
 def main():
     parser = argparse.ArgumentParser(description="Flat setup and hold timing of opa_top with its slices, one session per mode and corner")
     parser.add_argument("--top-netlist", help="the top's netlist, with the slices as module references")
     parser.add_argument("--slice-netlist", help="the slice's netlist")
     parser.add_argument("--top-db", help="write the top's netlist from this database instead")
     parser.add_argument("--slice-db", help="write the slice's netlist from this database instead")
-    parser.add_argument("--top-spef", help="the top's parasitics, {corner} standing for the corner's name")
+    parser.add_argument("--top-spef", help="the top's parasitics, {corner} standing for the corner's name and {signoff_corner} for its sign-off name (SS, FF)")
     parser.add_argument("--slice-spef", help="the slice's parasitics, read once for each instance")
     parser.add_argument("--estimate-parasitics", action="store_true", help="estimate each level's parasitics from its placed database")
     parser.add_argument("--no-parasitics", action="store_true", help="time without parasitics, to try the mechanics on placed netlists")
@@ -120,8 +128,8 @@ def main():
             if args.ideal_clocks:
                 environment["FLAT_IDEAL_CLOCKS"] = "1"
             if not args.no_parasitics:
-                environment["FLAT_TOP_SPEF"] = spefs["top"].replace("{corner}", corner)
-                environment["FLAT_SLICE_SPEF"] = spefs["slice"].replace("{corner}", corner)
+                environment["FLAT_TOP_SPEF"] = corner_path(spefs["top"], corner)
+                environment["FLAT_SLICE_SPEF"] = corner_path(spefs["slice"], corner)
             log_path = os.path.join(args.out, f"{mode}_{corner}.log")
             print(f"flat_timing: session {mode} {corner}", flush=True)
             command = ["sta", "-threads", str(args.threads), "-no_init", "-no_splash", "-exit", SESSION_SCRIPT]

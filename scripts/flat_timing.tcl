@@ -139,7 +139,8 @@ if {$top_spef ne ""} {
     }
   }
   if {[llength $unloaded] > 0} {
-    puts "flat_timing: $tag: [llength $unloaded] drivers without a load have no parasitics: [join $unloaded { }]"
+    set shown [join [lrange $unloaded 0 4] { }]
+    puts "flat_timing: $tag: [llength $unloaded] drivers without a load have no parasitics, such as $shown (all in $out/${mode}_${corner}_annotation.txt)"
   }
   if {[llength $missing] > 0} {
     puts [join [lrange $missing 0 20] \n]

@@ -13,8 +13,8 @@ RESET_SIM_NETLISTS ?=
 # Final netlists and parasitics that the sign-off runs write
 FLAT_TIMING_TOP_NETLIST ?= build/signoff/opa_top/layout/final.v
 FLAT_TIMING_SLICE_NETLIST ?= build/signoff/opa_slice/layout/final.v
-FLAT_TIMING_TOP_SPEF ?= build/signoff/opa_top/parasitics/{corner}.spef
-FLAT_TIMING_SLICE_SPEF ?= build/signoff/opa_slice/parasitics/{corner}.spef
+FLAT_TIMING_TOP_SPEF ?= build/signoff/opa_top/parasitics/{signoff_corner}.spef
+FLAT_TIMING_SLICE_SPEF ?= build/signoff/opa_slice/parasitics/{signoff_corner}.spef
 
 .PHONY: check-reset-sim check-cell-count check-vt-share check-flat-timing check-flat-timing-placed check-own-faults
 
