@@ -27,7 +27,7 @@ TOP_STREAM_GDS := $(foreach tag,L R SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(tag)_2201
 define top_run
 $(1)_ENV := FLOW_CONFIG=$(TOP_CFG) FLOW_OUT=$(2) OPA_REVISION=$(3)
 
-$(2)/stamps/%: STAMP_EXTRA := revision $(3), slice views $(OPA_SLICE_VIEWS), slice layout $(OPA_SLICE_GDS)
+$(2)/stamps/%: private STAMP_EXTRA := revision $(3), slice views $(OPA_SLICE_VIEWS), slice layout $(OPA_SLICE_GDS)
 
 $(2)/stamps/synth: $(TOP_RTL) $(TOP_CFG) $(TOP_SLICE_LIBS) flow/top/synth.tcl flow/scripts/platform.tcl FORCE
 	$$(stamp)
