@@ -156,8 +156,7 @@ slice-picture: doc/layout_slice.png
 slice-views: build/opa_slice/views/opa_slice.lef $(foreach corner,slow typical fast,build/opa_slice/views/opa_slice_$(corner).lib)
 
 # Whole sign-off run of the routed slice, both modes
-slice-signoff: build/opa_slice/final.gds build/opa_slice/synth.v
-	signoff run signoff/opa_slice.toml -j $(THREADS) --out build/signoff/opa_slice
+slice-signoff: signoff-slice
 
 # Synthesis, floorplan, grid and global placement of the slice. Each stage
 # stops the run on an SDC object that matches nothing, an illegal macro, an
@@ -191,3 +190,4 @@ endif
 -include scripts/own_checks.mk
 include scripts/backend_checks.mk
 -include scripts/ir_checks.mk
+-include scripts/signoff.mk

@@ -3,7 +3,7 @@
 PYTHON ?= python3
 OPENROAD ?= openroad -no_init -no_splash -threads 4 -exit
 IR_SLICES_DB ?= build/opa_top/final.odb
-IR_SLICES_LEF ?= build/opa_top/slice/opa_slice.lef
+IR_SLICES_LEF ?= $(OPA_SLICE_VIEWS)/opa_slice.lef
 IR_SLICES_OUT ?= build/own_checks/ir_slices
 IR_SLICES_FAULT_SLICE ?= u_slice_5
 
