@@ -44,9 +44,11 @@ read_routed_parasitics 5_2_eco_routed
 lassign [eco_summary 5_2_eco_before] setup hold slew cap
 set need [expr {$setup < $eco(setup_margin_ps) || $hold < $eco(hold_margin_ps) || $slew > 0 || $cap > 0}]
 
+# Pass the routed database on as it is when nothing needs repair, because
+# extract_parasitics drops the router's patches from the database in memory
 if {!$need} {
-  puts "eco: nothing to repair"
-  save_checkpoint 5_2_eco
+  file copy -force $out/5_route.odb $out/5_2_eco.odb
+  puts "eco: nothing to repair, $out/5_route.odb passed on"
   return
 }
 
@@ -134,8 +136,10 @@ if {$violations > 0} {
   utl::error FLW 60 "$violations router violations after the repair on the routed database"
 }
 
+# Save before extraction, which drops the router's patches
+save_checkpoint 5_2_eco
+report_cells 5_2_eco
+
 # Judge the result on its own extracted wires
 read_routed_parasitics 5_2_eco_rerouted
 eco_summary 5_2_eco
-report_cells 5_2_eco
-save_checkpoint 5_2_eco
