@@ -17,3 +17,4 @@ opa_top,tree_latest_arrival,4_cts,17.8,0.0,14.0,,,,,4f3a120
 opa_top,tree_mean_arrival,4_cts,19.0,0.0,14.0,,,1541.7,,ebe74e3
 opa_top,routed_pins_on_straps,final,162.1,0.0,-11.3,0,0,1547.7,6456,ebe74e3
 opa_top,routed_pins_off_straps,final,162.1,0.0,-11.3,0,0,1558.7,6513,ffb41a6
+opa_slice,halo_split_eco,6_final,23.0,0.0,4.0,0,0,3411.7,23376,38cfc0c
