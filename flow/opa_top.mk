@@ -58,10 +58,14 @@ $(2)/stamps/6_route: private STAMP_EXTRA += , detailed routing on $(TOP_ROUTE_TH
 $(2)/stamps/6_route: $(2)/5_grt.odb $(TOP_COMMON) flow/top/route.tcl FORCE
 	$$(stamp)
 
-$(2)/stamps/7_final: $(2)/6_route.odb $(TOP_COMMON) flow/top/final.tcl flow/top/slice_clock.tcl flow/top/clock_report.tcl FORCE
+$(2)/stamps/6_eco: private STAMP_EXTRA += , detailed routing on $(TOP_ROUTE_THREADS) threads
+$(2)/stamps/6_eco: $(2)/6_route.odb $(TOP_COMMON) flow/top/eco.tcl FORCE
 	$$(stamp)
 
-$(2)/2_floorplan.odb $(2)/3_place.odb $(2)/4_cts.odb $(2)/5_grt.odb $(2)/6_route.odb: $(2)/%.odb: $(2)/stamps/%
+$(2)/stamps/7_final: $(2)/6_eco.odb $(TOP_COMMON) flow/top/final.tcl flow/top/slice_clock.tcl flow/top/clock_report.tcl FORCE
+	$$(stamp)
+
+$(2)/2_floorplan.odb $(2)/3_place.odb $(2)/4_cts.odb $(2)/5_grt.odb $(2)/6_route.odb $(2)/6_eco.odb: $(2)/%.odb: $(2)/stamps/%
 	@mkdir -p $(2)/logs
 	@echo "make: $(1) $$*"
 	@start=$$$$SECONDS; \
@@ -108,7 +112,7 @@ doc/layout_top.png: build/opa_top/stamps/picture
 	  --highlight "clkbuf*=" \
 	  --mark "$$(awk '$$1 == "second_north_edge" {print $$2}' build/opa_top/reports/floorplan.txt)=second revision north edge"
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-picture
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds top-picture
 .PHONY: top-rev2-floorplan top-rev2-place ci-top clean-top
 top-synth: build/opa_top/1_synth.v
 top-floorplan: build/opa_top/2_floorplan.odb
@@ -116,6 +120,7 @@ top-place: build/opa_top/3_place.odb
 top-cts: build/opa_top/4_cts.odb
 top-grt: build/opa_top/5_grt.odb
 top-route: build/opa_top/6_route.odb
+top-eco: build/opa_top/6_eco.odb
 top-final: build/opa_top/final.odb
 top-gds: build/opa_top/final.gds
 top-picture: doc/layout_top.png
@@ -132,7 +137,7 @@ ci: ci-top
 clean-top:
 	rm -rf $(foreach out,build/opa_top build/opa_top_rev2,$(out)/stamps $(out)/logs $(out)/reports \
 	  $(out)/1_synth.v $(out)/scan_exclude.txt $(out)/2_floorplan.odb $(out)/3_place.odb \
-	  $(out)/4_cts.odb $(out)/5_grt.odb $(out)/6_route.odb $(out)/maze.log $(out)/klayout.lyt \
+	  $(out)/4_cts.odb $(out)/5_grt.odb $(out)/6_route.odb $(out)/6_eco.odb $(out)/maze.log $(out)/klayout.lyt \
 	  $(out)/final.odb $(out)/final.def $(out)/final.v $(out)/final.gds)
 
 # Scan shift simulation of the top's own chains

@@ -1,7 +1,7 @@
 # Top final database and report
 
 source flow/top/libraries.tcl
-read_db $out/6_route.odb
+read_db $out/6_eco.odb
 set ::clock_tree_built 1
 source flow/top/timing_setup.tcl
 
@@ -17,7 +17,15 @@ write_verilog -remove_cells $final(fill_cells) $out/final.v
 puts "final: wrote $out/final.odb, final.def and final.v"
 
 # Extract and time at both corners
+# The SPEF is read back for each corner. With the parasitics that extraction
+# leaves in a session of two corners, hold at FF read 23 ps worse and setup
+# at SS 130 ps better than with the SPEF read for each corner.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $out/final.spef
+foreach scene $timing(corners) {
+  read_spef -corner $scene $out/final.spef
+}
 set wns [sta::worst_slack -corner $corner -max]
 set tns [sta::total_negative_slack -corner $corner -max]
 set fast_wns [sta::worst_slack -corner $timing(hold_corner) -max]

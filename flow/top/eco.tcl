@@ -1,0 +1,108 @@
+# Top repair on the routed database
+
+source flow/top/libraries.tcl
+read_db $out/6_route.odb
+set ::clock_tree_built 1
+source flow/top/timing_setup.tcl
+
+set block [ord::get_db_block]
+set corner $timing(report_corner)
+set_routing_layers -signal [join $route(layers) -] -clock [join $route(clock_layers) -]
+
+# Time the routed wires at both corners
+proc report_eco {stage} {
+  global corner timing
+  set values [list [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $timing(hold_corner) -min] \
+    [sta::worst_slack -corner $corner -min]]
+  puts [format "eco: %s, setup WNS %.1f ps at %s, hold WNS %.1f ps at %s and %.1f ps at %s" \
+    $stage [lindex $values 0] $corner [lindex $values 1] $timing(hold_corner) [lindex $values 2] $corner]
+  return $values
+}
+# Read the extracted wires at each corner; the placement estimate stands
+# for the wires of the cells that the repair adds
+estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $out/6_eco_routed.spef
+foreach scene $timing(corners) {
+  read_spef -corner $scene $out/6_eco_routed.spef
+}
+lassign [report_eco "routed"] setup hold slow_hold
+report_checks -path_delay min -corner $timing(hold_corner) -group_path_count 5 -digits 1 > $out/reports/6_eco_before_hold.txt
+
+# Pass the routed database on when nothing needs repair
+# The hold margin covers the few ps that flat timing reads worse than the
+# top's own view of the slices.
+set eco(hold_margin_ps) 8
+set eco(setup_margin_ps) 10
+if {$setup >= $eco(setup_margin_ps) && $hold >= $eco(hold_margin_ps) && $slow_hold >= $eco(hold_margin_ps)} {
+  file copy -force $out/6_route.odb $out/6_eco.odb
+  puts "eco: nothing to repair, $out/6_route.odb passed on"
+  return
+}
+
+# Note each cell's master and place
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Repair hold, then setup, with the fill taken out
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco(hold_margin_ps) -setup_margin $eco(setup_margin_ps)
+repair_timing -setup -setup_margin $eco(setup_margin_ps) -skip_buffer_removal
+
+# Legalize only the new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    incr changed
+  }
+}
+filler_placement $final(fill_cells)
+global_connect
+check_placement -verbose
+
+# Route every signal and clock net again along the updated guides
+# A route over the kept wires of the other nets does not converge in
+# OpenROAD's router (see the slice's repair stage), so every wire goes.
+set rewired 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
+}
+puts "eco: $changed new, resized or moved cells, $rewired nets to route again"
+global_route -end_incremental -congestion_report_file $out/reports/6_eco_congestion.rpt
+
+set route_threads [expr {[info exists ::env(FLOW_ROUTE_THREADS)] ? $::env(FLOW_ROUTE_THREADS) : $design(threads)}]
+set_thread_count $route_threads
+detailed_route -output_drc $out/reports/6_eco_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
+set_thread_count $design(threads)
+set violations [detailed_route_num_drvs]
+puts "eco: $violations violations after detailed routing"
+if {$violations > 0 || ![design_is_routed]} {
+  error "eco: $violations router violations or unrouted nets after the repair"
+}
+
+# Save before extraction, which drops the router's patches
+write_db $out/6_eco.odb
+puts "eco: wrote $out/6_eco.odb"
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+report_eco "repaired"
