@@ -80,6 +80,11 @@ set pdn(M6) {width 0.288 spacing 0.096 pitch 10.8 offset 2.7}
 set pdn(M7) {width 0.544 spacing 0.16 pitch 10.8 offset 5.4}
 set pdn(pin_layer) M7
 set pdn(M6_M7_cut_pitch) {0.34 0.08}
+# Keep the core straps only 0.27 um off the slices' north and south edges.
+# With the placement halo of 1.08 um the M5 straps began above the first
+# row's VDD rail, which then drew its current along 30 um of rail from the
+# channels (1.48% of VDD above slice 5).
+set pdn(slice_halo_y) 0.27
 
 # Scan
 set scan(swap) 1

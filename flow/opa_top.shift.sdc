@@ -19,6 +19,13 @@ set_case_analysis 1 [get_ports scan_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 5 [all_outputs]
 
+# Hold every net to the kit's 320 ps, slice inputs included
+# The slices' timing views give their inputs no slew limit and time their
+# arcs only over their tables' slew range. Without this the broadcast nets
+# from the north strip reached slice 7 at 891 ps, and flat timing missed
+# setup there by 144 ps that the top's own timing did not see.
+set_max_transition 320 [current_design]
+
 # Leave the clock ports undriven while timing views are written, because
 # write_timing_model would add the driver's delay to every arc of the view.
 if {!([info exists ::write_views] && $::write_views)} {

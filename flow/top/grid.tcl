@@ -47,7 +47,7 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $pdn(M6_M7_cut_pitch)
 
 # Join the slices' M5 pins from M6
 define_pdn_grid -macro -cells $slice(master) -name slices -voltage_domains CORE \
-  -halo [lrepeat 4 $floorplan(slice_halo)]
+  -halo [list $floorplan(slice_halo) $pdn(slice_halo_y)]
 add_pdn_connect -grid slices -layers {M5 M6}
 
 pdngen
