@@ -207,13 +207,20 @@ Power grid
      - strips, margins and channels
    * - M5
      - 0.12 um straps, 2.16 um pitch
-     - strips, margins and channels; cut at the slices
+     - strips, margins and channels; cut 0.27 um from the slices' north and south edges
    * - M6
-     - 0.288 um straps, 10.8 um pitch
+     - 0.288 um straps, 10.8 um pitch, and one more pair just above the slice row
      - the whole die, over the slices
    * - M7
      - 0.544 um straps, 10.8 um pitch, the top's power pins
      - the whole die
+
+The M5 straps stop 0.27 um from a slice's north and south edges, so that
+they still cross the VDD rail of the first row above and below the slices.
+With the slices' 1.08 um placement halo as the cut, that rail was fed only
+from the channels, along 30 um of rail. An M6 pair placed from the slices' top
+edge, one strap step above the halo, also feeds the north strip's first rows
+from the M7 straps.
 
 The slices' M5 power pins are joined from the M6 straps where they cross. The
 vias between M6 and M7 are spaced 0.34 x 0.08 um, because the grid tool's

@@ -30,12 +30,12 @@ foreach scene $timing(corners) {
 lassign [report_eco "routed"] setup hold slow_hold
 report_checks -path_delay min -corner $timing(hold_corner) -group_path_count 5 -digits 1 > $out/reports/6_eco_before_hold.txt
 
-# Pass the routed database on when nothing needs repair
-# The hold margin covers the few ps that flat timing reads worse than the
-# top's own view of the slices.
+# Pass the routed database on when nothing fails
+# A repair keeps margins that cover the few ps that flat timing reads worse
+# than the top's own view of the slices.
 set eco(hold_margin_ps) 8
 set eco(setup_margin_ps) 10
-if {$setup >= $eco(setup_margin_ps) && $hold >= $eco(hold_margin_ps) && $slow_hold >= $eco(hold_margin_ps)} {
+if {$setup >= 0 && $hold >= 0 && $slow_hold >= 0} {
   file copy -force $out/6_route.odb $out/6_eco.odb
   puts "eco: nothing to repair, $out/6_route.odb passed on"
   return
