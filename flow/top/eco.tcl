@@ -38,7 +38,7 @@ set eco(setup_margin_ps) 10
 if {$setup >= 0 && $hold >= 0 && $slow_hold >= 0} {
   file copy -force $out/6_route.odb $out/6_eco.odb
   puts "eco: nothing to repair, $out/6_route.odb passed on"
-  return
+  exit 0
 }
 
 # Note each cell's master and place
