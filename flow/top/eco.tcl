@@ -37,6 +37,7 @@ set eco(hold_margin_ps) 8
 set eco(setup_margin_ps) 10
 if {$setup >= 0 && $hold >= 0 && $slow_hold >= 0} {
   file copy -force $out/6_route.odb $out/6_eco.odb
+  file mtime $out/6_eco.odb [clock seconds]
   puts "eco: nothing to repair, $out/6_route.odb passed on"
   exit 0
 }
