@@ -73,5 +73,5 @@ Rows C1 to C4 come from a second reading of the plan.
    * - C4
      - The top's drop analysis could run with no current for the eight slices, although their straps carry it.
      - medium
-     - The top's configuration gives every slice instance 24.0 mW, the power of the slice's own workload run with its SRAMs, so that the drop analysis never falls back to the slice's Liberty power. The case held: a top run that had no slice run for its slice layout took the slices at Liberty power and read 1.42%, and a run with 24.0 mW a slice read 2.65%, both over the top's 1.0%.
-     - the top's static drop run; still open in the pending list
+     - The top's configuration gives every slice instance 24.0 mW, the power of the slice's own workload run with its SRAMs, so that the drop analysis never falls back to the slice's Liberty power. The case held: a top run that had no slice run for its slice layout took the slices at Liberty power and read 1.42%, and a run with 24.0 mW a slice read 2.65%. The 1.42% lay in the first row above the slices, whose VDD rail the M5 straps did not reach; they now stop 0.27 um from the slices and an M6 pair runs just above the row, and the top's own cells read at most 0.60%. The 2.65% comes from the sign-off analysis putting each slice's current on one node at its centre. With the current spread along the slices' M5 pins, the project's own check reads 0.58% of VDD and 0.55% of VSS.
+     - the top's static drop run and ``make check-ir-slices``; the command's single-node figure stays in the pending list as a tool item

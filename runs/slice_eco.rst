@@ -155,5 +155,9 @@ The whole sign-off run of this layout (``signoff run signoff/opa_slice.toml
    figures: ... cell_area_um2=3411.7 wire_length_um=1.8405e+05 power_mw=23.986 period_ns=0.943 setup_slack_ns=0.022969 hold_slack_ns=0.004019 ...
    SIGNOFF PASS opa_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
+A later commit changes only the stage's no-repair branch (it ended with
+``return`` outside a procedure, which would have stopped the stage), a branch
+that this slice does not take, so the layout rebuilds unchanged.
+
 Paths that touch the SRAMs and the power with them rest on the SRAMs'
 typical-only views, so those figures are estimates.

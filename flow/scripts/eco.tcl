@@ -48,8 +48,9 @@ set need [expr {$setup < $eco(setup_margin_ps) || $hold < $eco(hold_margin_ps) |
 # extract_parasitics drops the router's patches from the database in memory
 if {!$need} {
   file copy -force $out/5_route.odb $out/5_2_eco.odb
+  file mtime $out/5_2_eco.odb [clock seconds]
   puts "eco: nothing to repair, $out/5_route.odb passed on"
-  return
+  exit 0
 }
 
 # Note each cell's master and place before the repair
