@@ -1,20 +1,23 @@
-level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
-opa_slice,lanes3,3_place,6.1,0.0,-29.7,,,2765.2,18779,6a0d736
-opa_slice,lanes4,3_place,29.7,0.0,-30.3,,,2909.8,19859,6a0d736
-opa_slice,lanes5,3_place,29.3,0.0,-29.9,,,3089.6,21319,6a0d736
-opa_slice,lanes8,3_place,-2.4,-2.4,-30.0,,,3556.2,24894,6a0d736
-opa_slice,first,3_place,29.3,0.0,-29.9,12456,,3089.6,21319,6a0d736
-opa_slice,sram_south,3_place,33.9,0.0,-29.7,916,,3080.8,21172,4f93b44
-opa_slice,sram_strip,3_place,22.4,0.0,-30.1,4058,,3083.3,21256,4f93b44
-opa_slice,sram_south_pins,3_place,31.6,0.0,-30.0,825,,3081.4,21178,7278bad
-opa_slice,scan_enable_tree,3_place,31.6,0.0,-30.0,,,3127.0,21320,124511b
-opa_slice,tree_first_repair,4_cts,-44.0,-3238.3,7.5,,,3467.4,24035,8d8a041
-opa_slice,tree_halo_gates,4_cts,6.8,0.0,0.8,,,3407.2,23413,8d8a041
-opa_slice,global_route_025,5_1_global_route,,,,1088,,3396.3,23264,8d8a041
-opa_slice,routed_abutted_srams,6_final,-25.3,-189.5,0.7,0,1,3407.2,23413,813f2c3
-opa_slice,routed_sram_gap,6_final,-20.3,-36.0,-5.3,0,1,3407.9,23341,34568bd
-opa_top,tree_latest_arrival,4_cts,17.8,0.0,14.0,,,,,4f3a120
-opa_top,tree_mean_arrival,4_cts,19.0,0.0,14.0,,,1541.7,,ebe74e3
-opa_top,routed_pins_on_straps,final,162.1,0.0,-11.3,0,0,1547.7,6456,ebe74e3
-opa_top,routed_pins_off_straps,final,162.1,0.0,-11.3,0,0,1558.7,6513,ffb41a6
-opa_slice,halo_split_eco,6_final,23.0,0.0,4.0,0,0,3411.7,23376,38cfc0c
+level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
+opa_slice,lanes3,3_place,6.1,0.0,-29.7,,,2765.2,18779,6a0d736,
+opa_slice,lanes4,3_place,29.7,0.0,-30.3,,,2909.8,19859,6a0d736,
+opa_slice,lanes5,3_place,29.3,0.0,-29.9,,,3089.6,21319,6a0d736,
+opa_slice,lanes8,3_place,-2.4,-2.4,-30.0,,,3556.2,24894,6a0d736,
+opa_slice,first,3_place,29.3,0.0,-29.9,12456,,3089.6,21319,6a0d736,
+opa_slice,sram_south,3_place,33.9,0.0,-29.7,916,,3080.8,21172,4f93b44,
+opa_slice,sram_strip,3_place,22.4,0.0,-30.1,4058,,3083.3,21256,4f93b44,
+opa_slice,sram_south_pins,3_place,31.6,0.0,-30.0,825,,3081.4,21178,7278bad,
+opa_slice,scan_enable_tree,3_place,31.6,0.0,-30.0,,,3127.0,21320,124511b,
+opa_slice,tree_first_repair,4_cts,-44.0,-3238.3,7.5,,,3467.4,24035,8d8a041,
+opa_slice,tree_halo_gates,4_cts,6.8,0.0,0.8,,,3407.2,23413,8d8a041,
+opa_slice,global_route_025,5_1_global_route,,,,1088,,3396.3,23264,8d8a041,
+opa_slice,routed_abutted_srams,6_final,-25.3,-189.5,0.7,0,1,3407.2,23413,813f2c3,
+opa_slice,routed_sram_gap,6_final,-20.3,-36.0,-5.3,0,1,3407.9,23341,34568bd,
+opa_top,tree_latest_arrival,4_cts,17.8,0.0,14.0,,,,,4f3a120,
+opa_top,tree_mean_arrival,4_cts,19.0,0.0,14.0,,,1541.7,,ebe74e3,
+opa_top,routed_pins_on_straps,final,162.1,0.0,-11.3,0,0,1547.7,6456,ebe74e3,
+opa_top,routed_pins_off_straps,final,162.1,0.0,-11.3,0,0,1558.7,6513,ffb41a6,
+opa_slice,halo_split_eco,6_final,23.0,0.0,4.0,0,0,3411.7,23376,38cfc0c,
+opa_top,m6_pair_on_signed_slice,final,72.4,0.0,9.8,0,0,,,38cfc0c,
+opa_top,strap_ends_slew_limit,final,40.9,0.0,5.1,0,0,1128.6,6712,0d66c97,
+opa_top,rtl_freeze,final,40.9,0.0,5.1,0,0,137285,193720,0d66c97,RTL frozen at eaaee80; die 508.464 x 270.0 um (137285 um2) as built; cells and area of all levels
