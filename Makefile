@@ -25,11 +25,13 @@ PROGRESS := awk '/^[a-z_ ]+: |^\[(WARNING|ERROR)|^Error/ { print; fflush() }'
 
 # Write a stamp with the hashes of a stage's inputs, the tool versions and
 # the run's settings. Its date moves only when one of them changes, so a
-# stage reruns on a change of content, never of date alone.
+# stage reruns on a change of content, never of date alone. The scratch file
+# carries the shell's process number, since the whole sign-off runs several
+# makes that check the same stamps at once.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "$(TOOL_VERSIONS)"; echo "$(STAMP_EXTRA)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(TOOL_VERSIONS)"; echo "$(STAMP_EXTRA)"; } > $@.new.$$$$
+	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
 # Threads of a stage: four, or eight for detailed routing
@@ -191,3 +193,6 @@ endif
 include scripts/backend_checks.mk
 -include scripts/ir_checks.mk
 -include scripts/signoff.mk
+-include scripts/clock_checks.mk
+-include scripts/rev2.mk
+-include scripts/handoff.mk

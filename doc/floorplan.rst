@@ -274,74 +274,72 @@ Clock trees
 ``core_clk`` reaches the eight slices' clock pins and the top's own
 registers, and ``hclk`` only the top's host side. Each slice's Liberty view
 gives its insertion delay, the time from its clock pin to its own registers.
-The tree builder balances each slice pin by that delay, so that the top's
-registers are clocked together with the slices' registers. This keeps the
-halo links, the start and access distribution and the drive-code ports on the
-budgets that the slices were built to. No clock latency is set on any pin.
+The top's registers must be clocked together with the slices' registers,
+because the halo links, the start and access distribution and the drive-code
+ports all run on budgets that count from the slices' mean register clock. No
+clock latency is set on any pin.
 
-The builder leaves long unbuffered wires from its branches to the end
-slices, so the flow buffers every clock wire over 60 um again after the tree.
-Once the tree is built, the constraints are read again with
-``clock_tree_built`` set, so that every port budget counts from the mean
-register arrival, and setup and hold are repaired at both corners.
+``flow/top/clock_trunk.tcl`` builds the distribution of ``core_clk`` before
+any tree builder runs. A trunk of BUFx16f buffers runs east and west along the
+north strip, 10.8 um above the slices, where the strip has no cells and the
+trunk's wires route straight. It is a binary tree over the eight slice clock
+pins, found by query and sorted west to east, with one repeater halfway along
+each of the two widest spans. Every slice pin therefore sees the same cells,
+loads and wire lengths from the port. Above each slice pin the trunk ends in
+a leaf buffer that drives that pin alone, and a tap buffer beside it on the
+same input.
 
-The figures below are those of the final database, extracted by the flow
-with the kit's one set of RC rules, on the slice views of the routed slice.
-Insertion is the mean clock arrival at the top's registers, skew the spread of
-those arrivals, and the slices' register arrival is the mean slice pin arrival
-plus the mean of the slice view's earliest and latest internal arrival.
+The top's own sinks are grouped by the slice column that they stand over.
+Each clock gate is a group of its own, because the tree builder does not
+balance a gated branch against free ones. Every group gets a root buffer at
+its sinks' centroid, fed from its column's tap, and the tree builder
+(``clock_tree_synthesis -clk_nets``, with sink clustering) builds only the
+trees below the group roots, below the two gates' outputs and for ``hclk``.
+
+``flow/top/clock_balance.tcl`` then puts a chain of BUFx4 buffers between
+each tap and its group root, one buffer at a time, until the group's mean
+arrival lies within half a buffer delay of the slices' mean register arrival
+(the slice pins' mean arrival plus the mean internal insertion in the slice's
+view) at SS. The last buffer of each chain is then sized from BUFx2 to BUFx6f
+to the size that comes nearest. A group more than 20 ps off stops the stage.
+
+The distribution has the design targets below. ``make check-clock-distribution``
+measures every slice clock pin and every top register on the final database
+with its extracted parasitics, one session per corner, and fails on any miss.
+The targets are those of the first routed top, whose tree the builder made
+with the slices as macros: 39 ps of skew and 33 ps of clock-pin slew at SS.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
+   * - Figure
      - Corner
-     - Registers
-     - Insertion (ps)
-     - Skew (ps)
-     - Slice pins (ps)
-     - Slices' registers (ps)
-     - Top against slices (ps)
-   * - ``core_clk``
+     - Target
+   * - Skew over the top's ``core_clk`` registers
      - SS
-     - 904
-     - 336.7
-     - 39.2
-     - 96.0 to 166.6
-     - 344.8
-     - -8.0
-   * - ``core_clk``
-     - FF
-     - 904
-     - 199.1
-     - 23.9
-     - 56.9 to 98.8
-     - 210.8
-     - -11.7
-   * - ``hclk``
+     - at most 39 ps
+   * - Worst slew at a slice clock pin, register clock pin or clock gate
+     - SS and FF
+     - at most 33 ps
+   * - Spread of the eight slice pin arrivals
      - SS
-     - 89
-     - 53.8
-     - 0.2
-     -
-     -
-     -
-   * - ``hclk``
+     - at most 15 ps
+   * - Top registers' mean against the slices' mean register arrival
+     - SS and FF
+     - within 20 ps
+   * - Earliest top register before the slices' mean register arrival
      - FF
-     - 89
-     - 31.6
-     - 0.2
-     -
-     -
-     -
+     - at most 20 ps
 
-The tree builder balances a slice pin by the latest internal arrival in the
-view, not the mean, which put the top's registers 92 ps after the slices'
-registers at SS. The flow therefore takes delay buffers out of the chains
-that the builder put ahead of the register tree and of the two clock gates,
-one from each chain at a time, until the top's mean arrival lies within half
-a buffer delay of the slices'. ``build/opa_top/reports/4_cts_clocks.txt`` and
-``7_final_clocks.txt`` hold these figures for each run.
+The last target is the one that the slices' north inputs rest on. Their early
+arrival of 0 ps in the slice's constraints takes the top's earliest register
+20 ps before the slices' mean and its flops' clock-to-output of 21.8 ps at FF.
+
+Once the trees are built, the constraints are read again with
+``clock_tree_built`` set, so that every port budget counts from the mean
+register arrival, and setup and hold are repaired at both corners.
+``build/opa_top/reports/4_cts_clocks.txt`` and ``7_final_clocks.txt`` hold the
+flow's own summary of the trees for each run.
 
 Routing and streaming
 ---------------------

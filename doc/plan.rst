@@ -184,6 +184,66 @@ Levels
 The slice is hardened once and placed eight times. The static drop limit of
 3% per rail is shared out as 2.0% inside a slice and 1.0% in the top.
 
+Size of the top
+---------------
+
+The specification estimates 13,000 cells at the top. The top needs about half
+of that, and its own cells, with the slices, taps and fillers not counted, are
+planned at 6,500 to 7,500. The routed top of the RTL freeze (run
+``rtl_freeze`` in the run table, flow of commit 0d66c97) has 6,712, as
+``make check-cell-count`` reads them from the routed databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Contents
+   * - flops
+     - 993
+     - receive stages 514, access fabric 173, sequencer 121, AHB-Lite slave 84, access bridge 62, command port 34, reset 5
+   * - clock gates
+     - 2
+     - data clocks of the two receive stages
+   * - logic
+     - 1,675
+     - gates and inverters from synthesis
+   * - port buffers
+     - 857
+     - 363 inputs and 494 outputs
+   * - repair buffers
+     - 2,490
+     - wire length and slew, 1,852 of them on the receive bus
+   * - hold buffers
+     - 285
+     -
+   * - clock tree
+     - 215
+     - buffers and balancing loads
+   * - tie cells
+     - 195
+     - zero phases at the outer halo inputs (168), slice indices (24), reset synchronizer (3)
+
+The specification gives no breakdown of its estimate. Beside the top that it
+describes, the built top needs no registers on the links between slices or on
+the drive-code streams, because every slice output is driven straight from a
+register inside the slice and each halo link crosses only one channel. The
+1,176 halo bits therefore cross the channels as plain wires, and the 192
+drive-code bits reach the south pins through port buffers alone. The slice
+also merges host writes into its SRAM rows itself (Memories), so the access
+fabric carries one 32-bit word and an 11-bit address. Only 2,670 of the top's
+cells come from its RTL. The rest are port, repair, hold and clock-tree
+buffers and tie cells, and more than half of them serve the receive bus.
+
+The north distribution registers (``slice_reset_n``, ``seq_start``,
+``seq_step``, ``seq_base`` and ``acc_req_*``) will get one copy for each pair
+of slices, placed over that pair, so that each leg into a slice meets the
+slice's 450 ps budget on its north ports. This adds about 200 to 300 flops.
+The upper end of the planned range allows for them and for as many cells again
+in their clock tree, hold and repair buffers. The lower end allows for repair
+buffers that the shorter legs no longer need, of which about 250 sit on the
+nets of the access fabric and the sequencer today.
+
 Floorplan
 ---------
 

@@ -42,6 +42,11 @@ set synth(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 set synth(tie_high) {TIEHIx1_ASAP7_75t_L H}
 set synth(tie_low) {TIELOx1_ASAP7_75t_L L}
 set synth(scan_exclude_modules) {opa_sync opa_reset_sync}
+set synth(copy_registers) {
+  opa_top slice_reset_n
+  opa_sequencer seq_start opa_sequencer seq_step opa_sequencer seq_base
+  opa_access_fabric acc_req_write opa_access_fabric acc_req_addr opa_access_fabric acc_req_wdata
+}
 
 # Floorplan
 set floorplan(site) asap7sc7p5t
@@ -112,8 +117,22 @@ set place(max_slvt_share) 0.32
 set cts(wire_layer) M5
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts(root_buffer) BUFx16f_ASAP7_75t_L
-set cts(max_wire_um) 60
+set cts(args) {-sink_clustering_enable}
 set cts(balance_tolerance_ps) 20
+
+# Slice clock trunk
+set trunk(slices) 8
+# Run the trunk 40 rows above the slices, over the cells of the strip
+set trunk(row) 40
+set trunk(root_buffer) BUFx16f_ASAP7_75t_L
+set trunk(node_buffer) BUFx16f_ASAP7_75t_L
+set trunk(leaf_buffer) BUFx16f_ASAP7_75t_L
+set trunk(group_buffer) BUFx8_ASAP7_75t_L
+set trunk(chain_buffer) BUFx4_ASAP7_75t_L
+set trunk(trim_buffers) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set trunk(max_chain) 16
+
+# Repair after the trees
 set cts(setup_margin_ps) 10
 set cts(hold_margin_ps) 15
 

@@ -2,7 +2,8 @@
 
 module opa_access_fabric #(
   parameter int LANES    = 5,
-  parameter int INTERVAL = 384
+  parameter int INTERVAL = 384,
+  parameter int COPIES   = 4
 ) (
   input  logic         clk,
   input  logic         reset_n,
@@ -18,9 +19,9 @@ module opa_access_fabric #(
   input  logic [7:0]   last_tag,
   input  logic [31:0]  update_count,
   output logic [7:0]   acc_req_valid,
-  output logic         acc_req_write,
-  output logic [10:0]  acc_req_addr,
-  output logic [31:0]  acc_req_wdata,
+  output logic [COPIES-1:0]        acc_req_write,
+  output logic [COPIES-1:0][10:0]  acc_req_addr,
+  output logic [COPIES-1:0][31:0]  acc_req_wdata,
   input  logic [7:0]   acc_rsp_valid,
   input  logic [255:0] acc_rsp_rdata
 );
@@ -88,10 +89,13 @@ module opa_access_fabric #(
   end
 
   // Keep the request fields at the slice pins; the bridge holds them
-  always_ff @(posedge clk) begin
-    acc_req_write <= request_write;
-    acc_req_addr <= {request_address[15], request_address[9:0]};
-    acc_req_wdata <= request_wdata;
+  // Each copy serves one group of slices and is placed over it.
+  for (genvar c = 0; c < COPIES; c++) begin : g_request_copy
+    always_ff @(posedge clk) begin
+      acc_req_write[c] <= request_write;
+      acc_req_addr[c] <= {request_address[15], request_address[9:0]};
+      acc_req_wdata[c] <= request_wdata;
+    end
   end
 
   // Merge the answers of all slices

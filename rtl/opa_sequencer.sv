@@ -1,7 +1,8 @@
 // Update sequencer
 
 module opa_sequencer #(
-  parameter int INTERVAL = 384
+  parameter int INTERVAL = 384,
+  parameter int COPIES   = 4
 ) (
   input  logic        clk,
   input  logic        reset_n,
@@ -11,9 +12,9 @@ module opa_sequencer #(
   input  logic [7:0]  seq_ready,
   input  logic        first_drv_valid,
   input  logic [6:0]  first_drv_index,
-  output logic        seq_start,
-  output logic [11:0] seq_step,
-  output logic [11:0] seq_base,
+  output logic [COPIES-1:0]       seq_start,
+  output logic [COPIES-1:0][11:0] seq_step,
+  output logic [COPIES-1:0][11:0] seq_base,
   output logic        busy,
   output logic        loaded,
   output logic [7:0]  last_tag,
@@ -68,10 +69,8 @@ module opa_sequencer #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       start_stage <= 1'b0;
-      seq_start <= 1'b0;
     end else begin
       start_stage <= command_taken;
-      seq_start <= start_stage;
     end
   end
 
@@ -81,8 +80,19 @@ module opa_sequencer #(
       step_stage <= command_data[11:0];
       base_stage <= command_data[23:12];
     end
-    seq_step <= step_stage;
-    seq_base <= base_stage;
+  end
+
+  // Copy the second stage once for each group of slices, placed over it
+  for (genvar c = 0; c < COPIES; c++) begin : g_start_copy
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        seq_start[c] <= 1'b0;
+      end else begin
+        seq_start[c] <= start_stage;
+      end
+      seq_step[c] <= step_stage;
+      seq_base[c] <= base_stage;
+    end
   end
 
   // Spot the last drive code of an update on slice 0. The flag is registered

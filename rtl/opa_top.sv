@@ -36,8 +36,11 @@ module opa_top (
   localparam int ELEMENT_CYCLES = (15 + LANES - 1) / LANES;
   localparam int INTERVAL = 128 * ELEMENT_CYCLES;
 
+  // Copies of the north distribution registers, one for each pair of slices
+  localparam int COPIES = 4;
+
   logic         core_reset_n;
-  logic         slice_reset_n;
+  logic [COPIES-1:0]        slice_reset_n;
   logic         access_wait;
   logic         access_write;
   logic [15:0]  access_address;
@@ -55,18 +58,18 @@ module opa_top (
   logic         ready_allowed;
   logic         command_taken;
   logic [31:0]  command_data;
-  logic         seq_start;
-  logic [11:0]  seq_step;
-  logic [11:0]  seq_base;
+  logic [COPIES-1:0]        seq_start;
+  logic [COPIES-1:0][11:0]  seq_step;
+  logic [COPIES-1:0][11:0]  seq_base;
   logic [7:0]   seq_ready;
   logic         busy;
   logic         loaded;
   logic [7:0]   last_tag;
   logic [31:0]  update_count;
   logic [7:0]   acc_req_valid;
-  logic         acc_req_write;
-  logic [10:0]  acc_req_addr;
-  logic [31:0]  acc_req_wdata;
+  logic [COPIES-1:0]        acc_req_write;
+  logic [COPIES-1:0][10:0]  acc_req_addr;
+  logic [COPIES-1:0][31:0]  acc_req_wdata;
   logic [7:0]   acc_rsp_valid;
   logic [255:0] acc_rsp_rdata;
   logic [83:0]  halo_west_out [8];
@@ -81,9 +84,11 @@ module opa_top (
     .reset_n       (core_reset_n)
   );
 
-  // Register the reset once more for the slices
-  always_ff @(posedge core_clk) begin
-    slice_reset_n <= core_reset_n;
+  // Register the reset once more, once for each pair of slices
+  for (genvar c = 0; c < COPIES; c++) begin : g_reset_copy
+    always_ff @(posedge core_clk) begin
+      slice_reset_n[c] <= core_reset_n;
+    end
   end
 
   // Host side
@@ -135,7 +140,8 @@ module opa_top (
   // Registers and slice accesses
   opa_access_fabric #(
     .LANES    (LANES),
-    .INTERVAL (INTERVAL)
+    .INTERVAL (INTERVAL),
+    .COPIES   (COPIES)
   ) u_access_fabric (
     .clk             (core_clk),
     .reset_n         (core_reset_n),
@@ -171,7 +177,8 @@ module opa_top (
   );
 
   opa_sequencer #(
-    .INTERVAL (INTERVAL)
+    .INTERVAL (INTERVAL),
+    .COPIES   (COPIES)
   ) u_sequencer (
     .clk             (core_clk),
     .reset_n         (core_reset_n),
@@ -212,16 +219,16 @@ module opa_top (
   // Slices, west to east; the outer halo inputs see zero phases
   opa_slice u_slice_0 (
     .core_clk         (core_clk),
-    .core_rst_n       (slice_reset_n),
+    .core_rst_n       (slice_reset_n[0]),
     .slice_index      (3'd0),
-    .seq_start        (seq_start),
-    .seq_step         (seq_step),
-    .seq_base         (seq_base),
+    .seq_start        (seq_start[0]),
+    .seq_step         (seq_step[0]),
+    .seq_base         (seq_base[0]),
     .seq_ready        (seq_ready[0]),
     .acc_req_valid    (acc_req_valid[0]),
-    .acc_req_write    (acc_req_write),
-    .acc_req_addr     (acc_req_addr),
-    .acc_req_wdata    (acc_req_wdata),
+    .acc_req_write    (acc_req_write[0]),
+    .acc_req_addr     (acc_req_addr[0]),
+    .acc_req_wdata    (acc_req_wdata[0]),
     .acc_rsp_valid    (acc_rsp_valid[0]),
     .acc_rsp_rdata    (acc_rsp_rdata[31:0]),
     .halo_w_out_phase (halo_west_out[0]),
@@ -239,16 +246,16 @@ module opa_top (
 
   opa_slice u_slice_1 (
     .core_clk         (core_clk),
-    .core_rst_n       (slice_reset_n),
+    .core_rst_n       (slice_reset_n[0]),
     .slice_index      (3'd1),
-    .seq_start        (seq_start),
-    .seq_step         (seq_step),
-    .seq_base         (seq_base),
+    .seq_start        (seq_start[0]),
+    .seq_step         (seq_step[0]),
+    .seq_base         (seq_base[0]),
     .seq_ready        (seq_ready[1]),
     .acc_req_valid    (acc_req_valid[1]),
-    .acc_req_write    (acc_req_write),
-    .acc_req_addr     (acc_req_addr),
-    .acc_req_wdata    (acc_req_wdata),
+    .acc_req_write    (acc_req_write[0]),
+    .acc_req_addr     (acc_req_addr[0]),
+    .acc_req_wdata    (acc_req_wdata[0]),
     .acc_rsp_valid    (acc_rsp_valid[1]),
     .acc_rsp_rdata    (acc_rsp_rdata[63:32]),
     .halo_w_out_phase (halo_west_out[1]),
@@ -266,16 +273,16 @@ module opa_top (
 
   opa_slice u_slice_2 (
     .core_clk         (core_clk),
-    .core_rst_n       (slice_reset_n),
+    .core_rst_n       (slice_reset_n[1]),
     .slice_index      (3'd2),
-    .seq_start        (seq_start),
-    .seq_step         (seq_step),
-    .seq_base         (seq_base),
+    .seq_start        (seq_start[1]),
+    .seq_step         (seq_step[1]),
+    .seq_base         (seq_base[1]),
     .seq_ready        (seq_ready[2]),
     .acc_req_valid    (acc_req_valid[2]),
-    .acc_req_write    (acc_req_write),
-    .acc_req_addr     (acc_req_addr),
-    .acc_req_wdata    (acc_req_wdata),
+    .acc_req_write    (acc_req_write[1]),
+    .acc_req_addr     (acc_req_addr[1]),
+    .acc_req_wdata    (acc_req_wdata[1]),
     .acc_rsp_valid    (acc_rsp_valid[2]),
     .acc_rsp_rdata    (acc_rsp_rdata[95:64]),
     .halo_w_out_phase (halo_west_out[2]),
@@ -293,16 +300,16 @@ module opa_top (
 
   opa_slice u_slice_3 (
     .core_clk         (core_clk),
-    .core_rst_n       (slice_reset_n),
+    .core_rst_n       (slice_reset_n[1]),
     .slice_index      (3'd3),
-    .seq_start        (seq_start),
-    .seq_step         (seq_step),
-    .seq_base         (seq_base),
+    .seq_start        (seq_start[1]),
+    .seq_step         (seq_step[1]),
+    .seq_base         (seq_base[1]),
     .seq_ready        (seq_ready[3]),
     .acc_req_valid    (acc_req_valid[3]),
-    .acc_req_write    (acc_req_write),
-    .acc_req_addr     (acc_req_addr),
-    .acc_req_wdata    (acc_req_wdata),
+    .acc_req_write    (acc_req_write[1]),
+    .acc_req_addr     (acc_req_addr[1]),
+    .acc_req_wdata    (acc_req_wdata[1]),
     .acc_rsp_valid    (acc_rsp_valid[3]),
     .acc_rsp_rdata    (acc_rsp_rdata[127:96]),
     .halo_w_out_phase (halo_west_out[3]),
@@ -320,16 +327,16 @@ module opa_top (
 
   opa_slice u_slice_4 (
     .core_clk         (core_clk),
-    .core_rst_n       (slice_reset_n),
+    .core_rst_n       (slice_reset_n[2]),
     .slice_index      (3'd4),
-    .seq_start        (seq_start),
-    .seq_step         (seq_step),
-    .seq_base         (seq_base),
+    .seq_start        (seq_start[2]),
+    .seq_step         (seq_step[2]),
+    .seq_base         (seq_base[2]),
     .seq_ready        (seq_ready[4]),
     .acc_req_valid    (acc_req_valid[4]),
-    .acc_req_write    (acc_req_write),
-    .acc_req_addr     (acc_req_addr),
-    .acc_req_wdata    (acc_req_wdata),
+    .acc_req_write    (acc_req_write[2]),
+    .acc_req_addr     (acc_req_addr[2]),
+    .acc_req_wdata    (acc_req_wdata[2]),
     .acc_rsp_valid    (acc_rsp_valid[4]),
     .acc_rsp_rdata    (acc_rsp_rdata[159:128]),
     .halo_w_out_phase (halo_west_out[4]),
@@ -347,16 +354,16 @@ module opa_top (
 
   opa_slice u_slice_5 (
     .core_clk         (core_clk),
-    .core_rst_n       (slice_reset_n),
+    .core_rst_n       (slice_reset_n[2]),
     .slice_index      (3'd5),
-    .seq_start        (seq_start),
-    .seq_step         (seq_step),
-    .seq_base         (seq_base),
+    .seq_start        (seq_start[2]),
+    .seq_step         (seq_step[2]),
+    .seq_base         (seq_base[2]),
     .seq_ready        (seq_ready[5]),
     .acc_req_valid    (acc_req_valid[5]),
-    .acc_req_write    (acc_req_write),
-    .acc_req_addr     (acc_req_addr),
-    .acc_req_wdata    (acc_req_wdata),
+    .acc_req_write    (acc_req_write[2]),
+    .acc_req_addr     (acc_req_addr[2]),
+    .acc_req_wdata    (acc_req_wdata[2]),
     .acc_rsp_valid    (acc_rsp_valid[5]),
     .acc_rsp_rdata    (acc_rsp_rdata[191:160]),
     .halo_w_out_phase (halo_west_out[5]),
@@ -374,16 +381,16 @@ module opa_top (
 
   opa_slice u_slice_6 (
     .core_clk         (core_clk),
-    .core_rst_n       (slice_reset_n),
+    .core_rst_n       (slice_reset_n[3]),
     .slice_index      (3'd6),
-    .seq_start        (seq_start),
-    .seq_step         (seq_step),
-    .seq_base         (seq_base),
+    .seq_start        (seq_start[3]),
+    .seq_step         (seq_step[3]),
+    .seq_base         (seq_base[3]),
     .seq_ready        (seq_ready[6]),
     .acc_req_valid    (acc_req_valid[6]),
-    .acc_req_write    (acc_req_write),
-    .acc_req_addr     (acc_req_addr),
-    .acc_req_wdata    (acc_req_wdata),
+    .acc_req_write    (acc_req_write[3]),
+    .acc_req_addr     (acc_req_addr[3]),
+    .acc_req_wdata    (acc_req_wdata[3]),
     .acc_rsp_valid    (acc_rsp_valid[6]),
     .acc_rsp_rdata    (acc_rsp_rdata[223:192]),
     .halo_w_out_phase (halo_west_out[6]),
@@ -401,16 +408,16 @@ module opa_top (
 
   opa_slice u_slice_7 (
     .core_clk         (core_clk),
-    .core_rst_n       (slice_reset_n),
+    .core_rst_n       (slice_reset_n[3]),
     .slice_index      (3'd7),
-    .seq_start        (seq_start),
-    .seq_step         (seq_step),
-    .seq_base         (seq_base),
+    .seq_start        (seq_start[3]),
+    .seq_step         (seq_step[3]),
+    .seq_base         (seq_base[3]),
     .seq_ready        (seq_ready[7]),
     .acc_req_valid    (acc_req_valid[7]),
-    .acc_req_write    (acc_req_write),
-    .acc_req_addr     (acc_req_addr),
-    .acc_req_wdata    (acc_req_wdata),
+    .acc_req_write    (acc_req_write[3]),
+    .acc_req_addr     (acc_req_addr[3]),
+    .acc_req_wdata    (acc_req_wdata[3]),
     .acc_rsp_valid    (acc_rsp_valid[7]),
     .acc_rsp_rdata    (acc_rsp_rdata[255:224]),
     .halo_w_out_phase (halo_west_out[7]),

@@ -12,7 +12,7 @@ check-scan-slice: build/opa_slice/6_final.odb
 # Cut one SI in a copy of the netlist and expect the shift to fail
 check-scan-slice-faults: build/opa_slice/6_final.odb
 	@mkdir -p $(SCAN_SIM_OUT)/faults
-	$(PYTHON) tests/faults/scan_chain_cut.py build/opa_slice/final.v $(SCAN_SIM_OUT)/faults/si_cut.v
+	$(PYTHON) tests/cases/faults/scan_chain_cut.py build/opa_slice/final.v $(SCAN_SIM_OUT)/faults/si_cut.v
 	@if $(PYTHON) scripts/scan_shift_sim.py --netlist $(SCAN_SIM_OUT)/faults/si_cut.v --out $(SCAN_SIM_OUT)/faults/si_cut \
 	  > $(SCAN_SIM_OUT)/faults/si_cut.log 2>&1; then \
 	  cat $(SCAN_SIM_OUT)/faults/si_cut.log; echo "scan faults: the cut chain passed"; exit 1; fi

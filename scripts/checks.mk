@@ -42,7 +42,7 @@ check-floorplan: $(SLICE_FLOORPLAN_DB) $(SLICE_PLACED_DB) $(TOP_FLOORPLAN_DB)
 # Plant each fault and expect the floorplan check to fail with its message
 check-floorplan-faults: $(SLICE_FLOORPLAN_DB) $(SLICE_PLACED_DB) $(TOP_FLOORPLAN_DB)
 	CHECK_OUT=$(CHECK_OUT) SLICE_FLOORPLAN_DB=$(SLICE_FLOORPLAN_DB) SLICE_PLACED_DB=$(SLICE_PLACED_DB) \
-	  TOP_FLOORPLAN_DB=$(TOP_FLOORPLAN_DB) PYTHON=$(PYTHON) bash tests/faults/run_floorplan_faults.sh
+	  TOP_FLOORPLAN_DB=$(TOP_FLOORPLAN_DB) PYTHON=$(PYTHON) bash tests/cases/faults/run_floorplan_faults.sh
 
 check-model:
 	$(PYTHON) model/test_opa_model.py

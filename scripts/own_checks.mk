@@ -40,7 +40,7 @@ check-flat-timing-placed: $(OWN_CHECK_TOP_DB) $(OWN_CHECK_SLICE_DB)
 # Run each check on its bad input and expect it to fail with its message
 check-own-faults: $(OWN_CHECK_TOP_DB) $(OWN_CHECK_SLICE_DB)
 	OWN_CHECK_OUT=$(OWN_CHECK_OUT) OWN_CHECK_TOP_DB=$(OWN_CHECK_TOP_DB) OWN_CHECK_SLICE_DB=$(OWN_CHECK_SLICE_DB) \
-	  PYTHON=$(PYTHON) bash tests/faults/own/run_own_faults.sh
+	  PYTHON=$(PYTHON) bash tests/cases/faults/own/run_own_faults.sh
 
 # Own checks that need no routed layout run in CI
 ci: check-reset-sim check-cell-count check-vt-share check-own-faults

@@ -9,8 +9,8 @@ import re
 import subprocess
 import sys
 
-BENCH = "tests/reset_sim/opa_reset_tb.sv"
-ICG_MODEL = "tests/reset_sim/icg_model.sv"
+BENCH = "tests/cases/reset_sim/opa_reset_tb.sv"
+ICG_MODEL = "tests/cases/reset_sim/icg_model.sv"
 SRAM_MODELS = "rtl/macros/*.sv"
 BENCH_TOP = "opa_reset_tb"
 

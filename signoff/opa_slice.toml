@@ -45,12 +45,19 @@ model = ["rtl/macros/fakeram7_128x64.sv"]
 # With the whole 40 ps taken at the inputs, the hold delay that filled it at
 # FF ran about 3.4 times slower at SS and left the inputs' setup 20 ps short.
 #
-# Start, command fields and host requests come from the second distribution
-# stage in the north strip, at most half the die (about 240 um) away; ready
-# and the host answers go back to the access fabric and sequencer there.
-# 450 ps covers clock-to-output, about 150 ps of buffered wire and the skew
-# against the top's registers, and leaves the slice 465 ps for its input
-# register or output path. The -20 ps early arrival covers that skew for hold.
+# Start, command fields, host requests and the reset come from distribution
+# registers in the north strip, one for each pair of slices and placed over
+# that pair; ready and the host answers go back to the access fabric and
+# sequencer there. 450 ps covers clock-to-output, the buffered wire of one
+# leg and the skew against the top's registers, and leaves the slice 465 ps
+# for its input register or output path.
+# The early arrival is what the top guarantees. Its clock distribution clocks
+# no top register more than 20 ps before the slices' mean register clock at
+# FF (a target of the top's clock check), and the earliest clock-to-output of
+# its flops is 21.8 ps at FF (SDFHx1 in SLVT, 22.9 ps, less the 5% early
+# derate). With no credit for the wire, the input changes no sooner than
+# -20 + 21.8 = 1.8 ps after the slice's mean register clock, so the budget's
+# early end is 0 ps.
 #
 # The drive-code stream leaves the south edge through a 6.48 um strip to
 # pins with the specification's 380 ps output budget. A 500 ps budget here
@@ -64,24 +71,24 @@ load_ff = 5.0
 [[timing.port]]
 name = "seq_*"
 modes = ["func"]
-input_ns = [-0.020, 0.450]
+input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = "acc_*"
 modes = ["func"]
-input_ns = [-0.020, 0.450]
+input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func"]
-input_ns = [-0.020, 0.450]
+input_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = "slice_index*"
 modes = ["func"]
-input_ns = [-0.020, 0.450]
+input_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = "halo_*_in_*"

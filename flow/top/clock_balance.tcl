@@ -2,100 +2,143 @@
 
 source flow/top/slice_clock.tcl
 
-# Measure how late the top's registers are clocked against the slices' own, in ps
-proc top_lateness_ps {scene} {
-  global slice
-  set slice_names [::clock_arrival::macros]
-  set top {}
-  set pins {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
-    set time [expr {[dict get $corners $scene] * 1e12}]
-    if {[[[$pin instance] cell] name] in $slice_names} {
-      lappend pins $time
-    } else {
-      lappend top $time
-    }
-  }
-  set top_mean [expr {[tcl::mathop::+ {*}$top] / [llength $top]}]
-  set pin_mean [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
-  return [expr {$top_mean - $pin_mean - [slice_insertion_ps $slice(lib,$scene)]}]
-}
-
-# Find the buffers in series that feed a clock pin alone, nearest the pin first
-proc delay_chain {iterm} {
-  set chain {}
+# Find the group root above a register clock pin
+proc group_above {iterm} {
   while {1} {
     set net [$iterm getNet]
-    if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 2} {
-      break
+    if {$net eq "NULL"} {
+      return ""
     }
-    set driver {}
+    set driver ""
     foreach candidate [$net getITerms] {
       if {[$candidate isOutputSignal]} {
         set driver [$candidate getInst]
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      break
+    if {$driver eq ""} {
+      return ""
     }
-    lappend chain $driver
+    if {[string match clk_group_* [$driver getName]]} {
+      return [$driver getName]
+    }
     set iterm [$driver findITerm A]
-  }
-  return $chain
-}
-
-# Take a buffer out of its chain, joining its load to its input net
-proc remove_chain_buffer {inst} {
-  set input_net [[$inst findITerm A] getNet]
-  set output_net [[$inst findITerm Y] getNet]
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input_net
+    if {$iterm eq "NULL"} {
+      set iterm [$driver findITerm CLK]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
     }
   }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output_net
 }
 
-# The tree builder balances each slice pin by the largest internal clock
-# arrival in the slice's view, which clocks the top's registers after the
-# slices' mean register arrival. The delay buffers that it put ahead of the
-# register tree and of each clock gate are taken out, nearest the sink first,
-# until the top's mean arrival lies within half a buffer delay of the slices'
-# mean.
-set chains {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match ICG* $master]} {
-    lappend chains [delay_chain [$inst findITerm CLK]]
+# Measure each group's mean register arrival and the slices' mean, in ps
+proc group_arrivals {scene} {
+  global slice group_of
+  set slice_names [::clock_arrival::macros]
+  set pins {}
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+    set time [expr {[dict get $corners $scene] * 1e12}]
+    if {[[[$pin instance] cell] name] in $slice_names} {
+      lappend pins $time
+    } else {
+      set name [get_full_name $pin]
+      if {![dict exists $group_of $name]} {
+        dict set group_of $name [group_above [sta::sta_to_db_pin $pin]]
+      }
+      dict lappend times [dict get $group_of $name] $time
+    }
   }
+  set means {}
+  dict for {group values} $times {
+    dict set means $group [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  set target [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + [slice_insertion_ps $slice(lib,$scene)]}]
+  return [list $target $means]
 }
-set register_root [[ord::get_db_block] findInst clkbuf_regs_0_core_clk]
-if {$register_root eq "NULL"} {
-  error "clock_balance: no register tree root for core_clk"
-}
-lappend chains [delay_chain [$register_root findITerm A]]
-puts "clock_balance: delay chains of [join [lmap chain $chains {llength $chain}] {, }] buffers ahead of the clock gates and the register tree"
 
+# Put a chain buffer in front of a group root
+proc lengthen_chain {group_root} {
+  global trunk
+  set input [$group_root findITerm A]
+  set feed [$input getNet]
+  set box [$group_root getBBox]
+  set count [llength [dict get $::chains [$group_root getName]]]
+  set link [trunk_buffer [$group_root getName]_delay_$count $trunk(chain_buffer) [$box xMin] [$box yMin]]
+  trunk_connect $link $input
+  [$link findITerm A] connect $feed
+  dict lappend ::chains [$group_root getName] $link
+}
+
+# Lengthen each group's delay chain until it meets the slices' mean
+# The chains sit between the trunk leaves and the group roots, so the slices
+# keep their own arrival. Each round adds one buffer to every group that is
+# still more than half a buffer early.
 set scene $timing(report_corner)
-estimate_parasitics -placement
-set lateness [top_lateness_ps $scene]
-puts [format "clock_balance: the top's registers %.1f ps after the slices' at %s" $lateness $scene]
-set removed 0
-set step $cts(balance_tolerance_ps)
-while {$lateness > $step / 2.0} {
-  if {$removed >= [tcl::mathfunc::min {*}[lmap chain $chains {llength $chain}]]} {
+set group_of {}
+set chains {}
+foreach group_root $group_roots {
+  dict set chains [$group_root getName] {}
+}
+set step 24.0
+for {set round 0} {$round <= $trunk(max_chain)} {incr round} {
+  estimate_parasitics -placement
+  lassign [group_arrivals $scene] target means
+  set added 0
+  foreach group_root $group_roots {
+    set name [$group_root getName]
+    if {![dict exists $means $name]} {
+      error "clock_balance: no register below $name"
+    }
+    if {[dict get $means $name] < $target - $step / 2} {
+      lengthen_chain $group_root
+      incr added
+    }
+  }
+  if {$added == 0} {
     break
   }
-  foreach chain $chains {
-    remove_chain_buffer [lindex $chain $removed]
+}
+if {$added > 0} {
+  error "clock_balance: a chain reached $trunk(max_chain) buffers"
+}
+
+# Trim each chain's last buffer to the size that comes nearest the mean
+set errors {}
+foreach master $trunk(trim_buffers) {
+  foreach group_root $group_roots {
+    set chain [dict get $chains [$group_root getName]]
+    if {[llength $chain] > 0} {
+      [lindex $chain end] swapMaster [$db findMaster $master]
+    }
   }
-  incr removed
   estimate_parasitics -placement
-  set now [top_lateness_ps $scene]
-  set step [expr {$lateness - $now}]
-  set lateness $now
-  puts [format "clock_balance: %d buffers out of each chain, the top's registers %.1f ps after the slices' at %s" \
-    $removed $lateness $scene]
+  lassign [group_arrivals $scene] target means
+  dict for {name mean} $means {
+    dict set errors $name $master [expr {abs($mean - $target)}]
+  }
+}
+foreach group_root $group_roots {
+  set name [$group_root getName]
+  set chain [dict get $chains $name]
+  set best [lindex $trunk(trim_buffers) 0]
+  foreach master $trunk(trim_buffers) {
+    if {[dict get $errors $name $master] < [dict get $errors $name $best]} {
+      set best $master
+    }
+  }
+  if {[llength $chain] > 0} {
+    [lindex $chain end] swapMaster [$db findMaster $best]
+  }
+}
+estimate_parasitics -placement
+lassign [group_arrivals $scene] target means
+foreach group_root $group_roots {
+  set name [$group_root getName]
+  set offset [expr {[dict get $means $name] - $target}]
+  puts [format "clock_balance: %s, %d chain buffers, %.1f ps off the slices' mean register arrival at %s" \
+    $name [llength [dict get $chains $name]] $offset $scene]
+  if {abs($offset) > $cts(balance_tolerance_ps)} {
+    error "clock_balance: $name is [format %.1f $offset] ps off the slices' mean, over $cts(balance_tolerance_ps) ps"
+  }
 }

@@ -14,20 +14,40 @@ set corner $timing(report_corner)
 set_wire_rc -clock -layer $cts(wire_layer)
 set_routing_layers -signal [join $place(routing_layers) -] -clock [join $place(clock_layers) -]
 
-# Build both trees
-# The builder balances each slice's clock pin by the insertion delay in the
-# slice's Liberty view, so that the top's registers are clocked with the
-# slices' own registers.
-clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) -sink_clustering_enable -repair_clock_nets
+# Take the slice clock pins off the clock net
+# The slices get a trunk of their own below, and the builder clocks only the
+# top's registers and clock gates.
+set port_net [[$block findBTerm core_clk] getNet]
+set slice_pins {}
+foreach iterm [$port_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] eq $slice(master)} {
+    set box [$iterm getBBox]
+    lappend slice_pins [list [expr {([$box xMin] + [$box xMax]) / 2}] $iterm]
+  }
+}
+set slice_pins [lsort -integer -index 0 $slice_pins]
+if {[llength $slice_pins] != $trunk(slices)} {
+  error "cts: found [llength $slice_pins] slice clock pins on core_clk, expected $trunk(slices)"
+}
+foreach pin $slice_pins {
+  [lindex $pin 1] disconnect
+}
+puts "cts: took [llength $slice_pins] slice clock pins off core_clk"
 
-# Buffer the long clock wires again, at a shorter length
-# The builder leaves up to 220 um of wire from a branch to the end slices'
-# clock pins, 180 ps of slew at the slow corner. Repeaters on every wire
-# longer than this keep each clock pin under 40 ps and move the slices' pin
-# arrivals by some 20 ps against the balance.
-repair_clock_nets -max_wire_length $cts(max_wire_um)
+# Build the slices' trunk and the root buffers of the top's sink groups
+source flow/top/clock_trunk.tcl
 
-# Clock the top's registers with the slices' mean register arrival
+# Build a tree below each group root, for the clock gates' outputs and for hclk
+set tree_nets $gated_nets
+foreach group_root $group_roots {
+  if {![string match clk_group_gate_* [$group_root getName]]} {
+    lappend tree_nets [[[$group_root findITerm Y] getNet] getName]
+  }
+}
+lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
+clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) -clk_nets $tree_nets {*}$cts(args)
+
+# Clock every group with the slices' mean register arrival
 set_propagated_clock [all_clocks]
 source flow/top/clock_balance.tcl
 

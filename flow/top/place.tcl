@@ -20,6 +20,9 @@ source flow/top/rx_stages.tcl
 set_routing_layers -signal [join $place(routing_layers) -] -clock [join $place(clock_layers) -]
 global_placement -density $place(density) -timing_driven -skip_io
 
+# Put the distribution copies over their slices
+source flow/top/north_copies.tcl
+
 # Stitch the top's scan chains
 source flow/top/scan_stitch.tcl
 

@@ -82,6 +82,21 @@ proc nearest_tour {entries x y} {
   return [list $order $length]
 }
 
+# Read the chain order of the base revision, where one is given
+set base_orders {}
+if {[info exists ::env(OPA_SCAN_ORDER)] && $::env(OPA_SCAN_ORDER) ne ""} {
+  set channel [open $::env(OPA_SCAN_ORDER)]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^chain (\d+) } $line -> index]} {
+      dict set base_orders $index {}
+    } elseif {[string trim $line] ne ""} {
+      dict lappend base_orders $index [string trim $line]
+    }
+  }
+  close $channel
+  puts "scan_stitch: chain order from $::env(OPA_SCAN_ORDER)"
+}
+
 # Stitch each chain in two tours, so that both of its ends lie beside its ports
 # The west tour leaves from the scan input, the east tour is built backwards
 # from the scan output. The flops at the ends are on port paths, and flops
@@ -111,6 +126,24 @@ foreach chain $scan(top_chains) {
   lassign [nearest_tour $east $output_x $output_y] east_order east_length
   set order [concat $west_order [lreverse $east_order]]
   set length [expr {$west_length + $east_length}]
+
+  # Take the base revision's order instead, where one is given
+  # The second revision keeps the base revision's logic, and the order of a
+  # chain is part of it.
+  if {[dict exists $base_orders $index]} {
+    set names [dict get $base_orders $index]
+    if {[lsort [lmap inst $order {$inst getName}]] ne [lsort $names]} {
+      error "scan_stitch: chain $index holds other flops than in $::env(OPA_SCAN_ORDER)"
+    }
+    set order [lmap name $names {$block findInst $name}]
+    set length 0
+    lassign [list $input_x $input_y] x y
+    foreach inst $order {
+      lassign [box_center [$inst getBBox]] next_x next_y
+      set length [expr {$length + abs($next_x - $x) + abs($next_y - $y)}]
+      lassign [list $next_x $next_y] x y
+    }
+  }
 
   # Connect the scan input port to the first flop
   set input_net [$input_term getNet]

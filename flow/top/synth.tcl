@@ -29,6 +29,13 @@ setattr -unset init
 hierarchy -check -top $top
 yosys proc
 
+# Keep the copies of the north distribution registers
+# Each copy drives one pair of slices from over that pair, so they must not be
+# merged back into one flop.
+foreach {module register} $synth(copy_registers) {
+  setattr -set keep 1 $module/w:$register %ci1:+\$dff\[Q\] $module\$*/w:$register %ci1:+\$dff\[Q\]
+}
+
 # Mark synchronizer stages, which stay out of the scan chains
 foreach module $synth(scan_exclude_modules) {
   setattr -set scan_exclude 1 $module/t:* $module\$*/t:*

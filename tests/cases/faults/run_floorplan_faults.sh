@@ -34,7 +34,7 @@ for level in slice top; do
   grep -E '^(PASS|FAIL) ' "$out/clean_$level.log" | sed 's/^/  /'
 done
 
-for fault in tests/faults/floorplan_*.tcl; do
+for fault in tests/cases/faults/floorplan_*.tcl; do
   name=$(basename "$fault" .tcl)
   level=$(sed -n 's/^# level: //p' "$fault")
   damages=$(sed -n 's/^# damages: //p' "$fault")

@@ -7,7 +7,7 @@ out=${OWN_CHECK_OUT:-build/own_checks}/faults
 python=${PYTHON:-python3}
 top_db=${OWN_CHECK_TOP_DB:-build/opa_top/3_place.odb}
 slice_db=${OWN_CHECK_SLICE_DB:-build/opa_slice/3_place.odb}
-faults=tests/faults/own
+faults=tests/cases/faults/own
 rm -rf "$out"
 mkdir -p "$out"
 passed=0

@@ -1,0 +1,391 @@
+Dambulla-OPA integration notes
+==============================
+
+Dambulla-OPA is delivered as one hard block, ``opa_top``, which holds eight
+instances of the hard slice ``opa_slice`` in a row. The block is delivered in
+two revisions. The base revision is 508.464 x 270.0 um. In the second
+revision the north edge lies 16.2 um further south (508.464 x 253.8 um), the
+slice layouts are byte-identical, every west, east and south pin keeps its
+exact coordinates, and every north pin keeps its x position and order. The
+ports, their behaviour and the register map are given in the Dambulla-OPA
+interface specification. This page tells you how to use the views.
+
+Delivered files
+---------------
+
+``make handoff`` writes both revisions. ``make handoff-base`` and
+``make handoff-rev2`` write one each. The views are taken from the final
+files of each level (``build/opa_top/final.odb`` for the base revision,
+``build/opa_top_rev2/final.odb`` for the second, ``build/opa_slice/6_final.odb``
+for the slice), so make first builds whatever of those is out of date. The
+slice's timing views must come from its routed database, so make refuses the
+targets with any ``VIEW_STAGE`` other than ``6_final``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Contents
+   * - ``build/handoff/base/opa_top/``
+     - the block, base revision
+   * - ``build/handoff/rev2/opa_top/``
+     - the block, second revision
+   * - ``build/handoff/base/opa_slice/``, ``build/handoff/rev2/opa_slice/``
+     - the slice, the same files in both revisions
+   * - ``build/handoff/base/``, ``build/handoff/rev2/``
+     - ``manifest.txt`` and ``clocks.txt`` of the revision
+   * - ``build/handoff/logs/``
+     - the logs of the view and pin sessions
+
+The slice's files are written once into ``build/handoff/opa_slice/`` and
+hard-linked into each revision's folder, so the two revisions hold one and
+the same slice. Each level's folder holds the files below (``LEVEL`` is
+``opa_top`` or ``opa_slice``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Source
+   * - ``LEVEL.gds``
+     - layout
+     - the level's final GDS
+   * - ``LEVEL.v``
+     - gate netlist
+     - the level's final netlist
+   * - ``LEVEL.lef``
+     - abstract, every routing layer in use blocked
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing model at SS, TT and FF, functional mode
+     - ``write_timing_model``, one OpenROAD session for each corner
+   * - ``LEVEL.spef``
+     - extracted parasitics
+     - the level's final extraction with the kit's RC rules
+   * - ``LEVEL.pins.csv``
+     - every pin shape: name, direction, use, layer, edge, box in um
+     - the final database
+   * - ``LEVEL.pins.def``
+     - the DEF header and ``PINS`` section
+     - the final DEF
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - constraints of the functional and the shift mode
+     - copies of the level's SDC files
+
+``manifest.txt`` names the commit and the databases that the set was written
+from, and gives every file with its size and SHA-256. The target fails if any
+file of the set is missing or empty. ``clocks.txt`` lists the clock tree arcs
+of every timing view.
+
+Each timing view is written from the routed database with its SPEF and the
+functional SDC, with no driving cell on any input or clock port, so that you
+apply your own drivers. Every arc counts from the block's clock port. The TT
+view of ``opa_top`` reads the kit's TT libraries and the slice's TT view. The
+views model the functional mode only, in which ``scan_en`` and ``scan_mode``
+are held at 0 and have no arcs. For the shift mode you time the netlist and
+SPEF with the shift SDC.
+
+The top's netlist leaves out the filler cells, and the slice's netlist
+contains its filler and tap cells. The GDS of either level holds the SRAMs
+(``fakeram7_64x256`` and ``fakeram7_128x64``, three in each slice) as empty
+cells, because the kit ships no layout of them.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Domain
+   * - ``core_clk``
+     - 943 ps (1.06 GHz at SS)
+     - 28 ps
+     - 8 ps
+     - command port, sequencer, receive pipeline, slices
+   * - ``hclk``
+     - 4.0 ns
+     - 120 ps
+     - 8 ps
+     - AHB-Lite slave and the host half of the access bridge
+
+The two clocks are asynchronous. In the shift mode both run at 10 ns with
+120 ps of setup uncertainty. Every mode applies a 5% on-chip variation
+derate, early 0.95 and late 1.05.
+
+The top's clock tree balances each slice by the insertion delay of the
+slice's view, so that the top's registers and the slices' registers are
+clocked together. Every port budget below counts from the mean clock arrival
+at the block's own registers, so that is the arrival to balance your clock
+tree against. The view sessions measure it from the clock port as follows
+(base revision). The slice's figures are from its own view sessions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Top registers, mean (range)
+     - Slice registers, mean (range)
+     - View arcs of ``opa_top``, min to max rise
+   * - ``core_clk``
+     - SS
+     - 429.2 ps (385.8 to 502.6)
+     - 230.2 ps (197.7 to 251.1)
+     - 144.6 to 251.6 ps
+   * - ``core_clk``
+     - TT
+     - 325.8 ps (296.9 to 384.1)
+     - 174.9 ps (148.4 to 189.1)
+     - 114.9 to 388.9 ps
+   * - ``core_clk``
+     - FF
+     - 267.8 ps (246.2 to 317.4)
+     - 144.1 ps (121.1 to 156.3)
+     - 98.5 to 161.5 ps
+   * - ``hclk``
+     - SS
+     - 59.4 ps (55.6 to 62.4)
+     -
+     - 53.4 to 65.1 ps
+   * - ``hclk``
+     - TT
+     - 46.4 ps (42.7 to 49.5)
+     -
+     - 41.1 to 51.5 ps
+   * - ``hclk``
+     - FF
+     - 39.4 ps (35.5 to 42.6)
+     -
+     - 34.2 to 44.3 ps
+
+The slice figures are measured from the slice's own clock pin. Note that the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs that
+``write_timing_model`` puts on the top's ``core_clk`` do not bound the register
+arrivals measured in the same session, and the SS view's fall arc reads
+555.1 ps. Balance on the measured register arrivals, not on those arcs. The
+setup and hold arcs of the views are not affected, since they count from the
+clock port.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Assertion
+     - Release
+     - Minimum length
+     - Timing
+   * - ``core_rst_n``
+     - asynchronous, active low
+     - synchronized inside the block
+     - 24 ``core_clk`` cycles with ``core_clk`` running
+     - at most 943 ps from the port to the synchronizer, no removal check
+   * - ``hresetn``
+     - synchronous to ``hclk``, active low
+     - synchronous to ``hclk``
+     - 16 ``hclk`` cycles
+     - an AHB-Lite input, 2.0 ns budget
+
+After ``core_rst_n`` rises, ``cmd_ready`` rises within 64 ``core_clk``
+cycles, once the slices have reloaded their edge calibration words. What each
+reset alone does is given in the interface specification, section Resets.
+
+Port budgets
+------------
+
+A budget is the part of the period that the path outside the block may take,
+counted from the mean clock arrival at the block's registers. An input must
+arrive no later than the maximum budget after that clock edge and not change
+earlier than the minimum. An output's path to its capturing register may take
+the maximum budget. The block was built with a 5 fF load on every output, a
+``BUFx4_ASAP7_75t_R`` driving every input, and a 320 ps transition limit on
+every net. The SDC files are the reference for every figure below.
+
+North edge, all on M5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Clock
+     - Max (ps)
+     - Min (ps)
+   * - ``cmd_valid``, ``cmd_data[31:0]``
+     - in
+     - ``core_clk``
+     - 470
+     - 0
+   * - ``cmd_ready``
+     - out
+     - ``core_clk``
+     - 470
+     - 0
+   * - ``hresetn``, ``ahb_hsel``, ``ahb_haddr[19:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     - ``hclk``
+     - 2000
+     - 0
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - ``hclk``
+     - 2000
+     - 0
+   * - ``scan_in[8:0]``, ``scan_en``, ``scan_mode``
+     - in
+     - ``core_clk``
+     - 377.2
+     - 0
+   * - ``scan_out[8:0]``
+     - out
+     - ``core_clk``
+     - 377.2
+     - 0
+   * - ``scan_in[9]``
+     - in
+     - ``hclk``
+     - 1600
+     - 0
+   * - ``scan_out[9]``
+     - out
+     - ``hclk``
+     - 1600
+     - 0
+   * - ``core_rst_n``
+     - in
+     - asynchronous
+     - 943 (from the port)
+     -
+   * - ``core_clk``, ``hclk``
+     - in
+     - clock
+     -
+     -
+
+West and east edges, on M6, each output at the height of its input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Dir
+     - Clock
+     - Max (ps)
+     - Min (ps)
+   * - ``rx_in_valid``, ``rx_in_data[255:0]``
+     - west
+     - in
+     - ``core_clk``
+     - 424
+     - 0
+   * - ``rx_out_valid``, ``rx_out_data[255:0]``
+     - east
+     - out
+     - ``core_clk``
+     - 424
+     - 0
+
+South edge, on M5, each bit under the slice pin that drives it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Clock
+     - Max (ps)
+     - Min (ps)
+   * - ``drv_code[127:0]``, ``drv_index[55:0]``, ``drv_valid[7:0]``
+     - out
+     - ``core_clk``
+     - 380
+     - 0
+
+In the shift mode every port has 4.0 ns each way on its clock (40% of the
+10 ns period). ``scan_en`` and ``scan_mode`` must be 0 in the functional mode.
+The crossings between ``core_clk`` and ``hclk`` are inside the block and
+bounded there to one core period.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the M7
+straps, 47 for each net, 0.544 um wide on a 10.8 um pitch, with ``VSS`` at
+x = 5.128 + 10.8 n um and ``VDD`` 0.704 um east of it. They run the height of
+the core, in the base revision from 0.261 um above the south edge to
+0.261 um below the north edge, and ``opa_top.pins.csv`` gives every strap of
+each revision. The block routes signals on M2 to M7 only, so you join the
+grid from your M8 straps down onto the M7 straps, anywhere along them. The
+abstract also lists the ends of the M1 and M2 rails and of the M6 straps at
+the west and east edges as ``VDD`` and ``VSS`` shapes. Connect through M7,
+not at these ends.
+
+Inside the block, M6 straps (0.288 um on a 10.8 um pitch) cover the whole die
+and feed the M5 straps of the strips and channels, the standard-cell rails,
+and each slice's ten M5 power pins per net. The floorplan document, section
+Power grid, gives the layers in full.
+
+The static drop limit of 3% per rail is shared out as 2.0% inside a slice and
+1.0% in the top, and your grid's drop adds to both. The block draws
+194.86 mW in the top's sign-off run, of which each slice draws 24.0 mW
+(34.3 mA at the 0.7 V of the drop checks). This figure is an estimate. If you
+analyse the drop across the top's grid, load each slice with 24.0 mW spread
+along its ten M5 pins per net. Hung on one node at the slice's centre, that
+load reads 2.64% of VDD in the top's sign-off run, against 0.58% of VDD and
+0.55% of VSS with the current spread along the pins.
+
+Estimates
+---------
+
+The kit's SRAM views exist for the typical corner only, and the same view is
+used at every corner. The slice's SDC derates the SRAM cells by 10% each way
+to cover this. Every figure that rests on the SRAMs' views is an estimate:
+
+- the timing of every path through an SRAM in the slice's views at SS, TT and
+  FF, and so in the top's views, which contain the slice's.
+- the slice's 24.0 mW and the block's 194.86 mW.
+- every static drop figure on this page.
+
+Open items
+----------
+
+The list below is that of 26 December 2026, at commit 64c297d, when this
+page's figures were last produced. ``signoff/pending`` holds the current list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Item
+     - Figure
+   * - both
+     - slice
+     - signed off (``signoff run`` gives SIGNOFF PASS at commit 38cfc0c)
+   * - base
+     - static drop of the top (a tool item)
+     - the sign-off run puts each slice's 24.0 mW on one node and reads 2.64%
+       of VDD. ``make check-ir-slices`` stands in and reads 0.58%, within the
+       1.0% limit
+   * - base
+     - flat timing across the hierarchy
+     - setup -25.5 ps at SS on 2 reset paths from the top's ``slice_reset_n``
+       into slices 6 and 7. The top's own run, timed through the slice's view,
+       passes
+   * - second
+     - routing and sign-off
+     - not routed yet, so no sign-off run and no views. ``make handoff-rev2``
+       builds the revision first
+
+The base revision is therefore not signed off. The figures on this page come
+from a run of ``make handoff-base`` into a test folder, on the routed top of
+commit 0d66c97 and the slice of commit 38cfc0c as they stood, which took
+about 75 s. The second revision's views have not been written yet.

@@ -1,0 +1,139 @@
+# Hand-off views
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
+HANDOFF_SLICE := $(HANDOFF_DIR)/opa_slice
+HANDOFF_SLICE_OUT := build/opa_slice
+HANDOFF_SLICE_VIEWS := $(HANDOFF_SLICE_OUT)/views
+
+# Refuse views of a placed slice, which CI writes with VIEW_STAGE=3_place
+ifneq ($(filter handoff%,$(MAKECMDGOALS)),)
+ifneq ($(VIEW_STAGE),6_final)
+$(error handoff: the slice's views must come from its routed database, so run it with VIEW_STAGE=6_final, not $(VIEW_STAGE))
+endif
+endif
+
+# Files of one level's set: $(call handoff_files,FOLDER,LEVEL)
+handoff_files = $(addprefix $(1)/$(2),.gds .v .lef .spef .pins.csv .pins.def .func.sdc .shift.sdc) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).lib)
+
+# Copy one file, refusing an empty source
+define handoff_copy
+	@test -s $(1) || { echo "handoff: $(1) is missing or empty"; exit 1; }
+	@mkdir -p $(@D)
+	@cp $(1) $@.new
+	@mv $@.new $@
+	@echo "handoff: $@ from $(1)"
+endef
+
+# Keep the header and the PINS section of a DEF
+define handoff_pins_def
+	@mkdir -p $(@D)
+	@awk '/^(VERSION|DIVIDERCHAR|BUSBITCHARS|DESIGN|UNITS|DIEAREA) / { print } \
+	  /^PINS / { inside = 1 } inside { print } \
+	  /^END PINS/ { print "END DESIGN"; found = 1; exit } \
+	  END { if (!found) { print "handoff: no PINS section in $(1)" > "/dev/stderr"; exit 1 } }' $(1) > $@.new \
+	  || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@echo "handoff: $@ from $(1)"
+endef
+
+# Table of every pin shape of a database
+define handoff_pins_csv
+	@mkdir -p $(@D) $(HANDOFF_DIR)/logs
+	@log=$(HANDOFF_DIR)/logs/$(2)_pins.log; \
+	HANDOFF_DB=$(1) HANDOFF_PINS=$@ $(HANDOFF_OPENROAD) scripts/handoff_pins.tcl > $$log 2>&1 \
+	  || { tail -20 $$log; exit 1; }; \
+	grep '^handoff_pins: ' $$log
+endef
+
+# Slice set
+# Both revisions place the same slice layout, so this one set is written
+# once and hard-linked into each revision's folder.
+$(HANDOFF_SLICE)/opa_slice.gds: $(HANDOFF_SLICE_OUT)/final.gds
+	$(call handoff_copy,$<)
+
+$(HANDOFF_SLICE)/opa_slice.v $(HANDOFF_SLICE)/opa_slice.spef: $(HANDOFF_SLICE)/opa_slice.%: $(HANDOFF_SLICE_OUT)/6_final.odb
+	$(call handoff_copy,$(HANDOFF_SLICE_OUT)/final.$*)
+
+$(HANDOFF_SLICE)/opa_slice.lef: $(HANDOFF_SLICE_VIEWS)/opa_slice.lef
+	$(call handoff_copy,$<)
+
+$(HANDOFF_SLICE)/opa_slice_%.lib: $(HANDOFF_SLICE_VIEWS)/opa_slice_%.lib
+	$(call handoff_copy,$<)
+
+$(HANDOFF_SLICE)/opa_slice.pins.def: $(HANDOFF_SLICE_OUT)/6_final.odb
+	$(call handoff_pins_def,$(HANDOFF_SLICE_OUT)/final.def)
+
+$(HANDOFF_SLICE)/opa_slice.pins.csv: $(HANDOFF_SLICE_OUT)/6_final.odb scripts/handoff_pins.tcl
+	$(call handoff_pins_csv,$<,opa_slice)
+
+$(HANDOFF_SLICE)/opa_slice.%.sdc: flow/opa_slice.%.sdc
+	$(call handoff_copy,$<)
+
+# One revision's set: $(call handoff_revision,NAME,TOP_OUT,REVISION)
+define handoff_revision
+$(1)_HANDOFF_FILES := $$(call handoff_files,$(HANDOFF_DIR)/$(1)/opa_top,opa_top) \
+  $$(call handoff_files,$(HANDOFF_DIR)/$(1)/opa_slice,opa_slice)
+
+# Layout, netlist, parasitics and constraints of the top
+$(HANDOFF_DIR)/$(1)/opa_top/opa_top.gds: $(2)/final.gds
+	$$(call handoff_copy,$$<)
+
+$(HANDOFF_DIR)/$(1)/opa_top/opa_top.v: $(2)/final.v
+	$$(call handoff_copy,$$<)
+
+$(HANDOFF_DIR)/$(1)/opa_top/opa_top.spef: $(2)/final.odb
+	$$(call handoff_copy,$(2)/final.spef)
+
+$(HANDOFF_DIR)/$(1)/opa_top/opa_top.%.sdc: flow/opa_top.%.sdc
+	$$(call handoff_copy,$$<)
+
+# Pins of the top
+$(HANDOFF_DIR)/$(1)/opa_top/opa_top.pins.def: $(2)/final.def
+	$$(call handoff_pins_def,$$<)
+
+$(HANDOFF_DIR)/$(1)/opa_top/opa_top.pins.csv: $(2)/final.odb scripts/handoff_pins.tcl
+	$$(call handoff_pins_csv,$$<,$(1)_opa_top)
+
+# Timing view of the top at one corner, each in its own session
+$(HANDOFF_DIR)/$(1)/opa_top/opa_top_%.lib: $(2)/final.odb $(HANDOFF_SLICE_VIEWS)/opa_slice_%.lib \
+  scripts/handoff_views.tcl flow/opa_top.func.sdc flow/opa_top.cfg.tcl flow/scripts/platform.tcl
+	@mkdir -p $$(@D) $(HANDOFF_DIR)/logs
+	@echo "handoff: $(1) opa_top $$* view"
+	@start=$$$$SECONDS; \
+	env FLOW_CONFIG=flow/opa_top.cfg.tcl OPA_REVISION=$(3) OPA_SLICE_VIEWS=$(HANDOFF_SLICE_VIEWS) \
+	  HANDOFF_CORNER=$$* HANDOFF_OUT=$$(@D) HANDOFF_DB=$(2)/final.odb HANDOFF_SPEF=$(2)/final.spef \
+	  $(HANDOFF_OPENROAD) scripts/handoff_views.tcl > $(HANDOFF_DIR)/logs/$(1)_view_$$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/logs/$(1)_view_$$*.log; exit 1; }; \
+	grep -E '^handoff_views: |^\[(WARNING|ERROR)' $(HANDOFF_DIR)/logs/$(1)_view_$$*.log; \
+	echo "handoff: $(1) opa_top $$* view took $$$$((SECONDS - start)) s" | tee -a $(HANDOFF_DIR)/logs/$(1)_view_$$*.log
+	@test -s $$@
+
+$(HANDOFF_DIR)/$(1)/opa_top/opa_top.lef: $(HANDOFF_DIR)/$(1)/opa_top/opa_top_slow.lib
+	@test -s $$@ || { echo "handoff: the slow session wrote no $$@"; exit 1; }
+
+# Slice set, linked
+$(HANDOFF_DIR)/$(1)/opa_slice/%: $(HANDOFF_SLICE)/%
+	@mkdir -p $$(@D)
+	@ln -f $$< $$@
+	@echo "handoff: $$@ linked to $$<"
+
+# Manifest, which fails on a missing or empty file
+$(HANDOFF_DIR)/$(1)/manifest.txt: $$($(1)_HANDOFF_FILES) scripts/handoff_manifest.py
+	@python3 scripts/handoff_manifest.py --folder $(HANDOFF_DIR)/$(1) --revision $(1) \
+	  --source "opa_top from $(2)/final.odb (revision $(3))" \
+	  --source "opa_slice from $(HANDOFF_SLICE_OUT)/6_final.odb and $(HANDOFF_SLICE_VIEWS), the same files in every revision" \
+	  $$(patsubst $(HANDOFF_DIR)/$(1)/%,%,$$($(1)_HANDOFF_FILES))
+
+.PHONY: handoff-$(1)
+handoff-$(1): $(HANDOFF_DIR)/$(1)/manifest.txt
+	@echo "handoff: $(1) complete in $(HANDOFF_DIR)/$(1)"
+endef
+
+$(eval $(call handoff_revision,base,build/opa_top,1))
+$(eval $(call handoff_revision,rev2,build/opa_top_rev2,2))
+
+.PHONY: handoff
+handoff: handoff-base handoff-rev2

@@ -1,0 +1,100 @@
+#!/usr/bin/env python3
+# Hand-off manifest
+
+import argparse
+import hashlib
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+CORNERS = ("slow", "typical", "fast")
+
+
+def clock_insertion(lib_path):
+    """Return {clock pin: {arc: (rise, fall)}} of a timing view's clock tree arcs."""
+    text = lib_path.read_text()
+    found = {}
+    for match in re.finditer(r'pin\("([^"]+)"\)\s*\{\s*direction\s*:\s*input;\s*clock\s*:\s*true;', text):
+        end = text.find('pin("', match.end())
+        body = text[match.end():end if end >= 0 else len(text)]
+        arcs = {}
+        for arc in re.finditer(r"timing_type\s*:\s*(min|max)_clock_tree_path;(.*?)cell_rise\(scalar\)\s*\{\s*values\(\"([-\d.]+)\"\);"
+                               r"\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\(\"([-\d.]+)\"\);", body, re.S):
+            arcs[arc.group(1)] = (float(arc.group(3)), float(arc.group(4)))
+        if set(arcs) != {"min", "max"}:
+            raise ValueError(f"{lib_path}: clock pin {match.group(1)} has no min and max clock tree arcs")
+        found[match.group(1)] = arcs
+    if not found:
+        raise ValueError(f"{lib_path}: no clock pin")
+    return found
+
+
+def write_new(path, lines):
+    staged = path.with_name(path.name + ".new")
+    staged.write_text("\n".join(lines) + "\n")
+    staged.replace(path)
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with path.open("rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--folder", required=True, type=Path)
+    parser.add_argument("--revision", required=True)
+    parser.add_argument("--source", action="append", default=[], help="a line naming where a level's files come from")
+    parser.add_argument("files", nargs="+", help="every file of the set, relative to the folder")
+    args = parser.parse_args()
+
+    # Check every file of the set
+    faults = []
+    for name in args.files:
+        path = args.folder / name
+        if not path.is_file():
+            faults.append(f"{name} is missing")
+        elif path.stat().st_size == 0:
+            faults.append(f"{name} is empty")
+    if faults:
+        for fault in faults:
+            print(f"handoff_manifest: {args.revision}: {fault}")
+        sys.exit(1)
+    print(f"handoff_manifest: {args.revision}: all {len(args.files)} files present")
+
+    # Summarize the clock tree arcs of each timing view
+    lines = ["level corner clock min_rise_ps min_fall_ps max_rise_ps max_fall_ps"]
+    for name in sorted(args.files):
+        match = re.fullmatch(r"(?:.*/)?(\w+?)_(" + "|".join(CORNERS) + r")\.lib", name)
+        if not match:
+            continue
+        for clock, arcs in clock_insertion(args.folder / name).items():
+            lines.append(f"{match.group(1)} {match.group(2)} {clock} "
+                         f"{arcs['min'][0]:.1f} {arcs['min'][1]:.1f} {arcs['max'][0]:.1f} {arcs['max'][1]:.1f}")
+    if len(lines) == 1:
+        print(f"handoff_manifest: {args.revision}: no timing view in the set")
+        sys.exit(1)
+    write_new(args.folder / "clocks.txt", lines)
+    for line in lines[1:]:
+        print(f"handoff_manifest: clock tree {line}")
+
+    # Write the manifest
+    commit = subprocess.run(["git", "describe", "--always", "--dirty", "--abbrev=12"],
+                            capture_output=True, text=True, check=True).stdout.strip()
+    header = [f"# Hand-off set {args.revision}, commit {commit}"]
+    header += [f"# {source}" for source in args.source]
+    header.append("# file bytes sha256")
+    rows = []
+    for name in sorted(args.files) + ["clocks.txt"]:
+        path = args.folder / name
+        rows.append(f"{name} {path.stat().st_size} {sha256(path)}")
+    write_new(args.folder / "manifest.txt", header + rows)
+    print(f"handoff_manifest: {args.revision}: wrote {args.folder / 'manifest.txt'} with {len(rows)} files")
+
+
+if __name__ == "__main__":
+    main()
