@@ -30,8 +30,8 @@ PROGRESS := awk '/^[a-z_ ]+: |^\[(WARNING|ERROR)|^Error/ { print; fflush() }'
 # makes that check the same stamps at once.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "$(TOOL_VERSIONS)"; echo "$(STAMP_EXTRA)"; } > $@.new.$$$$
-	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "stamp: $(notdir $@) changed"; fi
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(TOOL_VERSIONS)"; echo "$(STAMP_EXTRA)"; } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
 # Threads of a stage: four, or eight for detailed routing
