@@ -131,6 +131,9 @@ set trunk(group_buffer) BUFx8_ASAP7_75t_L
 set trunk(chain_buffer) BUFx4_ASAP7_75t_L
 set trunk(trim_buffers) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set trunk(max_chain) 16
+set trunk(trim_step_ps) 16
+set trunk(trim_spread_ps) 10
+set trunk(leaf_trim_buffers) {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 
 # Repair after the trees
 set cts(setup_margin_ps) 10

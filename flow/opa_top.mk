@@ -62,7 +62,7 @@ $(2)/stamps/6_route: $(2)/5_grt.odb $(TOP_COMMON) flow/top/route.tcl FORCE
 	$$(stamp)
 
 $(2)/stamps/6_eco: private STAMP_EXTRA += , detailed routing on $(TOP_ROUTE_THREADS) threads
-$(2)/stamps/6_eco: $(2)/6_route.odb $(TOP_COMMON) flow/top/eco.tcl FORCE
+$(2)/stamps/6_eco: $(2)/6_route.odb $(TOP_COMMON) flow/top/eco.tcl flow/top/clock_trim.tcl flow/top/slice_clock.tcl FORCE
 	$$(stamp)
 
 $(2)/stamps/7_final: $(2)/6_eco.odb $(TOP_COMMON) flow/top/final.tcl flow/top/slice_clock.tcl flow/top/clock_report.tcl FORCE

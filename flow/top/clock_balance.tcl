@@ -2,35 +2,6 @@
 
 source flow/top/slice_clock.tcl
 
-# Find the group root above a register clock pin
-proc group_above {iterm} {
-  while {1} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    if {[string match clk_group_* [$driver getName]]} {
-      return [$driver getName]
-    }
-    set iterm [$driver findITerm A]
-    if {$iterm eq "NULL"} {
-      set iterm [$driver findITerm CLK]
-    }
-    if {$iterm eq "NULL"} {
-      return ""
-    }
-  }
-}
-
 # Measure each group's mean register arrival and the slices' mean, in ps
 proc group_arrivals {scene} {
   global slice group_of

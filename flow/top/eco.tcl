@@ -30,12 +30,15 @@ foreach scene $timing(corners) {
 lassign [report_eco "routed"] setup hold slow_hold
 report_checks -path_delay min -corner $timing(hold_corner) -group_path_count 5 -digits 1 > $out/reports/6_eco_before_hold.txt
 
-# Pass the routed database on when nothing fails
+# Trim the slice leaves and the group chains on the extracted wires
+source flow/top/clock_trim.tcl
+
+# Pass the routed database on when nothing fails and no clock buffer changed
 # A repair keeps margins that cover the few ps that flat timing reads worse
 # than the top's own view of the slices.
 set eco(hold_margin_ps) 8
 set eco(setup_margin_ps) 10
-if {$setup >= 0 && $hold >= 0 && $slow_hold >= 0} {
+if {$setup >= 0 && $hold >= 0 && $slow_hold >= 0 && $trimmed == 0} {
   file copy -force $out/6_route.odb $out/6_eco.odb
   file mtime $out/6_eco.odb [clock seconds]
   puts "eco: nothing to repair, $out/6_route.odb passed on"

@@ -1,4 +1,4 @@
-# Slice clock insertion
+# Slice clock insertion and clock groups
 
 # Read the slice's mean insertion delay at a corner from its Liberty view
 proc slice_insertion_ps {path} {
@@ -17,4 +17,33 @@ proc slice_insertion_ps {path} {
     }
   }
   return [expr {[tcl::mathop::+ {*}$values] / 4.0}]
+}
+
+# Find the group root above a register clock pin
+proc group_above {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match clk_group_* [$driver getName]]} {
+      return [$driver getName]
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$driver findITerm CLK]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
 }

@@ -1,0 +1,122 @@
+# Clock trim on the extracted wires
+
+source flow/top/slice_clock.tcl
+
+# Read the latest arrival of the rising clock edge at a pin, in ps
+proc clock_arrival_ps {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# Size an instance to whichever master brings a pin nearest a time
+proc trim_instance {inst masters pin target} {
+  global db
+  set best [[$inst getMaster] getName]
+  set best_error [expr {abs([clock_arrival_ps $pin] - $target)}]
+  set original $best
+  foreach master $masters {
+    $inst swapMaster [$db findMaster $master]
+    set error [expr {abs([clock_arrival_ps $pin] - $target)}]
+    if {$error < $best_error - 0.5} {
+      set best $master
+      set best_error $error
+    }
+  }
+  $inst swapMaster [$db findMaster $best]
+  return [expr {$best ne $original}]
+}
+
+set db [ord::get_db]
+set scene $timing(report_corner)
+set inner [slice_insertion_ps $slice(lib,$scene)]
+
+# Slow the early slice pins toward the latest one, where they spread too far
+# Each leaf drives its slice pin alone, so a smaller leaf moves that pin only.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clk_trunk_leaf_* [$inst getName]]} {
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $slice(master)} {
+        lappend leaves [list $inst [$iterm getName]]
+      }
+    }
+  }
+}
+if {[llength $leaves] != $trunk(slices)} {
+  error "clock_trim: found [llength $leaves] trunk leaves on slice pins, expected $trunk(slices)"
+}
+set trimmed 0
+set arrivals [lmap leaf $leaves {clock_arrival_ps [lindex $leaf 1]}]
+set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+set rounds {}
+if {$spread > $trunk(trim_spread_ps)} {
+  set rounds {1 2}
+}
+foreach round $rounds {
+  set latest [tcl::mathfunc::max {*}[lmap leaf $leaves {clock_arrival_ps [lindex $leaf 1]}]]
+  foreach leaf $leaves {
+    lassign $leaf inst pin
+    incr trimmed [trim_instance $inst $trunk(leaf_trim_buffers) $pin $latest]
+  }
+}
+set arrivals [lmap leaf $leaves {clock_arrival_ps [lindex $leaf 1]}]
+set pin_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "clock_trim: slice pins %.1f to %.1f ps at %s" \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $scene]
+
+# Size each group's chain toward the slices' mean register arrival, where it
+# lies more than half a chain buffer off. The tree below a group root does not
+# change, so the group's mean moves with the arrival at the root's input.
+set target [expr {$pin_mean + $inner}]
+set sums {}
+dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+  if {[[[$pin instance] cell] name] in [::clock_arrival::macros]} {
+    continue
+  }
+  set group [group_above [sta::sta_to_db_pin $pin]]
+  dict lappend sums $group [expr {[dict get $corners $scene] * 1e12}]
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clk_group_* $name] || [string match *_delay_* $name] || [string match *_trim_* $name]} {
+    continue
+  }
+  set values [dict get $sums $name]
+  set root_pin [[$inst findITerm A] getName]
+  set below [expr {[tcl::mathop::+ {*}$values] / [llength $values] - [clock_arrival_ps $root_pin]}]
+  set chain {}
+  foreach candidate [$block getInsts] {
+    if {[string match ${name}_delay_* [$candidate getName]] || [string match ${name}_trim_* [$candidate getName]]} {
+      lappend chain $candidate
+    }
+  }
+  set offset [expr {[clock_arrival_ps $root_pin] + $below - $target}]
+  set attempts {}
+  if {abs($offset) > $trunk(trim_step_ps) / 2.0} {
+    set attempts {1 2 3}
+  }
+  foreach attempt $attempts {
+    foreach link $chain {
+      incr trimmed [trim_instance $link $trunk(trim_buffers) $root_pin [expr {$target - $below}]]
+    }
+    if {[clock_arrival_ps $root_pin] + $below - $target > -$trunk(trim_step_ps) / 2.0} {
+      break
+    }
+
+    # Lengthen a chain that sizing alone leaves early
+    set feed [[$inst findITerm A] getNet]
+    set link [odb::dbInst_create $block [$db findMaster [lindex $trunk(trim_buffers) 0]] ${name}_trim_$attempt]
+    $link setLocation {*}[$inst getLocation]
+    $link setPlacementStatus PLACED
+    set link_net [odb::dbNet_create $block ${name}_trim_${attempt}_net]
+    $link_net setSigType CLOCK
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $link_net
+    [$link findITerm Y] connect $link_net
+    [$link findITerm A] connect $feed
+    lappend chain $link
+    incr trimmed
+  }
+  puts [format "clock_trim: %s, %.1f ps off the slices' mean register arrival at %s" \
+    $name [expr {[clock_arrival_ps $root_pin] + $below - $target}] $scene]
+}
+puts "clock_trim: $trimmed clock buffers sized or added"
