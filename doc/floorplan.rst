@@ -281,8 +281,9 @@ clock latency is set on any pin.
 
 ``flow/top/clock_trunk.tcl`` builds the distribution of ``core_clk`` before
 any tree builder runs. A trunk of BUFx16f buffers runs east and west along the
-north strip, 10.8 um above the slices, where the strip has no cells and the
-trunk's wires route straight. It is a binary tree over the eight slice clock
+north strip, 40 rows (11.88 um with the slices' keep-out band) above the
+slices. The strip's cells gather along the slices' north edge, where the
+slice pins are, so the trunk's wires route straight above them. It is a binary tree over the eight slice clock
 pins, found by query and sorted west to east, with one repeater halfway along
 each of the two widest spans. Every slice pin therefore sees the same cells,
 loads and wire lengths from the port. Above each slice pin the trunk ends in

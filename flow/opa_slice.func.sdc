@@ -35,13 +35,11 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 
 # Start, command fields, host requests and the registered reset from the north strip
-# Each of these comes straight from a top register, which the top clocks no
-# more than 20 ps before the slices' mean register clock at FF. Its output
-# then changes at least 21.8 ps later (SDFHx1 in SLVT at FF, 22.9 ps, less 5%),
-# so the early arrival is 0 ps with no credit for the wire.
+# Each of these comes straight from a top register, and the early arrival of
+# -13 ps is what the top guarantees (derived in signoff/opa_slice.toml).
 set north_inputs [get_ports {core_rst_n slice_index[*] seq_start seq_step[*] seq_base[*] acc_req_*}]
 set_input_delay {*}$core_outside -max 450 $north_inputs
-set_input_delay {*}$core_outside -min 0 $north_inputs
+set_input_delay {*}$core_outside -min -13 $north_inputs
 
 # Ready and host answers back to the north strip
 set north_outputs [get_ports {seq_ready acc_rsp_*}]

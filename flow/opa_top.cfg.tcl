@@ -122,7 +122,8 @@ set cts(balance_tolerance_ps) 20
 
 # Slice clock trunk
 set trunk(slices) 8
-# Run the trunk 40 rows above the slices, over the cells of the strip
+# Run the trunk 40 rows above the slices' keep-out band, above the strip's
+# cells, which gather along the slices' north edge
 set trunk(row) 40
 set trunk(root_buffer) BUFx16f_ASAP7_75t_L
 set trunk(node_buffer) BUFx16f_ASAP7_75t_L

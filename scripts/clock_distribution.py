@@ -74,7 +74,7 @@ def main():
     parser.add_argument("--slice-pin-spread-ps", type=float, required=True, help="arrival spread over the slice clock pins at SS")
     parser.add_argument("--balance-ps", type=float, required=True, help="top registers against slice registers, SS and FF")
     parser.add_argument("--earliest-ps", type=float, required=True,
-                        help="earliest top register before the slices' mean register arrival, FF")
+                        help="earliest top register before the latest slice's mean register arrival, FF")
     args = parser.parse_args()
 
     # Read both corners
@@ -136,7 +136,7 @@ def main():
         balance, _ = figure(summary, "top_minus_slice_registers_ps", path)
         report(corner, "balance", abs(balance), "", args.balance_ps)
 
-        # The slices' north inputs take their early arrival from this figure at FF
+        # The slices' north inputs rest on this figure at FF
         early, _ = figure(summary, "top_earliest_before_slice_registers_ps", path)
         report(corner, "earliest_top", early, "", args.earliest_ps if corner == "fast" else None)
 

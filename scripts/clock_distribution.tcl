@@ -358,7 +358,8 @@ set figures(slice_pin_spread_ps) [number $spread]
 set figures(slice_inner_insertion_ps) [number $inner]
 set figures(slice_register_mean_ps) [number $slice_registers]
 set figures(top_minus_slice_registers_ps) [number $balance]
-set figures(top_earliest_before_slice_registers_ps) [number [expr {$slice_registers - $register_low(core_clk)}]]
+# The latest slice's register arrival against the top's earliest register
+set figures(top_earliest_before_slice_registers_ps) [number [expr {$high + $inner - $register_low(core_clk)}]]
 puts "clock_distribution: $corner slice pins [number $low] to [number $high] ps, spread [number $spread] ps,\
   slice registers [number $slice_registers] ps, the top's registers [number $balance] ps after them"
 

@@ -52,12 +52,15 @@ model = ["rtl/macros/fakeram7_128x64.sv"]
 # leg and the skew against the top's registers, and leaves the slice 465 ps
 # for its input register or output path.
 # The early arrival is what the top guarantees. Its clock distribution clocks
-# no top register more than 20 ps before the slices' mean register clock at
-# FF (a target of the top's clock check), and the earliest clock-to-output of
-# its flops is 21.8 ps at FF (SDFHx1 in SLVT, 22.9 ps, less the 5% early
-# derate). With no credit for the wire, the input changes no sooner than
-# -20 + 21.8 = 1.8 ps after the slice's mean register clock, so the budget's
-# early end is 0 ps.
+# no top register more than 20 ps before the latest slice's mean register
+# clock at FF (a target of make check-clock-distribution, without derates).
+# The clock paths that a top register and a slice register do not share run
+# about 150 ps each at FF, and the 5% derates take another 15 ps off the two
+# together. The earliest clock-to-output of the top's flops is 21.8 ps at FF
+# (SDFHx1 in SLVT, 22.9 ps, less 5%). With no credit for the wire, an input
+# changes no sooner than -20 - 15 + 21.8 = -13.2 ps against the slice's mean
+# register clock, so the budget's early end is -13 ps. The slice's own hold
+# delay then covers only what the top's launch does not.
 #
 # The drive-code stream leaves the south edge through a 6.48 um strip to
 # pins with the specification's 380 ps output budget. A 500 ps budget here
@@ -71,24 +74,24 @@ load_ff = 5.0
 [[timing.port]]
 name = "seq_*"
 modes = ["func"]
-input_ns = [0.0, 0.450]
+input_ns = [-0.013, 0.450]
 output_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = "acc_*"
 modes = ["func"]
-input_ns = [0.0, 0.450]
+input_ns = [-0.013, 0.450]
 output_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.450]
+input_ns = [-0.013, 0.450]
 
 [[timing.port]]
 name = "slice_index*"
 modes = ["func"]
-input_ns = [0.0, 0.450]
+input_ns = [-0.013, 0.450]
 
 [[timing.port]]
 name = "halo_*_in_*"

@@ -52,7 +52,7 @@ foreach group_root $group_roots {
   dict set chains [$group_root getName] {}
 }
 set step 24.0
-for {set round 0} {$round <= $trunk(max_chain)} {incr round} {
+for {set round 0} {$round < $trunk(max_chain)} {incr round} {
   estimate_parasitics -placement
   lassign [group_arrivals $scene] target means
   set added 0

@@ -2,9 +2,15 @@
 
 source flow/top/slice_clock.tcl
 
-# Read the latest arrival of the rising clock edge at a pin, in ps
+# Read the rising clock edge's arrival at a pin, in ps
+# It is the mean of the early and the late arrival at the repair corner, as
+# the balance stage and the clock check measure it, so that the derates do not
+# move the slices' pins against the groups.
 proc clock_arrival_ps {pin} {
-  return [get_property [get_pins $pin] arrival_max_rise]
+  global scene
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  return [expr {[dict get [::clock_arrival::at_vertex $vertex rise] core_clk $scene] * 1e12}]
 }
 
 # Size an instance to whichever master brings a pin nearest a time
@@ -116,7 +122,10 @@ foreach inst [$block getInsts] {
     lappend chain $link
     incr trimmed
   }
-  puts [format "clock_trim: %s, %.1f ps off the slices' mean register arrival at %s" \
-    $name [expr {[clock_arrival_ps $root_pin] + $below - $target}] $scene]
+  set offset [expr {[clock_arrival_ps $root_pin] + $below - $target}]
+  puts [format "clock_trim: %s, %.1f ps off the slices' mean register arrival at %s" $name $offset $scene]
+  if {abs($offset) > $cts(balance_tolerance_ps)} {
+    error "clock_trim: $name stays [format %.1f $offset] ps off the slices' mean, over $cts(balance_tolerance_ps) ps"
+  }
 }
 puts "clock_trim: $trimmed clock buffers sized or added"
