@@ -18,9 +18,9 @@ proc report_eco {stage} {
     $stage [lindex $values 0] $corner [lindex $values 1] $timing(hold_corner) [lindex $values 2] $corner]
   return $values
 }
-# Read the extracted wires at each corner; the placement estimate stands
-# for the wires of the cells that the repair adds
-estimate_parasitics -placement
+# Read the extracted wires at each corner
+# No placement estimate is made, since the repairs below then stop on an
+# inconsistent parasitics state (EST-0104) once global routing is incremental.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $out/6_eco_routed.spef
@@ -30,8 +30,19 @@ foreach scene $timing(corners) {
 lassign [report_eco "routed"] setup hold slow_hold
 report_checks -path_delay min -corner $timing(hold_corner) -group_path_count 5 -digits 1 > $out/reports/6_eco_before_hold.txt
 
+# Note each cell's master and place
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
 # Trim the slice leaves and the group chains on the extracted wires
+# The few short nets that the trim adds have no parasitics until the
+# extraction after routing.
 source flow/top/clock_trim.tcl
+if {$trimmed > 0} {
+  lassign [report_eco "trimmed"] setup hold slow_hold
+}
 
 # Pass the routed database on when nothing fails and no clock buffer changed
 # A repair keeps margins that cover the few ps that flat timing reads worse
@@ -43,12 +54,6 @@ if {$setup >= 0 && $hold >= 0 && $slow_hold >= 0 && $trimmed == 0} {
   file mtime $out/6_eco.odb [clock seconds]
   puts "eco: nothing to repair, $out/6_route.odb passed on"
   exit 0
-}
-
-# Note each cell's master and place
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
 # Repair hold, then setup, with the fill taken out
