@@ -4,7 +4,10 @@ Design review
 The plan was reviewed against the requirements before the RTL was written.
 Each row gives a case that failed on the plan as first drawn, the fix that is
 now in the plan and the specification, and the test or run that covers it.
-Rows C1 to C4 come from a second reading of the plan.
+Rows C1 to C4 come from a second reading of the plan. Rows A1 to A4 come from
+a review of two later changes of the top: a copy of the north distribution
+registers for each pair of slices, and the trunk, sink groups and delay
+chains that now distribute ``core_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -75,3 +78,24 @@ Rows C1 to C4 come from a second reading of the plan.
      - medium
      - The top's configuration gives every slice instance 24.0 mW, the power of the slice's own workload run with its SRAMs, so that the drop analysis never falls back to the slice's Liberty power. The case held: a top run that had no slice run for its slice layout took the slices at Liberty power and read 1.42%, and a run with 24.0 mW a slice read 2.65%. The 1.42% lay in the first row above the slices, whose VDD rail the M5 straps did not reach; they now stop 0.27 um from the slices and an M6 pair runs just above the row, and the top's own cells read at most 0.60%. The 2.65% comes from the sign-off analysis putting each slice's current on one node at its centre. With the current spread along the slices' M5 pins, the project's own check reads 0.58% of VDD and 0.55% of VSS.
      - the top's static drop run and ``make check-ir-slices``; the command's single-node figure stays in the pending list as a tool item
+   * - A1
+     - The slices' north inputs were given an early arrival of 0 ps from the top's earliest register being at most 20 ps before the slices' mean at FF. Sign-off derates the clock paths that the two levels do not share (about 150 ps each at FF), and the register may drive the latest slice, so the input can change about 15 ps before the slice's mean register clock.
+     - medium
+     - The early arrival is -13 ps, derived in the slice's sign-off configuration from the latest slice's register clock against the top's earliest register (at most 20 ps at FF), 15 ps of derate on the unshared clock paths and 21.8 ps of clock-to-output.
+     - the clock check's earliest-register figure at FF; the top's hold through the slice's views; flat timing at FF
+   * - A2
+     - The clock trim after routing read the slice pins at their late, derated arrival and the groups at the mean of early and late, about 11 ps apart at SS, so every group looked early and the top was routed again on every run.
+     - medium
+     - Balance, trim and check all take the mean of the early and the late arrival at the repair corner.
+     - the repair stage's log lists the groups' offsets before and after the trim
+   * - A3
+     - A group left off the slices' mean after the trim's three attempts was only printed, and a group of 23 registers left 30 ps late moves the top's mean by 0.6 ps, so the balance figure would not show it.
+     - low
+     - The trim stops the stage on a group more than 20 ps off, as the balance stage does. The skew target over all top registers still catches a group that is far off.
+     - repair stage; ``make check-clock-distribution`` (skew at SS)
+   * - A4
+     - The floorplan document put the trunk 10.8 um above the slices in a strip without cells. It runs 40 rows above the slices' 1.08 um keep-out band (11.88 um), above the cells, which gather along the slices' north edge. The second revision keeps 5.9 um above it.
+     - low
+     - The document gives the height as built.
+     - none needed
+

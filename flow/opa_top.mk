@@ -121,11 +121,21 @@ doc/layout_top.png: build/opa_top/stamps/picture
 	@echo "make: opa_top layout picture"
 	@$(PYTHON_EXE) scripts/layout_picture.py build/opa_top/final.odb $@ \
 	  --highlight "u_rx_stage_0.*=receive stage 0" --highlight "u_rx_stage_1.*=receive stage 1" \
-	  --highlight "clkbuf*=" \
+	  --highlight "clk*=" \
 	  --mark "$$(awk '$$1 == "second_north_edge" {print $$2}' build/opa_top/reports/floorplan.txt)=second revision north edge"
 
+# Layout picture of the routed second revision
+build/opa_top_rev2/stamps/picture: build/opa_top_rev2/final.odb scripts/layout_picture.py FORCE
+	$(stamp)
+
+doc/layout_top_rev2.png: build/opa_top_rev2/stamps/picture
+	@echo "make: opa_top_rev2 layout picture"
+	@$(PYTHON_EXE) scripts/layout_picture.py build/opa_top_rev2/final.odb $@ \
+	  --highlight "u_rx_stage_0.*=receive stage 0" --highlight "u_rx_stage_1.*=receive stage 1" \
+	  --highlight "clk*="
+
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds top-picture
-.PHONY: top-rev2-floorplan top-rev2-place top-rev2-final top-rev2-gds ci-top clean-top
+.PHONY: top-rev2-floorplan top-rev2-place top-rev2-final top-rev2-gds top-rev2-picture ci-top clean-top
 top-synth: build/opa_top/1_synth.v
 top-floorplan: build/opa_top/2_floorplan.odb
 top-place: build/opa_top/3_place.odb
@@ -140,6 +150,7 @@ top-rev2-floorplan: build/opa_top_rev2/2_floorplan.odb
 top-rev2-place: build/opa_top_rev2/3_place.odb
 top-rev2-final: build/opa_top_rev2/final.odb
 top-rev2-gds: build/opa_top_rev2/final.gds
+top-rev2-picture: doc/layout_top_rev2.png
 
 # Synthesis and floorplan of the top, which the early sign-off run and the
 # floorplan check read. The floorplan stops on an SDC object that matches

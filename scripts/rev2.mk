@@ -25,3 +25,10 @@ check-rev2-faults: build/opa_top/2_floorplan.odb build/opa_top_rev2/2_floorplan.
 	  bash tests/cases/rev2/run_rev2_faults.sh
 
 ci: check-rev2-floorplan
+
+# The second revision's configuration holds the base limits unchanged
+.PHONY: check-rev2-lock
+check-rev2-lock:
+	signoff run signoff/opa_top_rev2.toml --only lock --out $(REV2_OUT)/signoff_lock
+
+ci: check-rev2-lock
