@@ -117,11 +117,13 @@ The two clocks are asynchronous. In the shift mode both run at 10 ns with
 120 ps of setup uncertainty. Every mode applies a 5% on-chip variation
 derate, early 0.95 and late 1.05.
 
-The top's clock tree balances each slice by the insertion delay of the
-slice's view, so that the top's registers and the slices' registers are
-clocked together. Every port budget below counts from the mean clock arrival
-at the block's own registers, so that is the arrival to balance your clock
-tree against. The view sessions measure it from the clock port as follows
+Inside the block, ``core_clk`` runs from its port along a trunk that gives
+every slice clock pin the same path, and the top's own registers hang from
+the trunk in groups whose delay chains meet the slices' mean register
+arrival (see the floorplan document, Clock trees). The top's registers and
+the slices' registers are therefore clocked together. Every port budget below
+counts from the mean clock arrival at the block's own registers, so that is
+the arrival to balance your clock tree against. The view sessions measure it from the clock port as follows
 (base revision). The slice's figures are from its own view sessions.
 
 .. list-table::

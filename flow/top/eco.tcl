@@ -38,7 +38,10 @@ foreach inst [$block getInsts] {
 
 # Trim the slice leaves and the group chains on the extracted wires
 # The few short nets that the trim adds have no parasitics until the
-# extraction after routing.
+# extraction after routing. Global routing turns incremental first, so that
+# they get guides.
+remove_fillers
+global_route -start_incremental
 source flow/top/clock_trim.tcl
 if {$trimmed > 0} {
   lassign [report_eco "trimmed"] setup hold slow_hold
@@ -57,8 +60,6 @@ if {$setup >= 0 && $hold >= 0 && $slow_hold >= 0 && $trimmed == 0} {
 }
 
 # Repair hold, then setup, with the fill taken out
-remove_fillers
-global_route -start_incremental
 repair_timing -hold -hold_margin $eco(hold_margin_ps) -setup_margin $eco(setup_margin_ps)
 repair_timing -setup -setup_margin $eco(setup_margin_ps) -skip_buffer_removal
 
@@ -106,7 +107,7 @@ detailed_route -output_drc $out/reports/6_eco_drc.rpt -droute_end_iter $route(en
 set_thread_count $design(threads)
 set violations [detailed_route_num_drvs]
 puts "eco: $violations violations after detailed routing"
-if {$violations > 0 || ![design_is_routed]} {
+if {$violations > 0 || ![design_is_routed -verbose]} {
   error "eco: $violations router violations or unrouted nets after the repair"
 }
 
