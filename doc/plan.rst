@@ -236,13 +236,13 @@ cells come from its RTL. The rest are port, repair, hold and clock-tree
 buffers and tie cells, and more than half of them serve the receive bus.
 
 The north distribution registers (``slice_reset_n``, ``seq_start``,
-``seq_step``, ``seq_base`` and ``acc_req_*``) will get one copy for each pair
-of slices, placed over that pair, so that each leg into a slice meets the
-slice's 450 ps budget on its north ports. This adds about 200 to 300 flops.
-The upper end of the planned range allows for them and for as many cells again
-in their clock tree, hold and repair buffers. The lower end allows for repair
-buffers that the shorter legs no longer need, of which about 250 sit on the
-nets of the access fabric and the sequencer today.
+``seq_step``, ``seq_base`` and ``acc_req_*``) have one copy for each pair of
+slices, placed over that pair, so that each leg into a slice meets the
+slice's 450 ps budget on its north ports. This adds 210 flops. The upper end
+of the planned range allows for them and for as many cells again in their
+clock tree, hold and repair buffers. The lower end allows for repair buffers
+that the shorter legs no longer need, of which about 250 sat on the nets of
+the access fabric and the sequencer before the copies.
 
 Floorplan
 ---------

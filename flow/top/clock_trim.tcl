@@ -35,11 +35,13 @@ set db [ord::get_db]
 set scene $timing(report_corner)
 set inner [slice_insertion_ps $slice(lib,$scene)]
 
-# Slow the early slice pins toward the latest one, where they spread too far
-# Each leaf drives its slice pin alone, so a smaller leaf moves that pin only.
+# Delay the early slice pins toward the latest one, where they spread too far
+# A sized buffer goes in ahead of the leaf, which keeps its size, since the
+# slice's clock pin needs the largest leaf for its slew. It comes out again
+# where even the smallest delay would overshoot.
 set leaves {}
 foreach inst [$block getInsts] {
-  if {[string match clk_trunk_leaf_* [$inst getName]]} {
+  if {[string match clk_trunk_leaf_* [$inst getName]] && ![string match *_trim* [$inst getName]]} {
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
       if {[[[$iterm getInst] getMaster] getName] eq $slice(master)} {
         lappend leaves [list $inst [$iterm getName]]
@@ -52,16 +54,32 @@ if {[llength $leaves] != $trunk(slices)} {
 }
 set trimmed 0
 set arrivals [lmap leaf $leaves {clock_arrival_ps [lindex $leaf 1]}]
-set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-set rounds {}
-if {$spread > $trunk(trim_spread_ps)} {
-  set rounds {1 2}
-}
-foreach round $rounds {
-  set latest [tcl::mathfunc::max {*}[lmap leaf $leaves {clock_arrival_ps [lindex $leaf 1]}]]
-  foreach leaf $leaves {
+set latest [tcl::mathfunc::max {*}$arrivals]
+if {$latest - [tcl::mathfunc::min {*}$arrivals] > $trunk(trim_spread_ps)} {
+  foreach leaf $leaves arrival $arrivals {
     lassign $leaf inst pin
-    incr trimmed [trim_instance $inst $trunk(leaf_trim_buffers) $pin $latest]
+    if {$latest - $arrival <= $trunk(trim_spread_ps) / 2.0} {
+      continue
+    }
+    set feed [[$inst findITerm A] getNet]
+    set link [odb::dbInst_create $block [$db findMaster [lindex $trunk(trim_buffers) end]] [$inst getName]_trim]
+    $link setLocation {*}[$inst getLocation]
+    $link setPlacementStatus PLACED
+    set link_net [odb::dbNet_create $block [$inst getName]_trim_net]
+    $link_net setSigType CLOCK
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $link_net
+    [$link findITerm Y] connect $link_net
+    [$link findITerm A] connect $feed
+    trim_instance $link $trunk(trim_buffers) $pin $latest
+    if {abs([clock_arrival_ps $pin] - $latest) < $latest - $arrival} {
+      incr trimmed
+      continue
+    }
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $feed
+    odb::dbInst_destroy $link
+    odb::dbNet_destroy $link_net
   }
 }
 set arrivals [lmap leaf $leaves {clock_arrival_ps [lindex $leaf 1]}]
