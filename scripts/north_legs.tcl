@@ -65,7 +65,7 @@ foreach cell [get_cells -filter "ref_name == $slice(master)"] {
   set clock_pin [get_pins -of_objects $cell -filter "name == core_clk"]
   set reference [expr {[get_property $clock_pin arrival_max_rise] + $inner}]
   foreach pattern $::env(NORTH_LEGS_PORTS) {
-    foreach pin [get_pins -quiet -of_objects $cell -filter "name =~ $pattern"] {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "name =~ $pattern && direction == input"] {
       set arrival [tcl::mathfunc::max [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
       if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
         fail "[get_full_name $pin] has no arrival"
