@@ -123,8 +123,10 @@ the trunk in groups whose delay chains meet the slices' mean register
 arrival (see the floorplan document, Clock trees). The top's registers and
 the slices' registers are therefore clocked together. Every port budget below
 counts from the mean clock arrival at the block's own registers, so that is
-the arrival to balance your clock tree against. The view sessions measure it from the clock port as follows
-(base revision). The slice's figures are from its own view sessions.
+the arrival to balance your clock tree against. ``make check-clock-distribution``
+measures it on the routed base revision from the clock port without derates,
+and the views' clock-tree arcs are given beside it (``clocks.txt`` of the
+hand-off set, whole sign-off run of commit 740235f):
 
 .. list-table::
    :header-rows: 1
@@ -132,46 +134,40 @@ the arrival to balance your clock tree against. The view sessions measure it fro
    * - Clock
      - Corner
      - Top registers, mean (range)
-     - Slice registers, mean (range)
-     - View arcs of ``opa_top``, min to max rise
+     - Arcs of ``opa_top``, min to max rise
+     - Arcs of ``opa_slice``, min to max rise
    * - ``core_clk``
      - SS
-     - 429.2 ps (385.8 to 502.6)
-     - 230.2 ps (197.7 to 251.1)
-     - 144.6 to 251.6 ps
+     - 451.5 ps (443.7 to 457.1)
+     - 201.2 to 221.5 ps
+     - 163.8 to 258.7 ps
    * - ``core_clk``
      - TT
-     - 325.8 ps (296.9 to 384.1)
-     - 174.9 ps (148.4 to 189.1)
-     - 114.9 to 388.9 ps
+     - not measured
+     - 159.4 to 173.4 ps
+     - 127.4 to 197.1 ps
    * - ``core_clk``
      - FF
-     - 267.8 ps (246.2 to 317.4)
-     - 144.1 ps (121.1 to 156.3)
-     - 98.5 to 161.5 ps
+     - 276.6 ps (269.4 to 284.6)
+     - 135.1 to 147.0 ps
+     - 106.3 to 163.3 ps
    * - ``hclk``
      - SS
-     - 59.4 ps (55.6 to 62.4)
+     - 76.8 ps (74.3 to 79.7)
+     - 50.5 to 60.0 ps
      -
-     - 53.4 to 65.1 ps
-   * - ``hclk``
-     - TT
-     - 46.4 ps (42.7 to 49.5)
-     -
-     - 41.1 to 51.5 ps
    * - ``hclk``
      - FF
-     - 39.4 ps (35.5 to 42.6)
+     - 45.0 ps (42.8 to 47.4)
+     - 32.6 to 39.4 ps
      -
-     - 34.2 to 44.3 ps
 
-The slice figures are measured from the slice's own clock pin. Note that the
+The slice's arcs count from the slice's own clock pin. Note that the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs that
 ``write_timing_model`` puts on the top's ``core_clk`` do not bound the register
-arrivals measured in the same session, and the SS view's fall arc reads
-555.1 ps. Balance on the measured register arrivals, not on those arcs. The
-setup and hold arcs of the views are not affected, since they count from the
-clock port.
+arrivals measured on the same layout. Balance on the measured register
+arrivals, not on those arcs. The setup and hold arcs of the views are not
+affected, since they count from the clock port.
 
 Resets
 ------
@@ -338,12 +334,13 @@ Power grid, gives the layers in full.
 
 The static drop limit of 3% per rail is shared out as 2.0% inside a slice and
 1.0% in the top, and your grid's drop adds to both. The block draws
-194.86 mW in the top's sign-off run, of which each slice draws 24.0 mW
+195.47 mW in the top's sign-off run of the whole sign-off run, of which each slice draws 24.0 mW
 (34.3 mA at the 0.7 V of the drop checks). This figure is an estimate. If you
 analyse the drop across the top's grid, load each slice with 24.0 mW spread
 along its ten M5 pins per net. Hung on one node at the slice's centre, that
-load reads 2.64% of VDD in the top's sign-off run, against 0.58% of VDD and
-0.55% of VSS with the current spread along the pins.
+load reads 2.64% of VDD in the top's sign-off run, against 0.584% of VDD and
+0.552% of VSS with the current spread along the pins (``make check-ir-slices``,
+same run).
 
 Estimates
 ---------
@@ -354,14 +351,14 @@ to cover this. Every figure that rests on the SRAMs' views is an estimate:
 
 - the timing of every path through an SRAM in the slice's views at SS, TT and
   FF, and so in the top's views, which contain the slice's.
-- the slice's 24.0 mW and the block's 194.86 mW.
+- the slice's 24.0 mW and the block's 195.47 mW.
 - every static drop figure on this page.
 
 Open items
 ----------
 
-The list below is that of 26 December 2026, at commit 64c297d, when this
-page's figures were last produced. ``signoff/pending`` holds the current list.
+The list below is that of the whole sign-off run of commit 740235f.
+``signoff/pending`` holds the current list.
 
 .. list-table::
    :header-rows: 1
@@ -371,23 +368,22 @@ page's figures were last produced. ``signoff/pending`` holds the current list.
      - Figure
    * - both
      - slice
-     - signed off (``signoff run`` gives SIGNOFF PASS at commit 38cfc0c)
+     - signed off (SIGNOFF PASS in the whole run)
    * - base
      - static drop of the top (a tool item)
      - the sign-off run puts each slice's 24.0 mW on one node and reads 2.64%
-       of VDD. ``make check-ir-slices`` stands in and reads 0.58%, within the
+       of VDD. ``make check-ir-slices`` stands in and reads 0.584%, within the
        1.0% limit
    * - base
-     - flat timing across the hierarchy
-     - setup -25.5 ps at SS on 2 reset paths from the top's ``slice_reset_n``
-       into slices 6 and 7. The top's own run, timed through the slice's view,
-       passes
+     - clock distribution
+     - 35.7 ps of clock-pin slew at SS against the project's 33 ps, and the
+       earliest top register 22.3 ps before the latest slice's mean register
+       arrival at FF against 20 ps. Sign-off's own clock checks pass
    * - second
-     - routing and sign-off
-     - not routed yet, so no sign-off run and no views. ``make handoff-rev2``
-       builds the revision first
+     - routing
+     - global routing stops with 107 overflows at receive stage 1, so there
+       is no routed layout, no sign-off run and no view set. ``make
+       handoff-rev2`` fails until it routes
 
-The base revision is therefore not signed off. The figures on this page come
-from a run of ``make handoff-base`` into a test folder, on the routed top of
-commit 0d66c97 and the slice of commit 38cfc0c as they stood, which took
-about 75 s. The second revision's views have not been written yet.
+The base revision is therefore not signed off. The views of the base
+revision are those of ``make handoff-base`` in the whole sign-off run.

@@ -89,3 +89,29 @@ the row, would take the top's part under its budget.
 
 Hold across the hierarchy (+4.0 ps at FF) is the slice's own worst hold path,
 so the halo links, whose hold the two slices now share, pass as well.
+
+Third run
+---------
+
+The third run is part of the whole sign-off run of commit 740235f
+(runs/make_signoff.rst). The top now has one copy of each distribution
+register for each pair of slices, placed over the channel between the pair,
+and the slices' north inputs hold from -13 ps:
+
+.. code-block:: text
+
+   flat_timing: func slow: worst setup slack through a slice port 232.1 ps
+   flat_timing: func slow: RESULT setup_wns_ps 22.9 setup_tns_ps 0.0 hold_wns_ps 20.3 hold_tns_ps 0.0 parasitics read
+   flat_timing: func fast: worst hold slack through a slice port 16.3 ps
+   flat_timing: func fast: RESULT setup_wns_ps 198.5 setup_tns_ps 0.0 hold_wns_ps 4.6 hold_tns_ps 0.0 parasitics read
+   flat_timing: shift slow: RESULT setup_wns_ps 738.7 setup_tns_ps 0.0 hold_wns_ps 20.3 hold_tns_ps 0.0 parasitics read
+   flat_timing: shift fast: RESULT setup_wns_ps 825.8 setup_tns_ps 0.0 hold_wns_ps 4.6 hold_tns_ps 0.0 parasitics read
+   flat_timing: PASS
+
+The reset legs into the slices take 233.9 ps at most against the 450 ps
+budget (``make check-north-legs``, which reads 587.1 ps on the top of the
+second run), and the worst path through a slice port has 232.1 ps of setup
+slack at SS. The worst setup path of the whole design now lies inside a
+slice. Hold through a slice port is +16.3 ps at FF, so the sum of the top's
+launch and the slice's reduced hold delay holds. The second revision was not
+routed, so flat timing did not run on it.

@@ -21,3 +21,9 @@ opa_slice,halo_split_eco,6_final,23.0,0.0,4.0,0,0,3411.7,23376,38cfc0c,
 opa_top,m6_pair_on_signed_slice,final,72.4,0.0,9.8,0,0,,,38cfc0c,
 opa_top,strap_ends_slew_limit,final,40.9,0.0,5.1,0,0,1128.6,6712,0d66c97,
 opa_top,rtl_freeze,final,40.9,0.0,5.1,0,0,137285,193720,0d66c97,RTL frozen at eaaee80; die 508.464 x 270.0 um (137285 um2) as built; cells and area of all levels
+opa_top,dev_trunk_row4,final,59.2,0.0,4.7,0,0,,,990b4af,development run on the slice views of 38cfc0c: trunk 4 rows above the slices; clock skew 40.1 ps and slice pins 213.4 to 235.2 ps at SS (runs/clock_distribution.rst)
+opa_top,dev_trunk_taps_trim,final,53.7,0.0,3.2,0,0,,,b93173a,development run: trunk 40 rows up with taps; repair stage trimmed 25 clock buffers; slew 39.9 ps at a slice pin from a smaller leaf (runs/clock_distribution.rst)
+opa_slice,north_early_0ps,6_final,27.6,0.0,4.2,0,0,3405.9,23316,990b4af,north inputs hold from 0 ps; SIGNOFF PASS in a separate run; dropped after review row A1
+opa_slice,make_signoff,6_final,17.9,0.0,3.8,0,0,3410.3,23377,740235f,whole make signoff; SIGNOFF PASS; north inputs hold from -13 ps
+opa_top,make_signoff,final,54.2,0.0,6.8,0,0,1261.9,7534,740235f,whole make signoff; SIGNOFF OPEN on ir (tool item); flat timing passes; clock check misses slew 35.7 ps and earliest register 22.3 ps
+opa_top_rev2,make_signoff,5_grt,,,,107,,,,740235f,whole make signoff; global routing stopped with 107 overflows at receive stage 1

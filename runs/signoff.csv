@@ -3,33 +3,33 @@ opa_slice,bench_update_cycles,384
 opa_slice,bench_update_latency_cycles,406
 opa_slice,bench_workload_end_ns,68988
 opa_slice,bench_workload_start_ns,60271
-opa_slice,cell_area_um2,3411.72
+opa_slice,cell_area_um2,3410.31
 opa_slice,core_area_um2,12256.3
 opa_slice,die_area_um2,12561.7
 opa_slice,excepted_endpoints,0
 opa_slice,exceptions,4
-opa_slice,hold_slack_ns,0.004019
+opa_slice,hold_slack_ns,0.003844
 opa_slice,period_ns,0.943
-opa_slice,power_mw,23.9859
-opa_slice,setup_slack_ns,0.022969
+opa_slice,power_mw,23.9816
+opa_slice,setup_slack_ns,0.01793
 opa_slice,synth_cells,20932
 opa_slice,timed_endpoints,15510
-opa_slice,wire_length_um,184050
+opa_slice,wire_length_um,184291
 opa_top,bench_update_cycles,384
 opa_top,bench_update_latency_cycles,406
 opa_top,bench_workload_end_ns,68988
 opa_top,bench_workload_start_ns,60271
-opa_top,cell_area_um2,1128.61
+opa_top,cell_area_um2,1261.93
 opa_top,core_area_um2,137011
 opa_top,die_area_um2,137285
 opa_top,excepted_endpoints,344
 opa_top,exceptions,16
-opa_top,hold_slack_ns,0.00508
+opa_top,hold_slack_ns,0.006844
 opa_top,max_delays_ns,0.943
 opa_top,period_ns,0.943
-opa_top,power_mw,194.865
-opa_top,setup_slack_ns,0.040884
-opa_top,synth_cells,2672
-opa_top,timed_endpoints,8450
+opa_top,power_mw,195.474
+opa_top,setup_slack_ns,0.054229
+opa_top,synth_cells,3085
+opa_top,timed_endpoints,9290
 opa_top,update_overhead_cycles,22
-opa_top,wire_length_um,272731
+opa_top,wire_length_um,304471
