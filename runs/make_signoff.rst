@@ -250,10 +250,12 @@ high, half the base revision's 34.6 um. The nets named at those markers are
 ``rx_middle_data``, ``acc_req_wdata``, ``seq_step`` and ``seq_base`` bits and
 the clock tree of the stage's gate. On a development database of the same
 revision (placement of this RTL on the earlier slice views), three iterations
-left 709 overflows with the layer adjustment of 0.25 and 157 with 0.10. A
-routing adjustment of the second revision's own and copies placed clear of
-the receive fences are the next attempt, from the second revision's global
-routing.
+left 709 overflows with the layer adjustment of 0.25 and 157 with 0.10. On
+the run's own clock-tree database of the second revision, global routing with
+0.10 was still in its congestion iterations (42 of 50) when it was stopped
+after 20 minutes, so the adjustment alone does not cure it. The next attempt
+has to take wires out of that strip: copies placed clear of the receive
+fences, and the stage's legs kept on M6 and M7 up to the fence.
 
 Every later step that needs the second revision's database tried to build it
 from its global routing again. A watcher stopped each of those rebuilds as it

@@ -156,8 +156,9 @@ stands in for it. At this commit the list holds:
 - `opa_top_rev2:routing`: the second revision's global routing stops with
   107 overflows, 98 of the marked ones at receive stage 1, where its legs,
   its flops and the third slice pair's distribution copies share a strip
-  18.4 um high. A routing adjustment of its own and copies placed clear of
-  the receive fences are the next attempt.
+  18.4 um high. A lower layer adjustment alone (0.10) had not converged
+  after 42 of 50 iterations. Copies placed clear of the receive fences and
+  the stage's legs kept on M6 and M7 are the next attempt.
 - `check_rev2`: the comparison of the two revisions' routed databases and
   GDS needs the second revision's layout. Its floorplan comparison passes in
   CI, and its two planted faults are caught.
