@@ -294,15 +294,32 @@ The top's own sinks are grouped by the slice column that they stand over.
 Each clock gate is a group of its own, because the tree builder does not
 balance a gated branch against free ones. Every group gets a root buffer at
 its sinks' centroid, fed from its column's tap, and the tree builder
-(``clock_tree_synthesis -clk_nets``, with sink clustering) builds only the
-trees below the group roots, below the two gates' outputs and for ``hclk``.
+(``clock_tree_synthesis -clk_nets``, with sink clustering and without dummy
+loads) builds only the trees below the group roots, below the two gates'
+outputs and for ``hclk``. With dummy loads, the builder left one leaf at a
+branch point beside its dummy load, 30 um from the eight registers that it
+drove, and their clock pins saw 35.7 ps of slew at SS in the whole run of
+commit 740235f (runs/make_signoff.rst). The stage therefore also moves every
+leaf that stands more than 8 um from the centre of its sinks onto that centre,
+ahead of legalization, so that its parent drives the long wire.
 
 ``flow/top/clock_balance.tcl`` then puts a chain of BUFx4 buffers between
 each tap and its group root, one buffer at a time, until the group's mean
-arrival lies within half a buffer delay of the slices' mean register arrival
-(the slice pins' mean arrival plus the mean internal insertion in the slice's
-view) at SS. The last buffer of each chain is then sized from BUFx2 to BUFx6f
-to the size that comes nearest. A group more than 20 ps off stops the stage.
+arrival lies within half a buffer delay of its target at SS: the slices' mean
+register arrival (the slice pins' mean arrival plus the mean internal
+insertion in the slice's view) plus a bias of 8 ps. The last buffer of each
+chain is then sized from BUFx2 to BUFx6f to the size that comes nearest. A
+group more than 20 ps off stops the stage. The bias is there because the
+groups' buffer chains speed up more from SS to FF than the slices' own trees:
+balanced to 0.5 ps at SS in the whole run of commit 740235f, the groups ran
+10.7 ps early at FF, and their earliest register came 22.3 ps before the
+latest slice's registers, over the 20 ps target below.
+
+The repair stage on the routed database (``flow/top/clock_trim.tcl``) trims
+the distribution on the extracted wires: a sized buffer ahead of an early
+slice leaf, then each tree buffer whose registers see more than 29 ps of slew
+sized up one step (at most three times), then each group's chain sized or
+lengthened toward the same target as the balance stage.
 
 The distribution has the design targets below. ``make check-clock-distribution``
 measures every slice clock pin and every top register on the final database
@@ -333,8 +350,10 @@ with the slices as macros: 39 ps of skew and 33 ps of clock-pin slew at SS.
      - at most 20 ps
 
 The last target is the one that the slices' north inputs rest on. Their early
-arrival of 0 ps in the slice's constraints takes the top's earliest register
-20 ps before the slices' mean and its flops' clock-to-output of 21.8 ps at FF.
+arrival of -13 ps in the slice's constraints takes the top's earliest register
+20 ps before the latest slice's mean register arrival, 15 ps of derate on the
+clock paths that the two do not share, and the top flops' clock-to-output of
+21.8 ps at FF (the derivation is in ``signoff/opa_slice.toml``).
 
 Once the trees are built, the constraints are read again with
 ``clock_tree_built`` set, so that every port budget counts from the mean

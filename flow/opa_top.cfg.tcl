@@ -117,8 +117,20 @@ set place(max_slvt_share) 0.32
 set cts(wire_layer) M5
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts(root_buffer) BUFx16f_ASAP7_75t_L
-set cts(args) {-sink_clustering_enable}
+# No dummy loads: the builder put one at a branch point of the tree and the
+# leaf beside it, 30 um from the leaf's registers, which gave 35.7 ps of slew at
+# SS in the whole run of commit 740235f, over the 33 ps target. The stage then
+# moves every leaf onto its registers (cts(leaf_move_um)).
+set cts(args) {-sink_clustering_enable -dont_use_dummy_load}
+set cts(leaf_move_um) 8
 set cts(balance_tolerance_ps) 20
+# The top's groups sit this far after the slices' mean register arrival at
+# SS. The groups' buffer chains speed up more from SS to FF than the slices'
+# trees: in the whole run of commit 740235f the groups were 0.5 ps after the
+# slices' mean at SS and 10.7 ps before it at FF, where the earliest register
+# came 22.3 ps before the latest slice's registers (target 20). At 8 ps the FF
+# offset comes to about -6 ps and the SS offset stays within the 20 ps target.
+set cts(balance_bias_ps) 8
 
 # Slice clock trunk
 set trunk(slices) 8
@@ -135,6 +147,12 @@ set trunk(max_chain) 16
 set trunk(trim_step_ps) 16
 set trunk(trim_spread_ps) 10
 set trunk(leaf_trim_buffers) {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+# A tree buffer below a group root whose sinks see more slew than this on the
+# extracted wires is sized up one step, up to three times, in the repair
+# stage. The clock check's target is 33 ps at SS (doc/floorplan.rst, Clock
+# trees); the CTS leaves reached 35.7 ps in the whole run of commit 740235f.
+set trunk(sink_slew_ps) 29
+set trunk(sink_buffers) {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # Repair after the trees
 set cts(setup_margin_ps) 10

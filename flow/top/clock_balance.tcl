@@ -4,7 +4,7 @@ source flow/top/slice_clock.tcl
 
 # Measure each group's mean register arrival and the slices' mean, in ps
 proc group_arrivals {scene} {
-  global slice group_of
+  global slice group_of cts
   set slice_names [::clock_arrival::macros]
   set pins {}
   set times {}
@@ -24,7 +24,7 @@ proc group_arrivals {scene} {
   dict for {group values} $times {
     dict set means $group [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   }
-  set target [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + [slice_insertion_ps $slice(lib,$scene)]}]
+  set target [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + [slice_insertion_ps $slice(lib,$scene)] + $cts(balance_bias_ps)}]
   return [list $target $means]
 }
 
@@ -41,7 +41,8 @@ proc lengthen_chain {group_root} {
   dict lappend ::chains [$group_root getName] $link
 }
 
-# Lengthen each group's delay chain until it meets the slices' mean
+# Lengthen each group's delay chain until it meets the slices' mean, plus the
+# bias that centres the groups at FF as well (cts(balance_bias_ps))
 # The chains sit between the trunk leaves and the group roots, so the slices
 # keep their own arrival. Each round adds one buffer to every group that is
 # still more than half a buffer early.
@@ -107,8 +108,8 @@ lassign [group_arrivals $scene] target means
 foreach group_root $group_roots {
   set name [$group_root getName]
   set offset [expr {[dict get $means $name] - $target}]
-  puts [format "clock_balance: %s, %d chain buffers, %.1f ps off the slices' mean register arrival at %s" \
-    $name [llength [dict get $chains $name]] $offset $scene]
+  puts [format "clock_balance: %s, %d chain buffers, %.1f ps off the slices' mean register arrival plus %.1f ps at %s" \
+    $name [llength [dict get $chains $name]] $offset $cts(balance_bias_ps) $scene]
   if {abs($offset) > $cts(balance_tolerance_ps)} {
     error "clock_balance: $name is [format %.1f $offset] ps off the slices' mean, over $cts(balance_tolerance_ps) ps"
   }

@@ -87,10 +87,74 @@ set pin_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 puts [format "clock_trim: slice pins %.1f to %.1f ps at %s" \
   [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $scene]
 
+# Size up each tree buffer below a group root whose registers see too much
+# slew on the extracted wires. Its group's chain is sized afterwards, so the
+# group's mean stays on the target.
+proc sink_slews {} {
+  set worst {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+    if {[[[$pin instance] cell] name] in [::clock_arrival::macros]} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set slew 0.0
+    foreach property {slew_max_rise slew_max_fall} {
+      set value [get_property $pin $property]
+      if {![string is double -strict $value]} {
+        error "clock_trim: no $property at [get_full_name $pin]"
+      }
+      set slew [expr {max($slew, $value)}]
+    }
+    if {![dict exists $worst $net] || [dict get $worst $net] < $slew} {
+      dict set worst $net $slew
+    }
+  }
+  return $worst
+}
+set sized_up 0
+for {set round 0} {$round < 3} {incr round} {
+  set changed 0
+  dict for {net slew} [sink_slews] {
+    if {$slew <= $trunk(sink_slew_ps)} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [string match clk_trunk_* [$driver getName]]} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    set index [lsearch -exact $trunk(sink_buffers) $master]
+    if {$index < 0} {
+      puts [format "clock_trim: %s (%s) drives %.1f ps of slew and is no tree buffer" [$driver getName] $master $slew]
+      continue
+    }
+    if {$index == [llength $trunk(sink_buffers)] - 1} {
+      puts [format "clock_trim: %s drives %.1f ps of slew and is the largest buffer" [$driver getName] $slew]
+      continue
+    }
+    set larger [lindex $trunk(sink_buffers) [expr {$index + 1}]]
+    $driver swapMaster [$db findMaster $larger]
+    puts [format "clock_trim: %s from %s to %s, %.1f ps of slew at its registers" [$driver getName] $master $larger $slew]
+    incr changed
+  }
+  incr sized_up $changed
+  if {$changed == 0} {
+    break
+  }
+}
+incr trimmed $sized_up
+puts "clock_trim: $sized_up tree buffers sized up for their registers' slew"
+
 # Size each group's chain toward the slices' mean register arrival, where it
-# lies more than half a chain buffer off. The tree below a group root does not
+# lies more than half a chain buffer off, plus the bias of the balance stage
+# (cts(balance_bias_ps)). The tree below a group root does not
 # change, so the group's mean moves with the arrival at the root's input.
-set target [expr {$pin_mean + $inner}]
+set target [expr {$pin_mean + $inner + $cts(balance_bias_ps)}]
 set sums {}
 dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
   if {[[[$pin instance] cell] name] in [::clock_arrival::macros]} {

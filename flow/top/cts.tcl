@@ -47,6 +47,51 @@ foreach group_root $group_roots {
 lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
 clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) -clk_nets $tree_nets {*}$cts(args)
 
+# Move each leaf of the trees onto its registers
+# The builder may leave a leaf at a branch point of the tree, away from the
+# registers that it drives, and their clock pins then see the long wire's
+# slew. A leaf that stands more than cts(leaf_move_um) from the centre of its
+# sinks goes to that centre, and its parent drives the longer wire instead.
+# The clock buffers are legalized below.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set leaf 1
+  foreach iterm [[$output getNet] getITerms] {
+    set sink [$iterm getInst]
+    if {$sink eq $inst} {
+      continue
+    }
+    if {[string match clkbuf_* [$sink getName]] || [string match clk_* [$sink getName]]} {
+      set leaf 0
+      break
+    }
+    set box [$sink getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {!$leaf || [llength $xs] == 0} {
+    continue
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set box [$inst getBBox]
+  set distance [expr {(abs(($x - ([$box xMin] + [$box xMax]) / 2)) + abs(($y - ([$box yMin] + [$box yMax]) / 2))) / double($dbu)}]
+  if {$distance > $cts(leaf_move_um)} {
+    $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+    incr moved
+  }
+}
+puts "cts: moved $moved tree leaves onto their registers"
+
 # Clock every group with the slices' mean register arrival
 set_propagated_clock [all_clocks]
 source flow/top/clock_balance.tcl

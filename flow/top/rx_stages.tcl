@@ -35,6 +35,33 @@ foreach stage $receive(stages) {
     error "rx_stages: no cells under $stage"
   }
 
+  # Fence the inverters on the stage's flop outputs with the stage. The scan
+  # flops have only QN, so synthesis puts an inverter after each, outside the
+  # stage's module. Left out, they were placed on both sides of the fence, and
+  # half the outputs crossed the fence's west edge twice: in the second
+  # revision, whose strip has no rows above the fence, its west edge then
+  # overflowed in global routing.
+  set inverters 0
+  foreach inst $members {
+    set output [$inst findITerm QN]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      set sink [$iterm getInst]
+      if {$sink eq $inst || ![string match INV* [[$sink getMaster] getName]] || [$sink getGroup] ne "NULL"} {
+        continue
+      }
+      if {[lsearch -exact $members $sink] >= 0} {
+        continue
+      }
+      lappend members $sink
+      set master [$sink getMaster]
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+      incr inverters
+    }
+  }
+
   set width [expr {$area / $receive(utilization) / $region_height}]
   set center [expr {$receive(fraction,$stage) * $die_width}]
   set x0 [expr {round(($center - $width / 2) / $floorplan(site_width)) * $floorplan(site_width)}]
@@ -48,6 +75,6 @@ foreach stage $receive(stages) {
   foreach inst $members {
     $group addInst $inst
   }
-  puts [format "rx_stages: %s, %d cells of %.1f um2, fenced in (%.3f %.3f) to (%.3f %.3f)" \
-    $stage [llength $members] $area $x0 $region_bottom $x1 $region_top]
+  puts [format "rx_stages: %s, %d cells of %.1f um2 with %d output inverters, fenced in (%.3f %.3f) to (%.3f %.3f)" \
+    $stage [llength $members] $area $inverters $x0 $region_bottom $x1 $region_top]
 }
