@@ -173,7 +173,14 @@ width, and the second (``u_rx_stage_1``) around two thirds, so that each of the
 three legs is about 170 um long. Each fence starts in the first row above the
 slices' keep-out band (236.52 um) and ends at the second revision's core top
 (253.53 um), so both revisions place the stages alike. Its width follows from
-the stage's cell area at 50% use, 11.07 um for 257 scan flops and a clock gate.
+the stage's cell area at 50% use: 12.37 um for 257 scan flops, a clock gate
+and the 257 inverters on the flops' outputs (105.2 um2). The scan flops have
+only an inverted output, so synthesis puts an inverter after each, outside
+the stage's module. Before they were fenced with the stage, the placer put
+them on both sides of the fence, and the outputs that it put on the west side
+crossed the fence's west edge twice. In the second revision, whose strip has
+no rows above the fences, global routing then stopped with 107 overflows at
+the second stage's west edge (runs/make_signoff.rst).
 
 .. list-table::
    :header-rows: 1
@@ -182,16 +189,17 @@ the stage's cell area at 50% use, 11.07 um for 257 scan flops and a clock gate.
      - Fence, west to east (um)
      - Centre of its flops (um)
    * - ``u_rx_stage_0``
-     - 163.94 to 175.01
+     - 163.30 to 175.66
      - 170.7, 245.0 (0.336 of the width)
    * - ``u_rx_stage_1``
-     - 333.45 to 344.52
+     - 332.80 to 345.17
      - 337.8, 245.1 (0.664 of the width)
 
 Measured from pin to flop and from flop to flop, the legs are 160 to 224 um
 long, 199 um on average for the first and third and 169 um for the second.
 The vertical part of the first and last legs is the rise from the pin band to
 the north strip.
+
 
 Power grid
 ----------
@@ -365,7 +373,13 @@ Routing and streaming
 ---------------------
 
 Signals route on M2 to M7 and clocks on M4 to M7, with the kit's layer
-adjustment of 0.25. After global routing the flow repairs slew, setup and
+adjustment of 0.25. The second revision gives global routing 0.15 on M4 and
+M5 and 0.10 on M6 and M7. Its north strip has 17.0 um of rows where the base
+has 33.2 um, for the same traffic (the middle receive leg, the slices' read
+data to the access fabric and the distribution copies' inputs), and with 0.25
+it needed 27 to 37 congestion iterations and lost up to 43 ps of setup to
+detours; with these values it converged after 8
+(runs/second_revision_routing.rst). After global routing the flow repairs slew, setup and
 hold with the global routes' parasitics and routes the changed nets again.
 Every row is then filled with the kit's filler cells of its own threshold
 flavour, before detailed routing, so that the router sees them. Decap cells

@@ -162,6 +162,20 @@ set cts(hold_margin_ps) 15
 set route(layers) {M2 M7}
 set route(clock_layers) {M4 M7}
 set route(adjustment) 0.25
+# Layers whose adjustment differs from route(adjustment), by revision
+# The second revision's north strip has 17.0 um of rows where the base has
+# 33.2 um, for the same traffic: the middle receive leg, the slices' read data
+# to the access fabric and the distribution copies' inputs. With the kit's
+# 0.25 on every layer its global routing needed 27 to 37 congestion
+# iterations in development runs, and the detours cost up to 43 ps of setup
+# at SS and 34 ps of hold at FF after repair. M4 to M7 lie above the cells'
+# pins, so the revision gives the router more of their tracks: with these
+# values it converged after 8 iterations (runs/second_revision_routing.rst).
+# The base revision keeps 0.25 on every layer.
+set route(layer_adjustments) {}
+if {$floorplan(revision) == 2} {
+  set route(layer_adjustments) {M4 0.15 M5 0.15 M6 0.10 M7 0.10}
+}
 set route(congestion_iterations) 50
 set route(setup_margin_ps) 10
 set route(hold_margin_ps) 10

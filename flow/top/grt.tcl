@@ -24,6 +24,9 @@ proc report_slack {stage} {
 # global_route stops on any overflow left after its congestion iterations.
 set_routing_layers -signal [join $route(layers) -] -clock [join $route(clock_layers) -]
 set_global_routing_layer_adjustment [join $route(layers) -] $route(adjustment)
+foreach {layer adjustment} $route(layer_adjustments) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations $route(congestion_iterations) \
   -congestion_report_file $out/reports/5_congestion.rpt -verbose
 estimate_parasitics -global_routing
