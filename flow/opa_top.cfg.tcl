@@ -131,6 +131,12 @@ set cts(balance_tolerance_ps) 20
 # came 22.3 ps before the latest slice's registers (target 20). At 8 ps the FF
 # offset comes to about -6 ps and the SS offset stays within the 20 ps target.
 set cts(balance_bias_ps) 8
+# A clock gate's group sits this much later again: the receive stages' gated
+# groups ran about 6 ps earlier at FF than the free groups for the same SS
+# arrival (the second stage's registers 273.6 ps against about 283 ps, in the
+# development run base_b of runs/clock_distribution.rst), and held the
+# earliest register at FF at 21.0 ps, over the 20 ps target.
+set cts(gate_bias_ps) 6
 
 # Slice clock trunk
 set trunk(slices) 8
@@ -144,7 +150,10 @@ set trunk(group_buffer) BUFx8_ASAP7_75t_L
 set trunk(chain_buffer) BUFx4_ASAP7_75t_L
 set trunk(trim_buffers) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set trunk(max_chain) 16
-set trunk(trim_step_ps) 16
+# Groups more than half this far from their target are trimmed after routing.
+# At 16 the receive stages' gated groups stayed 5.3 ps early (base_d in
+# runs/clock_distribution.rst), out of reach of the tree stage's sizing.
+set trunk(trim_step_ps) 10
 set trunk(trim_spread_ps) 10
 set trunk(leaf_trim_buffers) {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 # A tree buffer below a group root whose sinks see more slew than this on the

@@ -100,3 +100,78 @@ now noted before it.
 
 The whole sign-off run (runs/make_signoff.rst) gives the figures of the built
 design against the targets in the floorplan document.
+
+Misses of the whole run and their fixes
+---------------------------------------
+
+The whole run of commit 740235f missed two targets: 35.7 ps of slew at SS at
+``u_access_bridge.request_address[5]`` and the earliest top register 22.3 ps
+before the latest slice's registers at FF. The runs below are development
+runs outside make, from that run's placed database of the base revision, on
+its routed slice views, with four threads (six for detailed routing).
+
+The slew came from one leaf of the tree below the group root of column 4. The
+builder had put it at a branch point at x = 296.1 um, beside a dummy load
+(``clkload84``, CKINVDCx5p33), 30 um from the eight registers that it drove
+at x = 262 to 267 um. Sizing it from BUFx12f to BUFx16f on the extracted
+wires still left 34.1 ps. The trees are now built without dummy loads, and
+the tree stage moves every leaf that stands more than 8 um from the centre of
+its sinks onto that centre (13 leaves in run base_b).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Skew at SS at the tree stage (estimate)
+     - Result
+   * - base_a
+     - groups biased 8 ps; clusters of at most 12 sinks within 20 um
+     - 55.5 ps
+     - dropped: column 4's tree spread its registers, and setup at SS read
+       -36.8 ps after repair at global routing
+   * - base_b
+     - groups biased 8 ps; no dummy loads; leaves moved onto their registers
+     - 33.7 ps
+     - routed and repaired, checked below
+
+On base_b's final database (setup +67.5 ps at SS, hold +9.7 ps at FF in the
+flow's own report), ``make check-clock-distribution`` read:
+
+.. code-block:: text
+
+   clock_distribution: slow skew_top 15.3 ps (target 39) pass
+   clock_distribution: slow slew 29.8 ps at u_slice_1/core_clk (target 33) pass
+   clock_distribution: slow slice_pin_spread 14.9 ps (target 15) pass
+   clock_distribution: slow balance 7.6 ps (target 20) pass
+   clock_distribution: fast slew 22.5 ps at u_slice_1/core_clk (target 33) pass
+   clock_distribution: fast balance 7.1 ps (target 20) pass
+   clock_distribution: fast earliest_top 21.0 ps (target 20) miss
+
+No tree buffer drove more than 29 ps of register slew on the extracted wires,
+so the repair stage's sizing step changed nothing. Two findings remained:
+
+- The earliest register at FF was in receive stage 1's gated group, whose
+  registers averaged 273.6 ps at FF against about 283 ps for the free groups,
+  while at SS they lay within 4 ps of them. The clock gates' groups now sit
+  6 ps later again than the others (``cts(gate_bias_ps)``). At the tree stage
+  (run base_d) the sizing of the chains' last buffers could not move them:
+  the stage 1 group stayed 5.3 ps short of its new target, as each chain was
+  already at its slowest sizes and a further buffer would overshoot. The
+  repair stage, which sizes every buffer of a chain and can add a small one,
+  now trims a group more than 5 ps off its target (it was 8 ps).
+- The repair stage's trim had seen the slice pins within 6.0 ps (217.4 to
+  223.4 ps at SS) once it had put a sized buffer ahead of the leaves of
+  slices 3 to 7, which the routed trunk clocked up to 25 ps before slice 1.
+  The final database spread them over 14.9 ps, with slices 3 to 5 about
+  10 ps later than the trim had aimed. Measured again on the final database
+  with the trim's own procedure, the pins read 218.7 to 233.1 ps, so the
+  difference lies in the trim's estimate, not in the check. The likely cause
+  is that a net whose pins change loses its extracted parasitics in the
+  timer, so the trunk's last wire ahead of each trimmed leaf counted as none
+  while the trim chose the buffer's size. That is not proved.
+- Keeping the wires of every clock net none of whose cells changed, so that
+  only the changed ones were routed again (run base_c, on base_b's routed
+  database), made the detailed router report pins that its guides did not
+  reach on 11 clock nets and then stop with a segmentation fault. The repair
+  stage still routes every net again.

@@ -28,6 +28,12 @@ proc group_arrivals {scene} {
   return [list $target $means]
 }
 
+# Extra bias of a clock gate's group
+proc gate_bias {name} {
+  global cts
+  return [expr {[string match clk_group_gate_* $name] ? $cts(gate_bias_ps) : 0.0}]
+}
+
 # Put a chain buffer in front of a group root
 proc lengthen_chain {group_root} {
   global trunk
@@ -62,7 +68,7 @@ for {set round 0} {$round < $trunk(max_chain)} {incr round} {
     if {![dict exists $means $name]} {
       error "clock_balance: no register below $name"
     }
-    if {[dict get $means $name] < $target - $step / 2} {
+    if {[dict get $means $name] < $target + [gate_bias $name] - $step / 2} {
       lengthen_chain $group_root
       incr added
     }
@@ -75,41 +81,53 @@ if {$added > 0} {
   error "clock_balance: a chain reached $trunk(max_chain) buffers"
 }
 
-# Trim each chain's last buffer to the size that comes nearest the mean
+# Size each chain's last two buffers to the pair of sizes that comes nearest
+# the group's target, which gives finer steps than the last buffer alone. A
+# group whose chain is already at its slowest sizes and still early by less
+# than half a chain buffer stays so; the repair stage's trim, which sizes
+# every buffer of a chain and can add a small one, closes the rest.
 set errors {}
-foreach master $trunk(trim_buffers) {
-  foreach group_root $group_roots {
-    set chain [dict get $chains [$group_root getName]]
-    if {[llength $chain] > 0} {
-      [lindex $chain end] swapMaster [$db findMaster $master]
+foreach last $trunk(trim_buffers) {
+  foreach second $trunk(trim_buffers) {
+    foreach group_root $group_roots {
+      set chain [dict get $chains [$group_root getName]]
+      if {[llength $chain] > 0} {
+        [lindex $chain end] swapMaster [$db findMaster $last]
+      }
+      if {[llength $chain] > 1} {
+        [lindex $chain end-1] swapMaster [$db findMaster $second]
+      }
     }
-  }
-  estimate_parasitics -placement
-  lassign [group_arrivals $scene] target means
-  dict for {name mean} $means {
-    dict set errors $name $master [expr {abs($mean - $target)}]
+    estimate_parasitics -placement
+    lassign [group_arrivals $scene] target means
+    dict for {name mean} $means {
+      dict set errors $name [list $last $second] [expr {abs($mean - $target - [gate_bias $name])}]
+    }
   }
 }
 foreach group_root $group_roots {
   set name [$group_root getName]
   set chain [dict get $chains $name]
-  set best [lindex $trunk(trim_buffers) 0]
-  foreach master $trunk(trim_buffers) {
-    if {[dict get $errors $name $master] < [dict get $errors $name $best]} {
-      set best $master
+  set best {}
+  dict for {pair error} [dict get $errors $name] {
+    if {$best eq "" || $error < [dict get $errors $name $best]} {
+      set best $pair
     }
   }
   if {[llength $chain] > 0} {
-    [lindex $chain end] swapMaster [$db findMaster $best]
+    [lindex $chain end] swapMaster [$db findMaster [lindex $best 0]]
+  }
+  if {[llength $chain] > 1} {
+    [lindex $chain end-1] swapMaster [$db findMaster [lindex $best 1]]
   }
 }
 estimate_parasitics -placement
 lassign [group_arrivals $scene] target means
 foreach group_root $group_roots {
   set name [$group_root getName]
-  set offset [expr {[dict get $means $name] - $target}]
+  set offset [expr {[dict get $means $name] - $target - [gate_bias $name]}]
   puts [format "clock_balance: %s, %d chain buffers, %.1f ps off the slices' mean register arrival plus %.1f ps at %s" \
-    $name [llength [dict get $chains $name]] $offset $cts(balance_bias_ps) $scene]
+    $name [llength [dict get $chains $name]] $offset [expr {$cts(balance_bias_ps) + [gate_bias $name]}] $scene]
   if {abs($offset) > $cts(balance_tolerance_ps)} {
     error "clock_balance: $name is [format %.1f $offset] ps off the slices' mean, over $cts(balance_tolerance_ps) ps"
   }

@@ -177,16 +177,17 @@ foreach inst [$block getInsts] {
       lappend chain $candidate
     }
   }
-  set offset [expr {[clock_arrival_ps $root_pin] + $below - $target}]
+  set group_target [expr {$target + ([string match clk_group_gate_* $name] ? $cts(gate_bias_ps) : 0.0)}]
+  set offset [expr {[clock_arrival_ps $root_pin] + $below - $group_target}]
   set attempts {}
   if {abs($offset) > $trunk(trim_step_ps) / 2.0} {
     set attempts {1 2 3}
   }
   foreach attempt $attempts {
     foreach link $chain {
-      incr trimmed [trim_instance $link $trunk(trim_buffers) $root_pin [expr {$target - $below}]]
+      incr trimmed [trim_instance $link $trunk(trim_buffers) $root_pin [expr {$group_target - $below}]]
     }
-    if {[clock_arrival_ps $root_pin] + $below - $target > -$trunk(trim_step_ps) / 2.0} {
+    if {[clock_arrival_ps $root_pin] + $below - $group_target > -$trunk(trim_step_ps) / 2.0} {
       break
     }
 
@@ -204,8 +205,8 @@ foreach inst [$block getInsts] {
     lappend chain $link
     incr trimmed
   }
-  set offset [expr {[clock_arrival_ps $root_pin] + $below - $target}]
-  puts [format "clock_trim: %s, %.1f ps off the slices' mean register arrival at %s" $name $offset $scene]
+  set offset [expr {[clock_arrival_ps $root_pin] + $below - $group_target}]
+  puts [format "clock_trim: %s, %.1f ps off its target at %s" $name $offset $scene]
   if {abs($offset) > $cts(balance_tolerance_ps)} {
     error "clock_trim: $name stays [format %.1f $offset] ps off the slices' mean, over $cts(balance_tolerance_ps) ps"
   }
