@@ -180,7 +180,7 @@ the stage's module. Before they were fenced with the stage, the placer put
 them on both sides of the fence, and the outputs that it put on the west side
 crossed the fence's west edge twice. In the second revision, whose strip has
 no rows above the fences, global routing then stopped with 107 overflows at
-the second stage's west edge (runs/make_signoff.rst).
+the second stage's west edge (runs/make_signoff_740235f.rst).
 
 .. list-table::
    :header-rows: 1
@@ -190,13 +190,15 @@ the second stage's west edge (runs/make_signoff.rst).
      - Centre of its flops (um)
    * - ``u_rx_stage_0``
      - 163.30 to 175.66
-     - 170.7, 245.0 (0.336 of the width)
+     - 170.2, 245.0 (0.335 of the width)
    * - ``u_rx_stage_1``
      - 332.80 to 345.17
-     - 337.8, 245.1 (0.664 of the width)
+     - 337.4, 245.0 (0.664 of the width)
 
-Measured from pin to flop and from flop to flop, the legs are 160 to 224 um
-long, 199 um on average for the first and third and 169 um for the second.
+Measured from pin to flop and from flop to flop, the legs are 159 to 227 um
+long, 198 and 199 um on average for the first and third and 168 um for the
+second (placement of the base revision in the whole run of commit 05dbdcd,
+runs/make_signoff.rst).
 The vertical part of the first and last legs is the rise from the pin band to
 the north strip.
 
@@ -307,7 +309,7 @@ loads) builds only the trees below the group roots, below the two gates'
 outputs and for ``hclk``. With dummy loads, the builder left one leaf at a
 branch point beside its dummy load, 30 um from the eight registers that it
 drove, and their clock pins saw 35.7 ps of slew at SS in the whole run of
-commit 740235f (runs/make_signoff.rst). The stage therefore also moves every
+commit 740235f (runs/make_signoff_740235f.rst). The stage therefore also moves every
 leaf that stands more than 8 um from the centre of its sinks onto that centre,
 ahead of legalization, so that its parent drives the long wire.
 

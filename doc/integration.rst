@@ -126,7 +126,8 @@ counts from the mean clock arrival at the block's own registers, so that is
 the arrival to balance your clock tree against. ``make check-clock-distribution``
 measures it on the routed base revision from the clock port without derates,
 and the views' clock-tree arcs are given beside it (``clocks.txt`` of the
-hand-off set, whole sign-off run of commit 740235f):
+hand-off set; base revision of the whole sign-off run of commit 05dbdcd after
+the ECO stage of commit 77a89c2, runs/make_signoff.rst):
 
 .. list-table::
    :header-rows: 1
@@ -138,29 +139,33 @@ hand-off set, whole sign-off run of commit 740235f):
      - Arcs of ``opa_slice``, min to max rise
    * - ``core_clk``
      - SS
-     - 451.5 ps (443.7 to 457.1)
-     - 201.2 to 221.5 ps
+     - 467.0 ps (456.2 to 479.6)
+     - 207.7 to 226.7 ps
      - 163.8 to 258.7 ps
    * - ``core_clk``
      - TT
      - not measured
-     - 159.4 to 173.4 ps
+     - 164.3 to 177.0 ps
      - 127.4 to 197.1 ps
    * - ``core_clk``
      - FF
-     - 276.6 ps (269.4 to 284.6)
-     - 135.1 to 147.0 ps
+     - 286.3 ps (278.0 to 295.9)
+     - 137.5 to 149.5 ps
      - 106.3 to 163.3 ps
    * - ``hclk``
      - SS
-     - 76.8 ps (74.3 to 79.7)
-     - 50.5 to 60.0 ps
+     - 75.6 ps (73.1 to 78.7)
+     - 49.5 to 58.9 ps
      -
    * - ``hclk``
      - FF
-     - 45.0 ps (42.8 to 47.4)
-     - 32.6 to 39.4 ps
+     - 44.5 ps (42.7 to 47.0)
+     - 32.6 to 39.1 ps
      -
+
+The top's own registers sit 8 ps after the slices' mean register arrival at
+SS by design (14 ps for the receive stages' gated registers), so that they
+stay centred on it at FF (see the floorplan document, Clock trees).
 
 The slice's arcs count from the slice's own clock pin. Note that the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs that
@@ -357,7 +362,8 @@ to cover this. Every figure that rests on the SRAMs' views is an estimate:
 Open items
 ----------
 
-The list below is that of the whole sign-off run of commit 740235f.
+The list below is that of the whole sign-off run of commit 05dbdcd, with the
+base revision after the ECO stage of commit 77a89c2 (runs/make_signoff.rst).
 ``signoff/pending`` holds the current list.
 
 .. list-table::
@@ -369,21 +375,20 @@ The list below is that of the whole sign-off run of commit 740235f.
    * - both
      - slice
      - signed off (SIGNOFF PASS in the whole run)
-   * - base
+   * - both
      - static drop of the top (a tool item)
      - the sign-off run puts each slice's 24.0 mW on one node and reads 2.64%
-       of VDD. ``make check-ir-slices`` stands in and reads 0.584%, within the
-       1.0% limit
-   * - base
-     - clock distribution
-     - 35.7 ps of clock-pin slew at SS against the project's 33 ps, and the
-       earliest top register 22.3 ps before the latest slice's mean register
-       arrival at FF against 20 ps. Sign-off's own clock checks pass
+       of VDD. ``make check-ir-slices`` stands in and reads 0.584% of VDD and
+       0.552% of VSS in each revision, within the 1.0% limit
    * - second
-     - routing
-     - global routing stops with 107 overflows at receive stage 1, so there
-       is no routed layout, no sign-off run and no view set. ``make
-       handoff-rev2`` fails until it routes
+     - clock distribution
+     - the earliest top register, ``u_rx_stage_1.out_data[1]``, comes 28.5 ps
+       before the latest slice's mean register arrival at FF against the
+       project's 20 ps; it hangs from the first level of receive stage 1's
+       gated tree. Sign-off's own clock checks pass
+   * - second
+     - hold at FF
+     - +1.8 ps, the thinnest margin of the design (base revision +4.8 ps)
 
-The base revision is therefore not signed off. The views of the base
-revision are those of ``make handoff-base`` in the whole sign-off run.
+Neither revision is signed off: each top is SIGNOFF OPEN on the static drop
+alone. ``make handoff`` writes both revisions' view sets.

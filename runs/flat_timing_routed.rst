@@ -94,7 +94,7 @@ Third run
 ---------
 
 The third run is part of the whole sign-off run of commit 740235f
-(runs/make_signoff.rst). The top now has one copy of each distribution
+(runs/make_signoff_740235f.rst). The top now has one copy of each distribution
 register for each pair of slices, placed over the channel between the pair,
 and the slices' north inputs hold from -13 ps:
 

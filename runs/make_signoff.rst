@@ -1,51 +1,30 @@
-Whole sign-off run
-==================
+Whole sign-off run of commit 05dbdcd
+====================================
 
-``make signoff`` was run once as a whole, from a clean clone of this
-repository into an empty build folder under ``/var/cache``, with an empty
-``HOME`` and the thread counts of the make files (4 a stage, 8 for the slice's
-detailed routing, 6 for each top's, ``signoff run -j 3`` at the slice and
-``-j 6`` at each top). It started at 08:07 UTC on commit 5363a88.
+``make signoff`` was run once as a whole on commit 05dbdcd, in a clean clone
+of this repository with its own build folder under ``/var/cache``, with an
+empty ``HOME`` and the thread counts of the make files (4 a stage, 8 for the
+slice's detailed routing, 6 for each top's, ``signoff run -j 3`` at the slice
+and ``-j 6`` at each top). It started at 13:56 UTC and ended at 15:56 UTC
+(119 minutes).
 
-The clone was moved forward three times while the run went on, each time
-before any stage that the change touches had started, and every stage's stamp
-records the content of the files it ran with:
+The same clone had built the slice first, from an empty build folder, with
+``make slice-final slice-views`` on commit dfdd2ec (11:55 to 12:55 UTC,
+59.5 minutes). The slice's inputs are the same in both commits, so the whole
+run found every slice stage's stamp unchanged and went on from the top's
+placement. The slice's views came out byte-identical to those of the whole
+run of commit 740235f (runs/make_signoff_740235f.rst).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Time (UTC)
-     - Commit
-     - Change
-     - State of the run
-   * - 08:23
-     - 196953e
-     - the top's repair stage without a placement estimate
-     - slice in detailed routing
-   * - 08:59
-     - b93173a
-     - incremental global routing ahead of the clock trim in the top's repair stage
-     - slice in its repair stage
-   * - 09:38
-     - d3df10f
-     - the clock trim delays an early slice pin ahead of its leaf
-     - tops in detailed routing
-   * - 10:36
-     - 740235f
-     - the north-leg check judges inputs only (it also took ``seq_ready``)
-     - tops' sign-off runs; no own check started
-
-The changes of 196953e and b93173a came from a development run of the top's
-repair stage (runs/clock_distribution.rst). The slice's inputs are the same in
-all five commits, so the run equals one of commit 740235f.
+The run ended with ``signoff: failed: signoff-top
+check-clock-distribution-rev2``. The base revision's sign-off run failed on
+one pin's slew; a threshold-voltage ECO stage was then added to the flow and
+run on the same routed database (commit 77a89c2, see below).
 
 Steps
 -----
 
 Steps joined by a ``+`` in ``SIGNOFF_STEPS`` ran side by side, so a step's
-time is that of its slowest target. The run took 3 hours 8 minutes, from
-08:07 to 11:15 UTC, and ended with ``signoff: failed:`` and 13 targets, every
-one but ``check-clock-distribution`` for want of the second revision.
+time is that of its slowest target.
 
 .. list-table::
    :header-rows: 1
@@ -58,209 +37,128 @@ one but ``check-clock-distribution`` for want of the second revision.
    * - 1
      - ``slice-final``
      - passed
-     - slice routed and repaired, flow setup +17.9 ps, hold +20.3 ps
-     - 4066
+     - stamps unchanged (built in 3,571 s beforehand, see above)
+     - 1
    * - 2
      - ``slice-views``
      - passed
-     - SS, TT and FF views of the routed slice
-     - 67
+     - stamps unchanged
+     - 1
    * - 3
      - ``top-place``
      - passed
      - base revision placed
-     - 187
+     - 140
    * - 4
      - ``signoff-slice``
      - passed
      - SIGNOFF PASS, 26 passed
-     - 4004
-   * - 
+     - 4234
+   * -
      - ``top-gds``
      - passed
-     - base revision routed, repaired and streamed
-     - 
-   * - 
+     - base revision routed (0 violations), repaired and streamed
+     -
+   * -
      - ``top-rev2-gds``
-     - FAILED
-     - global routing stopped on 107 overflows
-     - 
+     - passed
+     - second revision routed (0 violations), repaired and streamed
+     -
    * - 5
      - ``signoff-top``
-     - passed
-     - SIGNOFF OPEN, 27 passed, open: ir (tool item)
-     - 2069
-   * - 
-     - ``signoff-top-rev2``
      - FAILED
-     - no second revision database
-     - 
+     - SIGNOFF FAIL, 26 passed; failed: electrical (one pin's slew); open: ir (tool item)
+     - 2016
+   * -
+     - ``signoff-top-rev2``
+     - passed
+     - SIGNOFF OPEN, 28 passed; open: ir (tool item)
+     -
    * - 6
      - ``check-floorplan``
      - passed
      - 8 passed, 0 failed
-     - 86
-   * - 
+     - 72
+   * -
      - ``check-rev2``
-     - FAILED
-     - no second revision database
-     - 
-   * - 
+     - passed
+     - slices, kept pins and the 122 slice cells of both GDS the same
+     -
+   * -
      - ``check-rev2-faults``
      - passed
      - both planted faults caught
-     - 
-   * - 
-     - ``check-reset-sim``
+     -
+   * -
+     - ``check-reset-sim``, ``check-reset-sim-rev2``
      - passed
-     - PASS on the gate netlists
-     - 
-   * - 
-     - ``check-reset-sim-rev2``
-     - FAILED
-     - no second revision netlist
-     - 
+     - PASS on the gate netlists of each revision
+     -
    * - 7
-     - ``check-scan-slice``
+     - ``check-scan-slice``, ``check-scan-slice-faults``
      - passed
-     - PASS, 3,439 flops
-     - 70
-   * - 
-     - ``check-scan-slice-faults``
+     - PASS, 3,439 flops; the cut chain fails
+     - 40
+   * -
+     - ``check-scan-top``, ``check-scan-top-faults``, ``check-scan-top-rev2``
      - passed
-     - the cut chain fails
-     - 
-   * - 
-     - ``check-scan-top``
-     - passed
-     - PASS, chains 8 and 9 (1,108 and 85 flops)
-     - 
-   * - 
-     - ``check-scan-top-faults``
-     - passed
-     - both cut chains fail
-     - 
-   * - 
-     - ``check-scan-top-rev2``
-     - FAILED
-     - no second revision netlist
-     - 
+     - PASS, chains 8 and 9 in both revisions; both cut chains fail
+     -
    * - 8
-     - ``check-cell-count``
+     - ``check-cell-count``, ``-rev2``
      - passed
-     - 194,550 cells and 24 SRAMs
-     - 434
-   * - 
-     - ``check-cell-count-rev2``
-     - FAILED
-     - no second revision database
-     - 
-   * - 
-     - ``check-vt-share``
+     - 194,209 and 194,179 cells, 24 SRAMs
+     - 399
+   * -
+     - ``check-vt-share``, ``-rev2``
      - passed
-     - SLVT 4.6% slice, 1.4% top, 4.5% all
-     - 
-   * - 
-     - ``check-vt-share-rev2``
-     - FAILED
-     - no second revision database
-     - 
-   * - 
-     - ``check-flat-timing``
+     - SLVT 4.6% slice; top 0.8% and 1.0%; 4.5% all
+     -
+   * -
+     - ``check-flat-timing``, ``-rev2``
      - passed
-     - func SS setup +22.9 ps, FF hold +4.6 ps; shift passes
-     - 
-   * - 
-     - ``check-flat-timing-rev2``
-     - FAILED
-     - no second revision run
-     - 
+     - func SS setup +23.1 and +22.9 ps, FF hold +4.6 and +3.9 ps; shift passes
+     -
    * - 9
-     - ``check-ir-slices``
+     - ``check-ir-slices``, ``-rev2``
      - passed
-     - 0.584% of VDD, 0.552% of VSS
-     - 10
-   * - 
-     - ``check-ir-slices-rev2``
-     - FAILED
-     - no second revision database
-     - 
+     - 0.584% of VDD and 0.552% of VSS in each
+     - 11
    * - 10
      - ``check-ir-slices-faults``
      - passed
      - both planted faults caught
-     - 14
+     - 13
    * - 11
      - ``check-clock-distribution``
-     - FAILED
-     - 2 of 7 figures miss (slew 35.7 ps at SS, earliest register 22.3 ps at FF)
-     - 48
-   * - 
+     - passed
+     - 7 of 7 figures within their targets
+     - 49
+   * -
      - ``check-clock-distribution-rev2``
      - FAILED
-     - no second revision database
-     - 
-   * - 
-     - ``check-north-legs``
+     - earliest register 28.5 ps before the latest slice's registers at FF (target 20)
+     -
+   * -
+     - ``check-north-legs``, ``-rev2``
      - passed
-     - worst leg 233.9 ps against 450 ps
-     - 
-   * - 
-     - ``check-north-legs-rev2``
-     - FAILED
-     - no second revision database
-     - 
+     - worst leg 227.7 and 255.6 ps against 450 ps
+     -
    * - 12
-     - ``check-clock-distribution-faults``
+     - ``check-clock-distribution-faults``, ``check-north-legs-faults``
      - passed
-     - all three planted faults caught
-     - 77
-   * - 
-     - ``check-north-legs-faults``
-     - passed
-     - a 200 ps budget fails
-     - 
+     - every planted fault caught
+     - 58
    * - 13
      - ``handoff``
-     - FAILED
-     - base set written (23 files), second revision's missing
-     - 84
+     - passed
+     - both revisions' sets written, 23 files each
+     - 126
 
-The second revision
--------------------
-
-The second revision's global routing ended with 107 overflows after its 50
-congestion iterations, and the stage stopped (GRT-0116):
-
-.. code-block:: text
-
-   M4              733866        152375           20.76%             3 /  0 / 37
-   M6             1320803         94814            7.18%             2 /  0 / 38
-   Total          6531655        587528            9.00%            11 /  3 / 107
-   [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 0%
-   [ERROR GRT-0116] Global routing finished with congestion.
-
-The base revision's global routing took 6 minutes. The second revision's
-congestion report (``build/opa_top_rev2/reports/5_congestion.rpt``) puts 98
-of its 104 marked overflows between x = 320 and 340 um, on the fence of
-receive stage 1 at two thirds of the width. There the 257-bit legs into and
-out of the stage, the stage's own 257 flops and the distribution copies of
-the third slice pair, whose channel lies at 317 um, meet in a strip 18.4 um
-high, half the base revision's 34.6 um. The nets named at those markers are
-``rx_middle_data``, ``acc_req_wdata``, ``seq_step`` and ``seq_base`` bits and
-the clock tree of the stage's gate. On a development database of the same
-revision (placement of this RTL on the earlier slice views), three iterations
-left 709 overflows with the layer adjustment of 0.25 and 157 with 0.10. On
-the run's own clock-tree database of the second revision, global routing with
-0.10 was still in its congestion iterations (42 of 50) when it was stopped
-after 20 minutes, so the adjustment alone does not cure it. The next attempt
-has to take wires out of that strip: copies placed clear of the receive
-fences, and the stage's legs kept on M6 and M7 up to the fence.
-
-Every later step that needs the second revision's database tried to build it
-from its global routing again. A watcher stopped each of those rebuilds as it
-started (``rev2_watch.log`` in the run folder), so that the base revision's
-steps could finish. Those steps are listed as failed below.
+Inside step 4 the top's stages took, base and second revision: placement 49
+and 48 s, clock trees 88 and 84 s, global routing 287 and 105 s (24 and 12
+congestion iterations), detailed routing 1,753 and 1,777 s, repair 2,039 and
+1,942 s, final 45 and 44 s.
 
 Figures
 -------
@@ -268,70 +166,150 @@ Figures
 .. code-block:: text
 
    SIGNOFF PASS opa_slice: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
-   SIGNOFF OPEN opa_top (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
-   flat_timing: func slow: RESULT setup_wns_ps 22.9 setup_tns_ps 0.0 hold_wns_ps 20.3 hold_tns_ps 0.0 parasitics read
-   flat_timing: func fast: RESULT setup_wns_ps 198.5 setup_tns_ps 0.0 hold_wns_ps 4.6 hold_tns_ps 0.0 parasitics read
-   clock_distribution: FAIL, 2 of 7 judged figures missed (slow slew, fast earliest_top) on build/opa_top/final.odb
-   north_legs: 568 north input pins, worst leg 233.9 ps at u_slice_6/core_rst_n against the 450 ps budget
+   SIGNOFF FAIL opa_top (not signed off): 26 passed; failed: electrical; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
+           fail slew/func/SS: 1 pins over; worst output810/A 0.3227 ns (at most 0.32)
+   SIGNOFF OPEN opa_top_rev2 (not signed off): 28 passed; open: ir; not applicable: lock, antenna, rebuilt, faults, record
+   clock_distribution: FAIL, 1 of 7 judged figures missed (fast earliest_top) on build/opa_top_rev2/final.odb
 
 The lock check is not applicable in the clone, which has no lock folder
-beside it. CI compares the limits with the lock on every landing. The run's
-``--record`` rows are in runs/signoff.csv.
+beside it. CI compares the limits with the lock on every landing.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Before (slice 38cfc0c, top 0d66c97)
-     - This run
-   * - Slice setup WNS, SS
-     - +23.0 ps
-     - +17.9 ps
-   * - Slice hold WNS, FF
-     - +4.0 ps
-     - +3.8 ps
+     - Run of 740235f
+     - Base revision
+     - Second revision
+   * - Slice setup WNS, SS / hold WNS, FF
+     - +17.9 / +3.8 ps
+     - +17.9 / +3.8 ps (same slice)
+     - same slice
    * - Top setup WNS, SS
-     - +40.9 ps
      - +54.2 ps
+     - +66.2 ps
+     - +69.8 ps
    * - Top hold WNS, FF
-     - +5.1 ps
      - +6.8 ps
-   * - Port skew at the top, SS
-     - 28.9 ps
-     - 7.3 ps
-   * - Flat timing, func SS setup
-     - -25.5 ps
-     - +22.9 ps
-   * - Flat timing, FF hold
-     - +4.0 ps
-     - +4.6 ps
-   * - Worst north leg into a slice
-     - 587.1 ps
+     - +4.8 ps
+     - +1.8 ps
+   * - Port skew / clock-pin slew (sign-off)
+     - 7.3 / 32.0 ps
+     - 10.7 / 18.4 ps
+     - 26.2 / 18.8 ps
+   * - Top power (workload)
+     - 195.5 mW
+     - 195.3 mW
+     - 195.3 mW
+   * - Flat timing, func SS setup / FF hold
+     - +22.9 / +4.6 ps
+     - +23.1 / +4.6 ps
+     - +22.9 / +3.9 ps
+   * - Flat hold through a slice port, FF
+     - +16.3 ps
+     - +8.5 ps
+     - +3.9 ps
+   * - Worst north leg
      - 233.9 ps
+     - 227.7 ps
+     - 255.6 ps
    * - Top registers' skew, SS
-     - 116.7 ps
      - 13.3 ps
-   * - Slice clock pin spread, SS
-     - 102.8 ps
-     - 13.9 ps
+     - 23.4 ps
+     - 35.9 ps
    * - Worst clock-pin slew, SS
-     - 98.4 ps
      - 35.7 ps
-   * - Top cells (own)
-     - 6,712
-     - 7,534
+     - 27.7 ps
+     - 28.9 ps
+   * - Slice clock pin spread, SS
+     - 13.9 ps
+     - 12.5 ps
+     - 10.8 ps
+   * - Top registers' mean after the slices', SS / FF
+     - +0.5 / -10.7 ps
+     - +10.3 / -5.2 ps
+     - +9.2 / -4.6 ps
+   * - Earliest top register before the latest slice's, FF
+     - 22.3 ps
+     - 16.3 ps
+     - 28.5 ps
+   * - Top cells (own) / all cells
+     - 7,534 / 194,550
+     - 7,193 / 194,209
+     - 7,163 / 194,179
+   * - Own static drop, VDD / VSS
+     - 0.584 / 0.552%
+     - 0.584 / 0.552%
+     - 0.584 / 0.552%
 
-Two figures got worse. The slice's setup slack fell by 5.1 ps and its hold
-slack by 0.2 ps. The slice was rebuilt with the north inputs' early arrival
-of -13 ps in place of -20 ps, which changed its hold repair after the clock
-tree and so its placement. Its worst setup path (``power[31]`` to the mapper's
-``product_sum``) lies inside the slice and was repaired to +17.9 ps in the
-repair stage. The top's own cells grew by 822: 210 distribution copies and
-their scan, the trunk, group roots and delay chains, and repair buffers.
+Figures that got worse
+----------------------
+
+- The base top's hold slack at FF fell from +6.8 to +4.8 ps, and flat hold
+  through a slice port from +16.3 to +8.5 ps. The top's groups now sit 8 ps
+  (the clock gates' 14 ps) after the slices' mean register arrival at SS,
+  where they sat at it, so that paths from a slice into the top's registers
+  are captured later. Both still pass.
+- The top registers' skew at SS rose from 13.3 to 23.4 ps, within the 39 ps
+  target: the gated groups now sit 6 ps after the others on purpose.
+- The second revision's figures are new. Its hold at FF (+1.8 ps) is the
+  thinnest margin of the design.
+
+The second revision's clock miss
+--------------------------------
+
+One register of receive stage 1's gated tree, ``u_rx_stage_1.out_data[1]``,
+hangs from the tree's first level (``clknet_1_0__leaf_u_rx_stage_1.data_clk``,
+a net that also drives the tree's leaf buffers) and so is clocked 31.5 ps
+before the group's mean at SS (431.5 ps against 463.0 ps) and 18.9 ps at FF.
+It alone sets the earliest register. The stage moves only leaves, and nets
+that drive both buffers and registers are not leaves. The fix is to give such
+a register a buffer of its own at the tree stage; it has not been run.
+
+Threshold-voltage ECO of the base revision
+------------------------------------------
+
+The base revision's one failing item was the slew at the port buffer of
+``rx_out_data[67]`` (``output810/A``, 322.7 ps at SS against 320 ps), on a
+net from ``wire2000`` (BUFx12f, RVT, in the channel east of slice 6) to the
+east edge. The repair stage repairs only timing. ``repair_design`` on the
+extracted wires, tried first in that stage (commit 5f07558), found the pin
+but counted the net as repaired without a change, since it times its
+candidates on estimated wires (EST-0027). That trial was stopped and is not part of the
+flow. On the run's final database, the same driver in LVT gives 316.1 ps and
+in SLVT 312.2 ps.
+
+Commit 77a89c2 adds the stage ``6_vt`` between the repair stage and the
+final stage (``flow/top/vt_find.tcl``, ``flow/top/vt_apply.tcl``): on the
+extracted wires, the driver of each pin over its slew limit takes the next
+faster flavour of the same footprint, so no wire moves, and a database
+without such a pin is passed on unchanged. It was run on the whole run's
+routed base revision, in a copy of that build folder (clone of commit
+77a89c2, ``make top-gds`` then ``make signoff-top``, 15:41 to 16:16 UTC),
+where only the new stage and those after it ran:
+
+.. code-block:: text
+
+   vt_eco: 1 pins over their slew limit: output810/A
+   vt_eco: wire2000 from BUFx12f_ASAP7_75t_R to BUFx12f_ASAP7_75t_L for output810/A
+   SIGNOFF OPEN opa_top (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Setup at SS rose to +71.6 ps; hold at FF stayed +4.8 ps. Every own check of
+the base revision was run again on that database in the same folder
+(``check-floorplan``, ``check-rev2`` and its faults, ``check-reset-sim``,
+``check-scan-top`` and its faults, ``check-cell-count``, ``check-vt-share``,
+``check-ir-slices`` and its faults, ``check-clock-distribution`` and its
+faults, ``check-north-legs`` and its faults, ``check-flat-timing``) and
+passed, with the figures of the table above; ``make handoff`` wrote both
+sets again. The clock figures are the same, since no clock cell changed.
+
+The second revision was not rebuilt with the new stage. Its sign-off run in
+the whole run found no pin over its slew limit (electrical, 13 of 13), which
+is the stage's only trigger, so the stage would pass its database on
+unchanged; that was reasoned, not run.
 
 Not run
 -------
 
-Nothing of the second revision past its clock tree: its routing, sign-off
-run, own checks and hand-off views. ``check-rev2`` compares the routed
-databases and GDS and could not run; its floorplan comparison runs in CI.
+- A whole ``make signoff`` of commit 77a89c2 or later from an empty folder.
+- The second revision through the ``6_vt`` stage (see above).

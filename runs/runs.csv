@@ -27,3 +27,12 @@ opa_slice,north_early_0ps,6_final,27.6,0.0,4.2,0,0,3405.9,23316,990b4af,north in
 opa_slice,make_signoff,6_final,17.9,0.0,3.8,0,0,3410.3,23377,740235f,whole make signoff; SIGNOFF PASS; north inputs hold from -13 ps
 opa_top,make_signoff,final,54.2,0.0,6.8,0,0,1261.9,7534,740235f,whole make signoff; SIGNOFF OPEN on ir (tool item); flat timing passes; clock check misses slew 35.7 ps and earliest register 22.3 ps
 opa_top_rev2,make_signoff,5_grt,,,,107,,,,740235f,whole make signoff; global routing stopped with 107 overflows at receive stage 1
+opa_top_rev2,rev2a,5_grt,-23.9,,11.8,0,,,,4f58176,development run; output inverters fenced and groups biased as in that commit, trees built before its other tree changes; converged after 27 congestion iterations (runs/second_revision_routing.rst)
+opa_top_rev2,rev2b,5_grt,-42.9,-117.0,-34.3,0,,,,4f58176,development run; as rev2a with the tree changes; converged after 37 iterations
+opa_top_rev2,rev2e,5_grt,59.9,0.0,10.9,0,,,,93a5ed2,development run; M4 and M5 at 0.15 and M6 and M7 at 0.10; converged after 8 iterations
+opa_top_rev2,rev2e,6_route,,,,0,0,,,93a5ed2,development run; detailed routing with 0 violations in 1513 s
+opa_top,base_b,final,67.5,0.0,9.7,0,0,,,4f58176,development run; clock check misses the earliest register at FF by 1.0 ps (runs/clock_distribution.rst)
+opa_slice,make_signoff,6_final,17.9,0.0,3.8,0,0,3410.3,23377,05dbdcd,whole make signoff; SIGNOFF PASS; stages built in the same clone on dfdd2ec with the same inputs
+opa_top,make_signoff,final,66.2,0.0,4.8,0,0,1231.7,7193,05dbdcd,whole make signoff; SIGNOFF FAIL on one pin's slew (output810/A 322.7 ps against 320 ps); ir open (tool item)
+opa_top_rev2,make_signoff,final,69.8,0.0,1.8,0,0,1225.4,7163,05dbdcd,whole make signoff; SIGNOFF OPEN on ir (tool item); clock check misses the earliest register at FF (28.5 ps against 20)
+opa_top,vt_eco,final,71.6,0.0,4.8,0,0,1231.7,7193,77a89c2,threshold-voltage ECO stage on the whole run's routed base revision; SIGNOFF OPEN on ir (tool item); every own check passes

@@ -1,7 +1,7 @@
 Global routing of the second revision
 =====================================
 
-In the whole sign-off run of commit 740235f (runs/make_signoff.rst) the
+In the whole sign-off run of commit 740235f (runs/make_signoff_740235f.rst) the
 second revision's global routing stopped with 107 overflows after 50
 congestion iterations, 98 of the marked ones at the west edge of receive
 stage 1. This record covers the runs that found the causes. Every run is a
@@ -116,3 +116,10 @@ in ``flow/opa_top.cfg.tcl``). The base revision keeps 0.25 on every layer.
 
 Its final congestion report shows no overflow, with 16.5% of M2, 18.9% of
 M4 and 8.0% of M6 in use over the die.
+
+rev2e's detailed routing, with six threads, ended with no violations after
+1,513 s. In the whole sign-off run of commit 05dbdcd (runs/make_signoff.rst)
+the second revision's global routing converged after 12 iterations, with
++29.0 ps at SS after repair, its detailed routing and repair stage ended
+with no violations, and its sign-off run gave SIGNOFF OPEN, open only on the
+static drop (a tool item).

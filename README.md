@@ -16,59 +16,66 @@ south pins.
 |---|---|
 | ![Base revision](doc/layout_top.png) | ![Second revision](doc/layout_top_rev2.png) |
 
-The slice is signed off. The whole `make signoff` run of commit 740235f
-(runs/make_signoff.rst) gives SIGNOFF PASS at `opa_slice`, and SIGNOFF OPEN
-at the base revision's `opa_top`, open only on the static drop, a tool item
-for which an own check stands in. Flat timing across the hierarchy passes.
-The design is **not signed off**: the own clock distribution check misses two
-of its seven targets on the base revision, and the second revision stops in
-global routing with 107 overflows at receive stage 1, so it has no routed
-layout, no sign-off run and no hand-off views. The second revision's picture
-shows its clock tree stage. Every open item stands in `signoff/pending` with
-its figure and cause.
+The slice is signed off. The whole `make signoff` run of commit 05dbdcd
+(runs/make_signoff.rst) gives SIGNOFF PASS at `opa_slice` and SIGNOFF OPEN
+at the second revision's `opa_top_rev2`, open only on the static drop. The
+base revision's `opa_top` failed that run on one pin's slew (322.7 ps against
+320 ps); a threshold-voltage ECO stage then added to the flow (commit
+77a89c2) fixed it on the same routed database, which then gives SIGNOFF OPEN,
+open only on the static drop. The static drop is a tool item at both tops:
+the command puts each slice's current on one node, and an own check that
+spreads it along the slice's pins stands in and passes. Flat timing across
+the hierarchy, scan, reset, cell count, Vt share, north legs, the slices'
+drop and `make check-rev2` pass for both revisions. The design is **not
+signed off**: no top has SIGNOFF PASS, and the own clock distribution check
+misses one of its seven targets on the second revision. Every open item
+stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 | Target | Specification | Base revision | Second revision |
 |---|---|---|---|
-| Core clock, slice | 943 ps at SS, 5% derates | setup +17.9 ps at SS, hold +3.8 ps at FF | not built |
-| Core clock, top | 943 ps at SS | setup +54.2 ps at SS, hold +6.8 ps at FF | not routed |
-| Flat timing across the hierarchy | every mode, SS and FF | func: setup +22.9 ps at SS, hold +4.6 ps at FF; shift passes | not run |
-| North legs into the slices | 450 ps (slice budget) | 233.9 ps worst (587.1 ps before the copies) | not run |
+| Sign-off verdict | SIGNOFF PASS | slice PASS; top OPEN on ir (tool item) after the ECO stage, FAIL on one pin's slew before it | top OPEN on ir (tool item) |
+| Core clock, slice | 943 ps at SS, 5% derates | setup +17.9 ps at SS, hold +3.8 ps at FF | same slice |
+| Core clock, top | 943 ps at SS | setup +71.6 ps at SS, hold +4.8 ps at FF | setup +69.8 ps at SS, hold +1.8 ps at FF |
+| Flat timing across the hierarchy | every mode, SS and FF | func: setup +23.1 ps at SS, hold +4.6 ps at FF; shift passes | func: setup +22.9 ps at SS, hold +3.9 ps at FF; shift passes |
+| North legs into the slices | 450 ps (slice budget) | 227.7 ps worst | 255.6 ps worst |
 | Update interval | at most 384 cycles | 384 cycles | same RTL |
 | Command to last drive code | interval + 40 | interval + 22 (406 cycles) | same RTL |
 | Lanes | 3, 4, 5 or 8, placed count nearest 22,000 | 5 lanes, 21,319 placed cells a slice (runs/lanes.rst) | same slice |
-| Cells and SRAMs | about 190,000 and 24 | 194,550 and 24 (slice 23,377, top 7,534) | not routed |
-| SLVT share | at most 32% | slice 4.6%, top 1.4%, total 4.5% | not routed |
-| Outline | about 2 : 1; 137,300 um2; second revision 129,050 um2 | 508.464 x 270.0 um, 137,285 um2 (1.88 : 1) | 508.464 x 253.8 um, 129,048 um2 (2.00 : 1), floorplan only |
+| Cells and SRAMs | about 190,000 and 24 | 194,209 and 24 (slice 23,377, top 7,193) | 194,179 and 24 (top 7,163) |
+| SLVT share | at most 32% | slice 4.6%, top 0.8%, total 4.5% | top 1.0%, total 4.5% |
+| Outline | about 2 : 1; 137,300 um2; second revision 129,050 um2 | 508.464 x 270.0 um, 137,285 um2 (1.88 : 1) | 508.464 x 253.8 um, 129,048 um2 (2.00 : 1) |
 | Channels between slices | at most 12 um | 8.208 um | 8.208 um |
-| Receive bus | two cycles, each leg a third of the width | two stages at 0.336 and 0.664 of the width | same stages; global routing overflows at stage 1 |
+| Receive bus | two cycles, each leg a third of the width | two stages at 0.335 and 0.664 of the width | the same fences |
 | Static IR drop, slice | 2.0% (of the 3% per rail) | 0.33% at 24.0 mW (estimate) | same slice |
-| Static IR drop, top | 1.0% (of the 3% per rail) | own check 0.584% of VDD and 0.552% of VSS; the command's single-node figure 2.64% (tool item) | not run |
-| Static IR drop, slice and top together | 3% per rail | 0.91% of VDD and 0.88% of VSS | not run |
-| Clock distribution, top | doc/floorplan.rst, Clock trees | skew 13.3 ps, slice pin spread 13.9 ps, balance 0.5 ps at SS pass; slew 35.7 ps at SS (33) and earliest register 22.3 ps at FF (20) miss | not run |
-| Port skew and clock-pin slew (sign-off) | 47.2 ps and 60 ps | 7.3 ps and 32.0 ps | not run |
-| DRC and LVS | no marker beyond a stock block's | pass at both levels | not run |
+| Static IR drop, top | 1.0% (of the 3% per rail) | own check 0.584% of VDD and 0.552% of VSS; the command's single-node figure 2.64% (tool item) | the same figures |
+| Static IR drop, slice and top together | 3% per rail | 0.91% of VDD and 0.88% of VSS | the same |
+| Clock distribution, top | doc/floorplan.rst, Clock trees | all 7 pass: skew 23.4 ps, slew 27.7 ps, slice pin spread 12.5 ps, balance 10.3 ps at SS; slew 20.7 ps, balance 5.2 ps, earliest register 16.3 ps at FF | 6 of 7 pass; earliest register 28.5 ps at FF against 20 ps misses |
+| Port skew and clock-pin slew (sign-off) | 47.2 ps and 60 ps | 10.7 ps and 18.4 ps | 26.2 ps and 18.8 ps |
+| Slices and kept pins of the second revision | identical | - | `make check-rev2` passes: slice cells byte-identical, slices in place, west, east and south pins exact, north pins in x and order |
+| DRC and LVS | no marker beyond a stock block's | pass at both levels | pass |
 | Mutants | 26 of 30 and 14 of 20 | top 28 and 20, slice 29 and 20 | same RTL |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | same RTL |
 
-Every figure of the base revision and of the slice comes from the whole
-`make signoff` run of commit 740235f (runs/make_signoff.rst), the top's and
-the slice's `signoff run --record` rows in runs/signoff.csv, and the own
-checks of the same run. The lane trial is runs/lanes.rst. Figures that rest
-on the SRAMs' timing and power views are estimates, because the kit's SRAM
+The slice's and the second revision's figures come from the whole `make
+signoff` run of commit 05dbdcd and its own checks, the base revision's from
+the same run's routed database after the ECO stage of commit 77a89c2 and the
+own checks run again on it (runs/make_signoff.rst), and the `--record` rows
+in runs/signoff.csv. The lane trial is runs/lanes.rst. Figures that rest on
+the SRAMs' timing and power views are estimates, because the kit's SRAM
 views exist for the typical corner only. The slice's drop (0.33%) and the
 top's own check (0.584% and 0.552%) add to 0.91% of VDD and 0.88% of VSS
 against the 3% per rail that the specification allows.
 
 ## Release 1.0
 
-Release 1.0 rests on commit 740235f and its whole `make signoff` run
-(runs/make_signoff.rst). It is not a signed-off release. It delivers the
-signed-off slice and the base revision as routed, with the hand-off views
-that `make handoff-base` writes, and it lists what remains open below. The
-second revision is not part of it: its layout stops in global routing, so
-none of its views exist yet.
+Release 1.0 is the commit that holds this README, and rests on the whole
+`make signoff` run of commit 05dbdcd with the ECO stage of commit 77a89c2 on
+the base revision (runs/make_signoff.rst); no design file changed after
+77a89c2. It is not a signed-off release. It delivers the signed-off slice
+and both revisions as routed, with the hand-off views that `make handoff`
+writes for each (doc/integration.rst), and it lists what remains open below.
 
 ## RTL freeze
 
@@ -125,7 +132,10 @@ of its inputs changes. Both levels end in a repair stage on the routed
 database (`5_2_eco` at the slice, `6_eco` at the top), which repairs on
 extracted parasitics at SS and FF and routes again where it changed anything.
 At the top it also trims the clock trunk's leaves and the sink groups' delay
-chains on the extracted wires (doc/floorplan.rst, Clock trees).
+chains on the extracted wires (doc/floorplan.rst, Clock trees). The top then
+has a threshold-voltage ECO stage (`6_vt`): the driver of any pin over its
+slew limit on the extracted wires takes the next faster flavour of the same
+footprint, so that no wire moves.
 
 `make signoff` rebuilds the slice and both revisions of the top from a clean
 checkout to GDS, runs `signoff run --record` on the slice and then on both
@@ -145,26 +155,22 @@ chip integration how to use them.
 
 ## Open items
 
-`signoff/pending` lists every item that the whole run left open, with its
-figure and cause. An item whose reason begins with `tool:` is one that the
-command cannot judge as the design is built, and the own check named there
-stands in for it. At this commit the list holds:
+`signoff/pending` lists every item that the runs left open, with its figure
+and cause. An item whose reason begins with `tool:` is one that the command
+cannot judge as the design is built, and the own check named there stands in
+for it. At this commit the list holds:
 
-- `opa_top:ir` (tool): the drop analysis puts each slice's 24.0 mW on one
-  node at the slice's centre and reads 2.64% of VDD. `make check-ir-slices`
-  spreads each slice's current along its M5 pins and reads 0.584%.
-- `opa_top_rev2:routing`: the second revision's global routing stops with
-  107 overflows, 98 of the marked ones at receive stage 1, where its legs,
-  its flops and the third slice pair's distribution copies share a strip
-  18.4 um high. A lower layer adjustment alone (0.10) had not converged
-  after 42 of 50 iterations. Copies placed clear of the receive fences and
-  the stage's legs kept on M6 and M7 are the next attempt.
-- `check_rev2`: the comparison of the two revisions' routed databases and
-  GDS needs the second revision's layout. Its floorplan comparison passes in
-  CI, and its two planted faults are caught.
-- `clock_distribution`: 35.7 ps of clock-pin slew at SS against 33 ps, at a
-  leaf of the tree below one group root, and the top's earliest register
-  22.3 ps before the latest slice's mean register arrival at FF against
-  20 ps, since the groups are balanced at SS. Flat timing's +16.3 ps of hold
-  through the slice ports shows the slices' north inputs holding all the
-  same.
+- `opa_top:ir` and `opa_top_rev2:ir` (tool): the drop analysis puts each
+  slice's 24.0 mW on one node at the slice's centre and reads 2.64% of VDD.
+  `make check-ir-slices` spreads each slice's current along its M5 pins and
+  reads 0.584% at each revision.
+- `clock_distribution_rev2`: the second revision's earliest top register
+  comes 28.5 ps before the latest slice's registers at FF, against 20 ps.
+  One register of receive stage 1, `u_rx_stage_1.out_data[1]`, hangs from the
+  first level of the stage's gated tree, whose net also drives the tree's
+  leaves. A buffer of its own at the tree stage is the fix; it has not been
+  run.
+
+Not run: a whole `make signoff` from an empty folder on the commit with the
+ECO stage, and the second revision through that stage, which its sign-off
+run (no pin over its slew limit) shows would pass its database on.
