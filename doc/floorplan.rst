@@ -388,6 +388,11 @@ flavour, before detailed routing, so that the router sees them. Decap cells
 are left out, because abutted decap cells break the rule deck's gate cut
 rule.
 
+After the repair stage, the threshold-voltage ECO stage (``6_vt``) gives
+the driver of any pin over its slew limit on the extracted wires the next
+faster flavour of the same footprint, so that no wire moves; without such a
+pin it passes the database on.
+
 The final database (``build/opa_top/final.odb``), DEF and netlist are written
 before extraction. The GDS is streamed with the kit's cell layouts and the
 slice's own GDS, so that each slice is an instance of one ``opa_slice`` cell.

@@ -70,10 +70,10 @@ against the 3% per rail that the specification allows.
 
 ## Release 1.0
 
-Release 1.0 is the commit that holds this README, and rests on the whole
-`make signoff` run of commit 05dbdcd with the ECO stage of commit 77a89c2 on
-the base revision (runs/make_signoff.rst); no design file changed after
-77a89c2. It is not a signed-off release. It delivers the signed-off slice
+The release commit of Release 1.0 is 77a89c2. It rests on the whole `make
+signoff` run of commit 05dbdcd and on the ECO stage of commit 77a89c2 run on
+that run's routed base revision (runs/make_signoff.rst). Later commits change
+only records and documents. It is not a signed-off release. It delivers the signed-off slice
 and both revisions as routed, with the hand-off views that `make handoff`
 writes for each (doc/integration.rst), and it lists what remains open below.
 
