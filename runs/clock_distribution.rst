@@ -175,3 +175,51 @@ so the repair stage's sizing step changed nothing. Two findings remained:
   database), made the detailed router report pins that its guides did not
   reach on 11 clock nets and then stop with a segmentation fault. The repair
   stage still routes every net again.
+
+Second revision: a register on a branch net
+-------------------------------------------
+
+The whole run of commit 05dbdcd (runs/make_signoff.rst) missed one target in
+the second revision: the earliest top register came 28.5 ps before the latest
+slice's mean register arrival at FF (target 20). That register,
+``u_rx_stage_1.out_data[1]``, hung from the first level of receive stage 1's
+gated tree, on the net ``clknet_1_0__leaf_u_rx_stage_1.data_clk`` that also
+drives eleven leaf buffers of that tree, and so had one buffer fewer than its
+group. The tree stage now gives each register that the builder leaves on a
+branch net a buffer of its siblings' master, which the leaf move places on it.
+
+Development run ``branch`` (tree stage alone, 4 threads, from the placed
+databases of the whole run of commit 05dbdcd, with the slice views of that
+run), read from ``reports/4_cts_clocks.txt`` and ``reports/4_cts.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - Base revision
+     - Second revision, before
+     - Second revision, with the branch leaf
+   * - Registers on a branch net
+     - 0
+     - 1
+     - 0 (one leaf added)
+   * - Earliest top register, FF
+     - as before (database byte-identical)
+     - 241.1 ps
+     - 250.5 ps
+   * - Slices' mean register arrival, FF
+     - as before
+     - 261.6 ps
+     - 261.6 ps
+   * - Top skew, SS / FF
+     - as before
+     - 36.1 / 23.3 ps
+     - 30.0 / 13.9 ps
+   * - Setup at SS, hold at FF after repair
+     - +24.4 / +14.1 ps
+     - +15.4 / +11.1 ps
+     - +15.4 / +11.1 ps
+
+The base revision's tree stage wrote a database byte-identical to that of the
+whole run, so the base revision is unchanged by this step. The routed figures
+of the second revision come from the next whole run.

@@ -47,6 +47,59 @@ foreach group_root $group_roots {
 lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
 clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) -clk_nets $tree_nets {*}$cts(args)
 
+# Give each register on a branch net a leaf of its own
+# The builder can leave a register on a net that also drives the next level's
+# leaves, one buffer ahead of its group: in the second revision of the whole
+# run of commit 05dbdcd, u_rx_stage_1.out_data[1] hung so from receive stage
+# 1's first level and was clocked 31.5 ps before its group's mean at SS. Such
+# registers get a buffer of their siblings' master, which the leaf move below
+# places on them, so that they sit at the leaves' level.
+proc is_clock_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+set branch_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set branch [$output getNet]
+  set sibling ""
+  set registers {}
+  foreach iterm [$branch getITerms] {
+    set sink [$iterm getInst]
+    if {$sink eq $inst} {
+      continue
+    }
+    if {[is_clock_buffer $sink]} {
+      set sibling $sink
+    } else {
+      lappend registers $iterm
+    }
+  }
+  if {$sibling eq "" || [llength $registers] == 0} {
+    continue
+  }
+  set leaf_name clkbuf_branch_${branch_leaves}_[$branch getName]
+  set leaf [odb::dbInst_create $block [$sibling getMaster] $leaf_name]
+  $leaf setLocation {*}[[[lindex $registers 0] getInst] getLocation]
+  $leaf setPlacementStatus PLACED
+  set leaf_net [odb::dbNet_create $block ${leaf_name}_net]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect $branch
+  [$leaf findITerm Y] connect $leaf_net
+  foreach iterm $registers {
+    puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] hung from branch [$branch getName]; it gets leaf $leaf_name"
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  incr branch_leaves
+}
+puts "cts: gave $branch_leaves branch nets' registers a leaf of their own"
+
 # Move each leaf of the trees onto its registers
 # The builder may leave a leaf at a branch point of the tree, away from the
 # registers that it drives, and their clock pins then see the long wire's
