@@ -198,7 +198,7 @@ the second stage's west edge (runs/make_signoff_740235f.rst).
 Measured from pin to flop and from flop to flop, the legs are 159 to 227 um
 long, 198 and 199 um on average for the first and third and 168 um for the
 second (placement of the base revision in the whole run of commit 05dbdcd,
-runs/make_signoff.rst).
+runs/make_signoff_05dbdcd.rst).
 The vertical part of the first and last legs is the rise from the pin band to
 the north strip.
 
@@ -311,7 +311,12 @@ branch point beside its dummy load, 30 um from the eight registers that it
 drove, and their clock pins saw 35.7 ps of slew at SS in the whole run of
 commit 740235f (runs/make_signoff_740235f.rst). The stage therefore also moves every
 leaf that stands more than 8 um from the centre of its sinks onto that centre,
-ahead of legalization, so that its parent drives the long wire.
+ahead of legalization, so that its parent drives the long wire. Before that,
+it gives each register that the builder left on a branch net, one that also
+drives the next level's leaves, a buffer of its siblings' master: in the
+second revision of the whole run of commit 05dbdcd, one register of receive
+stage 1 hung so one level above its group, and came 28.5 ps before the
+slices' registers at FF (runs/clock_distribution.rst).
 
 ``flow/top/clock_balance.tcl`` then puts a chain of BUFx4 buffers between
 each tap and its group root, one buffer at a time, until the group's mean

@@ -179,7 +179,7 @@ so the repair stage's sizing step changed nothing. Two findings remained:
 Second revision: a register on a branch net
 -------------------------------------------
 
-The whole run of commit 05dbdcd (runs/make_signoff.rst) missed one target in
+The whole run of commit 05dbdcd (runs/make_signoff_05dbdcd.rst) missed one target in
 the second revision: the earliest top register came 28.5 ps before the latest
 slice's mean register arrival at FF (target 20). That register,
 ``u_rx_stage_1.out_data[1]``, hung from the first level of receive stage 1's

@@ -118,7 +118,7 @@ Its final congestion report shows no overflow, with 16.5% of M2, 18.9% of
 M4 and 8.0% of M6 in use over the die.
 
 rev2e's detailed routing, with six threads, ended with no violations after
-1,513 s. In the whole sign-off run of commit 05dbdcd (runs/make_signoff.rst)
+1,513 s. In the whole sign-off run of commit 05dbdcd (runs/make_signoff_05dbdcd.rst)
 the second revision's global routing converged after 12 iterations, with
 +29.0 ps at SS after repair, its detailed routing and repair stage ended
 with no violations, and its sign-off run gave SIGNOFF OPEN, open only on the
