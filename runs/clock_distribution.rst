@@ -223,3 +223,35 @@ run), read from ``reports/4_cts_clocks.txt`` and ``reports/4_cts.txt``:
 The base revision's tree stage wrote a database byte-identical to that of the
 whole run, so the base revision is unchanged by this step. The routed figures
 of the second revision come from the next whole run.
+
+The trim's estimate after an insertion
+--------------------------------------
+
+The whole run of commit 05dbdcd left a doubt: the repair stage's trim aimed
+the slice pins within a few ps, and the final database put some of them up
+to 10 ps later. Probe ``trimprobe`` (one OpenROAD session, 2 threads, on the
+routed base revision of that run with the repair stage's extracted
+parasitics, read at SS) did at each trunk leaf what the trim does: it put a
+BUFx2 ahead of the leaf on the leaf's own place and read the clock arrival,
+then took the buffer out again and read it once more.
+
+.. code-block:: text
+
+   probe clk_trunk_leaf_0: leaf/A 179.7 before, link/A 173.8 after (diff -5.9); slice pin 213.1 before, 229.7 after
+   probe clk_trunk_leaf_0: leaf/A 173.8 after restoring
+   probe clk_trunk_leaf_2: leaf/A 178.8 before, link/A 169.1 after (diff -9.7); slice pin 214.4 before, 225.7 after
+   probe clk_trunk_leaf_2: leaf/A 169.1 after restoring
+   probe clk_trunk_leaf_5: leaf/A 191.0 before, link/A 186.1 after (diff -4.9); slice pin 223.6 before, 241.5 after
+
+(three of the eight leaves shown; the others lie between -4.9 and -9.7 ps.)
+
+The arrival at the same point falls by 4.9 to 9.7 ps as soon as the net that
+feeds the leaf changes its pins, and does not come back when the leaf is
+connected again. The timer drops the extracted parasitics of a net whose pins
+change, so the trim times the trunk's last wire as none and sees each trimmed
+pin that much earlier than it will be. That is the cause of the slice pins
+coming out later than aimed. A fix would read the arrival at the leaf's input
+before the insertion and add the difference to every later estimate of that
+pin. It is not in the flow: the whole run of the release commit was already
+running on the flow without it. The slice pin spread stays within its 15 ps
+target in the runs so far; the figure is in runs/make_signoff.rst.
