@@ -52,6 +52,40 @@ foreach inst [$block getInsts] {
 if {[llength $leaves] != $trunk(slices)} {
   error "clock_trim: found [llength $leaves] trunk leaves on slice pins, expected $trunk(slices)"
 }
+# Note the arrival at every trunk leaf's and tap's input before any change
+# The timer drops the extracted parasitics of a net whose pins change, and
+# does not get them back (probe trimprobe in runs/clock_distribution.rst):
+# once a buffer goes in ahead of a leaf, the trunk net that feeds the leaf,
+# its sibling and their taps counts as no wire, and every arrival below it
+# reads 5 to 10 ps early. The trim adds that lost delay back, measured as the
+# fall of the arrival at the input that the trunk net now drives.
+set entry_before [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {([string match clk_trunk_leaf_* $name] || [string match clk_trunk_tap_* $name]) && ![string match *_trim* $name]} {
+    dict set entry_before $name [clock_arrival_ps $name/A]
+  }
+}
+proc lost_ps {name entry_pin} {
+  global entry_before
+  return [expr {[dict get $entry_before $name] - [clock_arrival_ps $entry_pin]}]
+}
+
+# The pin that a trunk leaf's input net drives now: the leaf's own input, or
+# that of the buffer put in ahead of it
+proc leaf_entry {inst} {
+  set driver ""
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "" && [$driver getName] eq "[$inst getName]_trim"} {
+    return [$driver getName]/A
+  }
+  return [$inst getName]/A
+}
+
 set trimmed 0
 set arrivals [lmap leaf $leaves {clock_arrival_ps [lindex $leaf 1]}]
 set latest [tcl::mathfunc::max {*}$arrivals]
@@ -71,8 +105,11 @@ if {$latest - [tcl::mathfunc::min {*}$arrivals] > $trunk(trim_spread_ps)} {
     [$inst findITerm A] connect $link_net
     [$link findITerm Y] connect $link_net
     [$link findITerm A] connect $feed
-    trim_instance $link $trunk(trim_buffers) $pin $latest
-    if {abs([clock_arrival_ps $pin] - $latest) < $latest - $arrival} {
+    set loss [lost_ps [$inst getName] [$link getName]/A]
+    trim_instance $link $trunk(trim_buffers) $pin [expr {$latest - $loss}]
+    set loss [lost_ps [$inst getName] [$link getName]/A]
+    puts [format "clock_trim: %s, %.1f ps of trunk wire delay lost to the timer and added back" [$inst getName] $loss]
+    if {abs([clock_arrival_ps $pin] + $loss - $latest) < $latest - $arrival} {
       incr trimmed
       continue
     }
@@ -82,10 +119,16 @@ if {$latest - [tcl::mathfunc::min {*}$arrivals] > $trunk(trim_spread_ps)} {
     odb::dbNet_destroy $link_net
   }
 }
-set arrivals [lmap leaf $leaves {clock_arrival_ps [lindex $leaf 1]}]
+set timed [lmap leaf $leaves {clock_arrival_ps [lindex $leaf 1]}]
+set arrivals {}
+foreach leaf $leaves arrival $timed {
+  set inst [lindex $leaf 0]
+  lappend arrivals [expr {$arrival + [lost_ps [$inst getName] [leaf_entry $inst]]}]
+}
 set pin_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-puts [format "clock_trim: slice pins %.1f to %.1f ps at %s" \
-  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $scene]
+puts [format "clock_trim: slice pins %.1f to %.1f ps at %s with the lost trunk wire delay (%.1f to %.1f ps as timed)" \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $scene \
+  [tcl::mathfunc::min {*}$timed] [tcl::mathfunc::max {*}$timed]]
 
 # Size up each tree buffer below a group root whose registers see too much
 # slew on the extracted wires. Its group's chain is sized afterwards, so the
@@ -163,6 +206,24 @@ dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
   set group [group_above [sta::sta_to_db_pin $pin]]
   dict lappend sums $group [expr {[dict get $corners $scene] * 1e12}]
 }
+# Find the trunk tap above a group root
+proc tap_above {inst} {
+  while {1} {
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "clock_trim: no trunk tap above [$inst getName]"
+    }
+    if {[string match clk_trunk_tap_* [$driver getName]]} {
+      return [$driver getName]
+    }
+    set inst $driver
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match clk_group_* $name] || [string match *_delay_* $name] || [string match *_trim_* $name]} {
@@ -171,6 +232,9 @@ foreach inst [$block getInsts] {
   set values [dict get $sums $name]
   set root_pin [[$inst findITerm A] getName]
   set below [expr {[tcl::mathop::+ {*}$values] / [llength $values] - [clock_arrival_ps $root_pin]}]
+  # The delay that the timer lost on the trunk net above the group's tap
+  set tap [tap_above $inst]
+  set loss [lost_ps $tap $tap/A]
   set chain {}
   foreach candidate [$block getInsts] {
     if {[string match ${name}_delay_* [$candidate getName]] || [string match ${name}_trim_* [$candidate getName]]} {
@@ -178,20 +242,23 @@ foreach inst [$block getInsts] {
     }
   }
   set group_target [expr {$target + ([string match clk_group_gate_* $name] ? $cts(gate_bias_ps) : 0.0)}]
-  set offset [expr {[clock_arrival_ps $root_pin] + $below - $group_target}]
+  set offset [expr {[clock_arrival_ps $root_pin] + $loss + $below - $group_target}]
   set attempts {}
   if {abs($offset) > $trunk(trim_step_ps) / 2.0} {
     set attempts {1 2 3}
   }
   foreach attempt $attempts {
     foreach link $chain {
-      incr trimmed [trim_instance $link $trunk(trim_buffers) $root_pin [expr {$group_target - $below}]]
+      incr trimmed [trim_instance $link $trunk(trim_buffers) $root_pin [expr {$group_target - $below - $loss}]]
     }
-    if {[clock_arrival_ps $root_pin] + $below - $group_target > -$trunk(trim_step_ps) / 2.0} {
+    if {[clock_arrival_ps $root_pin] + $loss + $below - $group_target > -$trunk(trim_step_ps) / 2.0} {
       break
     }
 
     # Lengthen a chain that sizing alone leaves early
+    # The net ahead of the root changes its pins, and its lost delay is added
+    # to the group's as well.
+    set before [clock_arrival_ps $root_pin]
     set feed [[$inst findITerm A] getNet]
     set link [odb::dbInst_create $block [$db findMaster [lindex $trunk(trim_buffers) 0]] ${name}_trim_$attempt]
     $link setLocation {*}[$inst getLocation]
@@ -202,11 +269,13 @@ foreach inst [$block getInsts] {
     [$inst findITerm A] connect $link_net
     [$link findITerm Y] connect $link_net
     [$link findITerm A] connect $feed
+    set loss [expr {$loss + $before - [clock_arrival_ps [$link getName]/A]}]
     lappend chain $link
     incr trimmed
   }
-  set offset [expr {[clock_arrival_ps $root_pin] + $below - $group_target}]
-  puts [format "clock_trim: %s, %.1f ps off its target at %s" $name $offset $scene]
+  set offset [expr {[clock_arrival_ps $root_pin] + $loss + $below - $group_target}]
+  puts [format "clock_trim: %s, %.1f ps off its target at %s, with %.1f ps of wire delay lost to the timer added back" \
+    $name $offset $scene $loss]
   if {abs($offset) > $cts(balance_tolerance_ps)} {
     error "clock_trim: $name stays [format %.1f $offset] ps off the slices' mean, over $cts(balance_tolerance_ps) ps"
   }
