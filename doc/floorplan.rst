@@ -334,7 +334,13 @@ The repair stage on the routed database (``flow/top/clock_trim.tcl``) trims
 the distribution on the extracted wires: a sized buffer ahead of an early
 slice leaf, then each tree buffer whose registers see more than 29 ps of slew
 sized up one step (at most three times), then each group's chain sized or
-lengthened toward the same target as the balance stage.
+lengthened toward the same target as the balance stage. Once a buffer goes
+in ahead of a leaf, the timer drops the extracted parasitics of the trunk net
+that feeds that leaf, its sibling and their taps, and times every arrival
+below it 4 to 10 ps early (probe trimprobe, runs/clock_distribution.rst). The
+trim notes the arrival at every leaf's and tap's input before it changes
+anything, and adds the fall at the trunk net's new load back into each later
+estimate of a slice pin or a group.
 
 The distribution has the design targets below. ``make check-clock-distribution``
 measures every slice clock pin and every top register on the final database

@@ -258,7 +258,7 @@ foreach inst [$block getInsts] {
     # Lengthen a chain that sizing alone leaves early
     # The net ahead of the root changes its pins, and its lost delay is added
     # to the group's as well.
-    set before [clock_arrival_ps $root_pin]
+    set root_before [clock_arrival_ps $root_pin]
     set feed [[$inst findITerm A] getNet]
     set link [odb::dbInst_create $block [$db findMaster [lindex $trunk(trim_buffers) 0]] ${name}_trim_$attempt]
     $link setLocation {*}[$inst getLocation]
@@ -269,7 +269,7 @@ foreach inst [$block getInsts] {
     [$inst findITerm A] connect $link_net
     [$link findITerm Y] connect $link_net
     [$link findITerm A] connect $feed
-    set loss [expr {$loss + $before - [clock_arrival_ps [$link getName]/A]}]
+    set loss [expr {$loss + $root_before - [clock_arrival_ps [$link getName]/A]}]
     lappend chain $link
     incr trimmed
   }
