@@ -252,6 +252,42 @@ change, so the trim times the trunk's last wire as none and sees each trimmed
 pin that much earlier than it will be. That is the cause of the slice pins
 coming out later than aimed. A fix would read the arrival at the leaf's input
 before the insertion and add the difference to every later estimate of that
-pin. It is not in the flow: the whole run of the release commit was already
-running on the flow without it. The slice pin spread stays within its 15 ps
-target in the runs so far; the figure is in runs/make_signoff.rst.
+pin.
+
+That mattered in the second revision. Development run ``branch`` (the branch
+leaf of the tree stage, then global routing, detailed routing with 6 threads,
+the repair stage, the threshold-voltage stage and the final stage, from the
+databases above) met the earliest-register target but not the spread:
+
+.. code-block:: text
+
+   clock_trim: slice pins 211.5 to 220.3 ps at slow
+   clock_distribution: slow slice_pin_spread 18.4 ps (target 15) miss
+   clock_distribution: fast earliest_top 15.5 ps (target 20) pass
+   clock_distribution: FAIL, 1 of 7 judged figures missed (slow slice_pin_spread)
+
+The trim now notes the arrival at every trunk leaf's and tap's input before it
+changes anything, and adds the fall at the trunk net's new load back into
+every later estimate of a slice pin, and of a group below a tap (commit
+5e940dc). Its first development runs, ``basefix`` and ``rev2fix`` (the repair
+stage and the stages after it, on the routed databases of the base revision of
+the whole run of commit 05dbdcd and of run ``branch``), showed a fault of that
+commit: the trim's new variable for the arrival ahead of a lengthened chain
+was named ``before``, and so overwrote the repair stage's list of each cell's
+master and place. No unchanged cell was then locked during legalization
+(23,635 and 24,352 cells counted as new or moved, against 26 in run
+``branch``), and the second revision stopped with one spacing violation on
+M2 at slice 7's west edge after 64 router iterations. The base revision
+routed; its clock check passed with the slice pins 9.2 ps apart at SS
+(12.5 ps in the run of commit 77a89c2), but its placement is not that of the
+flow. Commit b11528b renames the variable. The figures of the corrected flow
+are those of the whole run in runs/make_signoff.rst.
+
+.. code-block:: text
+
+   clock_trim: clk_trunk_leaf_1, 4.0 ps of trunk wire delay lost to the timer and added back
+   clock_trim: clk_trunk_leaf_5, 8.2 ps of trunk wire delay lost to the timer and added back
+   clock_trim: slice pins 208.0 to 218.3 ps at slow with the lost trunk wire delay (204.0 to 215.1 ps as timed)
+
+(``rev2fix``; the trim's choices do not depend on the locking fault, which
+acts only after it.)
