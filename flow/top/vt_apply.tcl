@@ -12,7 +12,12 @@ set channel [open $out/reports/6_vt_swaps.txt]
 set swaps [split [string trim [read $channel]] \n]
 close $channel
 if {[llength $swaps] == 0} {
+  # The copy keeps the source's date, which is older than the stage's stamp,
+  # and make would then run the stage again at every call, also in the
+  # concurrent makes of one sign-off step, where the runs overwrote each
+  # other's files. The copy is dated now, as the repair stage does.
   file copy -force $out/6_eco.odb $out/6_vt.odb
+  file mtime $out/6_vt.odb [clock seconds]
   puts "vt_eco: no swaps, $out/6_eco.odb passed on"
   exit 0
 }
