@@ -126,8 +126,8 @@ counts from the mean clock arrival at the block's own registers, so that is
 the arrival to balance your clock tree against. ``make check-clock-distribution``
 measures it on the routed base revision from the clock port without derates,
 and the views' clock-tree arcs are given beside it (``clocks.txt`` of the
-hand-off set; base revision of the whole sign-off run of commit 05dbdcd after
-the ECO stage of commit 77a89c2, runs/make_signoff.rst):
+hand-off set; base revision of the whole sign-off run of commit b11528b,
+runs/make_signoff.rst):
 
 .. list-table::
    :header-rows: 1
@@ -139,28 +139,28 @@ the ECO stage of commit 77a89c2, runs/make_signoff.rst):
      - Arcs of ``opa_slice``, min to max rise
    * - ``core_clk``
      - SS
-     - 467.0 ps (456.2 to 479.6)
-     - 207.7 to 226.7 ps
+     - 466.3 ps (457.3 to 476.1)
+     - 204.5 to 220.7 ps
      - 163.8 to 258.7 ps
    * - ``core_clk``
      - TT
      - not measured
-     - 164.3 to 177.0 ps
+     - 160.3 to 173.2 ps
      - 127.4 to 197.1 ps
    * - ``core_clk``
      - FF
-     - 286.3 ps (278.0 to 295.9)
-     - 137.5 to 149.5 ps
+     - 285.8 ps (278.7 to 293.3)
+     - 134.5 to 146.9 ps
      - 106.3 to 163.3 ps
    * - ``hclk``
      - SS
-     - 75.6 ps (73.1 to 78.7)
-     - 49.5 to 58.9 ps
+     - 75.6 ps (73.2 to 78.8)
+     - 49.6 to 59.0 ps
      -
    * - ``hclk``
      - FF
-     - 44.5 ps (42.7 to 47.0)
-     - 32.6 to 39.1 ps
+     - 44.5 ps (42.7 to 47.1)
+     - 32.6 to 39.2 ps
      -
 
 The top's own registers sit 8 ps after the slices' mean register arrival at
@@ -339,7 +339,7 @@ Power grid, gives the layers in full.
 
 The static drop limit of 3% per rail is shared out as 2.0% inside a slice and
 1.0% in the top, and your grid's drop adds to both. The block draws
-195.47 mW in the top's sign-off run of the whole sign-off run, of which each slice draws 24.0 mW
+195.33 mW in the base revision's sign-off run of the whole sign-off run of commit b11528b (195.29 mW in the second revision's), of which each slice draws 24.0 mW
 (34.3 mA at the 0.7 V of the drop checks). This figure is an estimate. If you
 analyse the drop across the top's grid, load each slice with 24.0 mW spread
 along its ten M5 pins per net. Hung on one node at the slice's centre, that
@@ -356,15 +356,14 @@ to cover this. Every figure that rests on the SRAMs' views is an estimate:
 
 - the timing of every path through an SRAM in the slice's views at SS, TT and
   FF, and so in the top's views, which contain the slice's.
-- the slice's 24.0 mW and the block's 195.47 mW.
+- the slice's 24.0 mW and the block's 195.33 mW.
 - every static drop figure on this page.
 
 Open items
 ----------
 
-The list below is that of the whole sign-off run of commit 05dbdcd, with the
-base revision after the ECO stage of commit 77a89c2 (runs/make_signoff.rst).
-``signoff/pending`` holds the current list.
+The list below is that of the whole sign-off run of commit b11528b
+(runs/make_signoff.rst). ``signoff/pending`` holds the current list.
 
 .. list-table::
    :header-rows: 1
@@ -380,15 +379,10 @@ base revision after the ECO stage of commit 77a89c2 (runs/make_signoff.rst).
      - the sign-off run puts each slice's 24.0 mW on one node and reads 2.64%
        of VDD. ``make check-ir-slices`` stands in and reads 0.584% of VDD and
        0.552% of VSS in each revision, within the 1.0% limit
-   * - second
-     - clock distribution
-     - the earliest top register, ``u_rx_stage_1.out_data[1]``, comes 28.5 ps
-       before the latest slice's mean register arrival at FF against the
-       project's 20 ps; it hangs from the first level of receive stage 1's
-       gated tree. Sign-off's own clock checks pass
-   * - second
+   * - base
      - hold at FF
-     - +1.8 ps, the thinnest margin of the design (base revision +4.8 ps)
+     - +5.4 ps, the thinnest margin of the tops (second revision +12.9 ps);
+       the slice's own is +3.8 ps
 
 Neither revision is signed off: each top is SIGNOFF OPEN on the static drop
 alone. ``make handoff`` writes both revisions' view sets.

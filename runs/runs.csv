@@ -36,3 +36,7 @@ opa_slice,make_signoff,6_final,17.9,0.0,3.8,0,0,3410.3,23377,05dbdcd,whole make 
 opa_top,make_signoff,final,66.2,0.0,4.8,0,0,1231.7,7193,05dbdcd,whole make signoff; SIGNOFF FAIL on one pin's slew (output810/A 322.7 ps against 320 ps); ir open (tool item)
 opa_top_rev2,make_signoff,final,69.8,0.0,1.8,0,0,1225.4,7163,05dbdcd,whole make signoff; SIGNOFF OPEN on ir (tool item); clock check misses the earliest register at FF (28.5 ps against 20)
 opa_top,vt_eco,final,71.6,0.0,4.8,0,0,1231.7,7193,77a89c2,threshold-voltage ECO stage on the whole run's routed base revision; SIGNOFF OPEN on ir (tool item); every own check passes
+opa_top_rev2,branch,final,84.2,0.0,8.4,0,0,,,c2fbd99,development run; branch leaf at the tree stage; clock check misses the slice pin spread (18.4 ps against 15) (runs/clock_distribution.rst)
+opa_slice,make_signoff,6_final,17.9,0.0,3.8,0,0,3410.3,23377,b11528b,whole make signoff from an empty folder (started on 5e940dc with the same slice inputs); SIGNOFF PASS
+opa_top,make_signoff,final,71.2,0.0,5.4,0,0,1231.9,7192,b11528b,whole make signoff; SIGNOFF OPEN on ir (tool item); clock check 7 of 7; cell count check run again on c2946db after a stage race
+opa_top_rev2,make_signoff,final,68.3,0.0,12.9,0,0,1226.6,7188,b11528b,whole make signoff; SIGNOFF OPEN on ir (tool item); clock check 7 of 7; cell count and north legs run again on c2946db after a stage race

@@ -19,35 +19,35 @@ opa_top,bench_update_cycles,384
 opa_top,bench_update_latency_cycles,406
 opa_top,bench_workload_end_ns,68988
 opa_top,bench_workload_start_ns,60271
-opa_top,cell_area_um2,1231.69
+opa_top,cell_area_um2,1231.89
 opa_top,core_area_um2,137011
 opa_top,die_area_um2,137285
 opa_top,excepted_endpoints,344
 opa_top,exceptions,16
-opa_top,hold_slack_ns,0.004807
+opa_top,hold_slack_ns,0.005359
 opa_top,max_delays_ns,0.943
 opa_top,period_ns,0.943
-opa_top,power_mw,195.318
-opa_top,setup_slack_ns,0.071603
+opa_top,power_mw,195.326
+opa_top,setup_slack_ns,0.071191
 opa_top,synth_cells,3085
 opa_top,timed_endpoints,9290
 opa_top,update_overhead_cycles,22
-opa_top,wire_length_um,295352
+opa_top,wire_length_um,295384
 opa_top_rev2,bench_update_cycles,384
 opa_top_rev2,bench_update_latency_cycles,406
 opa_top_rev2,bench_workload_end_ns,68988
 opa_top_rev2,bench_workload_start_ns,60271
-opa_top_rev2,cell_area_um2,1225.39
+opa_top_rev2,cell_area_um2,1226.6
 opa_top_rev2,core_area_um2,128774
 opa_top_rev2,die_area_um2,129048
 opa_top_rev2,excepted_endpoints,344
 opa_top_rev2,exceptions,16
-opa_top_rev2,hold_slack_ns,0.001787
+opa_top_rev2,hold_slack_ns,0.012872
 opa_top_rev2,max_delays_ns,0.943
 opa_top_rev2,period_ns,0.943
-opa_top_rev2,power_mw,195.319
-opa_top_rev2,setup_slack_ns,0.069795
+opa_top_rev2,power_mw,195.293
+opa_top_rev2,setup_slack_ns,0.068318
 opa_top_rev2,synth_cells,3085
 opa_top_rev2,timed_endpoints,9290
 opa_top_rev2,update_overhead_cycles,22
-opa_top_rev2,wire_length_um,289703
+opa_top_rev2,wire_length_um,289462

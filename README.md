@@ -16,66 +16,69 @@ south pins.
 |---|---|
 | ![Base revision](doc/layout_top.png) | ![Second revision](doc/layout_top_rev2.png) |
 
-The slice is signed off. The whole `make signoff` run of commit 05dbdcd
-(runs/make_signoff.rst) gives SIGNOFF PASS at `opa_slice` and SIGNOFF OPEN
-at the second revision's `opa_top_rev2`, open only on the static drop. The
-base revision's `opa_top` failed that run on one pin's slew (322.7 ps against
-320 ps); a threshold-voltage ECO stage then added to the flow (commit
-77a89c2) fixed it on the same routed database, which then gives SIGNOFF OPEN,
+The slice is signed off. The whole `make signoff` run of commit b11528b
+(runs/make_signoff.rst), built from an empty folder, gives SIGNOFF PASS at
+`opa_slice` and SIGNOFF OPEN at both tops, `opa_top` and `opa_top_rev2`,
 open only on the static drop. The static drop is a tool item at both tops:
 the command puts each slice's current on one node, and an own check that
-spreads it along the slice's pins stands in and passes. Flat timing across
-the hierarchy, scan, reset, cell count, Vt share, north legs, the slices'
-drop and `make check-rev2` pass for both revisions. The design is **not
-signed off**: no top has SIGNOFF PASS, and the own clock distribution check
-misses one of its seven targets on the second revision. Every open item
-stands in `signoff/pending` with its figure and cause.
+spreads it along the slice's pins stands in and passes. Every own check
+passes for both revisions: flat timing across the hierarchy, the clock
+distribution against its seven targets, scan, reset, cell count, Vt share,
+north legs, the slices' drop and `make check-rev2`. Four of those checks
+stopped in the run before they began, on a fault of the flow's make rules
+that has since been mended, and passed when run again on the same layouts
+(runs/make_signoff.rst). The design is **not signed off**: no top has SIGNOFF
+PASS. Every open item stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 | Target | Specification | Base revision | Second revision |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | slice PASS; top OPEN on ir (tool item) after the ECO stage, FAIL on one pin's slew before it | top OPEN on ir (tool item) |
+| Sign-off verdict | SIGNOFF PASS | slice PASS; top OPEN on ir (tool item) | top OPEN on ir (tool item) |
 | Core clock, slice | 943 ps at SS, 5% derates | setup +17.9 ps at SS, hold +3.8 ps at FF | same slice |
-| Core clock, top | 943 ps at SS | setup +71.6 ps at SS, hold +4.8 ps at FF | setup +69.8 ps at SS, hold +1.8 ps at FF |
-| Flat timing across the hierarchy | every mode, SS and FF | func: setup +23.1 ps at SS, hold +4.6 ps at FF; shift passes | func: setup +22.9 ps at SS, hold +3.9 ps at FF; shift passes |
-| North legs into the slices | 450 ps (slice budget) | 227.7 ps worst | 255.6 ps worst |
+| Core clock, top | 943 ps at SS | setup +71.2 ps at SS, hold +5.4 ps at FF | setup +68.3 ps at SS, hold +12.9 ps at FF |
+| Flat timing across the hierarchy | every mode, SS and FF | func: setup +23.1 ps at SS, hold +4.6 ps at FF; shift passes | func: setup +22.8 ps at SS, hold +4.6 ps at FF; shift passes |
+| North legs into the slices | 450 ps (slice budget) | 231.4 ps worst | 257.9 ps worst |
 | Update interval | at most 384 cycles | 384 cycles | same RTL |
 | Command to last drive code | interval + 40 | interval + 22 (406 cycles) | same RTL |
 | Lanes | 3, 4, 5 or 8, placed count nearest 22,000 | 5 lanes, 21,319 placed cells a slice (runs/lanes.rst) | same slice |
-| Cells and SRAMs | about 190,000 and 24 | 194,209 and 24 (slice 23,377, top 7,193) | 194,179 and 24 (top 7,163) |
-| SLVT share | at most 32% | slice 4.6%, top 0.8%, total 4.5% | top 1.0%, total 4.5% |
+| Cells and SRAMs | about 190,000 and 24 | 194,208 and 24 (slice 23,377, top 7,192) | 194,204 and 24 (top 7,188) |
+| SLVT share | at most 32% | slice 4.6%, top 0.8%, total 4.5% | top 1.1%, total 4.5% |
 | Outline | about 2 : 1; 137,300 um2; second revision 129,050 um2 | 508.464 x 270.0 um, 137,285 um2 (1.88 : 1) | 508.464 x 253.8 um, 129,048 um2 (2.00 : 1) |
 | Channels between slices | at most 12 um | 8.208 um | 8.208 um |
 | Receive bus | two cycles, each leg a third of the width | two stages at 0.335 and 0.664 of the width | the same fences |
 | Static IR drop, slice | 2.0% (of the 3% per rail) | 0.33% at 24.0 mW (estimate) | same slice |
 | Static IR drop, top | 1.0% (of the 3% per rail) | own check 0.584% of VDD and 0.552% of VSS; the command's single-node figure 2.64% (tool item) | the same figures |
 | Static IR drop, slice and top together | 3% per rail | 0.91% of VDD and 0.88% of VSS | the same |
-| Clock distribution, top | doc/floorplan.rst, Clock trees | all 7 pass: skew 23.4 ps, slew 27.7 ps, slice pin spread 12.5 ps, balance 10.3 ps at SS; slew 20.7 ps, balance 5.2 ps, earliest register 16.3 ps at FF | 6 of 7 pass; earliest register 28.5 ps at FF against 20 ps misses |
-| Port skew and clock-pin slew (sign-off) | 47.2 ps and 60 ps | 10.7 ps and 18.4 ps | 26.2 ps and 18.8 ps |
+| Clock distribution, top | doc/floorplan.rst, Clock trees | all 7 pass: skew 18.8 ps, slew 27.8 ps, slice pin spread 9.6 ps, balance 14.3 ps at SS; slew 20.7 ps, balance 3.2 ps, earliest register 12.9 ps at FF | all 7 pass: skew 21.9 ps, slew 29.2 ps, slice pin spread 6.0 ps, balance 14.3 ps at SS; slew 22.1 ps, balance 3.0 ps, earliest register 11.1 ps at FF |
+| Port skew and clock-pin slew (sign-off) | 47.2 ps and 60 ps | 8.0 ps and 18.4 ps | 7.9 ps and 19.6 ps |
 | Slices and kept pins of the second revision | identical | - | `make check-rev2` passes: slice cells byte-identical, slices in place, west, east and south pins exact, north pins in x and order |
 | DRC and LVS | no marker beyond a stock block's | pass at both levels | pass |
 | Mutants | 26 of 30 and 14 of 20 | top 28 and 20, slice 29 and 20 | same RTL |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | same RTL |
 
-The slice's and the second revision's figures come from the whole `make
-signoff` run of commit 05dbdcd and its own checks, the base revision's from
-the same run's routed database after the ECO stage of commit 77a89c2 and the
-own checks run again on it (runs/make_signoff.rst), and the `--record` rows
-in runs/signoff.csv. The lane trial is runs/lanes.rst. Figures that rest on
-the SRAMs' timing and power views are estimates, because the kit's SRAM
-views exist for the typical corner only. The slice's drop (0.33%) and the
-top's own check (0.584% and 0.552%) add to 0.91% of VDD and 0.88% of VSS
-against the 3% per rail that the specification allows.
+Every figure above comes from the whole `make signoff` run of commit b11528b
+and its own checks (runs/make_signoff.rst), and from the `--record` rows in
+runs/signoff.csv; the cell counts of the tops and the second revision's worst
+north leg come from those checks as run again on the same layouts after the
+run. The lane trial is runs/lanes.rst. Figures that rest on the SRAMs' timing
+and power views are estimates, because the kit's SRAM views exist for the
+typical corner only. The slice's drop (0.33%) and the top's own check (0.584%
+and 0.552%) add to 0.91% of VDD and 0.88% of VSS against the 3% per rail that
+the specification allows.
 
 ## Release 1.0
 
-The release commit of Release 1.0 is 77a89c2. It rests on the whole `make
-signoff` run of commit 05dbdcd and on the ECO stage of commit 77a89c2 run on
-that run's routed base revision (runs/make_signoff.rst). Later commits change
-only records and documents. It is not a signed-off release. It delivers the signed-off slice
-and both revisions as routed, with the hand-off views that `make handoff`
-writes for each (doc/integration.rst), and it lists what remains open below.
+The release commit of Release 1.0 is b11528b. It rests on the whole `make
+signoff` run of that commit (runs/make_signoff.rst): the run started in a
+clean clone with an empty build folder on commit 5e940dc, whose only
+difference in the flow is one variable of the clock trim, and moved to
+b11528b before any top stage ran. Commit c2946db then mended the make rule of
+the threshold-voltage stage that stopped four checks in that run; it changes
+no layout. Later commits change only records and documents. It is not a
+signed-off release: it delivers the signed-off slice and both revisions as
+routed, each SIGNOFF OPEN on the static drop alone, with the hand-off views
+that `make handoff` writes for each (doc/integration.rst).
 
 ## RTL freeze
 
@@ -164,13 +167,6 @@ for it. At this commit the list holds:
   slice's 24.0 mW on one node at the slice's centre and reads 2.64% of VDD.
   `make check-ir-slices` spreads each slice's current along its M5 pins and
   reads 0.584% at each revision.
-- `clock_distribution_rev2`: the second revision's earliest top register
-  comes 28.5 ps before the latest slice's registers at FF, against 20 ps.
-  One register of receive stage 1, `u_rx_stage_1.out_data[1]`, hangs from the
-  first level of the stage's gated tree, whose net also drives the tree's
-  leaves. A buffer of its own at the tree stage is the fix; it has not been
-  run.
 
-Not run: a whole `make signoff` from an empty folder on the commit with the
-ECO stage, and the second revision through that stage, which its sign-off
-run (no pin over its slew limit) shows would pass its database on.
+Not run: a whole `make signoff` from an empty folder on commit c2946db or
+later, in which no check stops on the threshold-voltage stage's make rule.
