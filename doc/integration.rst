@@ -126,7 +126,7 @@ counts from the mean clock arrival at the block's own registers, so that is
 the arrival to balance your clock tree against. ``make check-clock-distribution``
 measures it on the routed base revision from the clock port without derates,
 and the views' clock-tree arcs are given beside it (``clocks.txt`` of the
-hand-off set; base revision of the whole sign-off run of commit b11528b,
+hand-off set; base revision of the whole sign-off run of commit f1fa018,
 runs/make_signoff.rst):
 
 .. list-table::
@@ -339,8 +339,9 @@ Power grid, gives the layers in full.
 
 The static drop limit of 3% per rail is shared out as 2.0% inside a slice and
 1.0% in the top, and your grid's drop adds to both. The block draws
-195.33 mW in the base revision's sign-off run of the whole sign-off run of commit b11528b (195.29 mW in the second revision's), of which each slice draws 24.0 mW
-(34.3 mA at the 0.7 V of the drop checks). This figure is an estimate. If you
+195.33 mW in the base revision's sign-off run within the whole sign-off run
+of commit f1fa018 (195.29 mW in the second revision's), of which each slice
+draws 24.0 mW (34.3 mA at the 0.7 V of the drop checks). This figure is an estimate. If you
 analyse the drop across the top's grid, load each slice with 24.0 mW spread
 along its ten M5 pins per net. Hung on one node at the slice's centre, that
 load reads 2.64% of VDD in the top's sign-off run, against 0.584% of VDD and
@@ -362,7 +363,7 @@ to cover this. Every figure that rests on the SRAMs' views is an estimate:
 Open items
 ----------
 
-The list below is that of the whole sign-off run of commit b11528b
+The list below is that of the whole sign-off run of commit f1fa018
 (runs/make_signoff.rst). ``signoff/pending`` holds the current list.
 
 .. list-table::

@@ -40,3 +40,6 @@ opa_top_rev2,branch,final,84.2,0.0,8.4,0,0,,,c2fbd99,development run; branch lea
 opa_slice,make_signoff,6_final,17.9,0.0,3.8,0,0,3410.3,23377,b11528b,whole make signoff from an empty folder (started on 5e940dc with the same slice inputs); SIGNOFF PASS
 opa_top,make_signoff,final,71.2,0.0,5.4,0,0,1231.9,7192,b11528b,whole make signoff; SIGNOFF OPEN on ir (tool item); clock check 7 of 7; cell count check run again on c2946db after a stage race
 opa_top_rev2,make_signoff,final,68.3,0.0,12.9,0,0,1226.6,7188,b11528b,whole make signoff; SIGNOFF OPEN on ir (tool item); clock check 7 of 7; cell count and north legs run again on c2946db after a stage race
+opa_slice,make_signoff,6_final,17.9,0.0,3.8,0,0,3410.3,23377,f1fa018,whole make signoff from an empty folder on one commit; SIGNOFF PASS; every step passed in the run
+opa_top,make_signoff,final,71.2,0.0,5.4,0,0,1231.9,7192,f1fa018,whole make signoff; SIGNOFF OPEN on ir (tool item); clock check 7 of 7; every own check passed in the run
+opa_top_rev2,make_signoff,final,68.3,0.0,12.9,0,0,1226.6,7188,f1fa018,whole make signoff; SIGNOFF OPEN on ir (tool item); clock check 7 of 7; every own check passed in the run

@@ -16,19 +16,18 @@ south pins.
 |---|---|
 | ![Base revision](doc/layout_top.png) | ![Second revision](doc/layout_top_rev2.png) |
 
-The slice is signed off. The whole `make signoff` run of commit b11528b
+The slice is signed off. The whole `make signoff` run of commit f1fa018
 (runs/make_signoff.rst), built from an empty folder, gives SIGNOFF PASS at
 `opa_slice` and SIGNOFF OPEN at both tops, `opa_top` and `opa_top_rev2`,
 open only on the static drop. The static drop is a tool item at both tops:
 the command puts each slice's current on one node, and an own check that
-spreads it along the slice's pins stands in and passes. Every own check
-passes for both revisions: flat timing across the hierarchy, the clock
-distribution against its seven targets, scan, reset, cell count, Vt share,
-north legs, the slices' drop and `make check-rev2`. Four of those checks
-stopped in the run before they began, on a fault of the flow's make rules
-that has since been mended, and passed when run again on the same layouts
-(runs/make_signoff.rst). The design is **not signed off**: no top has SIGNOFF
-PASS. Every open item stands in `signoff/pending` with its figure and cause.
+spreads it along the slice's pins stands in and passes. Every step of that
+run passed in the run itself, and every own check passes for both
+revisions: flat timing across the hierarchy, the clock distribution against
+its seven targets, scan, reset, cell count, Vt share, north legs, the slices'
+drop and `make check-rev2`. The design is **not signed off**: no top has
+SIGNOFF PASS. Every open item stands in `signoff/pending` with its figure and
+cause.
 
 ## Targets and results
 
@@ -57,28 +56,27 @@ PASS. Every open item stands in `signoff/pending` with its figure and cause.
 | Mutants | 26 of 30 and 14 of 20 | top 28 and 20, slice 29 and 20 | same RTL |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | same RTL |
 
-Every figure above comes from the whole `make signoff` run of commit b11528b
+Every figure above comes from the whole `make signoff` run of commit f1fa018
 and its own checks (runs/make_signoff.rst), and from the `--record` rows in
-runs/signoff.csv; the cell counts of the tops and the second revision's worst
-north leg come from those checks as run again on the same layouts after the
-run. The lane trial is runs/lanes.rst. Figures that rest on the SRAMs' timing
-and power views are estimates, because the kit's SRAM views exist for the
+runs/signoff.csv. Each is the same as in the earlier run of commit b11528b
+(runs/make_signoff_b11528b.rst). The lane trial is runs/lanes.rst. Figures
+that rest on the SRAMs' timing and power views are estimates, because the kit's SRAM views exist for the
 typical corner only. The slice's drop (0.33%) and the top's own check (0.584%
 and 0.552%) add to 0.91% of VDD and 0.88% of VSS against the 3% per rail that
 the specification allows.
 
 ## Release 1.0
 
-The release commit of Release 1.0 is b11528b. It rests on the whole `make
-signoff` run of that commit (runs/make_signoff.rst): the run started in a
-clean clone with an empty build folder on commit 5e940dc, whose only
-difference in the flow is one variable of the clock trim, and moved to
-b11528b before any top stage ran. Commit c2946db then mended the make rule of
-the threshold-voltage stage that stopped four checks in that run; it changes
-no layout. Later commits change only records and documents. It is not a
-signed-off release: it delivers the signed-off slice and both revisions as
-routed, each SIGNOFF OPEN on the static drop alone, with the hand-off views
-that `make handoff` writes for each (doc/integration.rst).
+The release commit of Release 1.0 is f1fa018. It rests on the whole `make
+signoff` run of that commit (runs/make_signoff.rst), run in a clean clone with
+an empty build folder, in which every step passed. Its flow is that of commit
+c2946db, which mended the make rule of the threshold-voltage stage that
+stopped four checks in the earlier run of commit b11528b; the figures of
+both runs, and the layout pictures drawn from them, are the same. Later
+commits change only records and documents. It is not a signed-off release: it delivers the signed-off slice
+and both revisions as routed, each SIGNOFF OPEN on the static drop alone,
+with the hand-off views that `make handoff` writes for each
+(doc/integration.rst).
 
 ## RTL freeze
 
