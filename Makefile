@@ -38,17 +38,29 @@ endef
 ROUTE_STAGES := 5_route 5_2_eco
 stage_threads = $(if $(filter $(ROUTE_STAGES),$(1)),8,$(THREADS))
 
+# Stages that mirror cells run OpenMP on one thread. optimize_mirroring
+# takes its OpenMP threads from the start of the process, not from
+# set_thread_count, and with four of them it flipped 7,042 to 7,044 cells of
+# the same placed slice from run to run and from host to host, so that
+# every later stage differed (runs/determinism.rst).
+SERIAL_STAGES := 3_place 4_cts
+stage_env = $(if $(filter $(SERIAL_STAGES),$(1)),OMP_NUM_THREADS=1)
+
+# Stages that insert, keep or report the spare cells and decap
+SPARE_STAGES := 3_place 4_1_cts 4_cts 5_1_global_route 5_route 5_2_eco 6_final
+
 # One OpenROAD stage: $(call openroad_stage,RUN,STAGE,SCRIPT,INPUTS)
 define openroad_stage
 $(if $(filter $(ROUTE_STAGES),$(2)),$$($(1)_OUT)/stamps/$(2): private STAMP_EXTRA += threads $$(call stage_threads,$(2)))
-$$($(1)_OUT)/stamps/$(2): $(3) $(4) $$($(1)_COMMON) FORCE
+$(if $(filter $(SERIAL_STAGES),$(2)),$$($(1)_OUT)/stamps/$(2): private STAMP_EXTRA += OpenMP on one thread)
+$$($(1)_OUT)/stamps/$(2): $(3) $(4) $$($(1)_COMMON) $(if $(filter $(SPARE_STAGES),$(2)),flow/scripts/spares.tcl) FORCE
 	$$(stamp)
 
 $$($(1)_OUT)/$(2).odb: $$($(1)_OUT)/stamps/$(2)
 	@mkdir -p $$($(1)_OUT)/logs
 	@echo "make: $(1) $(2)"
 	@start=$$$$SECONDS; \
-	env $$($(1)_ENV) FLOW_THREADS=$$(call stage_threads,$(2)) \
+	env $$($(1)_ENV) $$(call stage_env,$(2)) FLOW_THREADS=$$(call stage_threads,$(2)) \
 	  openroad -no_init -no_splash -threads $$(call stage_threads,$(2)) -exit $(3) 2>&1 \
 	  | tee $$($(1)_OUT)/logs/$(2).log | $$(PROGRESS); \
 	echo "make: $(1) $(2) took $$$$((SECONDS - start)) s" | tee -a $$($(1)_OUT)/logs/$(2).log
@@ -196,3 +208,8 @@ include scripts/backend_checks.mk
 -include scripts/clock_checks.mk
 -include scripts/rev2.mk
 -include scripts/handoff.mk
+
+# Leakage and capacitance of the kit's decap cells at SS, from its transistor models
+.PHONY: decap-estimate
+decap-estimate:
+	$(PYTHON_EXE) scripts/decap_estimate.py

@@ -382,6 +382,125 @@ register arrival, and setup and hold are repaired at both corners.
 ``build/opa_top/reports/4_cts_clocks.txt`` and ``7_final_clocks.txt`` hold the
 flow's own summary of the trees for each run.
 
+Spare cells and decap
+---------------------
+
+Both levels carry spare cells, so that a late functional change can be made
+in metal alone, and decap in the whitespace beside their logic. The slice is
+one layout, so its spares are the same in all eight instances and in both
+revisions. The second revision's top carries the base's clusters, under the
+same names, each moved to the nearest row of its own layout, and adds a
+cluster wherever its logic would otherwise lie beyond reach.
+
+A cluster holds the kinds that the slice's logic uses most, with an AO22 for
+a 2:1 mux, since the kit has no mux cell, and a strong buffer for a long
+detour. Every spare is an LVT cell, as synthesis maps them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - Slice cluster
+     - Top cluster
+   * - flop
+     - ``DFFHQNx1_ASAP7_75t_L``
+     - 2, if a register lies within 22 um
+     - 2, if a register lies within 10 um
+   * - 2-input NAND
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - 1
+   * - 2-input NOR
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - 1
+   * - inverter
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+     - 2
+   * - buffer
+     - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - 1
+   * - AOI21, OAI21
+     - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``
+     - 1 each
+     - 1 each
+   * - XOR
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - 1
+   * - 2:1 mux
+     - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - 1
+   * - strong driver
+     - ``BUFx4f_ASAP7_75t_L``
+     - 1
+     - 1
+   * - tie
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - 1
+
+Every input of a spare is tied to its cluster's ``TIELOx1`` and every output
+is left open. The spare gates, the tie cells and the tie nets are
+``dont_touch``, so that no repair, resize or buffer removal reaches them. The
+flops are left free, because the tree builder cannot clock a ``dont_touch``
+flop. Each spare flop is clocked from the clock of its nearest functional
+register, ahead of any clock gate, and joins the tree as a sink, so that a
+change uses it without touching the clock, and its skew, slew and clock
+power are in every report and in the clock distribution check. At the top a
+flop goes only where a register lies within 10 um, so that it hangs on its
+group's tree beside the group's registers. A spare flop far from them
+stretched its group's tree and had 44.8 ps of clock-pin slew at the clock
+tree stage, against the 33 ps target. The D input is tied low, so no timing
+path starts or ends on a spare flop. The spares are inserted after scan
+stitching and stay out of the chains, because a spare that joined a chain
+would have to be restitched by the change that used it.
+
+A spare is worth having only if a change can reach it in time. A change can
+spend about 5% of the 943 ps period, 47 ps, on its detour to a cluster and
+back. In the slice, the weakest spare (``NAND2x1``, about 5.1 kohm at SS)
+drives 2 x 22 um of M2 to M5 wire in 44 ps, so every standard-cell site of
+the slice must lie within 22 um (Manhattan) of a cluster. At the top, the
+leg into the cluster is driven by the original cell, taken as an x1 gate,
+and the leg back by the cluster's ``BUFx4f``, which together spend the same
+47 ps on 2 x 26 um of M4 to M7. The top's logic is spread thin over its
+strips, channels and margins, so its rule covers the sites within 3 um of
+its own cells as placed when the spares go in, and each of those must lie
+within 26 um of a cluster. The flow chooses cluster centres on a lattice
+whose diamonds of 19 um (slice) or 22 um (top) tile the core, moves each to
+the nearest row, and adds centres where a site is still farther away. The
+rest of the reach covers legalization. Each stage after placement measures
+the largest distance from a site to a cluster's centre and stops above the
+reach, and stops if a spare is lost or resized.
+
+The count follows from the reach. The slice needs 21 clusters, 313 cells or
+about 1.3% of its own. The top needs many more clusters for its 7,200 cells,
+because they are spread over a die ten times the slice's area.
+
+Decap goes into the rows after the repair that follows global routing, ahead
+of detailed routing, so that the router sees it. Only bins of 5.4 um that the
+cells fill from 10% to 50% get decap. Denser bins keep their free sites for
+pin access and repair, and emptier ones hold no logic that decap would
+serve. In the slice the decap fills those bins, and at the top no bin is
+filled beyond 70%, so that the repair after routing finds room in the strips.
+The receive stages' fenced regions get no decap, since a decap belongs to no
+group. Each decap keeps a site clear on either side for the filler, since
+the first routed top, filled with decap and filler together, had 48
+GCUT.AUX.1 markers at abutted decap cells (runs/top_route.rst). The repair
+stages take out only the filler and leave the decap in place.
+
+The kit has no Liberty view of its decap cells, so the power check counts
+no leakage for them. The kit's transistor models in ngspice give, at SS,
+0.63 V and 100 C, about 20 pW and 4.65 fF for each ``DECAPx10_ASAP7_75t_R``
+(``make decap-estimate``, runs/decap_estimate.rst). These are estimates,
+within a factor of two for the leakage and up to 30% low for the
+capacitance. RVT decap leaks about a quarter less than LVT for the same
+capacitance, so the flow uses RVT.
+
 Routing and streaming
 ---------------------
 
@@ -394,10 +513,9 @@ it needed 27 to 37 congestion iterations and lost up to 43 ps of setup to
 detours; with these values it converged after 8
 (runs/second_revision_routing.rst). After global routing the flow repairs slew, setup and
 hold with the global routes' parasitics and routes the changed nets again.
-Every row is then filled with the kit's filler cells of its own threshold
-flavour, before detailed routing, so that the router sees them. Decap cells
-are left out, because abutted decap cells break the rule deck's gate cut
-rule.
+Decap is then placed as the section Spare cells and decap describes, and
+every row is filled with the kit's filler cells of its own threshold
+flavour, before detailed routing, so that the router sees both.
 
 After the repair stage, the threshold-voltage ECO stage (``6_vt``) gives
 the driver of any pin over its slew limit on the extracted wires the next

@@ -56,6 +56,29 @@ set place(max_slvt_share) 0.32
 set place(constant_ports) {scan_en scan_mode}
 set place(setup_margin_ps) 0
 
+# Spare cells
+# Each cluster holds the kinds that the slice's logic uses most, with an
+# AO22 for a 2:1 mux, since the kit has no mux cell. A change can spend
+# about 5% of the period, 47 ps, on its detour to a cluster and back, and
+# the weakest spare (NAND2x1, about 5.1 kohm at SS) drives 2 x 22 um of
+# M2 to M5 in 44 ps. The centres are chosen to reach every site within
+# 19 um, which leaves 3 um for legalization.
+set spares(mix) {
+  dff DFFHQNx1_ASAP7_75t_L 2
+  nand2 NAND2x1_ASAP7_75t_L 2
+  nor2 NOR2x1_ASAP7_75t_L 2
+  inv INVx2_ASAP7_75t_L 2
+  buf BUFx2_ASAP7_75t_L 1
+  aoi21 AOI21x1_ASAP7_75t_L 1
+  oai21 OAI21x1_ASAP7_75t_L 1
+  xor2 XOR2x1_ASAP7_75t_L 1
+  mux AO22x1_ASAP7_75t_L 1
+  drv BUFx4f_ASAP7_75t_L 1
+}
+set spares(tie) TIELOx1_ASAP7_75t_L
+set spares(reach_um) 22
+set spares(aim_um) 19
+
 # Clock tree
 set cts(corners) {slow fast}
 set cts(root_buffer) BUFx16f_ASAP7_75t_L
@@ -91,6 +114,15 @@ set route(end_iteration) 64
 # 320 ps limit at FF with no repair after the tree.
 set route(slew_margin_pct) 10
 set route(cap_margin_pct) 10
+
+# Decap
+# Decap goes only into bins of 5.4 um that the cells fill from a tenth to
+# a half, beside logic that switches but clear of the dense logic's free
+# sites.
+set decap(cells) {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R}
+set decap(bin_um) 5.4
+set decap(min_density) 0.1
+set decap(max_density) 0.5
 
 # Repair on the routed database (stage 5_2_eco), with extracted parasitics
 # at both corners

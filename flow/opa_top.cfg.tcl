@@ -113,6 +113,39 @@ set place(cap_margin_pct) 10
 set place(setup_margin_ps) 0
 set place(max_slvt_share) 0.32
 
+# Spare cells
+# Clusters reach every site within 3 um of the top's own logic as placed
+# when they go in. A detour from there runs 2 x 26 um on M4 to M7, the first
+# leg driven by the original cell (taken as an x1 gate, 5.1 kohm at SS) and
+# the second by the cluster's BUFx4f, in 47 ps, the slice's budget. Flops go
+# only where a register lies within 10 um, so that a spare flop hangs on its
+# group's tree beside the group's registers.
+set spares(mix) {
+  dff DFFHQNx1_ASAP7_75t_L 2
+  nand2 NAND2x1_ASAP7_75t_L 1
+  nor2 NOR2x1_ASAP7_75t_L 1
+  inv INVx2_ASAP7_75t_L 2
+  buf BUFx2_ASAP7_75t_L 1
+  aoi21 AOI21x1_ASAP7_75t_L 1
+  oai21 OAI21x1_ASAP7_75t_L 1
+  xor2 XOR2x1_ASAP7_75t_L 1
+  mux AO22x1_ASAP7_75t_L 1
+  drv BUFx4f_ASAP7_75t_L 1
+}
+set spares(tie) TIELOx1_ASAP7_75t_L
+set spares(logic_margin_um) 3
+set spares(reach_um) 26
+set spares(aim_um) 22
+set spares(flop_reach_um) 10
+
+# Decap, as in the slice, but no bin filled beyond 70%, so that the repair
+# after routing finds room in the strips
+set decap(cells) {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R}
+set decap(bin_um) 5.4
+set decap(min_density) 0.1
+set decap(max_density) 0.5
+set decap(fill_to) 0.7
+
 # Clock trees
 set cts(wire_layer) M5
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -192,7 +225,6 @@ set route(slew_margin_pct) 35
 set route(end_iteration) 64
 
 # Fill, every row in the flavour of its cells
-# Decap cells stay out: abutted, they break the deck's gate cut rule GCUT.AUX.1.
 set final(fill_cells) {}
 foreach tag {L R SL} {
   foreach cell {FILLER FILLERxp5} {

@@ -11,7 +11,7 @@ TOP_SDC := $(call setting,opa_top,timing(sdc))
 TOP_SLICE_LEF := $(call setting,opa_top,slice(lef))
 TOP_SLICE_LIBS := $(call setting,opa_top,slice(lib,slow)) $(call setting,opa_top,slice(lib,fast))
 TOP_COMMON := $(TOP_CFG) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIBS) flow/scripts/platform.tcl \
-  flow/top/libraries.tcl flow/top/timing_setup.tcl
+  flow/scripts/spares.tcl flow/top/libraries.tcl flow/top/timing_setup.tcl
 TOP_SLICE_GDS := $(call setting,opa_top,slice(gds))
 
 # Detailed routing is the one stage that takes more threads. Six leave room
@@ -24,11 +24,12 @@ TOP_STREAM_LEFS := $(TOP_KIT)/lef/asap7_tech_1x_201209.lef \
   $(foreach tag,L R SL,$(TOP_KIT)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(TOP_SLICE_LEF)
 TOP_STREAM_GDS := $(foreach tag,L R SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) $(TOP_SLICE_GDS)
 
-# Stage rules of one revision: $(call top_run,RUN,OUT,REVISION,SCAN_ORDER)
+# Stage rules of one revision: $(call top_run,RUN,OUT,REVISION,SCAN_ORDER,SPARE_CENTRES)
 # A revision with a scan order stitches its chains in the order of that
-# report, so that it keeps the logic of the revision that wrote it.
+# report, so that it keeps the logic of the revision that wrote it, and one
+# with spare centres places that revision's spare clusters in its own rows.
 define top_run
-$(1)_ENV := FLOW_CONFIG=$(TOP_CFG) FLOW_OUT=$(2) OPA_REVISION=$(3) OPA_SCAN_ORDER=$(4)
+$(1)_ENV := FLOW_CONFIG=$(TOP_CFG) FLOW_OUT=$(2) OPA_REVISION=$(3) OPA_SCAN_ORDER=$(4) OPA_SPARE_CENTRES=$(5)
 
 $(2)/stamps/%: private STAMP_EXTRA := revision $(3), slice views $(OPA_SLICE_VIEWS), slice layout $(OPA_SLICE_GDS)
 
@@ -47,9 +48,11 @@ $(2)/stamps/2_floorplan: $(2)/1_synth.v $(2)/scan_exclude.txt $(TOP_COMMON) scri
   flow/top/floorplan.tcl flow/top/slices.tcl flow/top/channel_taps.tcl flow/top/grid.tcl flow/top/pins.tcl FORCE
 	$$(stamp)
 
-$(2)/stamps/3_place: $(2)/2_floorplan.odb $(TOP_COMMON) $(4) \
+$(2)/stamps/3_place: $(2)/2_floorplan.odb $(TOP_COMMON) $(4) $(5) \
   flow/top/place.tcl flow/top/rx_stages.tcl flow/top/rx_report.tcl flow/top/scan_stitch.tcl flow/top/north_copies.tcl FORCE
 	$$(stamp)
+
+$(2)/stamps/3_place $(2)/stamps/4_cts: private STAMP_EXTRA += , OpenMP on one thread
 
 $(2)/stamps/4_cts: $(2)/3_place.odb $(TOP_COMMON) flow/top/cts.tcl flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/top/slice_clock.tcl flow/top/clock_report.tcl FORCE
 	$$(stamp)
@@ -85,7 +88,7 @@ $(2)/2_floorplan.odb $(2)/3_place.odb $(2)/4_cts.odb $(2)/5_grt.odb $(2)/6_route
 	@mkdir -p $(2)/logs
 	@echo "make: $(1) $$*"
 	@start=$$$$SECONDS; \
-	env $$($(1)_ENV) FLOW_ROUTE_THREADS=$(TOP_ROUTE_THREADS) $$(OPENROAD) flow/top/$$(word 2,$$(subst _, ,$$*)).tcl 2>&1 \
+	env $$($(1)_ENV) $$(call stage_env,$$*) FLOW_ROUTE_THREADS=$(TOP_ROUTE_THREADS) $$(OPENROAD) flow/top/$$(word 2,$$(subst _, ,$$*)).tcl 2>&1 \
 	  | tee $(2)/logs/$$*.log | $$(PROGRESS); \
 	echo "make: $(1) $$* took $$$$((SECONDS - start)) s" | tee -a $(2)/logs/$$*.log
 
@@ -123,8 +126,8 @@ $(2)/final.gds: $(2)/stamps/gds
 endef
 
 $(eval $(call top_run,opa_top,build/opa_top,1,))
-$(eval $(call top_run,opa_top_rev2,build/opa_top_rev2,2,build/opa_top/reports/scan_chains.txt))
-build/opa_top/reports/scan_chains.txt: build/opa_top/3_place.odb
+$(eval $(call top_run,opa_top_rev2,build/opa_top_rev2,2,build/opa_top/reports/scan_chains.txt,build/opa_top/reports/spare_centres.txt))
+build/opa_top/reports/scan_chains.txt build/opa_top/reports/spare_centres.txt: build/opa_top/3_place.odb
 
 # Layout picture of the routed top, with the clock trees and the second revision's north edge
 build/opa_top/stamps/picture: build/opa_top/final.odb build/opa_top/2_floorplan.odb scripts/layout_picture.py FORCE

@@ -424,12 +424,14 @@ def check_layers(report, block, tech, settings, limits):
                 f"signals up to {top_name} (flow {flow_top}, database {stored_text}), {supply_wires} supply shapes up to {supply_name}")
 
 
-# Every flop a scan flop but the synchronizer stages that the flow keeps out
+# Every flop a scan flop but the synchronizer stages and the spare flops,
+# which the flow keeps out
 def check_scan(report, block, settings):
     excluded = settings["scan(exclude)"]
     faults = []
     scan = 0
     kept = 0
+    spares = 0
     stitched = 0
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -444,12 +446,14 @@ def check_scan(report, block, settings):
                 stitched += 1
         elif any(fnmatch.fnmatchcase(inst.getName(), pattern) for pattern in excluded):
             kept += 1
+        elif inst.getName().startswith("spare_"):
+            spares += 1
         else:
             faults.append(f"{inst.getName()} is still {name}")
     if scan == 0:
         faults.append("no scan flop found")
     report.item("scan flops", faults,
-                f"{scan} scan flops ({stitched} stitched), {kept} synchronizer stages kept out of the chains")
+                f"{scan} scan flops ({stitched} stitched), {kept} synchronizer stages and {spares} spare flops kept out of the chains")
 
 
 def main():

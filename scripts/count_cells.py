@@ -19,6 +19,8 @@ PHYSICAL_NAMES = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FLOP_NAMES = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 CLOCK_GATE_NAMES = re.compile(r"^ICG")
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+SPARE_NAMES = re.compile(r"^spare_")
+DECAP_NAMES = re.compile(r"^DECAP")
 
 # The specification's figure, about 190,000 cells and 24 SRAMs as placed
 PLANNED_CELLS = 190_000
@@ -53,7 +55,7 @@ def census(path, tag):
         fail(tag, f"no block in {path}")
     block = chip.getBlock()
     counts = {"cells": 0, "flops": 0, "clock_gates": 0, "srams": 0, "slices": 0, "other_macros": 0, "physical": 0,
-              "R": 0, "L": 0, "SL": 0}
+              "spares": 0, "spare_flops": 0, "decap": 0, "R": 0, "L": 0, "SL": 0}
     unknown = []
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -67,7 +69,15 @@ def census(path, tag):
                 counts["other_macros"] += 1
             continue
         if is_physical(master):
-            counts["physical"] += 1
+            if DECAP_NAMES.match(name):
+                counts["decap"] += 1
+            else:
+                counts["physical"] += 1
+            continue
+        if SPARE_NAMES.match(inst.getName()):
+            counts["spares"] += 1
+            if FLOP_NAMES.match(name):
+                counts["spare_flops"] += 1
             continue
         counts["cells"] += 1
         if FLOP_NAMES.match(name):
@@ -99,12 +109,19 @@ def main():
         fail(tag, f"{args.top} holds no instance of {SLICE_MASTER}")
 
     # Add the top's own cells to every copy of the slice
-    total = {key: top[key] + copies * slice_counts[key] for key in ("cells", "flops", "clock_gates", "srams", "other_macros", "physical")}
+    keys = ("cells", "flops", "clock_gates", "srams", "other_macros", "physical", "spares", "spare_flops", "decap")
+    total = {key: top[key] + copies * slice_counts[key] for key in keys}
 
-    print(f"{tag}: level            cells    flops  clock gates  SRAMs  other macros  taps and fill", flush=True)
+    # Spares and decap stand apart from the functional cells
+    print(f"{tag}: level            cells    flops  clock gates  SRAMs  other macros  taps and fill   spares  spare flops    decap",
+          flush=True)
     for label, counts in (("opa_slice", slice_counts), ("opa_top (own)", top), (f"total ({copies} slices)", total)):
         print(f"{tag}: {label:16} {counts['cells']:7,} {counts['flops']:8,} {counts['clock_gates']:12,} {counts['srams']:6} "
-              f"{counts['other_macros']:13} {counts['physical']:14,}", flush=True)
+              f"{counts['other_macros']:13} {counts['physical']:14,} {counts['spares']:8,} {counts['spare_flops']:12,} "
+              f"{counts['decap']:8,}", flush=True)
+    with_spares = total["cells"] + total["spares"]
+    print(f"{tag}: {total['spares']:,} spare cells, {100 * total['spares'] / total['cells']:.2f}% of the functional cells; "
+          f"with them {with_spares:,} cells, {with_spares / PLANNED_CELLS:.3f} of the planned {PLANNED_CELLS:,}", flush=True)
 
     low = CELL_BAND[0] * PLANNED_CELLS
     high = CELL_BAND[1] * PLANNED_CELLS

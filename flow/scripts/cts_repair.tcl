@@ -34,6 +34,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 check_macros
+report_spares 4_cts
 
 estimate_parasitics -placement
 report_clock_tree 4_cts

@@ -138,6 +138,7 @@ if {$violations > 0} {
 }
 
 # Save before extraction, which drops the router's patches
+report_spares 5_2_eco
 save_checkpoint 5_2_eco
 report_cells 5_2_eco
 

@@ -13,10 +13,12 @@ foreach cell $final(fill_cells) {
     lappend fill_cells ${cell}_ASAP7_75t_[vt_tag $vt]
   }
 }
-filler_placement $fill_cells
+fill_rows $fill_cells
 global_connect
 check_placement -verbose
 report_cells 6_final
+report_spares 6_final
+report_decap 6_final
 
 # Write the layout before extraction, which drops the router's patches
 save_checkpoint 6_final

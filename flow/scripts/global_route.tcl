@@ -62,6 +62,11 @@ repair_timing -hold -hold_margin $cts(last_hold_margin_ps) -max_buffer_percent $
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/5_1_global_route_incremental_congestion.rpt
 
+# Place decap ahead of detailed routing
+insert_decap_cells $decap(cells) $decap(bin_um) $decap(min_density) $decap(max_density)
+check_placement -verbose
+report_spares 5_1_global_route
+
 estimate_parasitics -global_routing
 report_timing_summary 5_1_global_route
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/5_1_global_route_electrical.txt

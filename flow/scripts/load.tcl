@@ -4,6 +4,7 @@ source flow/scripts/platform.tcl
 source $::env(FLOW_CONFIG)
 read_design_file $design(file)
 
+source flow/scripts/spares.tcl
 set out $::env(FLOW_OUT)
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow"}]
 file mkdir $out/reports

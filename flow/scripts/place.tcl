@@ -5,6 +5,9 @@ load_checkpoint 3_2_scan
 
 set_routing_layers -signal [join $place(routing_layers) -] -clock [join $place(clock_layers) -]
 set_dont_use $place(dont_use)
+
+# Insert the spare clusters
+insert_spares
 estimate_parasitics -placement
 
 # Buffer the ports, then repair slew, capacitance and fanout. The functional
@@ -34,6 +37,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 check_macros
+report_spares 3_place
 
 estimate_parasitics -placement
 report_timing_summary 3_place

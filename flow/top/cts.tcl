@@ -171,6 +171,7 @@ repair_timing -hold -hold_margin $cts(hold_margin_ps) -setup_margin $cts(setup_m
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+report_spares 4_cts
 estimate_parasitics -placement
 
 # Report the trees

@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
 # The few short nets that the trim adds have no parasitics until the
 # extraction after routing. Global routing turns incremental first, so that
 # they get guides.
-remove_fillers
+remove_filler_cells
 global_route -start_incremental
 source flow/top/clock_trim.tcl
 if {$trimmed > 0} {
@@ -84,9 +84,10 @@ foreach inst [$block getInsts] {
     incr changed
   }
 }
-filler_placement $final(fill_cells)
+fill_rows $final(fill_cells)
 global_connect
 check_placement -verbose
+report_spares 6_eco
 
 # Route every signal and clock net again along the updated guides
 # A route over the kept wires of the other nets does not converge in

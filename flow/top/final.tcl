@@ -11,6 +11,8 @@ set corner $timing(report_corner)
 # Write the layout and netlist
 # They are written ahead of extraction, which drops the router's patches.
 global_connect
+report_spares 7_final
+report_decap 7_final
 write_db $out/final.odb
 write_def $out/final.def
 write_verilog -remove_cells $final(fill_cells) $out/final.v

@@ -52,10 +52,15 @@ puts $record [format "setup_wns_ps %.1f\nsetup_tns_ps %.1f\nfast_setup_wns_ps %.
   $wns $tns $fast_wns $hold $slow_hold]
 close $record
 
-# Fill the rows ahead of detailed routing, so that the router sees the fill
-filler_placement $final(fill_cells)
+# Place decap, then fill the rows, ahead of detailed routing, so that the
+# router sees both. The placer takes in the new decap cells only at its next
+# legalization, and the filler would cover them without it.
+insert_decap_cells $decap(cells) $decap(bin_um) $decap(min_density) $decap(max_density) $decap(fill_to)
+detailed_placement
+fill_rows $final(fill_cells)
 global_connect
 check_placement -verbose
+report_spares 5_grt
 report_design_area
 
 write_db $out/5_grt.odb

@@ -1,6 +1,7 @@
 # Top libraries and corners
 
 source flow/scripts/platform.tcl
+source flow/scripts/spares.tcl
 source $::env(FLOW_CONFIG)
 set out $::env(FLOW_OUT)
 set_thread_count $design(threads)

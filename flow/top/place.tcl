@@ -45,6 +45,13 @@ foreach tie [list $synth(tie_high) $synth(tie_low)] {
 estimate_parasitics -placement
 repair_design -slew_margin $place(slew_margin_pct) -cap_margin $place(cap_margin_pct)
 
+# Insert the spare clusters
+# They go in once the repeaters stand legalized, since the clusters cover
+# the sites beside the top's logic. A revision that names the base's
+# clusters places the same ones in its own rows.
+detailed_placement
+insert_spares [expr {[info exists ::env(OPA_SPARE_CENTRES)] ? $::env(OPA_SPARE_CENTRES) : ""}]
+
 # Repair setup
 detailed_placement
 estimate_parasitics -placement
@@ -54,6 +61,7 @@ repair_timing -setup -setup_margin $place(setup_margin_ps)
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+report_spares 3_place
 
 # Report the slow corner
 estimate_parasitics -placement

@@ -1,0 +1,131 @@
+Builds on another host
+======================
+
+A whole ``make signoff`` of commit 6fa4d59 on another host (AMD EPYC, 15
+cores, 47 GB, the thread counts that the make files pin) gave the verdicts of
+the README and passed every own check, but its figures were not those of the
+run of commit f1fa018 on this host (runs/make_signoff.rst). The slice was
+another layout.
+
+First stage that differs
+------------------------
+
+The slice's stage databases of the two runs, by the first 16 hex digits of
+their SHA-256 (the flow of the two commits is the same):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Other host, commit 6fa4d59
+     - This host, commit f1fa018
+   * - ``synth.v``
+     - 85730621dda9dc51
+     - 85730621dda9dc51
+   * - ``1_synth.odb``
+     - dca46fa94e85c1ae
+     - dca46fa94e85c1ae
+   * - ``2_floorplan.odb``
+     - 451cd8d0cd6a6a0d
+     - 451cd8d0cd6a6a0d
+   * - ``3_1_global_place.odb``
+     - a7e55ebfaf2a66bb
+     - a7e55ebfaf2a66bb
+   * - ``3_2_scan.odb``
+     - 4dcb7dc8c52f5b72
+     - 4dcb7dc8c52f5b72
+   * - ``3_place.odb``
+     - 7cee834aa45d9497
+     - 6b55724e80e07eeb
+   * - ``4_1_cts.odb``
+     - 5dad5f32a1268c84
+     - 29d4cae410beeb58
+
+The first stage that differs is ``3_place``. Its log differs in one line and
+in what follows from it:
+
+.. code-block:: text
+
+   [INFO DPL-0020] Mirrored 7043 instances      this host
+   [INFO DPL-0020] Mirrored 7042 instances      other host's database
+
+Cause
+-----
+
+``3_place`` was run again on this host from the run's own ``3_2_scan.odb``,
+with the stage script of f1fa018, several times and side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - OpenROAD threads
+     - ``OMP_NUM_THREADS``
+     - Mirrored
+     - ``3_place.odb``
+   * - 14
+     - 4
+     - not set
+     - 7,043
+     - 6b55724e80e07eeb
+   * - 1
+     - 4
+     - not set
+     - 7,044
+     - 0b30c448016c995a
+   * - 4
+     - 1
+     - not set
+     - 7,042
+     - 7cee834aa45d9497
+   * - 2
+     - 4
+     - 1
+     - 7,042
+     - 7cee834aa45d9497
+
+Two of the 14 runs with four threads had ``set_thread_count 1`` around
+``optimize_mirroring`` and still mirrored 7,043 cells. ``optimize_mirroring``
+runs on OpenMP threads, whose number is set as the process starts, and the
+cells that it flips depend on how its threads interleave. With four threads
+the result changes from run to run on one host (one run in 15 here) and
+from host to host. On one thread it is always the same, and it is the other
+host's database.
+
+Fix
+---
+
+The stages that mirror cells (``3_place`` and ``4_cts`` of the slice, and
+``3_place`` and ``4_cts`` of both tops) now run with ``OMP_NUM_THREADS=1``
+(``SERIAL_STAGES`` in the Makefile). The other commands of those stages keep
+their threads, and the slice's ``3_place`` took 23 to 31 s on one OpenMP
+thread against 21 s before.
+
+To see whether anything else depends on the host, the later slice stages
+of the release commit were run on this host from the ``3_place.odb`` made on
+one OpenMP thread, with the stage scripts of f1fa018 and the thread counts
+of its make files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Other host
+     - This host, one OpenMP thread in the mirroring stages
+   * - ``3_place.odb``
+     - 7cee834aa45d9497
+     - 7cee834aa45d9497
+   * - ``4_1_cts.odb``
+     - 5dad5f32a1268c84
+     - 5dad5f32a1268c84
+   * - ``4_cts.odb``
+     - 19e24172c8ee9946
+     - 19e24172c8ee9946
+   * - ``5_1_global_route.odb``
+     - 871c31d954578d6d
+     - 871c31d954578d6d
+
+The clock tree, its repair and global routing gave the other host's bytes.
+The same three stages run twice side by side from this host's own
+``3_place.odb`` also gave identical databases. Detailed routing and the
+repair on the routed database were not run again for this comparison.
