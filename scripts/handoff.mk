@@ -15,7 +15,7 @@ endif
 endif
 
 # Files of one level's set: $(call handoff_files,FOLDER,LEVEL)
-handoff_files = $(addprefix $(1)/$(2),.gds .v .lef .spef .pins.csv .pins.def .func.sdc .shift.sdc) \
+handoff_files = $(addprefix $(1)/$(2),.gds .v .lef .spef .pins.csv .pins.def .spares.txt .func.sdc .shift.sdc) \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).lib)
 
 # Copy one file, refusing an empty source
@@ -48,6 +48,15 @@ define handoff_pins_csv
 	grep '^handoff_pins: ' $$log
 endef
 
+# Spare cells of a database
+define handoff_spares
+	@mkdir -p $(@D) $(HANDOFF_DIR)/logs
+	@log=$(HANDOFF_DIR)/logs/$(2)_spares.log; \
+	HANDOFF_DB=$(1) HANDOFF_SPARES=$@ $(HANDOFF_OPENROAD) scripts/spare_list.tcl > $$log 2>&1 \
+	  || { tail -5 $$log; exit 1; }; \
+	grep '^spare_list: ' $$log
+endef
+
 # Slice set
 # Both revisions place the same slice layout, so this one set is written
 # once and hard-linked into each revision's folder.
@@ -69,8 +78,29 @@ $(HANDOFF_SLICE)/opa_slice.pins.def: $(HANDOFF_SLICE_OUT)/6_final.odb
 $(HANDOFF_SLICE)/opa_slice.pins.csv: $(HANDOFF_SLICE_OUT)/6_final.odb scripts/handoff_pins.tcl
 	$(call handoff_pins_csv,$<,opa_slice)
 
+$(HANDOFF_SLICE)/opa_slice.spares.txt: $(HANDOFF_SLICE_OUT)/6_final.odb scripts/spare_list.tcl
+	$(call handoff_spares,$(HANDOFF_SLICE_OUT)/final.odb,opa_slice)
+
 $(HANDOFF_SLICE)/opa_slice.%.sdc: flow/opa_slice.%.sdc
 	$(call handoff_copy,$<)
+
+# Files of the checkout that make signoff writes itself
+# signoff run --record rewrites runs/signoff.csv at each level. No other step
+# of the run writes a tracked file, and the layout pictures in doc/ are drawn
+# only by their own targets.
+HANDOFF_RUN_WRITES := runs/signoff.csv
+
+# Note the checkout's state as make signoff starts
+# The manifest compares the checkout at the end with this note, so that a
+# file rewritten by the run is told apart from one edited before it. The
+# note reaches the steps' own makes through the environment.
+ifeq ($(MAKELEVEL) $(MAKECMDGOALS),0 signoff)
+export HANDOFF_START := $(HANDOFF_DIR)/checkout_start.txt
+ifneq ($(shell mkdir -p $(HANDOFF_DIR) && { git rev-parse HEAD && git --no-optional-locks diff --no-renames --name-only HEAD --; } \
+  > $(HANDOFF_START).new && mv $(HANDOFF_START).new $(HANDOFF_START) && echo noted),noted)
+$(error handoff: cannot note the state of the checkout in $(HANDOFF_START))
+endif
+endif
 
 # One revision's set: $(call handoff_revision,NAME,TOP_OUT,REVISION)
 define handoff_revision
@@ -97,6 +127,10 @@ $(HANDOFF_DIR)/$(1)/opa_top/opa_top.pins.def: $(2)/final.def
 $(HANDOFF_DIR)/$(1)/opa_top/opa_top.pins.csv: $(2)/final.odb scripts/handoff_pins.tcl
 	$$(call handoff_pins_csv,$$<,$(1)_opa_top)
 
+# Spare cells of the top
+$(HANDOFF_DIR)/$(1)/opa_top/opa_top.spares.txt: $(2)/final.odb scripts/spare_list.tcl
+	$$(call handoff_spares,$$<,$(1)_opa_top)
+
 # Timing view of the top at one corner, each in its own session
 $(HANDOFF_DIR)/$(1)/opa_top/opa_top_%.lib: $(2)/final.odb $(HANDOFF_SLICE_VIEWS)/opa_slice_%.lib \
   scripts/handoff_views.tcl flow/opa_top.func.sdc flow/opa_top.cfg.tcl flow/scripts/platform.tcl
@@ -121,8 +155,9 @@ $(HANDOFF_DIR)/$(1)/opa_slice/%: $(HANDOFF_SLICE)/%
 	@echo "handoff: $$@ linked to $$<"
 
 # Manifest, which fails on a missing or empty file
-$(HANDOFF_DIR)/$(1)/manifest.txt: $$($(1)_HANDOFF_FILES) scripts/handoff_manifest.py
+$(HANDOFF_DIR)/$(1)/manifest.txt: $$($(1)_HANDOFF_FILES) scripts/handoff_manifest.py $(HANDOFF_START)
 	@python3 scripts/handoff_manifest.py --folder $(HANDOFF_DIR)/$(1) --revision $(1) \
+	  $(if $(HANDOFF_START),--start $(HANDOFF_START)) $(addprefix --run-writes ,$(HANDOFF_RUN_WRITES)) \
 	  --source "opa_top from $(2)/final.odb (revision $(3))" \
 	  --source "opa_slice from $(HANDOFF_SLICE_OUT)/6_final.odb and $(HANDOFF_SLICE_VIEWS), the same files in every revision" \
 	  $$(patsubst $(HANDOFF_DIR)/$(1)/%,%,$$($(1)_HANDOFF_FILES))

@@ -44,11 +44,49 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def git_lines(*arguments):
+    result = subprocess.run(["git", "--no-optional-locks", *arguments], capture_output=True, text=True, check=True)
+    return [line for line in result.stdout.splitlines() if line]
+
+
+def checkout_state(start_path, run_writes):
+    """Return the commit's name and the header lines on tracked files that differ from it."""
+    commit = git_lines("rev-parse", "HEAD")[0]
+    changed = sorted(git_lines("diff", "--no-renames", "--name-only", "HEAD", "--"))
+    start_commit, start_changed = commit, []
+    if start_path is not None:
+        start = start_path.read_text().splitlines()
+        if not start:
+            raise ValueError(f"{start_path}: no commit in the note of the checkout's state")
+        start_commit, start_changed = start[0], start[1:]
+
+    # Set apart the files that make signoff rewrote after it found them unchanged
+    rewritten = []
+    if start_path is not None and start_commit == commit:
+        rewritten = [name for name in changed
+                     if name in run_writes and name not in start_changed and Path(name).is_file()]
+    others = [name for name in changed if name not in rewritten]
+    dirty = others or start_changed or start_commit != commit
+
+    if not dirty:
+        lines = ["# checkout clean at the start of make signoff" if rewritten else "# checkout clean"]
+    else:
+        lines = [f"# changed from the commit: {name}" for name in others]
+        if start_commit != commit:
+            lines.append(f"# make signoff started at commit {start_commit[:12]}")
+        lines += [f"# changed before make signoff started: {name}" for name in start_changed]
+    for name in rewritten:
+        lines.append(f"# rewritten by this run: {name} {Path(name).stat().st_size} {sha256(Path(name))}")
+    return commit[:12] + ("-dirty" if dirty else ""), lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--folder", required=True, type=Path)
     parser.add_argument("--revision", required=True)
     parser.add_argument("--source", action="append", default=[], help="a line naming where a level's files come from")
+    parser.add_argument("--start", type=Path, help="the note of the checkout's state when make signoff started")
+    parser.add_argument("--run-writes", action="append", default=[], help="a tracked file that make signoff rewrites")
     parser.add_argument("files", nargs="+", help="every file of the set, relative to the folder")
     args = parser.parse_args()
 
@@ -82,10 +120,13 @@ def main():
     for line in lines[1:]:
         print(f"handoff_manifest: clock tree {line}")
 
+    # Name the commit and whatever differs from it
+    commit, state = checkout_state(args.start, args.run_writes)
+    for line in state:
+        print(f"handoff_manifest: {args.revision}: {line[2:]}")
+
     # Write the manifest
-    commit = subprocess.run(["git", "describe", "--always", "--dirty", "--abbrev=12"],
-                            capture_output=True, text=True, check=True).stdout.strip()
-    header = [f"# Hand-off set {args.revision}, commit {commit}"]
+    header = [f"# Hand-off set {args.revision}, commit {commit}"] + state
     header += [f"# {source}" for source in args.source]
     header.append("# file bytes sha256")
     rows = []
