@@ -7,7 +7,10 @@ now in the plan and the specification, and the test or run that covers it.
 Rows C1 to C4 come from a second reading of the plan. Rows A1 to A4 come from
 a review of two later changes of the top: a copy of the north distribution
 registers for each pair of slices, and the trunk, sink groups and delay
-chains that now distribute ``core_clk``.
+chains that now distribute ``core_clk``. Rows S1 to S10 come from a review
+of the spare cells, decap and metal-only change flow of release 1.1, read
+against a slice built with them and a top placed, clocked and globally
+routed with them.
 
 .. list-table::
    :header-rows: 1
@@ -98,4 +101,39 @@ chains that now distribute ``core_clk``.
      - low
      - The document gives the height as built.
      - none needed
+   * - S1
+     - At the top, a row height is cut into up to nine rows by the slices. The decap placement gathered the cells of a whole row height and walked every piece through the gaps of all, so that 69,618 decap cells went in, 49,597 of them on occupied sites, and global routing stopped with DPL-0033.
+     - high
+     - Decap fills each row piece alone, stops at its east end, and treats the receive stages' fenced regions as occupied. The top's global-routing stage legalizes once more after the decap goes in, since the filler otherwise covers the new decap.
+     - the top's global-routing stage: 4,534 decap cells and ``check_placement`` clean in both revisions
+   * - S2
+     - A top spare flop in the die's top row (``spare_c31_dff_0``) hung on a group tree 56 to 68 um away and had 44.8 ps of clock-pin slew at the clock tree stage, against the 33 ps target. Flops far from their group stretched its tree.
+     - high
+     - A top cluster gets flops only where a functional register lies within 10 um, and the flops take that register's clock.
+     - clock report of the top's clock tree stage (31.0 ps, at a slice pin); ``make check-clock-distribution`` on both routed revisions
+   * - S3
+     - The top's reach of 44 um assumed the cluster's ``BUFx4f`` drove both legs of a detour. The leg into the cluster is driven by the original cell, and from 44 um the detour cost about 71 ps at SS, not 47 ps.
+     - high
+     - The top's rule takes an x1 gate on the first leg and the cluster's ``BUFx4f`` on the second, which gives 26 um, and covers the sites within 3 um of the top's logic as placed when the spares go in.
+     - every stage's spare report: the farthest site of that logic lies 24.0 um (base) and 24.8 um (second revision) from a cluster
+   * - S4
+     - Decap was kept one site from any other decap because the first routed top had 48 GCUT.AUX.1 markers at abutted decap cells. Abutted decap of every size and flavour gave no such marker in the kit's deck on test rows, so the premise is not shown and the markers may come back.
+     - medium
+     - The flow keeps the one-site spacing, which costs about 5% of the decap area, and the cause of the old markers stays open.
+     - sign-off ``drc`` on each level with its decap
+   * - S5
+     - Decap filled the bins of 10% to 50% cells to about 90%, leaving the repair after routing little room, and put decap inside the receive stages' fences.
+     - medium
+     - At the top no bin is filled beyond 70% and fences get none. The slice keeps its fill, because its repair on the routed database placed all 46 new and resized cells.
+     - the slice's ``5_2_eco`` stage; the top's ``6_eco`` stage and ``check_placement``
+   * - S8
+     - At the top, AO22, AOI21, OAI21 and BUFx2 stood only in the 17 clusters with flops, so a site could lie 267 um from the nearest of those kinds.
+     - low
+     - Every top cluster carries every gate kind. Flops stay only beside registers, where a change that needs one lands.
+     - the hand-off's spare list of each revision
+   * - S9
+     - In the slice's clock tree stage, the three latest registers at FF were spare flops, 2.8 ps after the latest functional register.
+     - low
+     - None. The slice's spare flops stay within 22 um of registers and within the slice's clock figures.
+     - sign-off ``clocks`` and the slice's timing views
 

@@ -479,7 +479,46 @@ reach, and stops if a spare is lost or resized.
 
 The count follows from the reach. The slice needs 21 clusters, 313 cells or
 about 1.3% of its own. The top needs many more clusters for its 7,200 cells,
-because they are spread over a die ten times the slice's area.
+because they are spread over a die ten times the slice's area. Over the
+whole block the spares come to about 1.6% of the functional cells, and they
+move the total from about 194,200 to about 197,300 cells. The figures below
+come from the build of runs/release_1_1_build.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Of them flops
+     - Farthest site from a cluster
+     - Decap cells
+     - Decap area
+   * - ``opa_slice``
+     - 21
+     - 313
+     - 40
+     - 19.3 um (rule 22 um)
+     - 5,667
+     - 1,412.8 um2
+   * - ``opa_top``, base
+     - 55
+     - 633
+     - 28
+     - 24.0 um (rule 26 um)
+     - 4,595
+     - 1,179.3 um2
+   * - ``opa_top``, second revision
+     - 56
+     - 644
+     - 28
+     - 24.8 um (rule 26 um)
+     - 4,596
+     - 1,212.6 um2
+
+Scaled from the simulated ``DECAPx1`` and ``DECAPx10``, the decap adds about
+20 pF and 0.09 uW of leakage to each slice and about 17 pF and 0.07 uW to the
+top, estimates that the power check does not see.
 
 Decap goes into the rows after the repair that follows global routing, ahead
 of detailed routing, so that the router sees it. Only bins of 5.4 um that the

@@ -86,8 +86,8 @@ views model the functional mode only, in which ``scan_en`` and ``scan_mode``
 are held at 0 and have no arcs. For the shift mode you time the netlist and
 SPEF with the shift SDC.
 
-The top's netlist leaves out the filler cells, and the slice's netlist
-contains its filler and tap cells. The GDS of either level holds the SRAMs
+The top's netlist leaves out the filler cells and keeps its tap and decap
+cells, and the slice's netlist contains its filler, tap and decap cells. The GDS of either level holds the SRAMs
 (``fakeram7_64x256`` and ``fakeram7_128x64``, three in each slice) as empty
 cells, because the kit ships no layout of them.
 
@@ -347,6 +347,38 @@ along its ten M5 pins per net. Hung on one node at the slice's centre, that
 load reads 2.64% of VDD in the top's sign-off run, against 0.584% of VDD and
 0.552% of VSS with the current spread along the pins (``make check-ir-slices``,
 same run).
+
+Spare cells and decap
+---------------------
+
+Both levels carry spare cells for a change in metal alone, in small clusters
+spread over every region that holds logic. The floorplan document, section
+Spare cells and decap, gives the mix, the reach rule and the count. Every
+spare's name begins with ``spare_c<NN>_``, its inputs are tied to its
+cluster's ``TIELOx1`` and its outputs are open. Each level's folder of the
+hand-off holds ``LEVEL.spares.txt``, the spare cells of that level as read
+from its final database by ``scripts/spare_list.tcl``. Its first table gives
+one line for each spare cell with the instance name, the master, the location
+in um (the lower left corner of the placed cell) and the orientation in DEF
+terms. Its second table gives each cluster with its number of cells and the
+centre of the box around them, so that you can find the nearest spares for a
+change. The top's list holds only the top's own spares, since the slice's
+are in the slice's list. The target fails if a level has no spare cell, if a
+spare is not placed, or if a name that begins with ``spare_`` does not follow
+the pattern.
+
+The spare flops are clocked and sit on the clock tree, so they are part of
+the block's clock figures and clock power. Their D inputs are tied low and
+their outputs are open, so no timing path starts or ends on them. They are
+not on the scan chains.
+
+Decap fills the whitespace beside the logic at both levels. The kit has no
+Liberty view of its decap cells, so the sign-off power figures count none of
+their leakage. Its own figure, from the kit's transistor models, is about
+20 pW for each ``DECAPx10`` at SS (runs/decap_estimate.rst). No dynamic
+drop analysis is available here, so the benefit of the decap was not
+measured. If you run one, the decap cells are in the netlists and the DEF,
+and their capacitance, about 4.65 fF for each ``DECAPx10``, is an estimate.
 
 Estimates
 ---------

@@ -274,11 +274,13 @@ proc insert_spares {{centres_file ""}} {
 
   # Take the centres and clocks of another layout's clusters, each moved to
   # the nearest row here, and add clusters where its logic lies beyond their
-  # reach, or choose every centre afresh
+  # reach, or choose every centre afresh. A moved cluster keeps its flops
+  # only if a register still lies within the flop reach.
   set planned {}
   set centres {}
   if {$centres_file ne ""} {
     set samples [row_samples 2.0 8]
+    set registers [functional_registers]
     set channel [open $centres_file]
     foreach line [split [string trim [read $channel]] \n] {
       lassign $line name x y clock_name
@@ -292,6 +294,17 @@ proc insert_spares {{centres_file ""}} {
       set clock_net [expr {$clock_name eq "-" ? "" : [$block findNet $clock_name]}]
       if {$clock_net eq "NULL"} {
         utl::error FLW 65 "clock net $clock_name of $name not found"
+      }
+      lassign [lindex $best 1] moved_x moved_y
+      set near 0
+      foreach register $registers {
+        if {abs([lindex $register 0] - $moved_x) + abs([lindex $register 1] - $moved_y) <= $flop_reach} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} {
+        set clock_net ""
       }
       lappend planned [list [lindex $best 1] $clock_net]
       lappend centres [lindex $best 1]

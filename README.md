@@ -78,6 +78,22 @@ and both revisions as routed, each SIGNOFF OPEN on the static drop alone,
 with the hand-off views that `make handoff` writes for each
 (doc/integration.rst).
 
+## Release 1.1 (in preparation)
+
+Release 1.1 adds spare cells and decap to both levels and both revisions,
+so that a late functional change can be made in metal alone, and the
+scripted stage that makes such a change (doc/metal_only_changes.rst). It
+also pins the one source of a host-dependent slice layout that was found
+(runs/determinism.rst), keeps the clock trim's aim inside its target, and
+makes the hand-off list the spares and name the files that the whole run
+rewrote itself. The spares, their reach rule and the decap are described in
+doc/floorplan.rst, section Spare cells and decap, and doc/integration.rst
+tells chip integration how to find and use them.
+
+No whole `make signoff` run of a release 1.1 commit has been made yet, so
+the targets table above still quotes release 1.0. The slice of the working
+tree, built stage by stage, gave SIGNOFF PASS (runs/release_1_1_build.rst).
+
 ## RTL freeze
 
 The RTL was frozen at commit eaaee80. Flat timing of the routed levels then
