@@ -3,7 +3,7 @@
 read_db $::env(FAULT_IN)
 set db [ord::get_db]
 
-# Collect the RVT and LVT cells
+# Collect the RVT and LVT cells, the dont_touch spares aside
 set candidates {}
 set cells 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -12,7 +12,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   incr cells
-  if {[regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem]} {
+  if {![$inst isDoNotTouch] && [regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem]} {
     lappend candidates [list $inst $stem]
   }
 }
