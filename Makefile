@@ -199,6 +199,7 @@ clean-slice:
 
 ifneq ($(wildcard flow/opa_top.mk),)
 include flow/opa_top.mk
+include flow/change.mk
 endif
 -include scripts/checks.mk
 -include scripts/own_checks.mk

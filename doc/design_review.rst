@@ -136,4 +136,19 @@ routed with them.
      - low
      - None. The slice's spare flops stay within 22 um of registers and within the slice's clock figures.
      - sign-off ``clocks`` and the slice's timing views
+   * - S6
+     - A change in the slice could not reach the block: the top's change configuration and GDS take ``build/opa_slice/final.gds`` and ``build/opa_slice/views``, and nothing writes views of a changed slice.
+     - medium
+     - Open. ``make change`` reads the slice through ``OPA_SLICE_VIEWS`` and ``OPA_SLICE_GDS``, so a top change can take a changed slice's files, but the step that writes the changed slice's timing views is not written yet.
+     - none yet
+   * - S7
+     - The first trial description named ``spare_c01_dff_0`` and other spares that the release 1.1 top does not have, and nets that synthesis names anew.
+     - medium
+     - A change description is written against the final database of the release that it changes. The stage stops on a spare, pin or net that the database lacks, and on a spare input left tied that the description does not name. The trial on the release 1.1 top uses a description written from its database.
+     - runs/change_trial.rst: four bad descriptions stopped the stage, and the trials on the release 1.1 slice and top passed ``base_layers``
+   * - S10
+     - The change configurations kept only ``base_layers``, so the pins, their order and the outline were not held, and a spare flop that a change puts to use is a non-scan register that the scan check passes by its name.
+     - low
+     - The change configurations keep ``ports``, ``pins``, ``pin_order`` and ``outline`` as well. The scan check of a changed layout is left to the change's own sign-off.
+     - ``signoff validate`` on the three change configurations
 

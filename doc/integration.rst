@@ -367,6 +367,9 @@ are in the slice's list. The target fails if a level has no spare cell, if a
 spare is not placed, or if a name that begins with ``spare_`` does not follow
 the pattern.
 
+doc/metal_only_changes.rst tells how to describe a change on these spares
+and make it with ``make change``.
+
 The spare flops are clocked and sit on the clock tree, so they are part of
 the block's clock figures and clock power. Their D inputs are tied low and
 their outputs are open, so no timing path starts or ends on them. They are

@@ -129,3 +129,11 @@ The clock tree, its repair and global routing gave the other host's bytes.
 The same three stages run twice side by side from this host's own
 ``3_place.odb`` also gave identical databases. Detailed routing and the
 repair on the routed database were not run again for this comparison.
+
+A later rebuild of the slice with spares and decap on this host, from
+``3_place`` to ``5_1_global_route`` on a machine loaded to about 36 threads,
+placed 5,669 decap cells where the first build had placed 5,667
+(runs/release_1_1_build.rst). The decap placement itself gives the same
+cells from the same database, so an earlier stage of that rebuild differed.
+Which one was not found, and runs that repeat exactly are therefore not
+claimed for the build as a whole.

@@ -2,17 +2,16 @@ Release 1.1 build with spares and decap
 =======================================
 
 The slice and both revisions of the top were built stage by stage in one
-build folder on this host, from the working tree of commit 72b7e54 plus the
-changes that followed it during the build, with the thread counts of the
-make files. Two edits of ``flow/scripts/spares.tcl`` came in after the
-slice's stages from ``3_place`` to ``5_2_eco`` had run: the top's own rules
+build folder on this host, with the thread counts of the make files, while
+the spares were being written. Every stage ran with the flow of commit
+8f746c0, except that the slice's stages from ``3_place`` to ``5_2_eco`` ran
+with an earlier ``flow/scripts/spares.tcl``, before the top's own rules
 (logic margin, flop reach, fill limit, split rows) and the filler pass
-around decap. Replayed on the slice's databases, they give the same
-clusters (21 centres, reach 19.38 um) and the same 5,667 decap cells at the
-same places, so those stages' stamps were written again rather than the
-stages run again. ``6_final`` and the views ran with the later file. This is
-not the whole ``make signoff`` run that a release rests on, and it does not
-replace one.
+around decap came in. Replayed on the slice's databases, the later file
+gives the same clusters (21 centres, reach 19.38 um) and the same 5,667
+decap cells at the same places, so those stages' stamps were written again
+rather than the stages run again. This is not the whole ``make signoff`` run
+that a release rests on, and it does not replace one.
 
 Slice
 -----
@@ -70,3 +69,109 @@ of release 1.0. That setting was not run in this build.
 The power rose by 0.16 mW (0.7%), the clock power of the 40 spare flops and
 the leakage of the 313 spares. The kit has no Liberty view of decap, so
 decap adds nothing to this figure (runs/decap_estimate.rst).
+
+Tops
+----
+
+Both revisions were built from ``2_floorplan`` to GDS on the slice of the
+section above, by ``make top-gds top-rev2-gds``, with detailed routing on six
+threads. Every stage ran once, and every detailed route ended with 0
+violations.
+
+.. code-block:: text
+
+   spares: 3_place has 55 clusters of 633 cells, every site within 24.0 um of one (at most 26.0 um)
+   spares: 55 cluster centres from build/opa_top/reports/spare_centres.txt, 1 added
+   spares: 3_place has 56 clusters of 644 cells, every site within 24.8 um of one (at most 26.0 um)
+   decap: 7_final has 4595 decap cells, 1179.3 um2
+   decap: 7_final has 4596 decap cells, 1212.6 um2
+
+``signoff run`` (without ``--record``) on each revision, against the whole
+run of commit f1fa018 on the same host:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, 1.0
+     - Base, 1.1 build
+     - Second revision, 1.0
+     - Second revision, 1.1 build
+   * - Setup slack at SS
+     - +71.2 ps
+     - BASE_SETUP
+     - +68.3 ps
+     - +62.4 ps
+   * - Hold slack at FF
+     - +5.4 ps
+     - BASE_HOLD
+     - +12.9 ps
+     - +9.6 ps
+   * - Power in the workload run
+     - 195.33 mW
+     - BASE_POWER
+     - 195.29 mW
+     - 195.36 mW
+   * - Cell area
+     - 1,226.6 um2 (second revision)
+     - BASE_AREA
+     - 1,226.6 um2
+     - 1,296.0 um2
+   * - Verdict
+     - OPEN on ir
+     - BASE_VERDICT
+     - OPEN on ir
+     - OPEN on ir, and FAIL on ``record`` (cell area 5.7% over the recorded figure)
+
+The second revision's ``frozen`` check first failed because its run started
+before the base revision's ``final.odb`` existed. Run again once that was
+written (``signoff run --only frozen``), it passed 3 of 3 items. In a whole
+run the base revision's database always comes first.
+
+The own checks, run by their make targets on this build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base
+     - Second revision
+   * - Clock distribution (7 targets)
+     - all pass: skew 21.7 ps, slew 28.6 ps, slice pin spread 12.9 ps, balance 15.4 ps at SS; slew 21.3 ps, balance 3.8 ps, earliest register 15.7 ps at FF
+     - 6 pass, one miss: slew 33.4 ps at ``spare_c11_dff_0/CLK`` at SS (target 33 ps); spread 14.5 ps, skew 21.6 ps
+   * - North legs (450 ps)
+     - passes
+     - passes, 254.0 ps worst
+   * - Scan shift, reset simulation, Vt share, slices' drop
+     - pass
+     - pass (0.584% of VDD, 0.552% of VSS)
+   * - Cell count
+     - 194,493 cells and 3,137 spares (1.61%), 24 SRAMs, passes
+     - 194,480 cells and 3,148 spares (1.62%), passes
+
+In the second revision, cluster ``spare_c11`` moves from 255.3 um to the top
+row at 253.1 um, 13 um above the leaf buffer of its sink group, whose other
+ten registers sit near 237 um. The two spare flops there see 33.4 ps of slew
+at SS. It stands in signoff/pending.
+
+The base revision's setup fell from +71.2 ps to BASE_SETUP. Its worst path
+now runs from ``u_rx_stage_1.out_data[73]`` out through four repeaters to
+``rx_out_data[73]``, with a 59.5 ps wire between the first two repeaters.
+Global routing read -187 ps on that stage's paths before its repair, where
+release 1.0 read -33.6 ps, and the repair stage on the routed database
+stopped at its 10 ps margin. The cause of the longer receive leg was not
+looked into.
+
+Stages built again
+------------------
+
+Two later edits of ``flow/scripts/spares.tcl`` (the second revision's flop
+rule) and a check target called on the tree made make build the slice's
+stages ``3_place`` to ``5_1_global_route`` and the base revision's stages
+``2_floorplan`` to ``4_cts`` again while the checks ran. Those makes were
+stopped, and the stamps of the later stages were written again, so that
+every check above ran on the databases of the first build. The slice's
+second ``5_1_global_route`` placed 5,669 decap cells (1,414.2 um2) where the
+first had placed 5,667 (1,412.8 um2), so a rebuild of those stages on this
+host did not repeat the first exactly. The first stage that differed was not
+found.

@@ -43,3 +43,8 @@ opa_top_rev2,make_signoff,final,68.3,0.0,12.9,0,0,1226.6,7188,b11528b,whole make
 opa_slice,make_signoff,6_final,17.9,0.0,3.8,0,0,3410.3,23377,f1fa018,whole make signoff from an empty folder on one commit; SIGNOFF PASS; every step passed in the run
 opa_top,make_signoff,final,71.2,0.0,5.4,0,0,1231.9,7192,f1fa018,whole make signoff; SIGNOFF OPEN on ir (tool item); clock check 7 of 7; every own check passed in the run
 opa_top_rev2,make_signoff,final,68.3,0.0,12.9,0,0,1226.6,7188,f1fa018,whole make signoff; SIGNOFF OPEN on ir (tool item); clock check 7 of 7; every own check passed in the run
+opa_slice,release_1_1_build,6_final,9.8,0.0,4.8,0,0,3452.7,23411,8f746c0,stage-by-stage build with spares and decap; SIGNOFF PASS (without --record)
+opa_top_rev2,release_1_1_build,final,62.4,0.0,9.6,0,0,1296.0,7192,8f746c0,stage-by-stage build; OPEN on ir; record fails on cell area; clock check misses slew 33.4 ps at a spare flop
+opa_top,change_trial_fixture,change,65.2,0.0,2.9,,0,,,8f746c0,metal-only change trial on the release 1.0 top with three clusters added in filler windows; frozen base_layers passes
+opa_top,change_trial,change,13.3,0.0,10.1,,0,,,8f746c0,metal-only change trial on the release 1.1 top build (base setup 14.8 ps); frozen base_layers passes, 92 nets rerouted
+opa_slice,change_trial,change,13.7,0.0,2.8,,0,,,8f746c0,metal-only change trial on the release 1.1 slice build; frozen base_layers passes, 204 nets rerouted

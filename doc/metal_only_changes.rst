@@ -1,0 +1,249 @@
+Metal-only changes
+==================
+
+From release 1.1 every level (``opa_slice``, ``opa_top`` and ``opa_top_rev2``)
+carries clusters of spare cells and decap cells in its rows. A late logic
+change can then be made in the metal layers alone: spare cells take the new
+function, existing pins move from one net to another, and only the changed
+nets are routed again. Every cell, filler, decap and tap cell keeps its
+master and place, so the base layers of the release stay as they are.
+
+Spare cells
+-----------
+
+The floorplan document (section Spare cells and decap) gives each level's
+cluster mix, the masters and the reach. Each cluster is named ``spare_cNN``
+(two or three digits), and its cells ``spare_cNN_KIND_I`` with the kinds
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Function
+     - Pins
+   * - ``dff``
+     - flop
+     - ``D``, ``CLK``, ``QN``
+   * - ``nand2``, ``nor2``, ``xor2``
+     - two-input gates
+     - ``A``, ``B``, ``Y``
+   * - ``aoi21``, ``oai21``
+     - AND-OR and OR-AND inverting gates
+     - ``A1``, ``A2``, ``B``, ``Y``
+   * - ``mux``
+     - ``AO22``, a 2:1 mux with an ``inv`` on its select
+     - ``A1``, ``A2``, ``B1``, ``B2``, ``Y``
+   * - ``inv``, ``buf``
+     - inverter and buffer
+     - ``A``, ``Y``
+   * - ``drv``
+     - strong buffer
+     - ``A``, ``Y``
+
+Each cluster has one tie cell ``spare_cNN_tie_lo`` whose output net is
+``spare_cNN_lo``. Every data input of every spare of the cluster is on that
+net, and every spare output is open. A spare flop has ``D`` on the tie net
+and ``CLK`` on the clock of its nearest functional register. The spare gates,
+the tie cells and the tie nets are ``dont_touch``, and the flops are not.
+Decap cells are named ``decap_N``.
+
+Making a change
+---------------
+
+You describe the change in a JSON file in ``eco/`` and run the change stage on
+the level's final database:
+
+.. code-block:: sh
+
+   make change LEVEL=opa_top CHANGE=eco/NAME.json
+   make change-gds LEVEL=opa_top CHANGE=eco/NAME.json
+   make change-signoff LEVEL=opa_top CHANGE=eco/NAME.json
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``LEVEL``
+     - ``opa_top``
+     - ``opa_slice``, ``opa_top`` or ``opa_top_rev2``
+   * - ``CHANGE``
+     - none
+     - the change description
+   * - ``CHANGE_BASE``
+     - ``build/LEVEL/final.odb``
+     - the routed database that the change starts from
+   * - ``CHANGE_OUT``
+     - ``build/LEVEL_change``
+     - the folder that the stage writes
+   * - ``CHANGE_ROUNDS``
+     - 3
+     - the most repair rounds with reserve spares
+
+make first rebuilds the level's final database if it is out of date, since
+the release's RTL and scripts are kept as they are. The stage then runs in
+rounds of two OpenROAD sessions, and ``logs/`` holds the log of each. A round
+takes 36 to 42 minutes on four threads at either level, nearly all of it in
+detailed routing, because the router sweeps the whole layout in its first
+iterations however few nets changed (run records, metal-only change trial).
+
+The first session (``flow/change/change.tcl``) checks the description
+against the database and stops on any mismatch: a spare that is missing,
+of another kind or already in use, a moved pin that is not on the net that
+the description names, an unknown net or key. It locks every placed
+instance, takes the named inputs of each spare off its tie net and connects
+the spare, moves the existing pins and creates the new nets. It then checks
+that every changed net has exactly one driver, takes the wires off the
+changed nets alone, and routes them with an incremental global route and a
+detailed route. The stage stops if the router leaves a violation or an open
+net, or if any instance was added, removed, resized or moved. The tie cells
+stay in place, and so do the tie nets of the spares that the change leaves
+unused.
+
+The second session (``flow/change/timing.tcl``) extracts the changed layout
+with the kit's rules, reads the SPEF at both corners and times it with the
+level's constraints. In the first round the base database is timed in the same
+way. The change closes when every path through a changed net meets setup and
+hold at SS and at FF, when the level's worst setup and hold slack at each
+corner is not negative or no worse than the base's, and when the level has no
+more slew or capacitance violators than the base.
+
+The router moves some neighbouring wires as well, so paths that the change
+does not touch can gain or lose a few ps. In the trial on the release 1.1
+top the level's worst setup at SS fell from 14.8 to 13.3 ps.
+
+The stage inserts no cell. When the changed paths miss, it repairs with the
+spares that the description lists under ``reserve``, and only with those. A
+hold miss takes the nearest free ``buf`` (then ``drv``) ahead of the pin of
+the endpoint that misses. A setup miss takes the nearest free ``drv`` (then
+``buf``) after the driver of the changed net that misses most, and moves that
+net's loads to it. The plan is written as ``repair_N.json``, in the format of
+a change description, and the next round wires it in, routes it and times the
+result. When a miss finds no reserve spare, when it lies off the changed
+paths, or after ``CHANGE_ROUNDS`` repairs, the stage prints the slack, writes
+no ``final.*`` file and fails. You then give the description more reserve
+spares or choose spares nearer to the logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/LEVEL_change/``
+     - Contents
+   * - ``final.odb``, ``final.def``, ``final.v``
+     - the changed layout and its netlist (the top's without fill)
+   * - ``final.spef``
+     - its extracted parasitics
+   * - ``final.gds``
+     - its layout stream (``make change-gds``)
+   * - ``synth.v``
+     - the netlist of the changed RTL (``make change-synth``)
+   * - ``reports/base_timing.txt``, ``reports/change_timing.txt``
+     - slack of the level and of the changed paths, before and after
+   * - ``reports/change_changed_paths.txt``
+     - worst setup and hold slack through each changed net at both corners
+   * - ``reports/change_changed_setup.txt``, ``reports/change_changed_hold.txt``
+     - the worst path through each changed net
+   * - ``changed_nets.txt``, ``repair_N.json``
+     - the nets that the stage routed again, and each repair plan
+
+Change description
+------------------
+
+A change description is a JSON object. Names are written as the database
+holds them, so a bracket in an instance or net name keeps its backslash,
+which JSON doubles (``"u_sequencer.step_stage\\[1\\]$_DFFE_PP_"``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Value
+   * - ``level``
+     - the level that the change is written for, checked against ``LEVEL``
+   * - ``title``
+     - optional, one line that the log prints
+   * - ``new_nets``
+     - names of the nets that the change creates
+   * - ``spares``
+     - one entry for each spare that the change uses: ``instance``, ``kind``
+       and ``pins``, an object from pin name to net name
+   * - ``moves``
+     - one entry for each existing pin that moves: ``instance``, ``pin``,
+       ``from`` and ``to``
+   * - ``reserve``
+     - optional, spares that the stage may use to repair timing
+
+Every input of a used spare must be named in ``pins``. The net name ``tie``
+keeps that input on the cluster's tie net, for example the third input of an
+``aoi21`` that serves as a two-input gate. A spare flop's ``CLK`` stays on its
+leaf net unless ``pins`` names it. An output that ``pins`` does not name stays
+open. A moved pin may go to a new net or to an existing one, and the old net
+keeps its other loads. The stage does not connect ports.
+
+This description, from the trial in the run records (metal-only change
+trial), gives a NAND of two command registers of the release 1.1 top to a
+spare flop, and puts a spare buffer ahead of a third register's data pin:
+
+.. code-block:: json
+
+   {
+     "level": "opa_top",
+     "title": "Trial on the top with spares: command match flag in a spare flop, and a spare buffer ahead of u_cmd_port.command_data[20]",
+     "new_nets": ["trial_match", "trial_step"],
+     "spares": [
+       {"instance": "spare_c12_nand2_0", "kind": "nand2", "pins": {"A": "_0965_", "B": "_0944_", "Y": "trial_match"}},
+       {"instance": "spare_c12_dff_0", "kind": "dff", "pins": {"D": "trial_match"}},
+       {"instance": "spare_c12_buf_0", "kind": "buf", "pins": {"A": "net72", "Y": "trial_step"}}
+     ],
+     "moves": [
+       {"instance": "u_cmd_port.command_data\\[20\\]$_DFF_P_", "pin": "D", "from": "net72", "to": "trial_step"}
+     ],
+     "reserve": ["spare_c12_drv_0"]
+   }
+
+The file is ``tests/cases/change/opa_top_spares_trial.json``, and
+``tests/cases/change/opa_slice_trial.json`` is its counterpart in the slice.
+
+A change of the top is usually needed in both revisions. The second
+revision carries the base's clusters under the same names, but a
+description names its level, so you write one for each revision and run the
+stage once for each.
+
+RTL changes and the eco folder
+------------------------------
+
+A change asked for as an ECO leaves the release's RTL, benches and flow
+scripts as they are, so that make still rebuilds the release's databases.
+Each change keeps its files in ``eco/`` under one name. ``eco/NAME.json`` is
+its description. Where the function changes, ``eco/NAME.patch`` holds the RTL
+and bench change as a patch for ``patch -p1`` from the repository's root.
+``make change-synth`` copies ``rtl/``, ``tb/``, ``designs/``, ``design.json``
+and ``flow/`` into ``build/LEVEL_change/source/``, applies the patch to the
+copy and synthesizes the copy with the level's own script into
+``build/LEVEL_change/synth.v``. It also writes ``build/LEVEL_change/design.json``,
+the level's design file with the RTL and bench files taken from the copy.
+Without a patch the copy is the frozen RTL. The equivalence check compares
+the changed layout's netlist with the copy's netlist, so the spares must
+implement what the patch says. The bench reads its vectors from
+``tests/cases`` in the repository, not from the copy, so a patch that
+changes the vectors does not reach the bench.
+
+Sign-off of a change
+--------------------
+
+Each level has a configuration of its own for a change,
+``signoff/LEVEL_change.toml``. It includes the same limits file as the
+level's configuration, takes its RTL and bench from
+``build/LEVEL_change/design.json``, reads ``build/LEVEL_change/final.odb`` and
+``final.gds``, and takes ``build/LEVEL_change/synth.v`` for the equivalence
+check. Its ``[frozen]`` table starts from the release's
+``build/LEVEL/final.odb`` and keeps ``base_layers``, which holds every cell,
+fill included, to its master and place. The figure ``nets_rerouted`` is
+recorded with each run. ``make change-signoff`` runs it into
+``build/signoff/LEVEL_change/``.
+
+The second revision's own configuration holds it against the base revision.
+Its change configuration holds it only against its own final database, since
+``[frozen]`` takes one start.

@@ -1,0 +1,136 @@
+# Metal-only change on a routed level
+
+LEVEL ?= opa_top
+CHANGE ?=
+CHANGE_BASE ?= build/$(LEVEL)/final.odb
+CHANGE_OUT ?= build/$(LEVEL)_change
+CHANGE_ROUNDS ?= 3
+CHANGE_PATCH = $(patsubst %.json,%.patch,$(CHANGE))
+
+CHANGE_LEVELS := opa_slice opa_top opa_top_rev2
+CHANGE_CONFIG = $(if $(filter opa_slice,$(LEVEL)),flow/opa_slice.cfg.tcl,flow/opa_top.cfg.tcl)
+CHANGE_REVISION = $(if $(filter opa_top_rev2,$(LEVEL)),2,1)
+CHANGE_ENV = CHANGE_LEVEL=$(LEVEL) CHANGE=$(CHANGE) FLOW_CONFIG=$(CHANGE_CONFIG) FLOW_OUT=$(CHANGE_OUT) \
+  FLOW_THREADS=$(THREADS) FLOW_SDC= OPA_REVISION=$(CHANGE_REVISION)
+
+# The slice's final stage writes final.odb beside 6_final.odb
+build/opa_slice/final.odb: build/opa_slice/6_final.odb
+	@test -f $@
+
+.PHONY: change change-gds change-synth change-signoff clean-change
+
+change: $(CHANGE_OUT)/final.odb
+change-gds: $(CHANGE_OUT)/final.gds
+change-synth: $(CHANGE_OUT)/synth.v
+
+# Refuse a run without a change description or for an unknown level
+.PHONY: change-arguments
+change-arguments:
+	@if [ -z "$(CHANGE)" ] || [ ! -f "$(CHANGE)" ]; then echo "change: give a change description, CHANGE=eco/NAME.json"; exit 1; fi
+	@if [ -z "$(filter $(CHANGE_LEVELS),$(LEVEL))" ]; then echo "change: LEVEL must be one of $(CHANGE_LEVELS)"; exit 1; fi
+
+$(CHANGE_OUT)/stamps/change: private STAMP_EXTRA := level $(LEVEL), change $(CHANGE), base $(CHANGE_BASE), rounds $(CHANGE_ROUNDS)
+$(CHANGE_OUT)/stamps/change: $(CHANGE) $(CHANGE_BASE) $(CHANGE_CONFIG) flow/change/load.tcl flow/change/change.tcl \
+  flow/change/timing.tcl flow/scripts/platform.tcl flow/scripts/load.tcl flow/scripts/spares.tcl flow/top/libraries.tcl \
+  flow/top/timing_setup.tcl FORCE | change-arguments
+	$(stamp)
+
+# Change, then time it against its base. A round that misses timing on the
+# changed paths plans a repair with the change's reserve spares, which the
+# next round wires in. The stage stops when no reserve spare is left for a
+# miss or after CHANGE_ROUNDS repairs.
+$(CHANGE_OUT)/final.odb: $(CHANGE_OUT)/stamps/change
+	@mkdir -p $(CHANGE_OUT)/logs $(CHANGE_OUT)/reports
+	@rm -f $(addprefix $(CHANGE_OUT)/final.,odb def v spef) $(CHANGE_OUT)/change.* $(CHANGE_OUT)/repair_*.json \
+	  $(CHANGE_OUT)/changed_nets.txt $(CHANGE_OUT)/reports/verdict.txt
+	@echo "make: $(LEVEL) change $(CHANGE) on $(CHANGE_BASE)"
+	@start=$$SECONDS; round=0; description=$(CHANGE); input=$(CHANGE_BASE); \
+	while true; do \
+	  env $(CHANGE_ENV) CHANGE_ROUND=$$round CHANGE_FILE=$$description CHANGE_INPUT=$$input \
+	    $(OPENROAD) flow/change/change.tcl 2>&1 | tee $(CHANGE_OUT)/logs/change_$$round.log | $(PROGRESS); \
+	  if [ $$round -eq 0 ]; then \
+	    env $(CHANGE_ENV) CHANGE_ROUND=0 CHANGE_LABEL=base CHANGE_TIMING_DB=$(CHANGE_BASE) \
+	      $(OPENROAD) flow/change/timing.tcl 2>&1 | tee $(CHANGE_OUT)/logs/timing_base.log | $(PROGRESS); \
+	  fi; \
+	  env $(CHANGE_ENV) CHANGE_ROUND=$$round CHANGE_LABEL=change CHANGE_TIMING_DB=$(CHANGE_OUT)/change.odb \
+	    $(OPENROAD) flow/change/timing.tcl 2>&1 | tee $(CHANGE_OUT)/logs/timing_$$round.log | $(PROGRESS); \
+	  read verdict repair < $(CHANGE_OUT)/reports/verdict.txt; \
+	  if [ "$$verdict" = closed ]; then break; fi; \
+	  if [ "$$verdict" != repair ] || [ $$round -ge $(CHANGE_ROUNDS) ]; then \
+	    echo "make: $(LEVEL) change does not close in metal alone after $$round repair rounds; nothing written to final.*"; \
+	    exit 1; \
+	  fi; \
+	  round=$$((round + 1)); description=$$repair; input=$(CHANGE_OUT)/change.odb; \
+	done; \
+	for kind in def v spef odb; do mv $(CHANGE_OUT)/change.$$kind $(CHANGE_OUT)/final.$$kind; done; \
+	echo "make: $(LEVEL) change wrote $(CHANGE_OUT)/final.odb, .def, .v and .spef after $$round repair rounds in $$((SECONDS - start)) s"
+$(CHANGE_OUT)/final.def $(CHANGE_OUT)/final.v $(CHANGE_OUT)/final.spef: $(CHANGE_OUT)/final.odb
+
+# GDS of the changed layout, streamed as the level's own GDS is
+$(CHANGE_OUT)/stamps/gds: $(CHANGE_OUT)/final.def FORCE
+	$(stamp)
+
+ifeq ($(LEVEL),opa_slice)
+$(CHANGE_OUT)/final.gds: $(CHANGE_OUT)/stamps/gds
+	@echo "make: opa_slice change GDS"
+	@klayout -b -r scripts/stream_gds.py -rd tech_file=$(KIT_DIR)/KLayout/asap7.lyt -rd def_file=$(CHANGE_OUT)/final.def \
+	  -rd top=opa_slice -rd lefs="$(SLICE_LEFS)" -rd gds_files="$(SLICE_CELL_GDS)" -rd allow_empty='fakeram7_.*' \
+	  -rd out=$(CHANGE_OUT)/final.new.gds 2>&1 | tee $(CHANGE_OUT)/logs/gds.log | grep "^stream: "
+	@mv $(CHANGE_OUT)/final.new.gds $@
+else
+$(CHANGE_OUT)/final.gds: $(CHANGE_OUT)/stamps/gds
+	@echo "make: $(LEVEL) change GDS"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_KIT)/KLayout/asap7.lyt \
+	  --output $(CHANGE_OUT)/klayout.lyt --lef-files $(TOP_STREAM_LEFS) --reference-dir $(CHANGE_OUT)
+	@rm -f $(CHANGE_OUT)/top_only.gds
+	@GDS_ALLOW_EMPTY='fakeram7_.*|opa_slice$$' klayout -zz -rd design_name=opa_top -rd in_def=$(CHANGE_OUT)/final.def \
+	  -rd in_files="$(filter-out $(TOP_SLICE_GDS),$(TOP_STREAM_GDS))" \
+	  -rd seal_file="" -rd out_file=$(CHANGE_OUT)/top_only.gds -rd tech_file=$(CHANGE_OUT)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(CHANGE_OUT)/logs/gds.log | grep -E '^\[(ERROR|WARNING)\]' || true
+	@if grep -q '^\[ERROR\]' $(CHANGE_OUT)/logs/gds.log; then rm -f $@ $(CHANGE_OUT)/top_only.gds; echo "make: $(LEVEL) change GDS failed"; exit 1; fi
+	@python3 scripts/merge_gds.py --top $(CHANGE_OUT)/top_only.gds --slice $(TOP_SLICE_GDS) --out $@ --allow-undefined 'fakeram7_.*' \
+	  2>&1 | tee -a $(CHANGE_OUT)/logs/gds.log || { rm -f $@ $(CHANGE_OUT)/top_only.gds; echo "make: $(LEVEL) change GDS failed"; exit 1; }
+	@rm -f $(CHANGE_OUT)/top_only.gds
+endif
+
+# Netlist of the changed RTL, for the equivalence check
+# The RTL, benches and flow scripts are copied, the change's patch (the
+# description's name with .patch) is applied to the copy, and the copy is
+# synthesized with the level's own script. Without a patch the copy is the
+# frozen RTL, and so is its netlist. The design file of the change points
+# the sign-off's RTL and bench checks at the copy.
+CHANGE_DESIGN = $(if $(filter opa_slice,$(LEVEL)),designs/opa_slice.json,design.json)
+CHANGE_SYNTH_SCRIPT = $(if $(filter opa_slice,$(LEVEL)),flow/yosys/synth.tcl,flow/top/synth.tcl)
+CHANGE_SYNTH_NETLIST = $(if $(filter opa_slice,$(LEVEL)),synth.v,1_synth.v)
+
+$(CHANGE_OUT)/stamps/synth: private STAMP_EXTRA := level $(LEVEL), patch $(wildcard $(CHANGE_PATCH))
+$(CHANGE_OUT)/stamps/synth: $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv) $(wildcard $(CHANGE_PATCH)) $(CHANGE_CONFIG) \
+  designs/opa_slice.json design.json $(CHANGE_SYNTH_SCRIPT) flow/scripts/platform.tcl FORCE | change-arguments
+	$(stamp)
+
+$(CHANGE_OUT)/synth.v: $(CHANGE_OUT)/stamps/synth
+	@mkdir -p $(CHANGE_OUT)/logs
+	@rm -rf $(CHANGE_OUT)/source $(CHANGE_OUT)/synth
+	@mkdir -p $(CHANGE_OUT)/source $(CHANGE_OUT)/synth
+	@cp -r rtl tb designs design.json flow $(CHANGE_OUT)/source/
+	@if [ -f "$(CHANGE_PATCH)" ]; then \
+	  echo "make: $(LEVEL) change applies $(CHANGE_PATCH) to the copy"; \
+	  patch -p1 --no-backup-if-mismatch -d $(CHANGE_OUT)/source < $(CHANGE_PATCH); \
+	else \
+	  echo "make: $(LEVEL) change has no patch, the copy is the frozen RTL"; \
+	fi
+	@echo "make: $(LEVEL) change synthesis"
+	@cd $(CHANGE_OUT)/source && env FLOW_CONFIG=$(CHANGE_CONFIG) FLOW_OUT=$(abspath $(CHANGE_OUT)/synth) FLOW_THREADS=$(THREADS) \
+	  OPA_REVISION=$(CHANGE_REVISION) OPA_SLICE_VIEWS=$(abspath $(OPA_SLICE_VIEWS)) \
+	  $(YOSYS) -q -l $(abspath $(CHANGE_OUT)/logs/synth.log) -c $(CHANGE_SYNTH_SCRIPT) 2>&1 | $(PROGRESS)
+	@jq --arg copy "$(CHANGE_OUT)/source/" '.files |= map($$copy + .) | .inc |= map($$copy + .) | .bench.files |= map($$copy + .) | .bench.inc |= map($$copy + .)' \
+	  $(CHANGE_OUT)/source/$(CHANGE_DESIGN) > $(CHANGE_OUT)/design.json
+	@cp $(CHANGE_OUT)/synth/$(CHANGE_SYNTH_NETLIST) $@
+
+# Sign-off of the change, with its own configuration
+CHANGE_SIGNOFF_THREADS ?= 6
+change-signoff: $(CHANGE_OUT)/final.gds $(CHANGE_OUT)/synth.v
+	signoff run signoff/$(LEVEL)_change.toml -j $(CHANGE_SIGNOFF_THREADS) --out build/signoff/$(LEVEL)_change
+
+clean-change:
+	rm -rf $(CHANGE_OUT)
