@@ -127,7 +127,10 @@ set decap(max_density) 0.5
 # Repair on the routed database (stage 5_2_eco), with extracted parasitics
 # at both corners
 set eco(hold_margin_ps) 5
-set eco(setup_margin_ps) 0
+# Setup is repaired to 20 ps, which keeps the 17.9 ps of release 1.0: with
+# the spares and decap in, the routed slice met setup with 11.9 ps to spare,
+# nothing was repaired, and sign-off read +9.8 ps at SS.
+set eco(setup_margin_ps) 20
 set eco(slew_margin_pct) 5
 
 # Final layout

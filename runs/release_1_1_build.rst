@@ -99,27 +99,27 @@ run of commit f1fa018 on the same host:
      - Second revision, 1.1 build
    * - Setup slack at SS
      - +71.2 ps
-     - BASE_SETUP
+     - +17.5 ps
      - +68.3 ps
      - +62.4 ps
    * - Hold slack at FF
      - +5.4 ps
-     - BASE_HOLD
+     - +10.0 ps
      - +12.9 ps
      - +9.6 ps
    * - Power in the workload run
      - 195.33 mW
-     - BASE_POWER
+     - 195.40 mW
      - 195.29 mW
      - 195.36 mW
    * - Cell area
-     - 1,226.6 um2 (second revision)
-     - BASE_AREA
+     - 1,231.9 um2
+     - 1,303.4 um2
      - 1,226.6 um2
      - 1,296.0 um2
    * - Verdict
      - OPEN on ir
-     - BASE_VERDICT
+     - OPEN on ir, and FAIL on ``record`` (cell area, and setup against +71.2 ps)
      - OPEN on ir
      - OPEN on ir, and FAIL on ``record`` (cell area 5.7% over the recorded figure)
 
@@ -148,13 +148,19 @@ The own checks, run by their make targets on this build:
    * - Cell count
      - 194,493 cells and 3,137 spares (1.61%), 24 SRAMs, passes
      - 194,480 cells and 3,148 spares (1.62%), passes
+   * - Flat timing, func
+     - not finished when this record was written
+     - passes: setup +19.2 ps at SS, hold +4.8 ps at FF (1.0: +22.8 and +4.6 ps)
+   * - ``make check-rev2`` and its planted faults
+     - (compares both)
+     - passes, 2 of 2 faults caught
 
 In the second revision, cluster ``spare_c11`` moves from 255.3 um to the top
 row at 253.1 um, 13 um above the leaf buffer of its sink group, whose other
 ten registers sit near 237 um. The two spare flops there see 33.4 ps of slew
 at SS. It stands in signoff/pending.
 
-The base revision's setup fell from +71.2 ps to BASE_SETUP. Its worst path
+The base revision's setup fell from +71.2 ps to +17.5 ps. Its worst path
 now runs from ``u_rx_stage_1.out_data[73]`` out through four repeaters to
 ``rx_out_data[73]``, with a 59.5 ps wire between the first two repeaters.
 Global routing read -187 ps on that stage's paths before its repair, where

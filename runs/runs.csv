@@ -48,3 +48,4 @@ opa_top_rev2,release_1_1_build,final,62.4,0.0,9.6,0,0,1296.0,7192,8f746c0,stage-
 opa_top,change_trial_fixture,change,65.2,0.0,2.9,,0,,,8f746c0,metal-only change trial on the release 1.0 top with three clusters added in filler windows; frozen base_layers passes
 opa_top,change_trial,change,13.3,0.0,10.1,,0,,,8f746c0,metal-only change trial on the release 1.1 top build (base setup 14.8 ps); frozen base_layers passes, 92 nets rerouted
 opa_slice,change_trial,change,13.7,0.0,2.8,,0,,,8f746c0,metal-only change trial on the release 1.1 slice build; frozen base_layers passes, 204 nets rerouted
+opa_top,release_1_1_build,final,17.5,0.0,10.0,0,0,1303.4,7205,8f746c0,stage-by-stage build; OPEN on ir; record fails on cell area and setup; clock check 7 of 7

@@ -91,8 +91,26 @@ doc/floorplan.rst, section Spare cells and decap, and doc/integration.rst
 tells chip integration how to find and use them.
 
 No whole `make signoff` run of a release 1.1 commit has been made yet, so
-the targets table above still quotes release 1.0. The slice of the working
-tree, built stage by stage, gave SIGNOFF PASS (runs/release_1_1_build.rst).
+the targets table above still quotes release 1.0, and Release 1.0 below
+stays the hand-off. A stage-by-stage build of both levels and both
+revisions with the spares and decap (runs/release_1_1_build.rst) gave:
+
+| Figure | Release 1.0 | Release 1.1 build |
+|---|---|---|
+| Slice | SIGNOFF PASS, setup +17.9 ps, hold +3.8 ps | SIGNOFF PASS, setup +9.8 ps, hold +4.8 ps |
+| Base top | OPEN on ir, setup +71.2 ps, hold +5.4 ps | OPEN on ir and FAIL on record (cell area, setup), setup +17.5 ps, hold +10.0 ps |
+| Second revision | OPEN on ir, setup +68.3 ps, hold +12.9 ps | OPEN on ir and FAIL on record (cell area), setup +62.4 ps, hold +9.6 ps |
+| Spares | none | 313 a slice, 633 base top, 644 second revision; 1.6% of the block's cells |
+| Decap | none | 5,667 cells a slice, 4,595 and 4,596 at the tops |
+| Clock distribution | 7 of 7 in each revision | 7 of 7 base; second revision misses slew (33.4 ps at a spare flop against 33 ps) |
+
+Setup fell at every level, hold rose at the slice and the base top and
+fell at the second revision, and the tops' power rose by 0.07 mW. The
+slice's repair stage now repairs setup to 20 ps, which that build did not
+run. The base
+top's receive leg to `rx_out_data[73]` and the second revision's spare
+flops in its top row are open, and the metal-only change stage was tried on
+both built levels (runs/change_trial.rst).
 
 ## RTL freeze
 
@@ -181,6 +199,9 @@ for it. At this commit the list holds:
   slice's 24.0 mW on one node at the slice's centre and reads 2.64% of VDD.
   `make check-ir-slices` spreads each slice's current along its M5 pins and
   reads 0.584% at each revision.
+- `clock-distribution-rev2` (own check, release 1.1 build only): the second
+  revision's spare flops in cluster `spare_c11` see 33.4 ps of clock-pin slew
+  at SS against 33 ps.
 
 Not run: a whole `make signoff` from an empty folder on commit c2946db or
 later, in which no check stops on the threshold-voltage stage's make rule.
