@@ -153,7 +153,7 @@ doc/layout_slice.png: build/opa_slice/stamps/picture
 	@echo "make: opa_slice layout picture"
 	@python3 scripts/layout_picture.py build/opa_slice/6_final.odb $@ --width 500 \
 	  --highlight "u_phase_gen.*=phase generator" --highlight "u_mac.*=multiply-accumulate" \
-	  --highlight "u_mapper.*=mapper" --highlight "u_halo.*=halo exchange"
+	  --highlight "u_mapper.*=mapper" --highlight "u_halo.*=halo exchange" --highlight "spare_*=spare cells"
 
 .PHONY: slice-synth slice-floorplan slice-global-place slice-scan slice-place slice-cts slice-route slice-eco slice-final
 .PHONY: slice-views slice-picture slice-signoff ci-slice

@@ -137,7 +137,7 @@ doc/layout_top.png: build/opa_top/stamps/picture
 	@echo "make: opa_top layout picture"
 	@$(PYTHON_EXE) scripts/layout_picture.py build/opa_top/final.odb $@ \
 	  --highlight "u_rx_stage_0.*=receive stage 0" --highlight "u_rx_stage_1.*=receive stage 1" \
-	  --highlight "clk*=" \
+	  --highlight "clk*=" --highlight "spare_*=spare cells" \
 	  --mark "$$(awk '$$1 == "second_north_edge" {print $$2}' build/opa_top/reports/floorplan.txt)=second revision north edge"
 
 # Layout picture of the routed second revision
@@ -148,7 +148,7 @@ doc/layout_top_rev2.png: build/opa_top_rev2/stamps/picture
 	@echo "make: opa_top_rev2 layout picture"
 	@$(PYTHON_EXE) scripts/layout_picture.py build/opa_top_rev2/final.odb $@ \
 	  --highlight "u_rx_stage_0.*=receive stage 0" --highlight "u_rx_stage_1.*=receive stage 1" \
-	  --highlight "clk*="
+	  --highlight "clk*=" --highlight "spare_*=spare cells"
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-vt top-final top-gds top-picture
 .PHONY: top-rev2-floorplan top-rev2-place top-rev2-final top-rev2-gds top-rev2-picture ci-top clean-top

@@ -16,6 +16,9 @@ south pins.
 |---|---|
 | ![Base revision](doc/layout_top.png) | ![Second revision](doc/layout_top_rev2.png) |
 
+The pictures are drawn from the release 1.1 build (runs/release_1_1_build.rst),
+with the spare cells in gold. doc/layout_slice.png shows the slice.
+
 The slice is signed off. The whole `make signoff` run of commit f1fa018
 (runs/make_signoff.rst), built from an empty folder, gives SIGNOFF PASS at
 `opa_slice` and SIGNOFF OPEN at both tops, `opa_top` and `opa_top_rev2`,
