@@ -3,16 +3,17 @@
 read_db $::env(FAULT_IN)
 set db [ord::get_db]
 
-# Collect the RVT and LVT cells, the dont_touch spares aside
+# Collect the RVT and LVT cells, the spares aside as the check counts them
 set candidates {}
 set cells 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE" || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+  if {[$master isBlock] || [$master getType] ne "CORE" || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]
+      || [string match spare_* [$inst getName]]} {
     continue
   }
   incr cells
-  if {![$inst isDoNotTouch] && [regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem]} {
+  if {[regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem]} {
     lappend candidates [list $inst $stem]
   }
 }
