@@ -149,8 +149,8 @@ The own checks, run by their make targets on this build:
      - 194,493 cells and 3,137 spares (1.61%), 24 SRAMs, passes
      - 194,480 cells and 3,148 spares (1.62%), passes
    * - Flat timing, func
-     - not finished when this record was written
-     - passes: setup +19.2 ps at SS, hold +4.8 ps at FF (1.0: +22.8 and +4.6 ps)
+     - passes: setup +19.2 ps at SS, hold +4.8 ps at FF (1.0: +23.1 and +4.6 ps); shift passes
+     - passes: setup +19.2 ps at SS, hold +4.8 ps at FF (1.0: +22.8 and +4.6 ps); shift passes
    * - ``make check-rev2`` and its planted faults
      - (compares both)
      - passes, 2 of 2 faults caught
