@@ -342,6 +342,27 @@ trim notes the arrival at every leaf's and tap's input before it changes
 anything, and adds the fall at the trunk net's new load back into each later
 estimate of a slice pin or a group.
 
+The trim aims the eight slice pins at a spread of 12 ps at SS, 3 ps inside
+the 15 ps target below. Where they spread further, it times each leaf as it
+is and with each buffer size ahead of it (a buffer that is already there can
+also be taken out), and changes as few leaves as bring its estimate within
+9 ps. Every trunk net whose pins change is routed afresh, and that alone moved
+a branch by up to 6 ps, so the estimate ahead of routing is not the result.
+The repair stage therefore extracts the wires of each round again, and the
+trim measures the slice pins on them before anything else. Another round
+follows while they spread over 12 ps, up to two rounds, since each round
+routes the whole top again. On routed wires the trim and the clock check
+read within 0.4 ps of each other, so the 3 ps margin covers the stages after
+the repair stage and the host-to-host differences of the check itself (on
+another host, the release 1.0 trim estimated 12.5 ps and the check read
+14.6 ps). Once the rounds are spent, or where the closest choice of a round
+leaves its estimate over the aim, the stage goes on with a warning while the
+spread stays within the 15 ps target, and stops with an error over it. Each
+round logs its measurement and its estimate (``clock_trim: round``). On the
+release 1.0 base top's routed database, the trim read 16.8 ps, took one
+round and the clock check then read 8.8 ps (a trial outside the release
+build, at 4 threads, 3,152 s for the repair stage).
+
 The distribution has the design targets below. ``make check-clock-distribution``
 measures every slice clock pin and every top register on the final database
 with its extracted parasitics, one session per corner, and fails on any miss.
@@ -452,10 +473,15 @@ flop. Each spare flop is clocked from the clock of its nearest functional
 register, ahead of any clock gate, and joins the tree as a sink, so that a
 change uses it without touching the clock, and its skew, slew and clock
 power are in every report and in the clock distribution check. At the top a
-flop goes only where a register lies within 10 um, so that it hangs on its
-group's tree beside the group's registers. A spare flop far from them
-stretched its group's tree and had 44.8 ps of clock-pin slew at the clock
-tree stage, against the 33 ps target. The D input is tied low, so no timing
+flop goes only where a register lies within 10 um, and is placed beside the
+nearest such register, whose clock it takes, so that the tree builder hangs
+it on that register's leaf. A spare flop far from the registers stretched
+its group's tree and had 44.8 ps of clock-pin slew at the clock tree stage,
+against the 33 ps target. Flops placed at their cluster's centre hung on
+leaves up to 26 um away; in the second revision of the release 1.1
+stage-by-stage build (runs/release_1_1_build.rst) two of them shared a leaf
+of 11 sinks 17.7 um away and read 33.4 ps of clock-pin slew at SS. The
+reach of a cluster is measured from the centre of its gates and tie cell. The D input is tied low, so no timing
 path starts or ends on a spare flop. The spares are inserted after scan
 stitching and stay out of the chains, because a spare that joined a chain
 would have to be restitched by the change that used it.

@@ -118,8 +118,11 @@ set place(max_slvt_share) 0.32
 # when they go in. A detour from there runs 2 x 26 um on M4 to M7, the first
 # leg driven by the original cell (taken as an x1 gate, 5.1 kohm at SS) and
 # the second by the cluster's BUFx4f, in 47 ps, the slice's budget. Flops go
-# only where a register lies within 10 um, so that a spare flop hangs on its
-# group's tree beside the group's registers.
+# only where a register lies within 10 um, and stand beside the nearest
+# register, whose clock they take: at the cluster's centre, they hung on
+# leaves up to 26 um away, and in the second revision of the release 1.1
+# stage-by-stage build two of them on one leaf of 11 sinks read 33.4 ps of
+# clock slew at SS against the 33 ps target. The gates stay at the centre.
 set spares(mix) {
   dff DFFHQNx1_ASAP7_75t_L 2
   nand2 NAND2x1_ASAP7_75t_L 1
@@ -137,6 +140,7 @@ set spares(logic_margin_um) 3
 set spares(reach_um) 26
 set spares(aim_um) 22
 set spares(flop_reach_um) 10
+set spares(flop_beside) 1
 
 # Decap, as in the slice, but no bin filled beyond 70%, so that the repair
 # after routing finds room in the strips
@@ -187,8 +191,26 @@ set trunk(max_chain) 16
 # At 16 the receive stages' gated groups stayed 5.3 ps early (base_d in
 # runs/clock_distribution.rst), out of reach of the tree stage's sizing.
 set trunk(trim_step_ps) 10
-set trunk(trim_spread_ps) 10
-set trunk(leaf_trim_buffers) {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+# The trim aims the slice pins 3 ps inside the clock check's 15 ps spread
+# target, as measured on each round's routed and extracted wires, where the
+# trim and the check have read within 0.4 ps of each other. Its estimate
+# ahead of routing read 0.7 to 2.1 ps under the check (14.6 ps on another
+# host for 12.5 ps), and 7.7 to 8.8 ps under the routed figure where a
+# buffer went ahead of every leaf, since every trunk net whose pins change
+# is routed afresh.
+set trunk(trim_aim_ps) 12
+# The clock check's target: once the rounds are spent, or where the closest
+# choice of a round stays over the aim, the stage goes on within it with a
+# warning and stops over it
+set trunk(trim_target_ps) 15
+# Each round routes the whole top again (45 to 50 minutes at 6 threads)
+set trunk(trim_rounds) 2
+# Within a round the trim changes as few leaves as bring its estimate to
+# this, the aim less the same 3 ps
+set trunk(trim_goal_ps) 9
+# Buffers put in ahead of an early slice leaf, from 13 to 26 ps at SS in
+# steps of at most 4 ps
+set trunk(leaf_trim_buffers) {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 # A tree buffer below a group root whose sinks see more slew than this on the
 # extracted wires is sized up one step, up to three times, in the repair
 # stage. The clock check's target is 33 ps at SS (doc/floorplan.rst, Clock

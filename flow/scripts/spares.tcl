@@ -205,9 +205,24 @@ proc functional_registers {} {
   return $registers
 }
 
+# Functional registers clocked straight from their tree's net, ahead of any
+# clock gate. A spare flop takes that net, so it goes beside one of these:
+# beside a gated register it would hang on a leaf of another group.
+proc ungated_registers {} {
+  set registers {}
+  foreach register [functional_registers] {
+    set inst [lindex $register 2]
+    if {[[$inst findITerm CLK] getNet] eq [register_clock_net $inst]} {
+      lappend registers $register
+    }
+  }
+  return $registers
+}
+
 # Create one cluster at a centre: a tie cell, the mix's gates with every
-# input on the tie net, and flops clocked from the given net
-proc spare_cluster {index centre mix tie_master clock_net} {
+# input on the tie net, and flops clocked from the given net. Flops go to
+# flop_site where one is given, else with the gates about the centre.
+proc spare_cluster {index centre mix tie_master clock_net {flop_site ""}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set name [format "spare_c%02d" $index]
@@ -252,9 +267,16 @@ proc spare_cluster {index centre mix tie_master clock_net} {
     lset widths [expr {$position % 3}] [expr {[lindex $widths [expr {$position % 3}]] + [[$inst getMaster] getWidth]}]
   }
   set offsets [lmap width $widths {expr {-$width / 2}}]
+  set flop_offset 0
   foreach inst $cells position [lrange [lsearch -all $cells *] 0 end] {
     set row [expr {$position % 3}]
-    $inst setLocation [expr {$x + [lindex $offsets $row]}] [expr {$y + ($row - 1) * $row_height}]
+    if {$flop_site ne "" && [string match *_dff_* [$inst getName]]} {
+      # Beside the register, one flop after the other along its row
+      $inst setLocation [expr {[lindex $flop_site 0] + $flop_offset}] [lindex $flop_site 1]
+      set flop_offset [expr {$flop_offset + [[$inst getMaster] getWidth]}]
+    } else {
+      $inst setLocation [expr {$x + [lindex $offsets $row]}] [expr {$y + ($row - 1) * $row_height}]
+    }
     $inst setPlacementStatus PLACED
     lset offsets $row [expr {[lindex $offsets $row] + [[$inst getMaster] getWidth]}]
   }
@@ -264,7 +286,10 @@ proc spare_cluster {index centre mix tie_master clock_net} {
 # Insert every cluster
 # Flops go only where a functional register lies within the flop reach of
 # the centre, and take that register's clock, since a change that needs a
-# flop lands beside registers of its own domain.
+# flop lands beside registers of its own domain. With spares(flop_beside) set
+# to 1, the flops are placed beside the nearest such register instead of at
+# the centre, so that the tree builder hangs them on that register's leaf
+# without a wire of their own.
 proc insert_spares {{centres_file ""}} {
   global spares out
   set block [ord::get_db_block]
@@ -280,7 +305,8 @@ proc insert_spares {{centres_file ""}} {
   set centres {}
   if {$centres_file ne ""} {
     set samples [row_samples 2.0 8]
-    set registers [functional_registers]
+    set beside [expr {[info exists spares(flop_beside)] && $spares(flop_beside)}]
+    set registers [expr {$beside ? [ungated_registers] : [functional_registers]}]
     set channel [open $centres_file]
     foreach line [split [string trim [read $channel]] \n] {
       lassign $line name x y clock_name
@@ -296,17 +322,20 @@ proc insert_spares {{centres_file ""}} {
         utl::error FLW 65 "clock net $clock_name of $name not found"
       }
       lassign [lindex $best 1] moved_x moved_y
-      set near 0
+      set nearest {}
       foreach register $registers {
-        if {abs([lindex $register 0] - $moved_x) + abs([lindex $register 1] - $moved_y) <= $flop_reach} {
-          set near 1
-          break
+        if {$beside && $clock_net ne "" && [[[lindex $register 2] findITerm CLK] getNet] ne $clock_net} {
+          continue
+        }
+        set distance [expr {abs([lindex $register 0] - $moved_x) + abs([lindex $register 1] - $moved_y)}]
+        if {$distance <= $flop_reach && ($nearest eq "" || $distance < [lindex $nearest 0])} {
+          set nearest [list $distance [lrange $register 0 1]]
         }
       }
-      if {!$near} {
+      if {$nearest eq ""} {
         set clock_net ""
       }
-      lappend planned [list [lindex $best 1] $clock_net]
+      lappend planned [list [lindex $best 1] $clock_net [lindex $nearest 1]]
       lappend centres [lindex $best 1]
     }
     close $channel
@@ -317,17 +346,18 @@ proc insert_spares {{centres_file ""}} {
     set centres [spare_centres $spares(aim_um)]
   }
   if {[llength $centres] > 0} {
-    set registers [functional_registers]
+    set registers [expr {[info exists spares(flop_beside)] && $spares(flop_beside) ? [ungated_registers] : [functional_registers]}]
     foreach centre $centres {
       lassign $centre x y
       set nearest {}
       foreach register $registers {
         set distance [expr {abs([lindex $register 0] - $x) + abs([lindex $register 1] - $y)}]
         if {$distance <= $flop_reach && ($nearest eq "" || $distance < [lindex $nearest 0])} {
-          set nearest [list $distance [lindex $register 2]]
+          set nearest [list $distance [lindex $register 2] [lrange $register 0 1]]
         }
       }
-      lappend planned [list $centre [expr {$nearest eq "" ? "" : [register_clock_net [lindex $nearest 1]]}]]
+      lappend planned [list $centre [expr {$nearest eq "" ? "" : [register_clock_net [lindex $nearest 1]]}] \
+        [lindex $nearest 2]]
     }
   }
 
@@ -336,10 +366,11 @@ proc insert_spares {{centres_file ""}} {
   set flops 0
   set record [open $out/reports/spare_centres.txt w]
   foreach cluster $planned {
-    lassign $cluster centre clock_net
+    lassign $cluster centre clock_net register_site
     lassign $centre x y
     puts $record [format "spare_c%02d %d %d %s" $index $x $y [expr {$clock_net eq "" ? "-" : [$clock_net getName]}]]
-    set cells [spare_cluster $index $centre $spares(mix) $spares(tie) $clock_net]
+    set flop_site [expr {[info exists spares(flop_beside)] && $spares(flop_beside) ? $register_site : ""}]
+    set cells [spare_cluster $index $centre $spares(mix) $spares(tie) $clock_net $flop_site]
     incr total [llength $cells]
     foreach inst $cells {
       if {[string match *_dff_* [$inst getName]]} {
@@ -400,7 +431,7 @@ proc placed_clusters {} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^(spare_c\d+)_} [$inst getName] -> cluster]} {
       lassign [$inst getLocation] x y
-      dict lappend clusters $cluster [list $x $y [[$inst getMaster] getName]]
+      dict lappend clusters $cluster [list $x $y [[$inst getMaster] getName] [string match *_dff_* [$inst getName]]]
     }
   }
   return $clusters
@@ -417,15 +448,22 @@ proc report_spares {stage} {
   set cells 0
   set masters [dict create]
   dict for {cluster members} $clusters {
+    # The centre is that of the gates and the tie cell, since flops may
+    # stand beside a register of their own (spares(flop_beside))
     set x 0
     set y 0
+    set gates 0
     foreach member $members {
-      set x [expr {$x + [lindex $member 0]}]
-      set y [expr {$y + [lindex $member 1]}]
       dict incr masters [lindex $member 2]
       incr cells
+      if {[lindex $member 3]} {
+        continue
+      }
+      set x [expr {$x + [lindex $member 0]}]
+      set y [expr {$y + [lindex $member 1]}]
+      incr gates
     }
-    lappend centres [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+    lappend centres [list [expr {$x / $gates}] [expr {$y / $gates}]]
   }
   if {[llength $centres] == 0} {
     utl::error FLW 61 "$stage: no spare cell found"

@@ -35,10 +35,7 @@ set db [ord::get_db]
 set scene $timing(report_corner)
 set inner [slice_insertion_ps $slice(lib,$scene)]
 
-# Delay the early slice pins toward the latest one, where they spread too far
-# A sized buffer goes in ahead of the leaf, which keeps its size, since the
-# slice's clock pin needs the largest leaf for its slew. It comes out again
-# where even the smallest delay would overshoot.
+# Find the trunk leaves on the slice pins
 set leaves {}
 foreach inst [$block getInsts] {
   if {[string match clk_trunk_leaf_* [$inst getName]] && ![string match *_trim* [$inst getName]]} {
@@ -52,6 +49,24 @@ foreach inst [$block getInsts] {
 if {[llength $leaves] != $trunk(slices)} {
   error "clock_trim: found [llength $leaves] trunk leaves on slice pins, expected $trunk(slices)"
 }
+
+# Find the buffer put in ahead of a trunk leaf, if any
+proc leaf_link {inst} {
+  global block
+  set link [$block findInst [$inst getName]_trim]
+  return [expr {$link eq "NULL" ? "" : $link}]
+}
+
+# The pin that a trunk leaf's input net drives: the leaf's own input, or
+# that of the buffer ahead of it
+proc leaf_entry {inst} {
+  set link [leaf_link $inst]
+  if {$link ne ""} {
+    return [$link getName]/A
+  }
+  return [$inst getName]/A
+}
+
 # Note the arrival at every trunk leaf's and tap's input before any change
 # The timer drops the extracted parasitics of a net whose pins change, and
 # does not get them back (probe trimprobe in runs/clock_distribution.rst):
@@ -60,10 +75,13 @@ if {[llength $leaves] != $trunk(slices)} {
 # reads 5 to 10 ps early. The trim adds that lost delay back, measured as the
 # fall of the arrival at the input that the trunk net now drives.
 set entry_before [dict create]
+foreach leaf $leaves {
+  set inst [lindex $leaf 0]
+  dict set entry_before [$inst getName] [clock_arrival_ps [leaf_entry $inst]]
+}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {([string match clk_trunk_leaf_* $name] || [string match clk_trunk_tap_* $name]) && ![string match *_trim* $name]} {
-    dict set entry_before $name [clock_arrival_ps $name/A]
+  if {[string match clk_trunk_tap_* [$inst getName]]} {
+    dict set entry_before [$inst getName] [clock_arrival_ps [$inst getName]/A]
   }
 }
 proc lost_ps {name entry_pin} {
@@ -71,64 +89,229 @@ proc lost_ps {name entry_pin} {
   return [expr {[dict get $entry_before $name] - [clock_arrival_ps $entry_pin]}]
 }
 
-# The pin that a trunk leaf's input net drives now: the leaf's own input, or
-# that of the buffer put in ahead of it
-proc leaf_entry {inst} {
-  set driver ""
-  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
+# Estimate each slice pin's arrival with the lost trunk wire delay
+proc slice_pin_estimates {} {
+  global leaves
+  set arrivals {}
+  foreach leaf $leaves {
+    lassign $leaf inst pin
+    lappend arrivals [expr {[clock_arrival_ps $pin] + [lost_ps [$inst getName] [leaf_entry $inst]]}]
   }
-  if {$driver ne "" && [$driver getName] eq "[$inst getName]_trim"} {
-    return [$driver getName]/A
-  }
-  return [$inst getName]/A
+  return $arrivals
 }
 
+# Measure the slice pins on the extracted wires of this round
+set arrivals [slice_pin_estimates]
+set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+puts [format "clock_trim: round %d, slice pins %.1f to %.1f ps at %s, %.1f ps apart against the aim of %g ps" \
+  $trim_round [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $scene $spread $trunk(trim_aim_ps)]
+
+# Stop once a routed round meets the aim
+set trim_met [expr {$trim_round > 1 && $spread <= $trunk(trim_aim_ps)}]
+if {$trim_met} {
+  puts "clock_trim: round $trim_round meets the aim on the routed wires, nothing more trimmed"
+  return
+}
+if {$trim_round > $trunk(trim_rounds)} {
+  if {$spread > $trunk(trim_target_ps)} {
+    error [format "clock_trim: the slice pins stay %.1f ps apart after %d rounds, over the target of %g ps" \
+      $spread $trunk(trim_rounds) $trunk(trim_target_ps)]
+  }
+  puts [format "clock_trim: warning: the slice pins stay %.1f ps apart after %d rounds, over the aim of %g ps and within the target of %g ps" \
+    $spread $trunk(trim_rounds) $trunk(trim_aim_ps) $trunk(trim_target_ps)]
+  set trim_met 1
+  return
+}
+
+# Put a buffer in ahead of a trunk leaf, or take it out again
+proc insert_link {inst master} {
+  global block db
+  set feed [[$inst findITerm A] getNet]
+  set link [odb::dbInst_create $block [$db findMaster $master] [$inst getName]_trim]
+  $link setLocation {*}[$inst getLocation]
+  $link setPlacementStatus PLACED
+  set link_net [odb::dbNet_create $block [$inst getName]_trim_net]
+  $link_net setSigType CLOCK
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect $link_net
+  [$link findITerm Y] connect $link_net
+  [$link findITerm A] connect $feed
+  return $link
+}
+proc remove_link {inst link} {
+  set feed [[$link findITerm A] getNet]
+  set link_net [[$link findITerm Y] getNet]
+  [$inst findITerm A] disconnect
+  odb::dbInst_destroy $link
+  odb::dbNet_destroy $link_net
+  [$inst findITerm A] connect $feed
+}
+
+# Time a leaf's slice pin as it is and with each choice ahead of it
+# A buffer that an earlier round put in is sized, and bypassed for the
+# choice of none, in place, so that its nets and their guides stay.
+proc leaf_choices {inst pin arrival} {
+  global db trunk
+  set name [$inst getName]
+  set link [leaf_link $inst]
+  if {$link eq ""} {
+    set choices [list [list none $arrival]]
+    set link [insert_link $inst [lindex $trunk(leaf_trim_buffers) 0]]
+    foreach master $trunk(leaf_trim_buffers) {
+      $link swapMaster [$db findMaster $master]
+      lappend choices [list $master [expr {[clock_arrival_ps $pin] + [lost_ps $name [$link getName]/A]}]]
+    }
+    remove_link $inst $link
+    return $choices
+  }
+
+  set current [[$link getMaster] getName]
+  set choices [list [list $current $arrival]]
+  foreach master $trunk(leaf_trim_buffers) {
+    if {$master ne $current} {
+      $link swapMaster [$db findMaster $master]
+      lappend choices [list $master [expr {[clock_arrival_ps $pin] + [lost_ps $name [$link getName]/A]}]]
+    }
+  }
+  $link swapMaster [$db findMaster $current]
+  set feed [[$link findITerm A] getNet]
+  set link_net [[$link findITerm Y] getNet]
+  [$link findITerm A] disconnect
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect $feed
+  lappend choices [list none [expr {[clock_arrival_ps $pin] + [lost_ps $name $name/A]}]]
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect $link_net
+  [$link findITerm A] connect $feed
+  return $choices
+}
+
+# Pick a choice for each leaf inside a window of arrivals
+# A leaf stays as it is where that lies inside, and otherwise takes the
+# choice nearest the window's middle. Returns the spread, the number of
+# leaves that change and the picks, or nothing where a leaf has no choice
+# inside.
+proc pick_window {choices low high} {
+  set middle [expr {($low + $high) / 2.0}]
+  set picks {}
+  set changes 0
+  foreach options $choices {
+    set pick ""
+    foreach option $options {
+      set time [lindex $option 1]
+      if {$time < $low || $time > $high} {
+        continue
+      }
+      if {$option eq [lindex $options 0]} {
+        set pick $option
+        break
+      }
+      if {$pick eq "" || abs($time - $middle) < abs([lindex $pick 1] - $middle)} {
+        set pick $option
+      }
+    }
+    if {$pick eq ""} {
+      return {}
+    }
+    if {$pick ne [lindex $options 0]} {
+      incr changes
+    }
+    lappend picks $pick
+  }
+  set times [lmap pick $picks {lindex $pick 1}]
+  return [list [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] $changes $picks]
+}
+
+# Choose the leaves' trim where the slice pins spread over the aim
+# A sized buffer goes in ahead of an early leaf, which keeps its size, since
+# the slice's clock pin needs the largest leaf for its slew. Even the fastest
+# buffer adds 12 to 15 ps at SS, so a pin less early than that stays as it
+# is, or the pins above it are delayed past it as well. Every trunk net whose
+# pins change is routed afresh, so the fewest changes that bring the estimate
+# within trunk(trim_goal_ps) win, and failing that the narrowest spread.
+# The choices are timed before global routing turns incremental, so that
+# only the nets of the chosen changes are routed again.
 set trimmed 0
-set arrivals [lmap leaf $leaves {clock_arrival_ps [lindex $leaf 1]}]
-set latest [tcl::mathfunc::max {*}$arrivals]
-if {$latest - [tcl::mathfunc::min {*}$arrivals] > $trunk(trim_spread_ps)} {
+set choices {}
+if {$spread > $trunk(trim_aim_ps)} {
   foreach leaf $leaves arrival $arrivals {
+    lappend choices [leaf_choices {*}$leaf $arrival]
+  }
+  set times [lsort -real -unique [concat {*}[lmap options $choices {lmap option $options {lindex $option 1}}]]]
+  set windows {}
+  foreach low $times {
+    foreach high $times {
+      if {$high >= $low} {
+        set window [pick_window $choices $low $high]
+        if {$window ne ""} {
+          lappend windows $window
+        }
+      }
+    }
+  }
+  set meeting {}
+  foreach window $windows {
+    if {[lindex $window 0] <= $trunk(trim_goal_ps)} {
+      lappend meeting $window
+    }
+  }
+  if {[llength $meeting] > 0} {
+    set best [lindex [lsort -integer -index 1 [lsort -real -index 0 $meeting]] 0]
+  } else {
+    set best [lindex [lsort -real -index 0 [lsort -integer -index 1 $windows]] 0]
+  }
+  puts [format "clock_trim: round %d, %d of %d leaves to change for an estimated spread of %.1f ps (goal %g ps)" \
+    $trim_round [lindex $best 1] [llength $leaves] [lindex $best 0] $trunk(trim_goal_ps)]
+}
+
+# Take the fill out and turn global routing incremental
+# The few short nets that the trim adds have no parasitics until the
+# extraction after routing, and get guides this way.
+remove_filler_cells
+global_route -start_incremental
+
+# Put in, size or take out the buffers ahead of the leaves
+if {[llength $choices] > 0} {
+  foreach leaf $leaves pick [lindex $best 2] options $choices {
     lassign $leaf inst pin
-    if {$latest - $arrival <= $trunk(trim_spread_ps) / 2.0} {
+    set name [$inst getName]
+    set current [lindex $options 0 0]
+    set master [lindex $pick 0]
+    if {$master eq $current} {
       continue
     }
-    set feed [[$inst findITerm A] getNet]
-    set link [odb::dbInst_create $block [$db findMaster [lindex $trunk(trim_buffers) end]] [$inst getName]_trim]
-    $link setLocation {*}[$inst getLocation]
-    $link setPlacementStatus PLACED
-    set link_net [odb::dbNet_create $block [$inst getName]_trim_net]
-    $link_net setSigType CLOCK
-    [$inst findITerm A] disconnect
-    [$inst findITerm A] connect $link_net
-    [$link findITerm Y] connect $link_net
-    [$link findITerm A] connect $feed
-    set loss [lost_ps [$inst getName] [$link getName]/A]
-    trim_instance $link $trunk(trim_buffers) $pin [expr {$latest - $loss}]
-    set loss [lost_ps [$inst getName] [$link getName]/A]
-    puts [format "clock_trim: %s, %.1f ps of trunk wire delay lost to the timer and added back" [$inst getName] $loss]
-    if {abs([clock_arrival_ps $pin] + $loss - $latest) < $latest - $arrival} {
-      incr trimmed
-      continue
+    if {$current eq "none"} {
+      set link [insert_link $inst $master]
+      set change "$master put in ahead of it"
+      set entry [$link getName]/A
+    } elseif {$master eq "none"} {
+      remove_link $inst [leaf_link $inst]
+      set change "$current taken out ahead of it"
+      set entry $name/A
+    } else {
+      [leaf_link $inst] swapMaster [$db findMaster $master]
+      set change "$current ahead of it sized to $master"
+      set entry [leaf_entry $inst]
     }
-    [$inst findITerm A] disconnect
-    [$inst findITerm A] connect $feed
-    odb::dbInst_destroy $link
-    odb::dbNet_destroy $link_net
+    incr trimmed
+    puts [format "clock_trim: %s, %s, %.1f ps of trunk wire delay lost to the timer and added back" \
+      $name $change [lost_ps $name $entry]]
+  }
+  set timed [lmap leaf $leaves {clock_arrival_ps [lindex $leaf 1]}]
+  set arrivals [slice_pin_estimates]
+  set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+  puts [format "clock_trim: round %d, slice pins %.1f to %.1f ps at %s with the lost trunk wire delay, %.1f ps apart (%.1f to %.1f ps as timed)" \
+    $trim_round [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $scene $spread \
+    [tcl::mathfunc::min {*}$timed] [tcl::mathfunc::max {*}$timed]]
+  if {$spread > $trunk(trim_target_ps)} {
+    error [format "clock_trim: the closest trim leaves the slice pins %.1f ps apart, over the target of %g ps" \
+      $spread $trunk(trim_target_ps)]
+  } elseif {$spread > $trunk(trim_aim_ps)} {
+    puts [format "clock_trim: warning: the closest trim leaves the slice pins %.1f ps apart, over the aim of %g ps" \
+      $spread $trunk(trim_aim_ps)]
   }
 }
-set timed [lmap leaf $leaves {clock_arrival_ps [lindex $leaf 1]}]
-set arrivals {}
-foreach leaf $leaves arrival $timed {
-  set inst [lindex $leaf 0]
-  lappend arrivals [expr {$arrival + [lost_ps [$inst getName] [leaf_entry $inst]]}]
-}
 set pin_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-puts [format "clock_trim: slice pins %.1f to %.1f ps at %s with the lost trunk wire delay (%.1f to %.1f ps as timed)" \
-  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $scene \
-  [tcl::mathfunc::min {*}$timed] [tcl::mathfunc::max {*}$timed]]
 
 # Size up each tree buffer below a group root whose registers see too much
 # slew on the extracted wires. Its group's chain is sized afterwards, so the
@@ -260,10 +443,10 @@ foreach inst [$block getInsts] {
     # to the group's as well.
     set root_before [clock_arrival_ps $root_pin]
     set feed [[$inst findITerm A] getNet]
-    set link [odb::dbInst_create $block [$db findMaster [lindex $trunk(trim_buffers) 0]] ${name}_trim_$attempt]
+    set link [odb::dbInst_create $block [$db findMaster [lindex $trunk(trim_buffers) 0]] ${name}_trim_${trim_round}_$attempt]
     $link setLocation {*}[$inst getLocation]
     $link setPlacementStatus PLACED
-    set link_net [odb::dbNet_create $block ${name}_trim_${attempt}_net]
+    set link_net [odb::dbNet_create $block ${name}_trim_${trim_round}_${attempt}_net]
     $link_net setSigType CLOCK
     [$inst findITerm A] disconnect
     [$inst findITerm A] connect $link_net

@@ -30,90 +30,102 @@ foreach scene $timing(corners) {
 lassign [report_eco "routed"] setup hold slow_hold
 report_checks -path_delay min -corner $timing(hold_corner) -group_path_count 5 -digits 1 > $out/reports/6_eco_before_hold.txt
 
-# Note each cell's master and place
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-# Trim the slice leaves and the group chains on the extracted wires
-# The few short nets that the trim adds have no parasitics until the
-# extraction after routing. Global routing turns incremental first, so that
-# they get guides.
-remove_filler_cells
-global_route -start_incremental
-source flow/top/clock_trim.tcl
-if {$trimmed > 0} {
-  lassign [report_eco "trimmed"] setup hold slow_hold
-}
-
-# Pass the routed database on when nothing fails and no clock buffer changed
-# A repair keeps margins that cover the few ps that flat timing reads worse
-# than the top's own view of the slices.
-set eco(hold_margin_ps) 8
-set eco(setup_margin_ps) 10
-if {$setup >= 0 && $hold >= 0 && $slow_hold >= 0 && $trimmed == 0} {
-  file copy -force $out/6_route.odb $out/6_eco.odb
-  file mtime $out/6_eco.odb [clock seconds]
-  puts "eco: nothing to repair, $out/6_route.odb passed on"
-  exit 0
-}
-
-# Repair hold, then setup, with the fill taken out
-repair_timing -hold -hold_margin $eco(hold_margin_ps) -setup_margin $eco(setup_margin_ps)
-repair_timing -setup -setup_margin $eco(setup_margin_ps) -skip_buffer_removal
-
-# Legalize only the new and resized cells
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Trim, repair and route again until the slice pins meet the trim's aim
+# Each round's routed wires are extracted and measured again by the trim,
+# which stops the stage once the rounds in trunk(trim_rounds) are spent.
+for {set trim_round 1} {1} {incr trim_round} {
+  # Note each cell's master and place
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    incr changed
+
+  # Trim the slice leaves and the group chains on the extracted wires
+  # The trim takes the fill out and turns global routing incremental once it
+  # has timed its choices.
+  source flow/top/clock_trim.tcl
+  if {$trim_met} {
+    break
   }
-}
-fill_rows $final(fill_cells)
-global_connect
-check_placement -verbose
-report_spares 6_eco
-
-# Route every signal and clock net again along the updated guides
-# A route over the kept wires of the other nets does not converge in
-# OpenROAD's router (see the slice's repair stage), so every wire goes.
-set rewired 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rewired
+  if {$trimmed > 0} {
+    lassign [report_eco "trimmed"] setup hold slow_hold
   }
-}
-puts "eco: $changed new, resized or moved cells, $rewired nets to route again"
-global_route -end_incremental -congestion_report_file $out/reports/6_eco_congestion.rpt
 
-set route_threads [expr {[info exists ::env(FLOW_ROUTE_THREADS)] ? $::env(FLOW_ROUTE_THREADS) : $design(threads)}]
-set_thread_count $route_threads
-detailed_route -output_drc $out/reports/6_eco_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
-set_thread_count $design(threads)
-set violations [detailed_route_num_drvs]
-puts "eco: $violations violations after detailed routing"
-if {$violations > 0 || ![design_is_routed -verbose]} {
-  error "eco: $violations router violations or unrouted nets after the repair"
-}
+  # Pass the routed database on when nothing fails and no clock buffer changed
+  # A repair keeps margins that cover the few ps that flat timing reads worse
+  # than the top's own view of the slices.
+  set eco(hold_margin_ps) 8
+  set eco(setup_margin_ps) 10
+  if {$trim_round == 1 && $setup >= 0 && $hold >= 0 && $slow_hold >= 0 && $trimmed == 0} {
+    file copy -force $out/6_route.odb $out/6_eco.odb
+    file mtime $out/6_eco.odb [clock seconds]
+    puts "eco: nothing to repair, $out/6_route.odb passed on"
+    exit 0
+  }
 
-# Save before extraction, which drops the router's patches
-write_db $out/6_eco.odb
-puts "eco: wrote $out/6_eco.odb"
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-report_eco "repaired"
+  # Repair hold, then setup, with the fill taken out
+  repair_timing -hold -hold_margin $eco(hold_margin_ps) -setup_margin $eco(setup_margin_ps)
+  repair_timing -setup -setup_margin $eco(setup_margin_ps) -skip_buffer_removal
+
+  # Legalize only the new and resized cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      incr changed
+    }
+  }
+  fill_rows $final(fill_cells)
+  global_connect
+  check_placement -verbose
+  report_spares 6_eco
+
+  # Route every signal and clock net again along the updated guides
+  # A route over the kept wires of the other nets does not converge in
+  # OpenROAD's router (see the slice's repair stage), so every wire goes.
+  set rewired 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rewired
+    }
+  }
+  puts "eco: round $trim_round, $changed new, resized or moved cells, $rewired nets to route again"
+  global_route -end_incremental -congestion_report_file $out/reports/6_eco_congestion.rpt
+
+  set route_threads [expr {[info exists ::env(FLOW_ROUTE_THREADS)] ? $::env(FLOW_ROUTE_THREADS) : $design(threads)}]
+  set_thread_count $route_threads
+  detailed_route -output_drc $out/reports/6_eco_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
+  set_thread_count $design(threads)
+  set violations [detailed_route_num_drvs]
+  puts "eco: round $trim_round, $violations violations after detailed routing"
+  if {$violations > 0 || ![design_is_routed -verbose]} {
+    error "eco: $violations router violations or unrouted nets after the repair"
+  }
+
+  # Save before extraction, which drops the router's patches
+  write_db $out/6_eco_round.odb
+
+  # Read the new wires for the next round's measurement
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $out/6_eco_round.spef
+  foreach scene $timing(corners) {
+    read_spef -corner $scene $out/6_eco_round.spef
+  }
+  report_eco "round $trim_round, routed"
+}
+file rename -force $out/6_eco_round.odb $out/6_eco.odb
+puts "eco: wrote $out/6_eco.odb as routed in round [expr {$trim_round - 1}]"
