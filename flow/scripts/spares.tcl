@@ -300,7 +300,8 @@ proc insert_spares {{centres_file ""}} {
   # Take the centres and clocks of another layout's clusters, each moved to
   # the nearest row here, and add clusters where its logic lies beyond their
   # reach, or choose every centre afresh. A moved cluster keeps its flops
-  # only if a register still lies within the flop reach.
+  # only if a register still lies within the flop reach, or, with flops
+  # placed beside a register, if any register of their net is left.
   set planned {}
   set centres {}
   if {$centres_file ne ""} {
@@ -330,6 +331,20 @@ proc insert_spares {{centres_file ""}} {
         set distance [expr {abs([lindex $register 0] - $moved_x) + abs([lindex $register 1] - $moved_y)}]
         if {$distance <= $flop_reach && ($nearest eq "" || $distance < [lindex $nearest 0])} {
           set nearest [list $distance [lrange $register 0 1]]
+        }
+      }
+      # Flops placed beside a register keep their clock and go beside the
+      # nearest register of that net even beyond the flop reach, so that
+      # the revision carries the same spares
+      if {$nearest eq "" && $beside && $clock_net ne ""} {
+        foreach register $registers {
+          if {[[[lindex $register 2] findITerm CLK] getNet] ne $clock_net} {
+            continue
+          }
+          set distance [expr {abs([lindex $register 0] - $moved_x) + abs([lindex $register 1] - $moved_y)}]
+          if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance [lrange $register 0 1]]
+          }
         }
       }
       if {$nearest eq ""} {
