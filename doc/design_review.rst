@@ -151,4 +151,9 @@ routed with them.
      - low
      - The change configurations keep ``ports``, ``pins``, ``pin_order`` and ``outline`` as well. The scan check of a changed layout is left to the change's own sign-off.
      - ``signoff validate`` on the three change configurations
+   * - S11
+     - A top spare flop took the clock of its nearest register ahead of any clock gate, but the nearest register could sit behind a gate, as the receive stages' registers do. The flop then hung on a leaf of a column group 17 to 34 um away: in the second revision of the stage-by-stage build two flops of ``spare_c11`` shared a leaf of 11 sinks 17.7 um away and read 33.4 ps of clock-pin slew at SS against 33 ps.
+     - medium
+     - At the top a spare flop is placed beside the nearest register clocked straight from the flop's own net, within 10 um of its cluster, and the second revision keeps each moved cluster's flops beside the nearest register of their net. The cluster's reach is measured from its gates and tie cell.
+     - trial of the top's placement and clock tree stages on the stage-by-stage build's floorplans (runs/release_1_1_build.rst, Spare flops beside registers); ``make check-clock-distribution-rev2`` in the whole run
 

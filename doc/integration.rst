@@ -371,7 +371,9 @@ doc/metal_only_changes.rst tells how to describe a change on these spares
 and make it with ``make change``.
 
 The spare flops are clocked and sit on the clock tree, so they are part of
-the block's clock figures and clock power. Their D inputs are tied low and
+the block's clock figures and clock power. At the top each spare flop stands
+beside a functional register clocked from the same net, ahead of any clock
+gate, and hangs on that register's leaf of the tree. Their D inputs are tied low and
 their outputs are open, so no timing path starts or ends on them. They are
 not on the scan chains.
 
@@ -382,6 +384,24 @@ their leakage. Its own figure, from the kit's transistor models, is about
 drop analysis is available here, so the benefit of the decap was not
 measured. If you run one, the decap cells are in the netlists and the DEF,
 and their capacitance, about 4.65 fF for each ``DECAPx10``, is an estimate.
+
+Builds on another host
+----------------------
+
+A whole ``make signoff`` of commit 6fa4d59 on another host gave the same
+verdicts and passed every own check, but its slice was another layout and
+its figures were not those of the run of commit f1fa018 on this host: slice
+setup +15.9 ps against +17.9 ps, base top setup +66.7 ps against +71.2 ps,
+for example. The first stage that differed is the slice's placement, where
+``optimize_mirroring`` flips cells in an order that its OpenMP threads
+decide. The stages that mirror cells now run on one OpenMP thread, and with
+that the slice's placement, clock tree, its repair and global routing gave
+the other host's bytes (runs/determinism.rst). Detailed routing and the
+stages after it were not compared across hosts, and one rebuild on this host
+placed two more decap cells than the first build did, from a stage that was
+not found. Expect a build on another host to give the verdicts and pass the
+own checks; its bytes and exact figures past global routing are not shown
+to match.
 
 Estimates
 ---------

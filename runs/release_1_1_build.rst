@@ -158,15 +158,102 @@ The own checks, run by their make targets on this build:
 In the second revision, cluster ``spare_c11`` moves from 255.3 um to the top
 row at 253.1 um, 13 um above the leaf buffer of its sink group, whose other
 ten registers sit near 237 um. The two spare flops there see 33.4 ps of slew
-at SS. It stands in signoff/pending.
+at SS. The cause and the mended rule are in Spare flops beside registers
+below.
 
 The base revision's setup fell from +71.2 ps to +17.5 ps. Its worst path
 now runs from ``u_rx_stage_1.out_data[73]`` out through four repeaters to
 ``rx_out_data[73]``, with a 59.5 ps wire between the first two repeaters.
 Global routing read -187 ps on that stage's paths before its repair, where
 release 1.0 read -33.6 ps, and the repair stage on the routed database
-stopped at its 10 ps margin. The cause of the longer receive leg was not
-looked into.
+stopped at its 10 ps margin. Receive leg to the east ports below gives what
+was found.
+
+Spare flops beside registers
+----------------------------
+
+The top's placement and clock tree stages (``flow/top/place.tcl`` and
+``flow/top/cts.tcl``) of commit 18d65ce were run once more on the
+``2_floorplan.odb`` of each revision of this build, in a scratch folder, at
+4 threads with OpenMP on one thread; the second revision took the trial
+base's spare centres and scan order. A probe read, on each ``4_cts.odb``,
+every spare flop's leaf net, the distance to its driver and the nearest
+functional register.
+
+In this build's second revision, the flops of ``spare_c11``, ``spare_c20``
+and ``spare_c47`` stood beside registers of the receive stages, which are
+clocked behind a clock gate, but took ``core_clk`` ahead of the gate. The
+tree builder then hung them on leaves of a column group 17 to 34 um away;
+the two of ``spare_c11`` shared a leaf of 11 sinks 17.7 um away, which read
+33.4 ps on the routed wires.
+
+With flops placed beside the nearest register clocked straight from their
+net (within 10 um of the cluster), those three clusters have no flop, and
+each flop hangs on its neighbour register's leaf:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, at the clock tree stage
+     - Base, this build
+     - Base, trial
+     - Second revision, this build
+     - Second revision, trial
+   * - Spare clusters / cells / flops
+     - 55 / 633 / 28
+     - 55 / 629 / 24
+     - 56 / 644 / 28
+     - 56 / 640 / 24
+   * - Farthest spare flop from its leaf buffer
+     - 26.1 um
+     - 22.5 um (as far as its neighbour register)
+     - 24.4 um
+     - 22.6 um (as far as its neighbour register)
+   * - Worst clock-pin slew (placement estimate)
+     - 30.8 ps at ``u_slice_5/core_clk``
+     - 30.8 ps at ``u_slice_5/core_clk``
+     - 30.8 ps at ``u_slice_5/core_clk``
+     - 30.8 ps at ``u_slice_5/core_clk``
+   * - Setup WNS after the stage's repair, SS
+     - +16.3 ps
+     - +36.1 ps
+     - +38.2 ps
+     - +37.2 ps
+   * - Spare reach
+     - 24.0 um
+     - 24.0 um
+     - 24.8 um
+     - 24.8 um
+
+A first version of the rule dropped the flops of a moved cluster whose new
+place had no such register within 10 um, and the second revision then had
+22 flops against the base's 24. The second revision now keeps such flops
+beside the nearest register of their net, and carries the same 24 flops.
+The routed figures come from the whole run.
+
+Receive leg to the east ports
+-----------------------------
+
+The base revision's worst path runs from ``u_rx_stage_1.out_data[73]``
+(340.7, 251.9) um through repeaters at (390.9, 239.5) and (445.4, 225.2) um
+to the output buffer at the east edge (507.8, 209.3) um. Its global route
+ran south around the vertical congestion that the global router reported
+at x = 444.6 to 445.7 um, y = 234.8 to 238.3 um (three edges, one track over
+each), where the third leg's repeaters of all 257 bits stand in a column:
+the net after the second repeater carried 55.5 fF and took 240 ps, and the
+repair put a BUFx16f at (445.2, 113.9) um on the detour.
+
+To see whether the spares cause it, the base revision's placement, clock
+tree and global-routing stages were run in a scratch folder on this build's
+``2_floorplan.odb`` with the spare insertion and the spare reports taken
+out, at 4 threads. Before its repair, global routing read -112.7 ps at
+``rx_out_data[99]`` (-187 ps with the spares in this build, -33.6 ps in
+release 1.0), one congested edge against three, and +0.5 ps after the
+repair. The detour of the third leg is there without spares, and how far
+it costs varies from build to build. The spares add to the congestion at
+that column, where clusters ``spare_c26`` (441.4, 221.0) um and
+``spare_c53`` (443.0, 242.3) um stand, but do not make it. The leg is not
+mended in release 1.1.
 
 Stages built again
 ------------------
