@@ -139,8 +139,8 @@ routed with them.
    * - S6
      - A change in the slice could not reach the block: the top's change configuration and GDS take ``build/opa_slice/final.gds`` and ``build/opa_slice/views``, and nothing writes views of a changed slice.
      - medium
-     - Open. ``make change`` reads the slice through ``OPA_SLICE_VIEWS`` and ``OPA_SLICE_GDS``, so a top change can take a changed slice's files, but the step that writes the changed slice's timing views is not written yet.
-     - none yet
+     - ``make change-views LEVEL=opa_slice`` writes the changed slice's views at SS, TT and FF, one corner a session, from the change's routed database and parasitics (``flow/change/views.tcl``), and a top change reads them through ``OPA_SLICE_VIEWS`` and ``OPA_SLICE_GDS``.
+     - the script run on the changed layout of the slice trial (runs/change_trial.rst): abstract byte-identical to the release build's, FF clock-to-output 216.2 ps against 364.1 ps at SS; no top change was run on those views
    * - S7
      - The first trial description named ``spare_c01_dff_0`` and other spares that the release 1.1 top does not have, and nets that synthesis names anew.
      - medium

@@ -211,6 +211,21 @@ revision carries the base's clusters under the same names, but a
 description names its level, so you write one for each revision and run the
 stage once for each.
 
+A change of the slice reaches the block through the slice's views and
+layout. ``make change-views LEVEL=opa_slice CHANGE=eco/NAME.json`` writes the
+changed slice's timing views at SS, TT and FF and its abstract into
+``build/opa_slice_change/views/``, from the change's ``final.odb`` and
+``final.spef``, one corner a session and without any driving cell, as the
+slice's own view stage writes them (``flow/change/views.tcl``). A top change
+that takes the changed slice reads them by
+``OPA_SLICE_VIEWS=build/opa_slice_change/views`` and
+``OPA_SLICE_GDS=build/opa_slice_change/final.gds`` on the make command line,
+and the slice's layout stays one for all eight instances. The target stops
+for any level but ``opa_slice``. It was run on the changed layout of the
+slice trial (runs/change_trial.rst): the abstract came out byte-identical
+to the release build's, and the FF view's clock-to-output (216.2 ps at the
+first arc) stayed apart from the SS view's (364.1 ps).
+
 RTL changes and the eco folder
 ------------------------------
 

@@ -93,6 +93,34 @@ $(CHANGE_OUT)/final.gds: $(CHANGE_OUT)/stamps/gds
 	@rm -f $(CHANGE_OUT)/top_only.gds
 endif
 
+# Views of a changed slice, one corner a session
+# A top that takes the changed slice reads them with
+# OPA_SLICE_VIEWS=$(CHANGE_OUT)/views and OPA_SLICE_GDS=$(CHANGE_OUT)/final.gds.
+CHANGE_VIEW_CORNERS := slow typical fast
+.PHONY: change-views
+ifeq ($(LEVEL),opa_slice)
+change-views: $(foreach corner,$(CHANGE_VIEW_CORNERS),$(CHANGE_OUT)/views/opa_slice_$(corner).lib)
+else
+change-views:
+	@echo "change-views: only a changed slice has views of its own (LEVEL=opa_slice)"; exit 1
+endif
+
+define change_view_rule
+$(CHANGE_OUT)/stamps/view_$(1): private STAMP_EXTRA := level $(LEVEL), corner $(1)
+$(CHANGE_OUT)/stamps/view_$(1): $(CHANGE_OUT)/final.odb $(CHANGE_OUT)/final.spef $(CHANGE_CONFIG) flow/change/views.tcl \
+  flow/scripts/load.tcl flow/scripts/platform.tcl FORCE | change-arguments
+	$$(stamp)
+
+$(CHANGE_OUT)/views/opa_slice_$(1).lib: $(CHANGE_OUT)/stamps/view_$(1)
+	@mkdir -p $(CHANGE_OUT)/logs
+	@echo "make: opa_slice change $(1) view"
+	@env $(CHANGE_ENV) FLOW_CORNER=$(1) $(OPENROAD) flow/change/views.tcl 2>&1 | tee $(CHANGE_OUT)/logs/view_$(1).log | $(PROGRESS)
+	@test -s $$@ || { echo "make: opa_slice change $(1) view not written"; exit 1; }
+endef
+$(foreach corner,$(CHANGE_VIEW_CORNERS),$(eval $(call change_view_rule,$(corner))))
+$(CHANGE_OUT)/views/opa_slice.lef: $(CHANGE_OUT)/views/opa_slice_slow.lib
+	@test -f $@
+
 # Netlist of the changed RTL, for the equivalence check
 # The RTL, benches and flow scripts are copied, the change's patch (the
 # description's name with .patch) is applied to the copy, and the copy is

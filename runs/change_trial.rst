@@ -300,6 +300,20 @@ repair, and without it the stage stopped:
 The first session of the next round, in a scratch copy without detailed
 routing, took ``repair_1.json`` and wired the buffer in.
 
+Views of the changed slice
+--------------------------
+
+``flow/change/views.tcl`` (the session behind ``make change-views``) was run
+on a copy of the slice trial's ``final.odb`` and ``final.spef``, once for
+each of SS, TT and FF, each in a session of its own, at 4 threads, with the
+environment that ``make change-views LEVEL=opa_slice`` gives it. Each session
+ended without error and wrote its view; the SS session wrote the abstract.
+The abstract is byte-identical to that of the release 1.1 build's slice,
+which the change keeps in its base layers. The first clock-to-output arc of
+the FF view reads 216.2 to 321.4 ps over its slew index, and that of the SS
+view 364.1 to 595.8 ps, so the fast view does not carry slow delays. No top
+was built or timed on these views.
+
 Not checked
 -----------
 
