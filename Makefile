@@ -36,15 +36,19 @@ endef
 
 # Threads of a stage: four, or eight for detailed routing
 ROUTE_STAGES := 5_route 5_2_eco
-stage_threads = $(if $(filter $(ROUTE_STAGES),$(1)),8,$(THREADS))
+stage_threads = $(if $(filter $(ROUTE_STAGES),$(1)),8,$(call serial_threads,$(1)))
 
-# Stages that mirror cells run OpenMP on one thread. optimize_mirroring
-# takes its OpenMP threads from the start of the process, not from
-# set_thread_count, and with four of them it flipped 7,042 to 7,044 cells of
-# the same placed slice from run to run and from host to host, so that
-# every later stage differed (runs/determinism.rst).
+# Stages that mirror cells run on one thread, OpenMP included.
+# optimize_mirroring takes its OpenMP threads from the start of the process,
+# not from set_thread_count, and with four of them it flipped 7,042 to 7,044
+# cells of the same placed slice from run to run and from host to host, so
+# that every later stage differed. With OpenMP on one thread and the stage
+# on four, it still flipped 7,128 to 7,131 cells of the release 1.1 slice
+# from run to run; with the stage on one thread it flipped the same cells
+# in every run (runs/determinism.rst).
 SERIAL_STAGES := 3_place 4_cts
 stage_env = $(if $(filter $(SERIAL_STAGES),$(1)),OMP_NUM_THREADS=1)
+serial_threads = $(if $(filter $(SERIAL_STAGES),$(1)),1,$(THREADS))
 
 # Stages that insert, keep or report the spare cells and decap
 SPARE_STAGES := 3_place 4_1_cts 4_cts 5_1_global_route 5_route 5_2_eco 6_final
@@ -52,7 +56,7 @@ SPARE_STAGES := 3_place 4_1_cts 4_cts 5_1_global_route 5_route 5_2_eco 6_final
 # One OpenROAD stage: $(call openroad_stage,RUN,STAGE,SCRIPT,INPUTS)
 define openroad_stage
 $(if $(filter $(ROUTE_STAGES),$(2)),$$($(1)_OUT)/stamps/$(2): private STAMP_EXTRA += threads $$(call stage_threads,$(2)))
-$(if $(filter $(SERIAL_STAGES),$(2)),$$($(1)_OUT)/stamps/$(2): private STAMP_EXTRA += OpenMP on one thread)
+$(if $(filter $(SERIAL_STAGES),$(2)),$$($(1)_OUT)/stamps/$(2): private STAMP_EXTRA += one thread and OpenMP on one thread)
 $$($(1)_OUT)/stamps/$(2): $(3) $(4) $$($(1)_COMMON) $(if $(filter $(SPARE_STAGES),$(2)),flow/scripts/spares.tcl) FORCE
 	$$(stamp)
 

@@ -52,7 +52,7 @@ $(2)/stamps/3_place: $(2)/2_floorplan.odb $(TOP_COMMON) $(4) $(5) \
   flow/top/place.tcl flow/top/rx_stages.tcl flow/top/rx_report.tcl flow/top/scan_stitch.tcl flow/top/north_copies.tcl FORCE
 	$$(stamp)
 
-$(2)/stamps/3_place $(2)/stamps/4_cts: private STAMP_EXTRA += , OpenMP on one thread
+$(2)/stamps/3_place $(2)/stamps/4_cts: private STAMP_EXTRA += , one thread and OpenMP on one thread
 
 $(2)/stamps/4_cts: $(2)/3_place.odb $(TOP_COMMON) flow/top/cts.tcl flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/top/slice_clock.tcl flow/top/clock_report.tcl FORCE
 	$$(stamp)
@@ -88,7 +88,8 @@ $(2)/2_floorplan.odb $(2)/3_place.odb $(2)/4_cts.odb $(2)/5_grt.odb $(2)/6_route
 	@mkdir -p $(2)/logs
 	@echo "make: $(1) $$*"
 	@start=$$$$SECONDS; \
-	env $$($(1)_ENV) $$(call stage_env,$$*) FLOW_ROUTE_THREADS=$(TOP_ROUTE_THREADS) $$(OPENROAD) flow/top/$$(word 2,$$(subst _, ,$$*)).tcl 2>&1 \
+	env $$($(1)_ENV) $$(call stage_env,$$*) FLOW_THREADS=$$(call serial_threads,$$*) FLOW_ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
+	  openroad -no_init -no_splash -threads $$(call serial_threads,$$*) -exit flow/top/$$(word 2,$$(subst _, ,$$*)).tcl 2>&1 \
 	  | tee $(2)/logs/$$*.log | $$(PROGRESS); \
 	echo "make: $(1) $$* took $$$$((SECONDS - start)) s" | tee -a $(2)/logs/$$*.log
 

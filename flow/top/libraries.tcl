@@ -4,7 +4,8 @@ source flow/scripts/platform.tcl
 source flow/scripts/spares.tcl
 source $::env(FLOW_CONFIG)
 set out $::env(FLOW_OUT)
-set_thread_count $design(threads)
+# A stage may run on fewer threads than the level's own (FLOW_THREADS)
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : $design(threads)}]
 
 # Read the layouts
 foreach path [kit_lef_files $design(vt) {}] {
