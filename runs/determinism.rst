@@ -137,3 +137,64 @@ placed 5,669 decap cells where the first build had placed 5,667
 cells from the same database, so an earlier stage of that rebuild differed.
 Which one was not found, and runs that repeat exactly are therefore not
 claimed for the build as a whole.
+
+Mirroring on four threads
+-------------------------
+
+The whole ``make signoff`` of commit 18d65ce, started on this host and
+stopped during the slice's detailed routing for a later commit, built the
+slice's stages up to ``3_2_scan.odb`` with the same bytes as the
+stage-by-stage build of runs/release_1_1_build.rst, and its ``3_place.odb``
+(e67183b2117967ec, 7,129 cells mirrored) differed from that build's
+(a766efff254c8bd0, 7,128). The stage was run again from that run's own
+``3_2_scan.odb`` with the stage script of 18d65ce, in scratch folders, up to
+five at a time beside the stopped run's routing and a CI run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - OpenROAD threads
+     - Other settings
+     - Mirrored
+     - ``3_place.odb``
+   * - 17
+     - 4
+     - ``OMP_NUM_THREADS=1``, with and without ``env -i``, ``setarch -R`` or
+       a locale
+     - 7,128
+     - a766efff254c8bd0
+   * - 1
+     - 4
+     - ``OMP_NUM_THREADS=1``, ``setarch -R``
+     - 7,129
+     - e67183b2117967ec
+   * - 2
+     - 4
+     - ``OMP_NUM_THREADS=1``, ``env -i``
+     - 7,130 and 7,131
+     - two others
+   * - 6
+     - 4
+     - ``OMP_NUM_THREADS=1``, ``set_thread_count 1`` around
+       ``optimize_mirroring`` only
+     - 7,130 or 7,131
+     - not written (the script copy stopped after the command)
+   * - 4
+     - 1
+     - ``OMP_NUM_THREADS=1``, ``FLOW_THREADS=1``
+     - 7,129
+     - e67183b2117967ec
+
+The logs of the differing runs differ only in the mirrored count and the
+wire length after it. With OpenMP on one thread, the stage on four threads
+still gives one of several databases, the most frequent in 17 of 24 runs;
+``set_thread_count 1`` around the command does not help, so the state that
+decides it is built earlier in the stage. With the whole stage on one thread
+all four runs gave the same database. The stages that mirror cells
+(``SERIAL_STAGES``: the slice's and the tops' ``3_place`` and ``4_cts``) now
+run on one thread (commit 404a51e). On one thread the slice's ``4_cts``
+took 75 s against 47 s in the stopped run, and the base top's ``3_place``
+took 78 s, from the stage-by-stage build's floorplan. Whether a host of
+another kind gives the same database on one thread was not tried.
+
