@@ -158,7 +158,7 @@ five at a time beside the stopped run's routing and a CI run:
      - Other settings
      - Mirrored
      - ``3_place.odb``
-   * - 17
+   * - 18
      - 4
      - ``OMP_NUM_THREADS=1``, with and without ``env -i``, ``setarch -R`` or
        a locale
@@ -169,10 +169,10 @@ five at a time beside the stopped run's routing and a CI run:
      - ``OMP_NUM_THREADS=1``, ``setarch -R``
      - 7,129
      - e67183b2117967ec
-   * - 2
+   * - 3
      - 4
      - ``OMP_NUM_THREADS=1``, ``env -i``
-     - 7,130 and 7,131
+     - 7,130, 7,130 and 7,131
      - two others
    * - 6
      - 4
@@ -188,7 +188,7 @@ five at a time beside the stopped run's routing and a CI run:
 
 The logs of the differing runs differ only in the mirrored count and the
 wire length after it. With OpenMP on one thread, the stage on four threads
-still gives one of several databases, the most frequent in 17 of 24 runs;
+still gives one of several databases, the most frequent in 18 of 22 runs;
 ``set_thread_count 1`` around the command does not help, so the state that
 decides it is built earlier in the stage. With the whole stage on one thread
 all four runs gave the same database. The stages that mirror cells
