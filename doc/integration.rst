@@ -393,15 +393,14 @@ verdicts and passed every own check, but its slice was another layout and
 its figures were not those of the run of commit f1fa018 on this host: slice
 setup +15.9 ps against +17.9 ps, base top setup +66.7 ps against +71.2 ps,
 for example. The first stage that differed is the slice's placement, where
-``optimize_mirroring`` flips cells in an order that its OpenMP threads
-decide. The stages that mirror cells now run on one OpenMP thread, and with
-that the slice's placement, clock tree, its repair and global routing gave
-the other host's bytes (runs/determinism.rst). Detailed routing and the
-stages after it were not compared across hosts, and one rebuild on this host
-placed two more decap cells than the first build did, from a stage that was
-not found. Expect a build on another host to give the verdicts and pass the
-own checks; its bytes and exact figures past global routing are not shown
-to match.
+``optimize_mirroring`` flips a slightly different set of cells. Its choice
+depends on its OpenMP threads and, on one thread, on the process's memory
+layout, which the length of ``HOME`` and of the clone's path move
+(runs/determinism.rst). The mirroring stages run on one thread, OpenMP
+included, but nothing in the flow can fix those strings, so a build in
+another clone or on another host is another layout. Expect it to give the
+same verdicts and pass the own checks, with figures a few ps and a few
+cells apart; its bytes and exact figures are not reproduced.
 
 Estimates
 ---------

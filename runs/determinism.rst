@@ -192,9 +192,67 @@ still gives one of several databases, the most frequent in 18 of 22 runs;
 ``set_thread_count 1`` around the command does not help, so the state that
 decides it is built earlier in the stage. With the whole stage on one thread
 all four runs gave the same database. The stages that mirror cells
-(``SERIAL_STAGES``: the slice's and the tops' ``3_place`` and ``4_cts``) now
-run on one thread (commit 404a51e). On one thread the slice's ``4_cts``
+(``SERIAL_STAGES``: the slice's and the tops' ``3_place`` and ``4_cts``) were
+then put on one thread (commit 404a51e). On one thread the slice's ``4_cts``
 took 75 s against 47 s in the stopped run, and the base top's ``3_place``
 took 78 s, from the stage-by-stage build's floorplan. Whether a host of
 another kind gives the same database on one thread was not tried.
+
+Mirroring on one thread
+-----------------------
+
+The whole ``make signoff`` of commit 404a51e built the slice's ``3_place``
+on one thread from the same ``3_2_scan.odb`` (4dcb7dc8c52f5b72) and
+mirrored 7,130 cells (1d3eccd116793b8d), where the four scratch runs on one
+thread had mirrored 7,129. The stage was run again on one thread, from that
+``3_2_scan.odb`` and with the stage script of 18d65ce (the same place and
+spare scripts), each setting twice or more unless noted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Working folder
+     - Output folder
+     - Environment
+     - Runs
+     - Mirrored
+   * - a clone at a path of the whole run's length
+     - ``build/opa_slice``, as make gives it
+     - ``env -i`` with make's variables, the whole run's ``HOME``
+     - 2
+     - 7,130, the whole run's database
+   * - the same
+     - the same
+     - the same with ``HOME=/tmp/hx``
+     - 1
+     - 7,130
+   * - the same
+     - the same
+     - the same with a ``HOME`` 35 characters longer
+     - 1
+     - 7,129
+   * - a copy of the clone at a shorter path
+     - the same
+     - as the row with ``HOME=/tmp/hx``
+     - 1
+     - 7,128
+   * - a clone
+     - a scratch folder given by its absolute path
+     - ``env -i`` or the shell's, with and without ``setarch -R``
+     - 12
+     - 7,129
+
+On one thread the stage repeats exactly when nothing around it changes, and
+``setarch -R`` (no address randomization) changes nothing; but the length
+of ``HOME`` or of the working folder's path changes the cells that
+``optimize_mirroring`` flips. Its choice thus follows the process's memory
+layout, which the strings that the process starts with move, as an order
+taken from addresses would. No setting of the flow fixes those strings on
+another host or in another clone, so the mirroring stages are not pinned.
+The one-thread setting of commit 404a51e stays, since the release run was
+made with it; it costs about half a minute a stage and does not make the
+stage repeat across clones. Leaving ``optimize_mirroring`` out would take
+this source away at the cost of its wire length (1.2% of the slice's HPWL
+at placement, 153,991 to 152,206 um, and 1.5% at the clock tree repair;
+0.3% at the top's placement); that was not tried.
 
