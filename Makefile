@@ -44,8 +44,10 @@ stage_threads = $(if $(filter $(ROUTE_STAGES),$(1)),8,$(call serial_threads,$(1)
 # cells of the same placed slice from run to run and from host to host, so
 # that every later stage differed. With OpenMP on one thread and the stage
 # on four, it still flipped 7,128 to 7,131 cells of the release 1.1 slice
-# from run to run; with the stage on one thread it flipped the same cells
-# in every run (runs/determinism.rst).
+# from run to run. On one thread it repeats in one clone with one
+# environment, but the length of HOME or of the clone's path still changes
+# what it flips, so these stages are not pinned across clones or hosts
+# (runs/determinism.rst).
 SERIAL_STAGES := 3_place 4_cts
 stage_env = $(if $(filter $(SERIAL_STAGES),$(1)),OMP_NUM_THREADS=1)
 serial_threads = $(if $(filter $(SERIAL_STAGES),$(1)),1,$(THREADS))
