@@ -127,10 +127,15 @@ set decap(max_density) 0.5
 # Repair on the routed database (stage 5_2_eco), with extracted parasitics
 # at both corners
 set eco(hold_margin_ps) 5
-# Setup is repaired to 20 ps, which keeps the 17.9 ps of release 1.0: with
-# the spares and decap in, the routed slice met setup with 11.9 ps to spare,
-# nothing was repaired, and sign-off read +9.8 ps at SS.
-set eco(setup_margin_ps) 20
+# Setup is repaired to no margin, as in release 1.0. The routed slice of
+# release 1.1 meets setup with 11.9 ps to spare, but misses hold by 0.6 ps
+# and the FF slew limit at 10 pins, so the stage repairs and routes every
+# net again. With a 20 ps margin, two more setup repairs took the second
+# routing elsewhere: hold -9.4 ps at a halo input and 7 FF slew misses,
+# SIGNOFF FAIL in the whole run of commit 404a51e. With no margin the same
+# routed database gave hold +4.8 ps and no slew miss, byte for byte the
+# database of the stage-by-stage build that signed off (runs/release_1_1_build.rst).
+set eco(setup_margin_ps) 0
 set eco(slew_margin_pct) 5
 
 # Final layout
