@@ -155,5 +155,14 @@ routed with them.
      - A top spare flop took the clock of its nearest register ahead of any clock gate, but the nearest register could sit behind a gate, as the receive stages' registers do. The flop then hung on a leaf of a column group 17 to 34 um away: in the second revision of the stage-by-stage build two flops of ``spare_c11`` shared a leaf of 11 sinks 17.7 um away and read 33.4 ps of clock-pin slew at SS against 33 ps.
      - medium
      - At the top a spare flop is placed beside the nearest register clocked straight from the flop's own net, within 10 um of its cluster, and the second revision keeps each moved cluster's flops beside the nearest register of their net. The cluster's reach is measured from its gates and tie cell.
-     - trial of the top's placement and clock tree stages on the stage-by-stage build's floorplans (runs/release_1_1_build.rst, Spare flops beside registers); ``make check-clock-distribution-rev2`` in the whole run
-
+     - trial of the top's placement and clock tree stages on the stage-by-stage build's floorplans (runs/release_1_1_build.rst, Spare flops beside registers); the clock check on the second revision of the whole run of commit 404a51e: worst clock-pin slew 30.1 ps at SS, at a slice pin (runs/make_signoff_404a51e.rst)
+   * - S12
+     - The slice's repair stage on the routed database repairs on the extracted wires and then routes every net again. That second routing moves hold by up to 14 ps and FF slew by up to 10 ps, more than the stage's 5 ps hold margin covers. With a 20 ps setup margin, two more setup repairs sent it elsewhere, and the whole run of commit 404a51e failed the slice's sign-off: hold -8.6 ps at FF at a halo input, and 7 pins of one 58-load net over the FF slew limit.
+     - high
+     - The setup margin is 0 again, as in release 1.0, and the same routed database then gives the stage-by-stage build's signed-off slice byte for byte. That slice still depends on how the second routing lands. A larger hold margin, clock wires kept through the second routing and a fanout limit at placement were tried and did not serve. The stage's sensitivity stays open.
+     - runs/make_signoff_404a51e.rst, Cause; the slice's sign-off in a clone of commit ad1e42c passed hold (runs/release_1_1_build.rst, Slice of commit ad1e42c)
+   * - S13
+     - One net of the slice, the select of the access read multiplexer, drives 58 OA222 ``C1`` pins over 19 x 28 um from one ``BUFx10``. On the routed wires its far pins read 325 to 339 ps of slew against the kit's 320 ps in every build: 10 pins at FF ahead of the repair after routing in the stage-by-stage build and in the whole run of commit 404a51e, 9 in the slice of commit ad1e42c. The repair after routing reported that net repaired without a buffer or a resize (RSZ-0034, one violation), and whether the second routing then brings the pins under the limit is chance: none over in the stage-by-stage build, 7 at FF in the whole run, 13 at SS and TT and 18 at FF (up to 355.0 ps) in the slice of ad1e42c.
+     - high
+     - Open. The net must be split ahead of routing or by the repair on extracted wires; a fanout limit of 24 at placement gave 15 slew misses ahead of the repair instead of 10 and was not kept.
+     - the slice's sign-off, ``electrical``

@@ -361,7 +361,10 @@ spread stays within the 15 ps target, and stops with an error over it. Each
 round logs its measurement and its estimate (``clock_trim: round``). On the
 release 1.0 base top's routed database, the trim read 16.8 ps, took one
 round and the clock check then read 8.8 ps (a trial outside the release
-build, at 4 threads, 3,152 s for the repair stage).
+build, at 4 threads, 3,152 s for the repair stage). In the second revision
+of the whole run of commit 404a51e, the first round read 9.8 ps on the
+routed wires, the second 10.2 ps, and the clock check 10.3 ps
+(runs/make_signoff_404a51e.rst).
 
 The distribution has the design targets below. ``make check-clock-distribution``
 measures every slice clock pin and every top register on the final database
@@ -507,8 +510,12 @@ The count follows from the reach. The slice needs 21 clusters, 313 cells or
 about 1.3% of its own. The top needs many more clusters for its 7,200 cells,
 because they are spread over a die ten times the slice's area. Over the
 whole block the spares come to about 1.6% of the functional cells, and they
-move the total from about 194,200 to about 197,300 cells. The figures below
-come from the build of runs/release_1_1_build.rst.
+move the total from about 194,200 to about 197,300 cells (194,493 functional
+cells and 3,137 spares in the build of runs/release_1_1_build.rst, whose top
+had 28 spare flops). The figures below come from the whole run of commit
+404a51e (runs/make_signoff_404a51e.rst): the slice's and the second
+revision's final stages, and the base revision's global-routing stage, the
+last that it completed there.
 
 .. list-table::
    :header-rows: 1
@@ -524,23 +531,23 @@ come from the build of runs/release_1_1_build.rst.
      - 21
      - 313
      - 40
-     - 19.3 um (rule 22 um)
+     - 19.5 um (rule 22 um)
      - 5,667
      - 1,412.8 um2
    * - ``opa_top``, base
      - 55
-     - 633
-     - 28
+     - 629
+     - 24
      - 24.0 um (rule 26 um)
-     - 4,595
-     - 1,179.3 um2
+     - 4,565
+     - 1,176.5 um2
    * - ``opa_top``, second revision
      - 56
-     - 644
-     - 28
+     - 640
+     - 24
      - 24.8 um (rule 26 um)
-     - 4,596
-     - 1,212.6 um2
+     - 4,555
+     - 1,200.1 um2
 
 Scaled from the simulated ``DECAPx1`` and ``DECAPx10``, the decap adds about
 20 pF and 0.09 uW of leakage to each slice and about 17 pF and 0.07 uW to the

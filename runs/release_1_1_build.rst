@@ -255,6 +255,35 @@ that column, where clusters ``spare_c26`` (441.4, 221.0) um and
 ``spare_c53`` (443.0, 242.3) um stand, but do not make it. The leg is not
 mended in release 1.1.
 
+Slice of commit ad1e42c
+-----------------------
+
+``make signoff-slice`` was run once in a clean clone of commit ad1e42c (the
+slice's repair after routing back to no setup margin), with an empty build
+folder and an empty ``HOME``, at the make files' thread counts, beside other
+runs on this host. The slice was built from synthesis (placement mirrored
+7,131 cells; routing 1,287 s, repair stage 1,864 s) and routed to another
+``5_route.odb`` (7e96851758c2f7c0) than the whole run of commit 404a51e
+and the stage-by-stage build (dc867b33bee3becb).
+
+Ahead of its repair the routed slice read setup +7.0 ps, hold 0.0 ps and 9
+slew misses; after the repair (36 cells) and the second routing, setup
++15.9 ps, hold +4.1 ps and 18 slew misses. Sign-off:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 13 pins over; worst _26918_/C1 0.3386 ns (at most 0.32)
+         fail slew/func/TT: 13 pins over; worst _26918_/C1 0.3409 ns (at most 0.32)
+         fail slew/func/FF: 18 pins over; worst _26918_/C1 0.355 ns (at most 0.32)
+   PASS  slack
+
+The pins are those of the same 58-load select net of the access read
+multiplexer as in the whole run of commit 404a51e (design review S13).
+The verdict was ``SIGNOFF FAIL opa_slice (not signed off): 25 passed;
+failed: electrical``, with setup +13.4 ps at SS, hold +4.1 ps at FF and
+24.14 mW.
+
 Stages built again
 ------------------
 

@@ -85,18 +85,49 @@ with the hand-off views that `make handoff` writes for each
 
 Release 1.1 adds spare cells and decap to both levels and both revisions,
 so that a late functional change can be made in metal alone, and the
-scripted stage that makes such a change (doc/metal_only_changes.rst). It
-also pins the one source of a host-dependent slice layout that was found
-(runs/determinism.rst), keeps the clock trim's aim inside its target, and
-makes the hand-off list the spares and name the files that the whole run
-rewrote itself. The spares, their reach rule and the decap are described in
-doc/floorplan.rst, section Spare cells and decap, and doc/integration.rst
-tells chip integration how to find and use them.
+scripted stage that makes such a change (doc/metal_only_changes.rst), with
+a step that writes a changed slice's views. It also finds where the slice's
+layout depends on the host (runs/determinism.rst), aims the clock trim
+3 ps inside its target and repeats it on routed wires, places the top's
+spare flops beside registers of their own clock, and makes the hand-off
+list the spares and name the files that the whole run rewrote itself. The
+spares, their reach rule and the decap are described in doc/floorplan.rst,
+section Spare cells and decap, and doc/integration.rst tells chip
+integration how to find and use them.
 
-No whole `make signoff` run of a release 1.1 commit has been made yet, so
-the targets table above still quotes release 1.0, and Release 1.0 below
-stays the hand-off. A stage-by-stage build of both levels and both
-revisions with the spares and decap (runs/release_1_1_build.rst) gave:
+Release 1.1 is not made: no whole `make signoff` run of a release 1.1
+commit has passed, so the targets table above still quotes release 1.0,
+and Release 1.0 below stays the hand-off.
+
+- The whole run of commit 404a51e (runs/make_signoff_404a51e.rst) failed
+  the slice's sign-off on hold (-8.6 ps at FF at a halo input) and on FF
+  slew (7 pins over 320 ps). The slice's repair stage then repaired setup
+  to 20 ps, and its second routing of every net landed elsewhere. Commit
+  ad1e42c repairs to no margin again, as release 1.0 did. On the same
+  routed database, that gives the stage-by-stage build's signed-off
+  slice, byte for byte. But a slice built from an empty folder at
+  ad1e42c in another clone routed to another database. Its sign-off passed
+  hold and failed slew at SS, TT and FF: 13 to 18 pins of the same 58-load
+  select net of the access read multiplexer, up to 355.0 ps against 320 ps
+  (runs/release_1_1_build.rst, Slice of commit ad1e42c). That net's slew
+  after routing is open (design review S13).
+- In the same run the base revision's repair stage was killed for want of
+  memory on this host, beside experiments outside the run. A later step
+  built it again but not its GDS, so the base revision has no sign-off
+  there. Its clock trim read 16.3 ps on routed wires and 8.6 ps after one
+  round (aim 12 ps). The clock check passed all 7 figures (slice pin spread
+  8.4 ps), and so did north legs, cell count, scan, reset and Vt share.
+- The second revision's sign-off failed only on `levels` (the slice's FAIL)
+  and was OPEN on the `ir` tool item: setup +72.6 ps, hold +11.8 ps, and
+  `frozen` passed. Its trim read 9.8 ps and then 10.2 ps. The clock check
+  passed all 7 figures (worst clock-pin slew 30.1 ps at a slice pin,
+  spread 10.3 ps), and flat timing passed (+28.6 ps setup at SS, +4.7 ps
+  hold at FF).
+- Flops were placed beside registers of their own clock. The top carries
+  24 spare flops in each revision where the stage-by-stage build had 28.
+
+The stage-by-stage build of both levels and both revisions
+(runs/release_1_1_build.rst) gave:
 
 | Figure | Release 1.0 | Release 1.1 build |
 |---|---|---|
@@ -107,13 +138,18 @@ revisions with the spares and decap (runs/release_1_1_build.rst) gave:
 | Decap | none | 5,667 cells a slice, 4,595 and 4,596 at the tops |
 | Clock distribution | 7 of 7 in each revision | 7 of 7 base; second revision misses slew (33.4 ps at a spare flop against 33 ps) |
 
-Setup fell at every level, hold rose at the slice and the base top and
-fell at the second revision, and the tops' power rose by 0.07 mW. The
-slice's repair stage now repairs setup to 20 ps, which that build did not
-run. The base
-top's receive leg to `rx_out_data[73]` and the second revision's spare
-flops in its top row are open, and the metal-only change stage was tried on
-both built levels (runs/change_trial.rst).
+Setup fell at every level. Hold rose at the slice and the base top and fell
+at the second revision. The tops' power rose by 0.07 mW and the slice's by
+0.16 mW (24.14 against 23.98 mW), with the spare flops on the clock trees
+and the spares' leakage in it; its parts were not compared with release
+1.0's.
+The slice's setup
+margin of release 1.0 is not kept: with no repair margin the routed slice
+keeps the +9.8 ps that it routes to. The base revision's receive leg to the
+east ports detours around a column of its own repeaters at global routing,
+with or without spares (runs/release_1_1_build.rst, Receive leg to the east
+ports). The metal-only change stage was tried on both built levels
+(runs/change_trial.rst).
 
 ## RTL freeze
 
@@ -202,9 +238,17 @@ for it. At this commit the list holds:
   slice's 24.0 mW on one node at the slice's centre and reads 2.64% of VDD.
   `make check-ir-slices` spreads each slice's current along its M5 pins and
   reads 0.584% at each revision.
-- `clock-distribution-rev2` (own check, release 1.1 build only): the second
-  revision's spare flops in cluster `spare_c11` see 33.4 ps of clock-pin slew
-  at SS against 33 ps.
+- `slice-hold-404a51e` and `slice-slew-404a51e`: in the whole run of commit
+  404a51e the slice read hold -8.6 ps at FF and 7 pins over the FF slew
+  limit (runs/make_signoff_404a51e.rst). These items are not sign-off keys,
+  so they waive nothing. Commit ad1e42c mends the cause that was found.
+- `release-1.1-whole-run`: no whole `make signoff` of a release 1.1 commit
+  has passed.
 
-Not run: a whole `make signoff` from an empty folder on commit c2946db or
-later, in which no check stops on the threshold-voltage stage's make rule.
+Also open, outside the list: the slice's repair stage after routing
+routes every net again, which moves hold by up to 14 ps (design review S12);
+the top's repair stage now repairs the routed wires again when a round
+meets the trim's aim but misses timing, which no whole run has used yet; the
+mirroring stages are not reproducible across clones or hosts
+(runs/determinism.rst); the base revision's receive leg detours at global
+routing.
