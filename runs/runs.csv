@@ -49,3 +49,7 @@ opa_top,change_trial_fixture,change,65.2,0.0,2.9,,0,,,8f746c0,metal-only change 
 opa_top,change_trial,change,13.3,0.0,10.1,,0,,,8f746c0,metal-only change trial on the release 1.1 top build (base setup 14.8 ps); frozen base_layers passes, 92 nets rerouted
 opa_slice,change_trial,change,13.7,0.0,2.8,,0,,,8f746c0,metal-only change trial on the release 1.1 slice build; frozen base_layers passes, 204 nets rerouted
 opa_top,release_1_1_build,final,17.5,0.0,10.0,0,0,1303.4,7205,8f746c0,stage-by-stage build; OPEN on ir; record fails on cell area and setup; clock check 7 of 7
+opa_slice,make_signoff_404a51e,signoff,15.7,0.0,-8.6,,0,3452.7,23724,404a51e,whole run; SIGNOFF FAIL on slack (hold at FF at a halo input) and electrical (7 FF slew pins on one select net)
+opa_top_rev2,make_signoff_404a51e,signoff,72.6,0.0,11.8,,0,1294.2,7831,404a51e,whole run; SIGNOFF FAIL on levels alone (the slice) and OPEN on ir; clock check 7 of 7
+opa_top,make_signoff_404a51e,7_final,74.2,0.0,2.9,,,,,404a51e,whole run; repair stage killed for want of memory and built again in a later step; no GDS or sign-off; clock check 7 of 7
+opa_slice,slice_ad1e42c,signoff,13.4,0.0,4.1,,0,3451.7,,ad1e42c,make signoff-slice in a clean clone; SIGNOFF FAIL on electrical alone (13 to 18 slew pins on the select net of S13)
