@@ -219,6 +219,22 @@ was not run. The clock distribution check passed all 7 figures: skew
 decap cells, and the cell count read 194,487 cells and 3,133 spares (1.61%),
 197,620 with them.
 
+Top repair rounds
+-----------------
+
+The base revision's repair stage above ended on its trim's aim with hold
+-1.1 ps at FF on the routed wires. The stage now repairs the routed wires
+again in a round that meets the aim but misses timing, up to one round past
+the trim's. That stage script was run once on this run's base
+``6_route.odb`` in a scratch folder, at 4 threads and 6 for routing, with
+this run's slice views: round 1 trimmed and routed as above (hold -1.1 ps
+at FF), round 2 met the aim at 8.6 ps and repaired 17 cells, and its
+routing read setup +64.5 ps at SS and hold +7.1 ps at FF; round 3 measured
+7.6 ps and ended the stage. The script file was edited while that session
+ran (the congestion report of later rounds), and the session, which reads
+its script as it goes, stopped on a fragment after writing ``6_eco.odb``.
+The edited script was not run.
+
 Not run
 -------
 

@@ -32,7 +32,9 @@ report_checks -path_delay min -corner $timing(hold_corner) -group_path_count 5 -
 
 # Trim, repair and route again until the slice pins meet the trim's aim
 # Each round's routed wires are extracted and measured again by the trim,
-# which stops the stage once the rounds in trunk(trim_rounds) are spent.
+# which stops the stage once the rounds in trunk(trim_rounds) are spent. A
+# round whose routed wires meet the aim but miss setup or hold repairs them
+# again without trimming, up to one round past the trim's.
 for {set trim_round 1} {1} {incr trim_round} {
   # Note each cell's master and place
   set before [dict create]
@@ -44,8 +46,23 @@ for {set trim_round 1} {1} {incr trim_round} {
   # The trim takes the fill out and turns global routing incremental once it
   # has timed its choices.
   source flow/top/clock_trim.tcl
-  if {$trim_met} {
+  set timing_met [expr {$setup >= 0 && $hold >= 0 && $slow_hold >= 0}]
+  if {$trim_met && $timing_met} {
     break
+  }
+  if {$trim_met} {
+    # The slice pins meet the aim but the routed wires miss timing: repair
+    # again in this round without trimming, at most one round past the
+    # trim's
+    if {$trim_round > $trunk(trim_rounds) + 1} {
+      error [format "eco: setup %.1f ps, hold %.1f ps at %s and %.1f ps at %s after round %d" \
+        $setup $hold $timing(hold_corner) $slow_hold $corner [expr {$trim_round - 1}]]
+    }
+    puts [format "eco: round %d repairs the routed wires again (setup %.1f ps, hold %.1f ps and %.1f ps)" \
+      $trim_round $setup $hold $slow_hold]
+    set trimmed 0
+    remove_filler_cells
+    global_route -start_incremental
   }
   if {$trimmed > 0} {
     lassign [report_eco "trimmed"] setup hold slow_hold
@@ -104,7 +121,14 @@ for {set trim_round 1} {1} {incr trim_round} {
     }
   }
   puts "eco: round $trim_round, $changed new, resized or moved cells, $rewired nets to route again"
-  global_route -end_incremental -congestion_report_file $out/reports/6_eco_congestion.rpt
+  # Only the first round writes the congestion report: a second
+  # -end_incremental with a report in one session wrote it under a garbled
+  # name into the working folder
+  if {$trim_round == 1} {
+    global_route -end_incremental -congestion_report_file $out/reports/6_eco_congestion.rpt
+  } else {
+    global_route -end_incremental
+  }
 
   set route_threads [expr {[info exists ::env(FLOW_ROUTE_THREADS)] ? $::env(FLOW_ROUTE_THREADS) : $design(threads)}]
   set_thread_count $route_threads
@@ -125,7 +149,7 @@ for {set trim_round 1} {1} {incr trim_round} {
   foreach scene $timing(corners) {
     read_spef -corner $scene $out/6_eco_round.spef
   }
-  report_eco "round $trim_round, routed"
+  lassign [report_eco "round $trim_round, routed"] setup hold slow_hold
 }
 file rename -force $out/6_eco_round.odb $out/6_eco.odb
 puts "eco: wrote $out/6_eco.odb as routed in round [expr {$trim_round - 1}]"
