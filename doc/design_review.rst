@@ -164,5 +164,5 @@ routed with them.
    * - S13
      - One net of the slice, the select of the access read multiplexer, drives 58 OA222 ``C1`` pins over 19 x 28 um from one ``BUFx10``. On the routed wires its far pins read 325 to 339 ps of slew against the kit's 320 ps in every build: 10 pins at FF ahead of the repair after routing in the stage-by-stage build and in the whole run of commit 404a51e, 9 in the slice of commit ad1e42c. The repair after routing reported that net repaired without a buffer or a resize (RSZ-0034, one violation), and whether the second routing then brings the pins under the limit is chance: none over in the stage-by-stage build, 7 at FF in the whole run, 13 at SS and TT and 18 at FF (up to 355.0 ps) in the slice of ad1e42c.
      - high
-     - Open. The net must be split ahead of routing or by the repair on extracted wires; a fanout limit of 24 at placement gave 15 slew misses ahead of the repair instead of 10 and was not kept.
+     - Open. The net must be split ahead of routing or by the repair on extracted wires; a fanout limit of 24 at placement gave 15 slew misses ahead of the repair instead of 10 and was not kept. On the routed slice of commit ad1e42c with its extracted wires read at both corners, ``repair_design`` found this one net, reported it repaired with no buffer and no resize, and left all 9 misses, with global routing incremental or not, so the net needs an explicit split (for example ``insert_buffer`` on its far loads).
      - the slice's sign-off, ``electrical``
