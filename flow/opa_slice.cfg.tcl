@@ -114,6 +114,13 @@ set route(end_iteration) 64
 # 320 ps limit at FF with no repair after the tree.
 set route(slew_margin_pct) 10
 set route(cap_margin_pct) 10
+# Wide high-fanout nets get a second buffer at their far loads before the
+# repair after global routing (design review S13): 48 loads or more, one of
+# them 30 um or more from the driver. In the slice of commit ad1e42c that
+# took in the access read multiplexer's select nets of 48 to 60 loads.
+set route(split_min_fanout) 48
+set route(split_reach_um) 30
+set route(split_buffer) BUFx6f_ASAP7_75t_L
 
 # Decap
 # Decap goes only into bins of 5.4 um that the cells fill from a tenth to
@@ -137,6 +144,11 @@ set eco(hold_margin_ps) 5
 # database of the stage-by-stage build that signed off (runs/release_1_1_build.rst).
 set eco(setup_margin_ps) 0
 set eco(slew_margin_pct) 5
+# A round whose own routed wires still miss setup, hold or the electrical
+# limits is repaired and routed again, for at most two rounds: the second
+# routing moves hold by up to 14 ps and slew by up to 10 ps (design review
+# S12). Each round takes about half an hour on eight threads.
+set eco(rounds) 2
 
 # Final layout
 set final(fill_cells) {FILLER FILLERxp5}
