@@ -39,7 +39,10 @@ $(addsuffix -rev2,$(REV2_STEPS)): %-rev2:
 # on the routed layouts. A step of several targets joined by + runs them side
 # by side in makes of their own, so every stage that two of them share is
 # built in an earlier step. Each step runs whatever an earlier one gave, and
-# the target fails at the end if any step failed.
+# the target fails at the end if any step failed. Once a step has failed,
+# the targets of later steps run one after another: a stage that the failed
+# step left unbuilt would otherwise be rebuilt by two makes at once, as in
+# the whole run of commit 404a51e.
 SIGNOFF_STEPS := slice-final slice-views top-place signoff-slice+top-gds+top-rev2-gds signoff-top+signoff-top-rev2 \
   check-floorplan+check-rev2+check-rev2-faults+check-reset-sim+check-reset-sim-rev2 \
   check-scan-slice+check-scan-slice-faults+check-scan-top+check-scan-top-faults+check-scan-top-rev2 \
@@ -55,12 +58,21 @@ signoff:
 	  start=$$SECONDS; pids=""; \
 	  for target in $${step//+/ }; do \
 	    echo "signoff: $$target started at $$(date -u +%H:%M:%S)"; \
-	    $(MAKE) --no-print-directory $(ROUTED_CHECKS) $$target > $(SIGNOFF_LOG)/$$target.log 2>&1 & \
-	    pids="$$pids $$!:$$target"; \
+	    rm -f $(SIGNOFF_LOG)/$$target.status; \
+	    if [ -n "$$failed" ]; then \
+	      $(MAKE) --no-print-directory $(ROUTED_CHECKS) $$target > $(SIGNOFF_LOG)/$$target.log 2>&1; \
+	      echo $$? > $(SIGNOFF_LOG)/$$target.status; \
+	      pids="$$pids 0:$$target"; \
+	    else \
+	      { $(MAKE) --no-print-directory $(ROUTED_CHECKS) $$target > $(SIGNOFF_LOG)/$$target.log 2>&1; \
+	        echo $$? > $(SIGNOFF_LOG)/$$target.status; } & \
+	      pids="$$pids $$!:$$target"; \
+	    fi; \
 	  done; \
 	  for entry in $$pids; do \
 	    target=$${entry#*:}; \
-	    if wait $${entry%%:*}; then \
+	    if [ "$${entry%%:*}" != 0 ]; then wait $${entry%%:*}; fi; \
+	    if [ "$$(cat $(SIGNOFF_LOG)/$$target.status 2>/dev/null)" = 0 ]; then \
 	      echo "signoff: $$target passed ($$((SECONDS - start)) s in its step)"; \
 	    else \
 	      echo "signoff: $$target FAILED ($$((SECONDS - start)) s in its step, log $(SIGNOFF_LOG)/$$target.log)"; \
