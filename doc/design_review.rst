@@ -159,10 +159,10 @@ routed with them.
    * - S12
      - The slice's repair stage on the routed database repairs on the extracted wires and then routes every net again. That second routing moves hold by up to 14 ps and FF slew by up to 10 ps, more than the stage's 5 ps hold margin covers. With a 20 ps setup margin, two more setup repairs sent it elsewhere, and the whole run of commit 404a51e failed the slice's sign-off: hold -8.6 ps at FF at a halo input, and 7 pins of one 58-load net over the FF slew limit.
      - high
-     - The setup margin is 0 again, as in release 1.0, and the same routed database then gives the stage-by-stage build's signed-off slice byte for byte. That slice still depends on how the second routing lands. A larger hold margin, clock wires kept through the second routing and a fanout limit at placement were tried and did not serve. The stage's sensitivity stays open.
-     - runs/make_signoff_404a51e.rst, Cause; the slice's sign-off in a clone of commit ad1e42c passed hold (runs/release_1_1_build.rst, Slice of commit ad1e42c)
+     - The setup margin is 0 again, as in release 1.0, and the same routed database then gives the stage-by-stage build's signed-off slice byte for byte. A larger hold margin, clock wires kept through the second routing and a fanout limit at placement were tried and did not serve. The stage now judges each round on its own routed wires, and a round that still misses setup, hold or the electrical limits is repaired and routed again, for two rounds at most. The second routing's movement itself stays open: a round can still land on a miss, and a second round costs about half an hour.
+     - runs/make_signoff_404a51e.rst, Cause; the whole run of commit 042939c, whose first round took hold from -3.0 to +3.8 ps and met, so no second round ran (runs/make_signoff_042939c.rst); the second round has not yet run in any build
    * - S13
      - One net of the slice, the select of the access read multiplexer, drives 58 OA222 ``C1`` pins over 19 x 28 um from one ``BUFx10``. On the routed wires its far pins read 325 to 339 ps of slew against the kit's 320 ps in every build: 10 pins at FF ahead of the repair after routing in the stage-by-stage build and in the whole run of commit 404a51e, 9 in the slice of commit ad1e42c. The repair after routing reported that net repaired without a buffer or a resize (RSZ-0034, one violation), and whether the second routing then brings the pins under the limit is chance: none over in the stage-by-stage build, 7 at FF in the whole run, 13 at SS and TT and 18 at FF (up to 355.0 ps) in the slice of ad1e42c.
      - high
-     - Open. The net must be split ahead of routing or by the repair on extracted wires; a fanout limit of 24 at placement gave 15 slew misses ahead of the repair instead of 10 and was not kept. On the routed slice of commit ad1e42c with its extracted wires read at both corners, ``repair_design`` found this one net, reported it repaired with no buffer and no resize, and left all 9 misses, with global routing incremental or not, so the net needs an explicit split (for example ``insert_buffer`` on its far loads).
-     - the slice's sign-off, ``electrical``
+     - The slice's repair after global routing first splits each wide high-fanout net: a net of 48 loads or more with a load 30 um or more from its driver gets a second buffer (``BUFx6f``) at the centre of its far group of loads, the loads being parted into two groups by place. The global route stage, run again in a scratch folder on the clock-tree database of the slice of commit ad1e42c, split 7 select nets of the multiplexer (48 to 60 loads each), and the global route's estimate of this net's worst pin fell from 251 ps to under 200 ps at FF. The whole run of commit 042939c split the same 7 nets. Tried before and not kept: a fanout limit of 24 at placement (15 slew misses ahead of the repair instead of 10), and ``repair_design`` on the extracted wires, which found this one net, reported it repaired with no buffer and no resize, and left all 9 misses.
+     - the whole run of commit 042939c: no slew miss on the routed slice ahead of its repair stage or after it, and the slice's sign-off passed ``electrical`` (runs/make_signoff_042939c.rst)

@@ -53,3 +53,6 @@ opa_slice,make_signoff_404a51e,signoff,15.7,0.0,-8.6,,0,3452.7,23724,404a51e,who
 opa_top_rev2,make_signoff_404a51e,signoff,72.6,0.0,11.8,,0,1294.2,7831,404a51e,whole run; SIGNOFF FAIL on levels alone (the slice) and OPEN on ir; clock check 7 of 7
 opa_top,make_signoff_404a51e,7_final,74.2,0.0,2.9,,,,,404a51e,whole run; repair stage killed for want of memory and built again in a later step; no GDS or sign-off; clock check 7 of 7
 opa_slice,slice_ad1e42c,signoff,13.4,0.0,4.1,,0,3451.7,,ad1e42c,make signoff-slice in a clean clone; SIGNOFF FAIL on electrical alone (13 to 18 slew pins on the select net of S13)
+opa_slice,make_signoff_042939c,signoff,12.5,0.0,3.8,,0,3452.7,23408,042939c,whole run (release 1.1); SIGNOFF PASS
+opa_top,make_signoff_042939c,signoff,75.3,0.0,2.5,,0,1299.7,7199,042939c,whole run (release 1.1); SIGNOFF OPEN on ir alone (tool item); clock check 7 of 7
+opa_top_rev2,make_signoff_042939c,signoff,79.1,0.0,10.3,,0,1296.0,7196,042939c,whole run (release 1.1); SIGNOFF OPEN on ir alone (tool item); clock check 7 of 7

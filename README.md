@@ -16,57 +16,58 @@ south pins.
 |---|---|
 | ![Base revision](doc/layout_top.png) | ![Second revision](doc/layout_top_rev2.png) |
 
-The pictures are drawn from the release 1.1 build (runs/release_1_1_build.rst),
-with the spare cells in gold. doc/layout_slice.png shows the slice.
+The pictures are drawn from the whole `make signoff` run of release 1.1
+(runs/make_signoff_042939c.rst), with the spare cells in gold.
+doc/layout_slice.png shows the slice.
 
-The slice is signed off. The whole `make signoff` run of commit f1fa018
-(runs/make_signoff.rst), built from an empty folder, gives SIGNOFF PASS at
-`opa_slice` and SIGNOFF OPEN at both tops, `opa_top` and `opa_top_rev2`,
-open only on the static drop. The static drop is a tool item at both tops:
-the command puts each slice's current on one node, and an own check that
-spreads it along the slice's pins stands in and passes. Every step of that
-run passed in the run itself, and every own check passes for both
-revisions: flat timing across the hierarchy, the clock distribution against
-its seven targets, scan, reset, cell count, Vt share, north legs, the slices'
-drop and `make check-rev2`. The design is **not signed off**: no top has
-SIGNOFF PASS. Every open item stands in `signoff/pending` with its figure and
-cause.
+The slice is signed off. The whole `make signoff` run of commit 042939c
+(runs/make_signoff_042939c.rst), built from an empty folder, gives SIGNOFF
+PASS at `opa_slice` and SIGNOFF OPEN at both tops, `opa_top` and
+`opa_top_rev2`, open only on the static drop. The static drop is a tool item
+at both tops: the command puts each slice's current on one node, and an own
+check that spreads it along the slice's pins stands in and passes. Every
+step of that run passed in the run itself, and every own check passes for
+both revisions: flat timing across the hierarchy, the clock distribution
+against its seven targets, scan, reset, cell count, Vt share, north legs,
+the slices' drop and `make check-rev2`. The design is **not signed off**: no
+top has SIGNOFF PASS. Every open item stands in `signoff/pending` with its
+figure and cause.
 
 ## Targets and results
 
 | Target | Specification | Base revision | Second revision |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | slice PASS; top OPEN on ir (tool item) | top OPEN on ir (tool item) |
-| Core clock, slice | 943 ps at SS, 5% derates | setup +17.9 ps at SS, hold +3.8 ps at FF | same slice |
-| Core clock, top | 943 ps at SS | setup +71.2 ps at SS, hold +5.4 ps at FF | setup +68.3 ps at SS, hold +12.9 ps at FF |
-| Flat timing across the hierarchy | every mode, SS and FF | func: setup +23.1 ps at SS, hold +4.6 ps at FF; shift passes | func: setup +22.8 ps at SS, hold +4.6 ps at FF; shift passes |
-| North legs into the slices | 450 ps (slice budget) | 231.4 ps worst | 257.9 ps worst |
+| Core clock, slice | 943 ps at SS, 5% derates | setup +12.5 ps at SS, hold +3.8 ps at FF | same slice |
+| Core clock, top | 943 ps at SS | setup +75.3 ps at SS, hold +2.5 ps at FF | setup +79.1 ps at SS, hold +10.3 ps at FF |
+| Flat timing across the hierarchy | every mode, SS and FF | func: setup +29.9 ps at SS, hold +3.8 ps at FF; shift passes | func: setup +29.9 ps at SS, hold +3.8 ps at FF; shift passes |
+| North legs into the slices | 450 ps (slice budget) | 251.5 ps worst | 257.7 ps worst |
 | Update interval | at most 384 cycles | 384 cycles | same RTL |
 | Command to last drive code | interval + 40 | interval + 22 (406 cycles) | same RTL |
 | Lanes | 3, 4, 5 or 8, placed count nearest 22,000 | 5 lanes, 21,319 placed cells a slice (runs/lanes.rst) | same slice |
-| Cells and SRAMs | about 190,000 and 24 | 194,208 and 24 (slice 23,377, top 7,192) | 194,204 and 24 (top 7,188) |
-| SLVT share | at most 32% | slice 4.6%, top 0.8%, total 4.5% | top 1.1%, total 4.5% |
+| Cells and SRAMs | about 190,000 and 24 | 194,463 and 24 (slice 23,408, top 7,199), and 3,133 spares (1.61%) | 194,460 and 24 (top 7,196), and 3,144 spares (1.62%) |
+| SLVT share | at most 32% | slice 5.0%, top 0.9%, total 4.9% | top 1.0%, total 4.9% |
 | Outline | about 2 : 1; 137,300 um2; second revision 129,050 um2 | 508.464 x 270.0 um, 137,285 um2 (1.88 : 1) | 508.464 x 253.8 um, 129,048 um2 (2.00 : 1) |
 | Channels between slices | at most 12 um | 8.208 um | 8.208 um |
 | Receive bus | two cycles, each leg a third of the width | two stages at 0.335 and 0.664 of the width | the same fences |
-| Static IR drop, slice | 2.0% (of the 3% per rail) | 0.33% at 24.0 mW (estimate) | same slice |
+| Static IR drop, slice | 2.0% (of the 3% per rail) | 0.33% at 24.1 mW (estimate) | same slice |
 | Static IR drop, top | 1.0% (of the 3% per rail) | own check 0.584% of VDD and 0.552% of VSS; the command's single-node figure 2.64% (tool item) | the same figures |
 | Static IR drop, slice and top together | 3% per rail | 0.91% of VDD and 0.88% of VSS | the same |
-| Clock distribution, top | doc/floorplan.rst, Clock trees | all 7 pass: skew 18.8 ps, slew 27.8 ps, slice pin spread 9.6 ps, balance 14.3 ps at SS; slew 20.7 ps, balance 3.2 ps, earliest register 12.9 ps at FF | all 7 pass: skew 21.9 ps, slew 29.2 ps, slice pin spread 6.0 ps, balance 14.3 ps at SS; slew 22.1 ps, balance 3.0 ps, earliest register 11.1 ps at FF |
-| Port skew and clock-pin slew (sign-off) | 47.2 ps and 60 ps | 8.0 ps and 18.4 ps | 7.9 ps and 19.6 ps |
+| Clock distribution, top | doc/floorplan.rst, Clock trees | all 7 pass: skew 24.0 ps, slew 28.9 ps, slice pin spread 12.1 ps, balance 12.8 ps at SS; slew 22.7 ps, balance 4.2 ps, earliest register 13.7 ps at FF | all 7 pass: skew 18.9 ps, slew 27.3 ps, slice pin spread 3.6 ps, balance 13.6 ps at SS; slew 20.7 ps, balance 1.6 ps, earliest register 15.0 ps at FF |
+| Port skew and clock-pin slew (sign-off) | 47.2 ps and 60 ps | 9.8 ps and 18.6 ps | 8.6 ps and 22.3 ps |
 | Slices and kept pins of the second revision | identical | - | `make check-rev2` passes: slice cells byte-identical, slices in place, west, east and south pins exact, north pins in x and order |
 | DRC and LVS | no marker beyond a stock block's | pass at both levels | pass |
 | Mutants | 26 of 30 and 14 of 20 | top 28 and 20, slice 29 and 20 | same RTL |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | same RTL |
 
-Every figure above comes from the whole `make signoff` run of commit f1fa018
-and its own checks (runs/make_signoff.rst), and from the `--record` rows in
-runs/signoff.csv. Each is the same as in the earlier run of commit b11528b
-(runs/make_signoff_b11528b.rst). The lane trial is runs/lanes.rst. Figures
-that rest on the SRAMs' timing and power views are estimates, because the kit's SRAM views exist for the
-typical corner only. The slice's drop (0.33%) and the top's own check (0.584%
-and 0.552%) add to 0.91% of VDD and 0.88% of VSS against the 3% per rail that
-the specification allows.
+Every figure above comes from the whole `make signoff` run of commit 042939c
+and its own checks (runs/make_signoff_042939c.rst), and from the `--record`
+rows in runs/signoff.csv; the lane trial is runs/lanes.rst. Figures that
+rest on the SRAMs' timing and power views are estimates, because the kit's
+SRAM views exist for the typical corner only. The slice's drop (0.33%) and
+the top's own check (0.584% and 0.552%) add to 0.91% of VDD and 0.88% of VSS
+against the 3% per rail that the specification allows. Release 1.0's
+figures stand in its own run record (runs/make_signoff.rst).
 
 ## Release 1.0
 
@@ -81,7 +82,18 @@ and both revisions as routed, each SIGNOFF OPEN on the static drop alone,
 with the hand-off views that `make handoff` writes for each
 (doc/integration.rst).
 
-## Release 1.1 (in preparation)
+## Release 1.1
+
+The release commit of Release 1.1 is 042939c. It rests on the whole `make
+signoff` run of that commit (runs/make_signoff_042939c.rst), run in a clean
+clone with an empty build folder and an empty `HOME`, in which every step
+passed. Later commits change only the order in which `make signoff` runs
+its steps after a failed step, records and documents. Like release 1.0, it
+is not a signed-off release: it delivers the signed-off slice and both
+revisions as routed, each SIGNOFF OPEN on the static drop alone, with the
+hand-off views that `make handoff` writes for each (doc/integration.rst).
+The hand-off manifests of the run, with the checksum of every view, are
+runs/handoff_manifest_1.1_base.txt and runs/handoff_manifest_1.1_rev2.txt.
 
 Release 1.1 adds spare cells and decap to both levels and both revisions,
 so that a late functional change can be made in metal alone, and the
@@ -95,61 +107,41 @@ spares, their reach rule and the decap are described in doc/floorplan.rst,
 section Spare cells and decap, and doc/integration.rst tells chip
 integration how to find and use them.
 
-Release 1.1 is not made: no whole `make signoff` run of a release 1.1
-commit has passed, so the targets table above still quotes release 1.0,
-and Release 1.0 below stays the hand-off.
+In the run of commit 042939c:
 
-- The whole run of commit 404a51e (runs/make_signoff_404a51e.rst) failed
-  the slice's sign-off on hold (-8.6 ps at FF at a halo input) and on FF
-  slew (7 pins over 320 ps). The slice's repair stage then repaired setup
-  to 20 ps, and its second routing of every net landed elsewhere. Commit
-  ad1e42c repairs to no margin again, as release 1.0 did. On the same
-  routed database, that gives the stage-by-stage build's signed-off
-  slice, byte for byte. But a slice built from an empty folder at
-  ad1e42c in another clone routed to another database. Its sign-off passed
-  hold and failed slew at SS, TT and FF: 13 to 18 pins of the same 58-load
-  select net of the access read multiplexer, up to 355.0 ps against 320 ps
-  (runs/release_1_1_build.rst, Slice of commit ad1e42c). That net's slew
-  after routing is open (design review S13).
-- In the same run the base revision's repair stage was killed for want of
-  memory on this host, beside experiments outside the run. A later step
-  built it again but not its GDS, so the base revision has no sign-off
-  there. Its clock trim read 16.3 ps on routed wires and 8.6 ps after one
-  round (aim 12 ps). The clock check passed all 7 figures (slice pin spread
-  8.4 ps), and so did north legs, cell count, scan, reset and Vt share.
-- The second revision's sign-off failed only on `levels` (the slice's FAIL)
-  and was OPEN on the `ir` tool item: setup +72.6 ps, hold +11.8 ps, and
-  `frozen` passed. Its trim read 9.8 ps and then 10.2 ps. The clock check
-  passed all 7 figures (worst clock-pin slew 30.1 ps at a slice pin,
-  spread 10.3 ps), and flat timing passed (+28.6 ps setup at SS, +4.7 ps
-  hold at FF).
-- Flops were placed beside registers of their own clock. The top carries
-  24 spare flops in each revision where the stage-by-stage build had 28.
-
-The stage-by-stage build of both levels and both revisions
-(runs/release_1_1_build.rst) gave:
-
-| Figure | Release 1.0 | Release 1.1 build |
+| Figure | Release 1.0 (run of f1fa018) | Release 1.1 (run of 042939c) |
 |---|---|---|
-| Slice | SIGNOFF PASS, setup +17.9 ps, hold +3.8 ps | SIGNOFF PASS, setup +9.8 ps, hold +4.8 ps |
-| Base top | OPEN on ir, setup +71.2 ps, hold +5.4 ps | OPEN on ir and FAIL on record (cell area, setup), setup +17.5 ps, hold +10.0 ps |
-| Second revision | OPEN on ir, setup +68.3 ps, hold +12.9 ps | OPEN on ir and FAIL on record (cell area), setup +62.4 ps, hold +9.6 ps |
-| Spares | none | 313 a slice, 633 base top, 644 second revision; 1.6% of the block's cells |
-| Decap | none | 5,667 cells a slice, 4,595 and 4,596 at the tops |
-| Clock distribution | 7 of 7 in each revision | 7 of 7 base; second revision misses slew (33.4 ps at a spare flop against 33 ps) |
+| Slice | SIGNOFF PASS, setup +17.9 ps, hold +3.8 ps, 23.98 mW | SIGNOFF PASS, setup +12.5 ps, hold +3.8 ps, 24.14 mW |
+| Base top | OPEN on ir, setup +71.2 ps, hold +5.4 ps | OPEN on ir, setup +75.3 ps, hold +2.5 ps, 195.36 mW |
+| Second revision | OPEN on ir, setup +68.3 ps, hold +12.9 ps | OPEN on ir, setup +79.1 ps, hold +10.3 ps, 195.37 mW |
+| Spares | none | 313 a slice (21 clusters, every site within 19.5 um), 629 at the base top (within 24.0 um), 640 at the second revision (within 24.8 um); 1.61% and 1.62% of the block's functional cells |
+| Decap | none | 5,666 cells (1,412.6 um2) a slice, 4,561 (1,175.6 um2) and 4,597 (1,212.3 um2) at the tops |
+| Slice pin spread after the clock trim, SS (target 15 ps) | 9.6 ps and 6.0 ps | 12.1 ps and 3.6 ps |
 
-Setup fell at every level. Hold rose at the slice and the base top and fell
-at the second revision. The tops' power rose by 0.07 mW and the slice's by
-0.16 mW (24.14 against 23.98 mW), with the spare flops on the clock trees
-and the spares' leakage in it; its parts were not compared with release
-1.0's.
-The slice's setup
-margin of release 1.0 is not kept: with no repair margin the routed slice
-keeps the +9.8 ps that it routes to. The base revision's receive leg to the
-east ports detours around a column of its own repeaters at global routing,
-with or without spares (runs/release_1_1_build.rst, Receive leg to the east
-ports). The metal-only change stage was tried on both built levels
-(runs/change_trial.rst).
+Two changes of commit 042939c made the slice sign off in this run, where
+the whole run of commit 404a51e had failed it on hold and FF slew
+(runs/make_signoff_404a51e.rst). The repair after global routing first splits
+each net of 48 loads or more that reaches 30 um or more from its driver,
+with a second buffer at its far loads: the access read multiplexer's select
+net of 58 loads had read up to 355 ps of slew on routed wires against
+320 ps in every earlier build (design review S13). In this run the routed
+slice had no slew miss before or after its repair stage. The repair stage on
+the routed database now repairs and routes a second round when its own
+routed wires still miss (design review S12); here round 1 took hold from
+-3.0 ps to +3.8 ps and met, so the second round did not run.
+
+Setup at the slice is 5.4 ps below release 1.0's, and hold at the base top
+2.9 ps below, both with the spares and decap in place. The base revision's
+receive leg to the east ports detours around a column of its own repeaters
+at global routing, with or without spares (runs/release_1_1_build.rst,
+Receive leg to the east ports); the repair stages close it. The metal-only
+change stage was tried on both built levels (runs/change_trial.rst).
+
+Before it, a stage-by-stage build of release 1.1 (runs/release_1_1_build.rst)
+and the whole run of commit 404a51e failed in ways that the later commits
+mend: the second revision's clock check missed slew at a spare flop (33.4 ps
+against 33 ps) until the top's spare flops were placed beside registers of
+their own clock, and the slice failed on hold and slew as above.
 
 ## RTL freeze
 
@@ -204,7 +196,9 @@ The back end is built stage by stage, for example `make slice-final`,
 Each stage saves a database under `build/` and reruns only when the content
 of its inputs changes. Both levels end in a repair stage on the routed
 database (`5_2_eco` at the slice, `6_eco` at the top), which repairs on
-extracted parasitics at SS and FF and routes again where it changed anything.
+extracted parasitics at SS and FF and routes again where it changed anything;
+at the slice, a round whose own routed wires still miss is repaired and
+routed again, for two rounds at most.
 At the top it also trims the clock trunk's leaves and the sink groups' delay
 chains on the extracted wires (doc/floorplan.rst, Clock trees). The top then
 has a threshold-voltage ECO stage (`6_vt`): the driver of any pin over its
@@ -235,20 +229,22 @@ cannot judge as the design is built, and the own check named there stands in
 for it. At this commit the list holds:
 
 - `opa_top:ir` and `opa_top_rev2:ir` (tool): the drop analysis puts each
-  slice's 24.0 mW on one node at the slice's centre and reads 2.64% of VDD.
+  slice's 24.0 mW on one node at the slice's centre and reads 2.64% of VDD
+  (2.6433% and 2.6431% in the run of commit 042939c, with signoff 1.6d).
   `make check-ir-slices` spreads each slice's current along its M5 pins and
   reads 0.584% at each revision.
-- `slice-hold-404a51e` and `slice-slew-404a51e`: in the whole run of commit
-  404a51e the slice read hold -8.6 ps at FF and 7 pins over the FF slew
-  limit (runs/make_signoff_404a51e.rst). These items are not sign-off keys,
-  so they waive nothing. Commit ad1e42c mends the cause that was found.
-- `release-1.1-whole-run`: no whole `make signoff` of a release 1.1 commit
-  has passed.
 
-Also open, outside the list: the slice's repair stage after routing
-routes every net again, which moves hold by up to 14 ps (design review S12);
-the top's repair stage now repairs the routed wires again when a round
-meets the trim's aim but misses timing, which no whole run has used yet; the
-mirroring stages are not reproducible across clones or hosts
-(runs/determinism.rst); the base revision's receive leg detours at global
-routing.
+Also open, outside the list:
+
+- The slice's repair stage after routing routes every net again, which
+  moves hold by up to 14 ps (design review S12). A round that still misses
+  on its own wires is now repaired and routed again, for two rounds at most;
+  no build has yet needed the second round, so it has not run.
+- The top's repair stage repairs the routed wires again when a round meets
+  the trim's aim but misses timing. In the run of commit 042939c every round
+  either trimmed or met timing, so that path has not run in a whole run.
+- The mirroring stages are not reproducible across clones or hosts
+  (runs/determinism.rst): a build in another clone or on another host does
+  not repeat the bytes or the exact figures.
+- The base revision's receive leg detours at global routing; the repair
+  stages close it.
