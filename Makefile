@@ -9,10 +9,21 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 export FLOW_HOME ?= /opt/orfs/flow
 
+# One locale, and OpenMP on the stage's own thread count with no dynamic
+# change of it, whatever the shell and the host's core count
+export LC_ALL := C.UTF-8
+export OMP_DYNAMIC := false
+
 THREADS := 4
+export OMP_NUM_THREADS := $(THREADS)
 YOSYS := yosys
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
-TOOL_VERSIONS := $(shell $(YOSYS) -V; openroad -version)
+# Every tool, the kit and the flow utilities, by version and checksum. Each
+# stage stamp holds them, so that a change of any makes the stages run again.
+TOOL_VERSIONS := $(shell bash scripts/tool_versions.sh $(FLOW_HOME))
+ifneq ($(or $(findstring ERROR,$(TOOL_VERSIONS)),$(if $(TOOL_VERSIONS),,empty)),)
+$(error cannot name the tools: $(or $(TOOL_VERSIONS),scripts/tool_versions.sh printed nothing))
+endif
 
 .PHONY: all
 all: slice-views
@@ -23,6 +34,9 @@ setting = $(shell tclsh flow/scripts/setting.tcl flow/$(1).cfg.tcl '$(2)')
 # Show the flow's own progress lines, the tools' warnings and errors
 PROGRESS := awk '/^[a-z_ ]+: |^\[(WARNING|ERROR)|^Error/ { print; fflush() }'
 
+# Settings of every run that a stamp names besides its inputs
+RUN_SETTINGS = threads $(THREADS), OpenMP threads $(OMP_NUM_THREADS) unless the stage sets its own, OMP_DYNAMIC $(OMP_DYNAMIC), LC_ALL $(LC_ALL)
+
 # Write a stamp with the hashes of a stage's inputs, the tool versions and
 # the run's settings. Its date moves only when one of them changes, so a
 # stage reruns on a change of content, never of date alone. The scratch file
@@ -30,27 +44,17 @@ PROGRESS := awk '/^[a-z_ ]+: |^\[(WARNING|ERROR)|^Error/ { print; fflush() }'
 # makes that check the same stamps at once.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "$(TOOL_VERSIONS)"; echo "$(STAMP_EXTRA)"; } > $@.new.$$$$; \
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(TOOL_VERSIONS)"; echo "$(RUN_SETTINGS)"; echo "$(STAMP_EXTRA)"; } > $@.new.$$$$; \
 	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
-# Threads of a stage: four, or eight for detailed routing
+# Threads of a stage: four, or eight for detailed routing. Every stage
+# gives the same database at its pinned count, at any path and with any
+# HOME (runs/determinism.rst). No stage mirrors cells: optimize_mirroring
+# flipped other cells with the thread interleaving and with the length of
+# HOME or of the clone's path (design review S14).
 ROUTE_STAGES := 5_route 5_2_eco
-stage_threads = $(if $(filter $(ROUTE_STAGES),$(1)),8,$(call serial_threads,$(1)))
-
-# Stages that mirror cells run on one thread, OpenMP included.
-# optimize_mirroring takes its OpenMP threads from the start of the process,
-# not from set_thread_count, and with four of them it flipped 7,042 to 7,044
-# cells of the same placed slice from run to run and from host to host, so
-# that every later stage differed. With OpenMP on one thread and the stage
-# on four, it still flipped 7,128 to 7,131 cells of the release 1.1 slice
-# from run to run. On one thread it repeats in one clone with one
-# environment, but the length of HOME or of the clone's path still changes
-# what it flips, so these stages are not pinned across clones or hosts
-# (runs/determinism.rst).
-SERIAL_STAGES := 3_place 4_cts
-stage_env = $(if $(filter $(SERIAL_STAGES),$(1)),OMP_NUM_THREADS=1)
-serial_threads = $(if $(filter $(SERIAL_STAGES),$(1)),1,$(THREADS))
+stage_threads = $(if $(filter $(ROUTE_STAGES),$(1)),8,$(THREADS))
 
 # Stages that insert, keep or report the spare cells and decap
 SPARE_STAGES := 3_place 4_1_cts 4_cts 5_1_global_route 5_route 5_2_eco 6_final
@@ -58,7 +62,6 @@ SPARE_STAGES := 3_place 4_1_cts 4_cts 5_1_global_route 5_route 5_2_eco 6_final
 # One OpenROAD stage: $(call openroad_stage,RUN,STAGE,SCRIPT,INPUTS)
 define openroad_stage
 $(if $(filter $(ROUTE_STAGES),$(2)),$$($(1)_OUT)/stamps/$(2): private STAMP_EXTRA += threads $$(call stage_threads,$(2)))
-$(if $(filter $(SERIAL_STAGES),$(2)),$$($(1)_OUT)/stamps/$(2): private STAMP_EXTRA += one thread and OpenMP on one thread)
 $$($(1)_OUT)/stamps/$(2): $(3) $(4) $$($(1)_COMMON) $(if $(filter $(SPARE_STAGES),$(2)),flow/scripts/spares.tcl) FORCE
 	$$(stamp)
 
@@ -66,7 +69,7 @@ $$($(1)_OUT)/$(2).odb: $$($(1)_OUT)/stamps/$(2)
 	@mkdir -p $$($(1)_OUT)/logs
 	@echo "make: $(1) $(2)"
 	@start=$$$$SECONDS; \
-	env $$($(1)_ENV) $$(call stage_env,$(2)) FLOW_THREADS=$$(call stage_threads,$(2)) \
+	env $$($(1)_ENV) FLOW_THREADS=$$(call stage_threads,$(2)) OMP_NUM_THREADS=$$(call stage_threads,$(2)) \
 	  openroad -no_init -no_splash -threads $$(call stage_threads,$(2)) -exit $(3) 2>&1 \
 	  | tee $$($(1)_OUT)/logs/$(2).log | $$(PROGRESS); \
 	echo "make: $(1) $(2) took $$$$((SECONDS - start)) s" | tee -a $$($(1)_OUT)/logs/$(2).log

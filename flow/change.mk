@@ -3,6 +3,7 @@
 LEVEL ?= opa_top
 CHANGE ?=
 CHANGE_BASE ?= build/$(LEVEL)/final.odb
+CHANGE_BASE_GDS ?= $(dir $(CHANGE_BASE))final.gds
 CHANGE_OUT ?= build/$(LEVEL)_change
 CHANGE_ROUNDS ?= 3
 CHANGE_PATCH = $(patsubst %.json,%.patch,$(CHANGE))
@@ -30,7 +31,7 @@ change-arguments:
 	@if [ -z "$(filter $(CHANGE_LEVELS),$(LEVEL))" ]; then echo "change: LEVEL must be one of $(CHANGE_LEVELS)"; exit 1; fi
 
 $(CHANGE_OUT)/stamps/change: private STAMP_EXTRA := level $(LEVEL), change $(CHANGE), base $(CHANGE_BASE), rounds $(CHANGE_ROUNDS)
-$(CHANGE_OUT)/stamps/change: $(CHANGE) $(CHANGE_BASE) $(CHANGE_CONFIG) flow/change/load.tcl flow/change/change.tcl \
+$(CHANGE_OUT)/stamps/change: $(CHANGE) $(CHANGE_BASE) $(CHANGE_BASE_GDS) scripts/change_base_check.py $(wildcard runs/handoff_manifest_*.txt) $(CHANGE_CONFIG) flow/change/load.tcl flow/change/change.tcl \
   flow/change/timing.tcl flow/scripts/platform.tcl flow/scripts/load.tcl flow/scripts/spares.tcl flow/top/libraries.tcl \
   flow/top/timing_setup.tcl FORCE | change-arguments
 	$(stamp)
@@ -44,6 +45,10 @@ $(CHANGE_OUT)/final.odb: $(CHANGE_OUT)/stamps/change
 	@rm -f $(addprefix $(CHANGE_OUT)/final.,odb def v spef) $(CHANGE_OUT)/change.* $(CHANGE_OUT)/repair_*.json \
 	  $(CHANGE_OUT)/changed_nets.txt $(CHANGE_OUT)/reports/verdict.txt
 	@echo "make: $(LEVEL) change $(CHANGE) on $(CHANGE_BASE)"
+	@release=$$(jq -r '.release // empty' $(CHANGE)); \
+	if [ -z "$$release" ]; then echo "change: $(CHANGE) names no release, so its base cannot be checked"; exit 1; fi; \
+	python3 scripts/change_base_check.py --release "$$release" --level $(LEVEL) --database $(CHANGE_BASE) \
+	  --gds $(CHANGE_BASE_GDS) 2>&1 | tee $(CHANGE_OUT)/logs/base_check.log
 	@start=$$SECONDS; round=0; description=$(CHANGE); input=$(CHANGE_BASE); \
 	while true; do \
 	  env $(CHANGE_ENV) CHANGE_ROUND=$$round CHANGE_FILE=$$description CHANGE_INPUT=$$input \
@@ -83,7 +88,7 @@ $(CHANGE_OUT)/final.gds: $(CHANGE_OUT)/stamps/gds
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_KIT)/KLayout/asap7.lyt \
 	  --output $(CHANGE_OUT)/klayout.lyt --lef-files $(TOP_STREAM_LEFS) --reference-dir $(CHANGE_OUT)
 	@rm -f $(CHANGE_OUT)/top_only.gds
-	@GDS_ALLOW_EMPTY='fakeram7_.*|opa_slice$$' klayout -zz -rd design_name=opa_top -rd in_def=$(CHANGE_OUT)/final.def \
+	@GDS_ALLOW_EMPTY='fakeram7_.*|opa_slice$$' klayout -zz -rx -rd design_name=opa_top -rd in_def=$(CHANGE_OUT)/final.def \
 	  -rd in_files="$(filter-out $(TOP_SLICE_GDS),$(TOP_STREAM_GDS))" \
 	  -rd seal_file="" -rd out_file=$(CHANGE_OUT)/top_only.gds -rd tech_file=$(CHANGE_OUT)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(CHANGE_OUT)/logs/gds.log | grep -E '^\[(ERROR|WARNING)\]' || true
@@ -162,3 +167,11 @@ change-signoff: $(CHANGE_OUT)/final.gds $(CHANGE_OUT)/synth.v
 
 clean-change:
 	rm -rf $(CHANGE_OUT)
+
+# The base check's planted faults: a base with one byte changed, a manifest
+# without the level's database, a release without a manifest
+.PHONY: check-change-base-faults
+check-change-base-faults:
+	@bash tests/cases/change_base/run.sh build/own_checks/change_base
+
+ci: check-change-base-faults

@@ -152,7 +152,6 @@ set eco(rounds) 2
 
 # Final layout
 set final(fill_cells) {FILLER FILLERxp5}
-set final(rc_rules) $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 # Views
 set views(corners) {slow typical fast}

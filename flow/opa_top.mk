@@ -29,7 +29,8 @@ TOP_STREAM_GDS := $(foreach tag,L R SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(tag)_2201
 # report, so that it keeps the logic of the revision that wrote it, and one
 # with spare centres places that revision's spare clusters in its own rows.
 define top_run
-$(1)_ENV := FLOW_CONFIG=$(TOP_CFG) FLOW_OUT=$(2) OPA_REVISION=$(3) OPA_SCAN_ORDER=$(4) OPA_SPARE_CENTRES=$(5)
+$(1)_ENV := FLOW_CONFIG=$(TOP_CFG) FLOW_OUT=$(2) OPA_REVISION=$(3) OPA_SCAN_ORDER=$(4) OPA_SPARE_CENTRES=$(5) \
+  FLOW_THREADS=$(THREADS) FLOW_SDC= FLOW_RTL=
 
 $(2)/stamps/%: private STAMP_EXTRA := revision $(3), slice views $(OPA_SLICE_VIEWS), slice layout $(OPA_SLICE_GDS)
 
@@ -51,8 +52,6 @@ $(2)/stamps/2_floorplan: $(2)/1_synth.v $(2)/scan_exclude.txt $(TOP_COMMON) scri
 $(2)/stamps/3_place: $(2)/2_floorplan.odb $(TOP_COMMON) $(4) $(5) \
   flow/top/place.tcl flow/top/rx_stages.tcl flow/top/rx_report.tcl flow/top/scan_stitch.tcl flow/top/north_copies.tcl FORCE
 	$$(stamp)
-
-$(2)/stamps/3_place $(2)/stamps/4_cts: private STAMP_EXTRA += , one thread and OpenMP on one thread
 
 $(2)/stamps/4_cts: $(2)/3_place.odb $(TOP_COMMON) flow/top/cts.tcl flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/top/slice_clock.tcl flow/top/clock_report.tcl FORCE
 	$$(stamp)
@@ -88,8 +87,8 @@ $(2)/2_floorplan.odb $(2)/3_place.odb $(2)/4_cts.odb $(2)/5_grt.odb $(2)/6_route
 	@mkdir -p $(2)/logs
 	@echo "make: $(1) $$*"
 	@start=$$$$SECONDS; \
-	env $$($(1)_ENV) $$(call stage_env,$$*) FLOW_THREADS=$$(call serial_threads,$$*) FLOW_ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
-	  openroad -no_init -no_splash -threads $$(call serial_threads,$$*) -exit flow/top/$$(word 2,$$(subst _, ,$$*)).tcl 2>&1 \
+	env $$($(1)_ENV) FLOW_THREADS=$(THREADS) FLOW_ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/top/$$(word 2,$$(subst _, ,$$*)).tcl 2>&1 \
 	  | tee $(2)/logs/$$*.log | $$(PROGRESS); \
 	echo "make: $(1) $$* took $$$$((SECONDS - start)) s" | tee -a $(2)/logs/$$*.log
 
@@ -116,7 +115,7 @@ $(2)/final.gds: $(2)/stamps/gds
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_KIT)/KLayout/asap7.lyt \
 	  --output $(2)/klayout.lyt --lef-files $(TOP_STREAM_LEFS) --reference-dir $(2)
 	@rm -f $(2)/top_only.gds
-	@GDS_ALLOW_EMPTY='fakeram7_.*|opa_slice$$$$' klayout -zz -rd design_name=opa_top -rd in_def=$(2)/final.def \
+	@GDS_ALLOW_EMPTY='fakeram7_.*|opa_slice$$$$' klayout -zz -rx -rd design_name=opa_top -rd in_def=$(2)/final.def \
 	  -rd in_files="$(filter-out $(TOP_SLICE_GDS),$(TOP_STREAM_GDS))" \
 	  -rd seal_file="" -rd out_file=$(2)/top_only.gds -rd tech_file=$(2)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(2)/logs/6_gds.log | grep -E '^\[(ERROR|WARNING)\]' || true

@@ -155,11 +155,12 @@ $(HANDOFF_DIR)/$(1)/opa_slice/%: $(HANDOFF_SLICE)/%
 	@echo "handoff: $$@ linked to $$<"
 
 # Manifest, which fails on a missing or empty file
-$(HANDOFF_DIR)/$(1)/manifest.txt: $$($(1)_HANDOFF_FILES) scripts/handoff_manifest.py $(HANDOFF_START)
+$(HANDOFF_DIR)/$(1)/manifest.txt: $$($(1)_HANDOFF_FILES) $(2)/final.odb $(HANDOFF_SLICE_OUT)/final.odb scripts/handoff_manifest.py $(HANDOFF_START)
 	@python3 scripts/handoff_manifest.py --folder $(HANDOFF_DIR)/$(1) --revision $(1) \
 	  $(if $(HANDOFF_START),--start $(HANDOFF_START)) $(addprefix --run-writes ,$(HANDOFF_RUN_WRITES)) \
 	  --source "opa_top from $(2)/final.odb (revision $(3))" \
 	  --source "opa_slice from $(HANDOFF_SLICE_OUT)/6_final.odb and $(HANDOFF_SLICE_VIEWS), the same files in every revision" \
+	  --database opa_slice=$(HANDOFF_SLICE_OUT)/final.odb --database $(if $(filter 2,$(3)),opa_top_rev2,opa_top)=$(2)/final.odb \
 	  $$(patsubst $(HANDOFF_DIR)/$(1)/%,%,$$($(1)_HANDOFF_FILES))
 
 .PHONY: handoff-$(1)

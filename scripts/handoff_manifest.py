@@ -3,6 +3,7 @@
 
 import argparse
 import hashlib
+import os
 import re
 import subprocess
 import sys
@@ -44,6 +45,20 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def tool_lines():
+    """Name the version of every tool and kit file set that built the set,
+    as every stage stamp names them (scripts/tool_versions.sh)."""
+    flow_home = os.environ.get("FLOW_HOME")
+    if not flow_home:
+        raise ValueError("FLOW_HOME is not set, so the kit cannot be named")
+    script = Path(__file__).with_name("tool_versions.sh")
+    result = subprocess.run(["bash", str(script), flow_home], capture_output=True, text=True)
+    lines = result.stdout.splitlines()
+    if result.returncode != 0 or not lines or any("ERROR" in line for line in lines):
+        raise ValueError(f"{script} failed (exit {result.returncode}): {(result.stdout + result.stderr).strip()}")
+    return [f"# tool {line}" for line in lines]
+
+
 def git_lines(*arguments):
     result = subprocess.run(["git", "--no-optional-locks", *arguments], capture_output=True, text=True, check=True)
     return [line for line in result.stdout.splitlines() if line]
@@ -68,16 +83,23 @@ def checkout_state(start_path, run_writes):
     others = [name for name in changed if name not in rewritten]
     dirty = others or start_changed or start_commit != commit
 
+    # The manifest names the commit and what differs from it; the files that
+    # make signoff rewrote itself are named in the run's note alone, so that
+    # make handoff and make signoff give the same manifest from the same files
     if not dirty:
-        lines = ["# checkout clean at the start of make signoff" if rewritten else "# checkout clean"]
+        lines = ["# checkout clean"]
     else:
         lines = [f"# changed from the commit: {name}" for name in others]
         if start_commit != commit:
             lines.append(f"# make signoff started at commit {start_commit[:12]}")
         lines += [f"# changed before make signoff started: {name}" for name in start_changed]
+    run_lines = []
+    if start_path is not None:
+        run_lines.append("# checkout clean at the start of make signoff" if not dirty
+                         else "# checkout not clean at the start of make signoff or at its end")
     for name in rewritten:
-        lines.append(f"# rewritten by this run: {name} {Path(name).stat().st_size} {sha256(Path(name))}")
-    return commit[:12] + ("-dirty" if dirty else ""), lines
+        run_lines.append(f"# rewritten by this run: {name} {Path(name).stat().st_size} {sha256(Path(name))}")
+    return commit[:12] + ("-dirty" if dirty else ""), lines, run_lines
 
 
 def main():
@@ -87,6 +109,8 @@ def main():
     parser.add_argument("--source", action="append", default=[], help="a line naming where a level's files come from")
     parser.add_argument("--start", type=Path, help="the note of the checkout's state when make signoff started")
     parser.add_argument("--run-writes", action="append", default=[], help="a tracked file that make signoff rewrites")
+    parser.add_argument("--database", action="append", default=[],
+                        help="LEVEL=PATH of a level's final database, which the set's layout was written from")
     parser.add_argument("files", nargs="+", help="every file of the set, relative to the folder")
     args = parser.parse_args()
 
@@ -121,19 +145,37 @@ def main():
         print(f"handoff_manifest: clock tree {line}")
 
     # Name the commit and whatever differs from it
-    commit, state = checkout_state(args.start, args.run_writes)
-    for line in state:
+    commit, state, run_state = checkout_state(args.start, args.run_writes)
+    for line in state + run_state:
         print(f"handoff_manifest: {args.revision}: {line[2:]}")
+
+    # Name the tools and the final databases
+    try:
+        tools = tool_lines()
+    except ValueError as error:
+        print(f"handoff_manifest: {args.revision}: {error}")
+        sys.exit(1)
+    databases = []
+    for entry in args.database:
+        level, _, name = entry.partition("=")
+        path = Path(name)
+        if not level or not path.is_file() or path.stat().st_size == 0:
+            print(f"handoff_manifest: {args.revision}: database {entry} is missing or empty")
+            sys.exit(1)
+        databases.append(f"# database {level} {name} {path.stat().st_size} {sha256(path)}")
 
     # Write the manifest
     header = [f"# Hand-off set {args.revision}, commit {commit}"] + state
     header += [f"# {source}" for source in args.source]
+    header += tools + databases
     header.append("# file bytes sha256")
     rows = []
     for name in sorted(args.files) + ["clocks.txt"]:
         path = args.folder / name
         rows.append(f"{name} {path.stat().st_size} {sha256(path)}")
     write_new(args.folder / "manifest.txt", header + rows)
+    write_new(args.folder / "run.txt", [f"# Run that wrote the hand-off set {args.revision}, commit {commit}"]
+              + (run_state or ["# make handoff, not make signoff"]))
     print(f"handoff_manifest: {args.revision}: wrote {args.folder / 'manifest.txt'} with {len(rows)} files")
 
 

@@ -57,6 +57,7 @@ class Library:
     def __init__(self, path):
         self.path = path
         self.header = None
+        self.bgnlib = None
         self.units = None
         self.structures = {}
         if not os.path.isfile(path):
@@ -112,7 +113,8 @@ class Library:
             if index == 0 and kind != HEADER or index == 1 and kind != BGNLIB:
                 self.fail(offset, f"{record_name} record where the library header belongs")
             if index < 2:
-                pass
+                if kind == BGNLIB:
+                    self.bgnlib = offset
             elif self.header is None and kind in LIBRARY_RECORDS:
                 if kind in (LIBNAME, UNITS) and kind in library_seen:
                     self.fail(offset, f"second {record_name} record")
@@ -210,6 +212,16 @@ class Library:
         return self.data[structure.start:structure.end]
 
 
+def without_dates(record_bytes, kind):
+    """Return the bytes with the 12 date words of the first record, a
+    BGNLIB or BGNSTR, set to zero, as KLayout writes them when told to
+    write no dates."""
+    length, found = struct.unpack_from(">HB", record_bytes, 0)
+    if found != kind or length != 28:
+        raise MergeError(f"expected a {RECORDS[kind][0]} record of 28 bytes, found type 0x{found:02x} of {length}")
+    return record_bytes[:4] + bytes(24) + record_bytes[28:]
+
+
 def print_names(label, names):
     line = f"{TAG}:   {label}"
     for number, name in enumerate(names):
@@ -276,11 +288,15 @@ def merge(top_path, slice_path, out_path, allow_undefined):
     # Write the slice's structures ahead of the top's, so children stay ahead of their parents
     temporary = out_path + ".tmp"
     with open(temporary, "wb") as handle:
-        handle.write(top.header)
+        # The top's stream carries the date of its writing in its library
+        # and structure headers: write zeros there, so that the same layout
+        # gives the same bytes. The slice's structures stay as its GDS has
+        # them, which is written without dates.
+        handle.write(top.header[:top.bgnlib] + without_dates(top.header[top.bgnlib:], BGNLIB))
         for name in layout.structures:
             handle.write(layout.bytes_of(name))
         for name in kept:
-            handle.write(top.bytes_of(name))
+            handle.write(without_dates(top.bytes_of(name), BGNSTR))
         handle.write(ENDLIB_RECORD)
     os.replace(temporary, out_path)
 

@@ -129,7 +129,10 @@ def main():
         print(f"stream: FAIL with {errors} errors", flush=True)
         sys.exit(1)
 
-    result.write(out)
+    # Write no dates, so that the same layout gives the same bytes
+    save_options = pya.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    result.write(out, save_options)
     print(f"stream: wrote {out}, {sum(1 for _ in result.each_cell())} cells, database unit {result.dbu} um", flush=True)
 
 

@@ -27,7 +27,7 @@ if {$level eq "opa_slice"} {
 }
 set change(slow) [lindex $change(corners) 0]
 set change(fast) [lindex $change(corners) end]
-set change(rc_rules) $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+set change(rc_rules) [kit_rc_rules]
 
 read_db $change_db
 puts "change: read $change_db"

@@ -17,7 +17,7 @@ if {$level eq "opa_slice"} {
 # Extract the routed wires and read them at each corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $change(rc_rules)
-write_spef $out/$label.spef
+write_spef_repeatable $out/$label.spef
 foreach corner $change(corners) {
   read_spef -corner $corner $out/$label.spef
 }

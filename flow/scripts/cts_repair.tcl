@@ -30,8 +30,8 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts(setup_margin_ps) -skip_buffer_removal
 repair_timing -hold -hold_margin $cts(last_hold_margin_ps) -max_buffer_percent $cts(hold_buffer_percent)
+# No optimize_mirroring, as at placement (design review S14)
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 check_macros
 report_spares 4_cts

@@ -19,7 +19,7 @@ set_routing_layers -signal [join $place(routing_layers) -] -clock [join $place(c
 define_process_corner -ext_model_index 0 X
 proc read_routed_parasitics {name} {
   global out final stage_corners
-  extract_parasitics -ext_model_file $final(rc_rules)
+  extract_parasitics -ext_model_file [kit_rc_rules]
   write_spef $out/$name.spef
   foreach stage_corner $stage_corners {
     read_spef -corner $stage_corner $out/$name.spef

@@ -30,8 +30,8 @@ puts "final: wrote $out/final.odb, final.def and final.v"
 # Extract with the kit's rules. The kit has one set of rules, so one
 # SPEF serves every corner.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $final(rc_rules)
-write_spef $out/final.spef
+extract_parasitics -ext_model_file [kit_rc_rules]
+write_spef_repeatable $out/final.spef
 puts "final: wrote $out/final.spef"
 
 read_spef $out/final.spef

@@ -32,9 +32,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
-# Legalize
+# Legalize. No optimize_mirroring: the cells it flips change with the
+# thread interleaving and with the length of HOME or of the clone's path,
+# so a rebuild would not repeat (design review S14).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 check_macros
 report_spares 3_place

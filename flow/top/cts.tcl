@@ -167,9 +167,8 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts(setup_margin_ps) -repair_tns 100
 repair_timing -hold -hold_margin $cts(hold_margin_ps) -setup_margin $cts(setup_margin_ps)
 
-# Legalize
+# Legalize. No optimize_mirroring, as at placement (design review S14).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 report_spares 4_cts
 estimate_parasitics -placement

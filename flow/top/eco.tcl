@@ -22,7 +22,7 @@ proc report_eco {stage} {
 # No placement estimate is made, since the repairs below then stop on an
 # inconsistent parasitics state (EST-0104) once global routing is incremental.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+extract_parasitics -ext_model_file [kit_rc_rules]
 write_spef $out/6_eco_routed.spef
 foreach scene $timing(corners) {
   read_spef -corner $scene $out/6_eco_routed.spef
@@ -144,7 +144,7 @@ for {set trim_round 1} {1} {incr trim_round} {
   write_db $out/6_eco_round.odb
 
   # Read the new wires for the next round's measurement
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  extract_parasitics -ext_model_file [kit_rc_rules]
   write_spef $out/6_eco_round.spef
   foreach scene $timing(corners) {
     read_spef -corner $scene $out/6_eco_round.spef

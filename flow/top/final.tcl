@@ -23,8 +23,8 @@ puts "final: wrote $out/final.odb, final.def and final.v"
 # leaves in a session of two corners, hold at FF read 23 ps worse and setup
 # at SS 130 ps better than with the SPEF read for each corner.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $out/final.spef
+extract_parasitics -ext_model_file [kit_rc_rules]
+write_spef_repeatable $out/final.spef
 foreach scene $timing(corners) {
   read_spef -corner $scene $out/final.spef
 }

@@ -57,9 +57,10 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $place(setup_margin_ps)
 
-# Legalize
+# Legalize. No optimize_mirroring: the cells it flips change with the
+# thread interleaving and with the length of HOME or of the clone's path,
+# so a rebuild would not repeat (design review S14).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 report_spares 3_place
 

@@ -19,7 +19,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+extract_parasitics -ext_model_file [kit_rc_rules]
 write_spef $out/6_vt.spef
 foreach scene $timing(corners) {
   read_spef -corner $scene $out/6_vt.spef
