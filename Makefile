@@ -110,7 +110,7 @@ $$(eval $$(call openroad_stage,$(1),4_1_cts,flow/scripts/cts.tcl,$(3)/3_place.od
 $$(eval $$(call openroad_stage,$(1),4_cts,flow/scripts/cts_repair.tcl,$(3)/4_1_cts.odb))
 $$(eval $$(call openroad_stage,$(1),5_1_global_route,flow/scripts/global_route.tcl,$(3)/4_cts.odb))
 $$(eval $$(call openroad_stage,$(1),5_route,flow/scripts/route.tcl,$(3)/5_1_global_route.odb))
-$$(eval $$(call openroad_stage,$(1),5_2_eco,flow/scripts/eco.tcl,$(3)/5_route.odb))
+$$(eval $$(call openroad_stage,$(1),5_2_eco,flow/scripts/eco.tcl,$(3)/5_route.odb flow/scripts/trim_hold.tcl))
 $$(eval $$(call openroad_stage,$(1),6_final,flow/scripts/final.tcl,$(3)/5_2_eco.odb))
 endef
 

@@ -149,6 +149,11 @@ set eco(slew_margin_pct) 5
 # routing moves hold by up to 14 ps and slew by up to 10 ps (design review
 # S12). Each round takes about half an hour on eight threads.
 set eco(rounds) 2
+# Delay cells on paths with less setup slack than this take a smaller cell
+# of their family while every path through them keeps the hold slack below
+# (design review S29)
+set eco(trim_setup_ps) 20
+set eco(trim_hold_ps) 10
 
 # Final layout
 set final(fill_cells) {FILLER FILLERxp5}

@@ -10,7 +10,8 @@ source $::env(FLOW_CONFIG)
 set stage_corners $cts(corners)
 set ::clock_tree_built 1
 source flow/scripts/load.tcl
-load_checkpoint 5_route
+source flow/scripts/trim_hold.tcl
+read_db $out/5_route.odb
 
 set block [ord::get_db_block]
 set_routing_layers -signal [join $place(routing_layers) -] -clock [join $place(clock_layers) -]
@@ -26,6 +27,15 @@ proc read_routed_parasitics {name} {
   }
 }
 
+# Read the SDC once the routed wires are extracted, so that each port
+# budget's reference is the register nearest the mean clock arrival of the
+# routed tree, as at sign-off. Read on the placement estimate, as before,
+# the stage timed the halo inputs 10 ps better than sign-off (design review
+# S29).
+read_routed_parasitics 5_2_eco_routed
+read_constraints
+puts "load: $out/5_route.odb, constraints read on its extracted wires"
+
 # Count the slew and capacitance violators at both corners. (The fanout
 # count, sta::max_fanout_violation_count, crashes OpenROAD here; fanout
 # violators stand in the electrical report.)
@@ -40,9 +50,8 @@ proc eco_summary {stage} {
   return [list [sta::worst_slack -max] [sta::worst_slack -min] $slew $cap]
 }
 
-read_routed_parasitics 5_2_eco_routed
 lassign [eco_summary 5_2_eco_before] setup hold slew cap
-set need [expr {$setup < $eco(setup_margin_ps) || $hold < $eco(hold_margin_ps) || $slew > 0 || $cap > 0}]
+set need [expr {$setup < $eco(trim_setup_ps) || $hold < $eco(hold_margin_ps) || $slew > 0 || $cap > 0}]
 
 # Pass the routed database on as it is when nothing needs repair, because
 # extract_parasitics drops the router's patches from the database in memory
@@ -78,6 +87,9 @@ for {set round 1} {1} {incr round} {
     -max_buffer_percent $cts(hold_buffer_percent)
   set_dont_use $cts(hold_cells)
   repair_timing -setup -setup_margin $eco(setup_margin_ps) -skip_buffer_removal
+  set trimmed [trim_hold_cells $eco(trim_setup_ps) $eco(trim_hold_ps)]
+  puts [format "eco: round %d trimmed %d delay cells, setup %.1f ps, hold %.1f ps on the extracted wires" \
+    $round $trimmed [sta::worst_slack -max] [sta::worst_slack -min]]
 
   # Legalize only the new and resized cells: lock the others meanwhile
   set locked {}
