@@ -10,7 +10,12 @@ registers for each pair of slices, and the trunk, sink groups and delay
 chains that now distribute ``core_clk``. Rows S1 to S10 come from a review
 of the spare cells, decap and metal-only change flow of release 1.1, read
 against a slice built with them and a top placed, clocked and globally
-routed with them.
+routed with them. Rows S14 to S28 come from a reading of the whole flow of
+release 1.1, both levels and both revisions, from synthesis to the hand-off
+views, for every input of a stage that is not a committed file or a pinned
+setting; the reading also searched the built files of the whole run of
+commit 042939c and tried the flow's commands on two small blocks. Row S29
+comes from the builds that compared the bytes of commit 2cf2d7b.
 
 .. list-table::
    :header-rows: 1
@@ -160,9 +165,89 @@ routed with them.
      - The slice's repair stage on the routed database repairs on the extracted wires and then routes every net again. That second routing moves hold by up to 14 ps and FF slew by up to 10 ps, more than the stage's 5 ps hold margin covers. With a 20 ps setup margin, two more setup repairs sent it elsewhere, and the whole run of commit 404a51e failed the slice's sign-off: hold -8.6 ps at FF at a halo input, and 7 pins of one 58-load net over the FF slew limit.
      - high
      - The setup margin is 0 again, as in release 1.0, and the same routed database then gives the stage-by-stage build's signed-off slice byte for byte. A larger hold margin, clock wires kept through the second routing and a fanout limit at placement were tried and did not serve. The stage now judges each round on its own routed wires, and a round that still misses setup, hold or the electrical limits is repaired and routed again, for two rounds at most. The second routing's movement itself stays open: a round can still land on a miss, and a second round costs about half an hour.
-     - runs/make_signoff_404a51e.rst, Cause; the whole run of commit 042939c, whose first round took hold from -3.0 to +3.8 ps and met, so no second round ran (runs/make_signoff_042939c.rst); the second round has not yet run in any build
+     - runs/make_signoff_404a51e.rst, Cause; the whole run of commit 042939c, whose first round took hold from -3.0 to +3.8 ps and met, so no second round ran (runs/make_signoff_042939c.rst); proof builds A and B of commit 2cf2d7b, whose first round took hold from -15.7 to -0.5 ps at FF and whose second round took it to +1.5 ps and met (runs/determinism.rst)
    * - S13
      - One net of the slice, the select of the access read multiplexer, drives 58 OA222 ``C1`` pins over 19 x 28 um from one ``BUFx10``. On the routed wires its far pins read 325 to 339 ps of slew against the kit's 320 ps in every build: 10 pins at FF ahead of the repair after routing in the stage-by-stage build and in the whole run of commit 404a51e, 9 in the slice of commit ad1e42c. The repair after routing reported that net repaired without a buffer or a resize (RSZ-0034, one violation), and whether the second routing then brings the pins under the limit is chance: none over in the stage-by-stage build, 7 at FF in the whole run, 13 at SS and TT and 18 at FF (up to 355.0 ps) in the slice of ad1e42c.
      - high
      - The slice's repair after global routing first splits each wide high-fanout net: a net of 48 loads or more with a load 30 um or more from its driver gets a second buffer (``BUFx6f``) at the centre of its far group of loads, the loads being parted into two groups by place. The global route stage, run again in a scratch folder on the clock-tree database of the slice of commit ad1e42c, split 7 select nets of the multiplexer (48 to 60 loads each), and the global route's estimate of this net's worst pin fell from 251 ps to under 200 ps at FF. The whole run of commit 042939c split the same 7 nets. Tried before and not kept: a fanout limit of 24 at placement (15 slew misses ahead of the repair instead of 10), and ``repair_design`` on the extracted wires, which found this one net, reported it repaired with no buffer and no resize, and left all 9 misses.
      - the whole run of commit 042939c: no slew miss on the routed slice ahead of its repair stage or after it, and the slice's sign-off passed ``electrical`` (runs/make_signoff_042939c.rst)
+   * - S14
+     - ``optimize_mirroring`` (slice and top, ``3_place`` and ``4_cts``) flips a set of cells that follows the thread interleaving on four threads and, on one thread, the length of ``HOME`` or of the clone's path, as an order taken from addresses would (runs/determinism.rst, Mirroring on one thread). Every later stage, the GDS and the views then differ from the release's.
+     - high
+     - The command is left out, and the four stages run on four threads again. Its cost is given in doc/floorplan.rst, Placement without mirroring.
+     - scratch trial from release 1.1's ``3_2_scan.odb``: ``3_place`` to ``5_1_global_route`` of the slice, and the base top's ``2_floorplan`` to ``5_grt``, gave the same bytes in two clones at paths of other lengths with other ``HOME``, side by side; proof builds A and B (runs/determinism.rst)
+   * - S15
+     - KLayout writes the time of writing into the GDS library header and every structure header. Two streams of the same layout differ, and so do the hand-off GDS and its manifest line.
+     - high
+     - The slice's stream sets KLayout's own ``gds2_write_timestamps`` to false, which writes zeros. The top is streamed by the flow's own utility, which has no such setting, so the merge that copies the slice into it writes zeros into the top's date fields.
+     - the slice GDS of release 1.1 streamed twice with the new script: the same bytes; proof builds A and B
+   * - S16
+     - The SPEF writer puts a ``*DATE`` line into the final SPEF, and so into the hand-off SPEF.
+     - high
+     - OpenROAD's writer has no setting for it, so the final SPEF of each level, and of a change, is written with a fixed ``*DATE`` text (``write_spef_repeatable``). The SPEFs that only their own session reads keep their date.
+     - proof builds A and B
+   * - S17
+     - ``extract_parasitics`` keeps the absolute path of the kit's rules file in the database, from the slice's ``5_2_eco`` and the tops' ``6_eco`` on. A host with the kit installed at another path gives other bytes.
+     - high
+     - The rules are given through the link ``build/kit`` to the kit, made by ``kit_rc_rules``.
+     - proof builds A and B: no path of the kit's install folder in any stage database
+   * - S18
+     - OpenMP was on one thread only in the mirroring stages. Elsewhere a parallel region that sets no count takes the host's core count or the count of an earlier command.
+     - medium
+     - Every recipe sets ``OMP_NUM_THREADS`` to the stage's thread count and ``OMP_DYNAMIC`` to false, and every stamp names them.
+     - proof builds A and B on this host's 15 cores; a host with another core count has not been tried
+   * - S19
+     - The four SDCs source the sign-off tool's SDC library from outside the checkout, and no stamp held it.
+     - medium
+     - The tool lines of every stamp and manifest name the library's checksum and the tool's version.
+     - ``scripts/tool_versions.sh`` in every stamp of the proof builds
+   * - S20
+     - The stamps named the tools as "Yosys 0.69+post" and "26Q2", which name no build, and named neither KLayout, the kit nor the flow utilities.
+     - medium
+     - ``scripts/tool_versions.sh`` names Yosys, OpenROAD, KLayout, signoff, Python, the kit and the two flow utilities by version and checksum. Every stamp holds its lines, and each hand-off manifest names them.
+     - stops with exit 1 on a missing tool or kit folder (tried with the kit folder missing and with the tools off the PATH)
+   * - S21
+     - The top's GDS is streamed with ``klayout -zz``, which runs autorun macros from ``HOME``.
+     - low
+     - ``-rx`` as well, in the top's and the change's stream.
+     - proof build B, whose ``HOME`` holds an autorun macro that writes a file when it runs
+   * - S22
+     - The top's stages read ``FLOW_SDC`` and ``FLOW_RTL`` from the caller's shell, and its ``6_vt`` and final stages its ``FLOW_THREADS``.
+     - low
+     - The top's recipes set all three.
+     - proof builds A and B
+   * - S23
+     - The system's maths, OpenMP and C++ libraries and the CPU's instruction set are not pinned. Another glibc or a CPU without FMA can round a result in the last bit.
+     - medium
+     - None in the flow. A build on a host of another kind is compared with the committed manifests.
+     - not yet run: a build on another host
+   * - S24
+     - Two makes side by side could build the same stage at once, and the stages write fixed scratch names in their output folders.
+     - low
+     - None beyond the present order: ``make signoff`` builds every shared stage in an earlier step, and after a failed step runs the later steps one target at a time.
+     - the step order of ``make signoff``
+   * - S25
+     - The stages after ``3_place`` measure the spares' reach against ``reports/spare_logic.txt``, which no stamp names. Without that file the reach is measured against the cells as they are.
+     - low
+     - None: only the reach figure and its check read the file, not any database.
+     - none
+   * - S26
+     - The manifest of ``make signoff`` carried its own run's lines, so ``make handoff`` gave another manifest from the same files.
+     - medium
+     - The manifest names the commit, the tools, the final databases and the files; the run's own lines go to ``run.txt`` beside it.
+     - proof builds A and B, and the whole run of the release commit
+   * - S27
+     - The locale of the caller's shell reached every tool.
+     - low
+     - ``LC_ALL`` is ``C.UTF-8`` in every recipe.
+     - proof builds A and B
+   * - S28
+     - The top's KLayout technology file names the LEFs by paths relative to the clone's depth.
+     - low
+     - None: the file is not handed off, and the GDS reads the same LEFs.
+     - proof builds A and B (the GDS)
+   * - S29
+     - The slice's repair stage on the routed database reads the SDC before it extracts the wires, so each port budget takes as its reference the register nearest the mean clock arrival of the placement-estimated tree. On the extracted wires that register lies away from the mean, and the stage times the port paths against other budgets than sign-off. In proof build A it read setup +16.0 ps at SS after its repair, where sign-off read +5.8 ps, at the halo input ``halo_w_in_phase[50]`` to ``u_halo.west_q[50]``. The same database with the SDC read after extraction reads +6.3 ps.
+     - medium
+     - From commit 7fac138 the stage extracts first and reads the SDC on the extracted wires. The halo input paths also carry the hold buffers of their early window: a ``HB4xp67`` of 127 ps at SS on that path, whose register is clocked 59 ps ahead of the budget's reference, and 28 to 36 ps of hold slack at FF on the extracted wires. Each round of the stage therefore takes the next smaller cell of the family for a delay cell on a path with less than 20 ps of setup slack, while every path through it keeps 10 ps of hold slack (``flow/scripts/trim_hold.tcl``).
+     - a scratch session on proof build A's ``5_2_eco.odb`` (SDC on extracted wires: +6.3 ps; with the trim, 8 cells, +20.3 ps); the stage run on proof build A's ``5_route.odb`` and stopped ahead of its detailed routing: 7 cells trimmed, setup +20.1 ps and hold +5.0 ps at that point. The routed result of commit 7fac138 has not been built.

@@ -573,6 +573,76 @@ within a factor of two for the leakage and up to 30% low for the
 capacitance. RVT decap leaks about a quarter less than LVT for the same
 capacitance, so the flow uses RVT.
 
+Placement without mirroring
+---------------------------
+
+No stage mirrors cells. ``optimize_mirroring`` flips cells whose pins then
+lie nearer their nets, but the cells it chose followed the thread
+interleaving on four threads and, on one thread, the length of ``HOME`` or
+of the clone's path, as an order taken from addresses would
+(runs/determinism.rst). No setting of the flow fixes that, so a rebuild in
+another clone or on another host would not have been the release's layout,
+and a metal-only change made on it would not be metal-only against the
+release's masks. It is left out of the slice's and the tops' ``3_place`` and
+``4_cts``, which run on four threads again. Its cost, measured from the same
+databases (the whole run of commit 042939c with it, proof build A of commit
+2cf2d7b without it; both from the same ``3_2_scan.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - With mirroring (run of 042939c)
+     - Without (proof build A)
+   * - Slice HPWL after ``3_place``
+     - 152,206 um
+     - 153,991 um (+1.2%)
+   * - Slice HPWL after ``4_cts``
+     - 160,578 um
+     - 162,817 um (+1.4%)
+   * - Slice routed wire length after ``5_2_eco``
+     - 185,822 um
+     - 185,477 um (-0.2%)
+   * - Slice setup at SS, hold at FF (sign-off ``slack``)
+     - +12.5 ps, +3.8 ps
+     - +5.8 ps, +1.5 ps (``signoff run --only slack``)
+   * - Base top HPWL after ``3_place``
+     - 252,718 um
+     - 253,508 um (+0.3%)
+   * - Base top HPWL after ``4_cts``
+     - 256,491 um
+     - 257,367 um (+0.3%)
+   * - Base top routed wire length after ``6_eco``
+     - 296,004 um
+     - 296,839 um (+0.3%)
+   * - Base top setup at SS, hold at FF (sign-off ``slack``)
+     - +75.3 ps, +2.5 ps
+     - +91.6 ps, +7.8 ps (``signoff run --only slack``)
+   * - Second revision routed wire length after ``6_eco``
+     - 289,874 um
+     - 289,828 um (-0.02%)
+   * - Second revision setup at SS, hold at FF (sign-off ``slack``)
+     - +79.1 ps, +10.3 ps
+     - +74.8 ps, +8.2 ps (``signoff run --only slack``)
+
+At the base top the wire length grew by 0.3% and both margins grew. The
+second revision's wire length stayed, and its margins fell by 4.3 ps and
+2.1 ps. The slice's routed wire length did not grow, but both of its
+sign-off margins fell. The worst setup path is a halo input, ``halo_w_in_phase[50]``
+to ``u_halo.west_q[50]``: it carries a hold buffer and a ``HB4xp67`` delay
+cell (127 ps at SS) for the input's early window, and its register is
+clocked 59 ps ahead of the port budget's reference register. The worst hold
+path is the scan path from ``halo_e_out_phase[11]`` into
+``u_phase_gen.buffer_word[185]``, whose launch register is clocked 35 ps
+ahead of the capture register. Both follow the clock tree and the last
+routing of the repair stage, which the new placement moved; the repair
+stage also timed the port paths against other budgets than sign-off (design
+review S29). Sign-off's ``slack`` check, run alone on proof build A's
+slice, passes at both margins; the whole sign-off of that slice has not
+been run. From commit 7fac138 the repair stage reads the SDC on the
+extracted wires and trims the halo inputs' delay cells where hold allows
+(design review S29); its routed result has not been built.
+
 Routing and streaming
 ---------------------
 
@@ -618,7 +688,7 @@ Building it
    * - ``make top-grt``
      - ``build/opa_top/5_grt.odb``: global routes, repair, fill
    * - ``make top-route``
-     - ``build/opa_top/6_route.odb``: detailed routes, on eight threads
+     - ``build/opa_top/6_route.odb``: detailed routes, on six threads
    * - ``make top-final``
      - ``build/opa_top/final.odb``, ``final.def`` and ``final.v``, timed with extracted parasitics
    * - ``make top-gds``

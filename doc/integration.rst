@@ -73,10 +73,26 @@ the same slice. Each level's folder holds the files below (``LEVEL`` is
      - constraints of the functional and the shift mode
      - copies of the level's SDC files
 
-``manifest.txt`` names the commit and the databases that the set was written
-from, and gives every file with its size and SHA-256. The target fails if any
-file of the set is missing or empty. ``clocks.txt`` lists the clock tree arcs
-of every timing view.
+``manifest.txt`` names the commit; the version and checksum of every tool
+that built the set (Yosys, OpenROAD, KLayout, the sign-off command and its
+SDC library, Python), of the kit's files and of the two flow utilities that
+stream the top; the final database of each level with its size and
+SHA-256; and every file of the set with its size and SHA-256. The target
+fails if any file of the set is missing or empty, or if a tool cannot be
+named. ``run.txt`` beside it says whether ``make signoff`` or ``make
+handoff`` wrote the set and names the files that the run rewrote in the
+checkout, so that the manifest itself is the same for both. ``clocks.txt``
+lists the clock tree arcs of every timing view.
+
+Two writers put the time of writing into a view, and both are set to write
+none, so that the same layout gives the same bytes. The slice's GDS is
+written with KLayout's ``gds2_write_timestamps`` set to false, which writes
+zeros into the date fields. The top's GDS is streamed by the flow utility
+``def2stream.py``, which has no such setting, so the step that copies the
+slice into it writes zeros into the top's date fields. OpenROAD's SPEF
+writer has no setting for its ``*DATE`` line, so the final SPEF of each
+level is written with the fixed text ``*DATE "not written, so that a
+rebuild repeats"``. The other views carry no date, path or user name.
 
 Each timing view is written from the routed database with its SPEF and the
 functional SDC, with no driving cell on any input or clock port, so that you
@@ -385,22 +401,34 @@ drop analysis is available here, so the benefit of the decap was not
 measured. If you run one, the decap cells are in the netlists and the DEF,
 and their capacitance, about 4.65 fF for each ``DECAPx10``, is an estimate.
 
-Builds on another host
-----------------------
+Rebuilds
+--------
 
-A whole ``make signoff`` of commit 6fa4d59 on another host gave the same
-verdicts and passed every own check, but its slice was another layout and
-its figures were not those of the run of commit f1fa018 on this host: slice
-setup +15.9 ps against +17.9 ps, base top setup +66.7 ps against +71.2 ps,
-for example. The first stage that differed is the slice's placement, where
-``optimize_mirroring`` flips a slightly different set of cells. Its choice
-depends on its OpenMP threads and, on one thread, on the process's memory
-layout, which the length of ``HOME`` and of the clone's path move
-(runs/determinism.rst). The mirroring stages run on one thread, OpenMP
-included, but nothing in the flow can fix those strings, so a build in
-another clone or on another host is another layout. Expect it to give the
-same verdicts and pass the own checks, with figures a few ps and a few
-cells apart; its bytes and exact figures are not reproduced.
+The hand-off manifest names the SHA-256 of each level's final database and
+GDS and of every view. From commit 2cf2d7b the flow is built so that a
+rebuild of a commit gives the same bytes in any clone, at any path, with any
+``HOME`` and under any load (runs/determinism.rst): no stage mirrors cells,
+no view carries a date, no database carries the kit's install path, and
+OpenMP, the locale and the stages' environment are pinned. A metal-only
+change checks its base against the manifest of the release that it names
+and stops on any difference (doc/metal_only_changes.rst), so that it is
+metal-only against that release's masks.
+
+What was tried: two clean builds of commit 2cf2d7b, side by side and beside
+other work (load average up to 31 on 15 cores), in clones at paths of 26
+and 92 characters, one with an empty ``HOME`` and one with a ``HOME`` of 57
+characters holding dotfiles and a KLayout autorun macro, at the thread
+counts that the make files pin (four, eight for the slice's detailed
+routing, six for the top's). The two builds gave the same bytes in all 74
+files that both wrote: every stage database of the slice and the base top,
+both GDS files, the slice's views and the base hand-off set with its
+manifest.
+
+What was not tried: a second build of the second revision, the whole
+``make signoff`` of such a commit, another host, another core count or CPU
+limit, a CPU of another kind and other system libraries. Until a release is
+built so and its manifests are committed, a rebuild of release 1.1 or
+earlier does not repeat its manifest's bytes.
 
 Estimates
 ---------

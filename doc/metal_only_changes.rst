@@ -82,8 +82,21 @@ the level's final database:
      - 3
      - the most repair rounds with reserve spares
 
-make first rebuilds the level's final database if it is out of date, since
-the release's RTL and scripts are kept as they are. The stage then runs in
+make first rebuilds the level's final database and GDS if they are out of
+date, since the release's RTL and scripts are kept as they are. The
+description names the release that it changes (``"release": "1.2"``), and
+before anything else the stage compares the base database and the GDS
+beside it (``build/LEVEL/final.gds``) with that release's hand-off manifest
+in ``runs/`` (``handoff_manifest_1.2_base.txt``, or ``_rev2.txt`` for
+``opa_top_rev2``), which names the SHA-256 of each level's final database
+and GDS. On any difference, on a description that names no release, or on a
+release whose manifest is missing or names no database, it stops and names
+the files that differ (``scripts/change_base_check.py``; its log is
+``logs/base_check.log``). A change is therefore metal-only against the masks
+of the release that it names, not against whatever layout the clone holds.
+``make check-change-base-faults`` runs the check on stand-in files with one
+byte changed and on missing or incomplete manifests, and expects each to
+stop. The stage then runs in
 rounds of two OpenROAD sessions, and ``logs/`` holds the log of each. A round
 takes 36 to 42 minutes on four threads at either level, nearly all of it in
 detailed routing, because the router sweeps the whole layout in its first
@@ -190,6 +203,7 @@ spare flop, and puts a spare buffer ahead of a third register's data pin:
 
    {
      "level": "opa_top",
+     "release": "1.2",
      "title": "Trial on the top with spares: command match flag in a spare flop, and a spare buffer ahead of u_cmd_port.command_data[20]",
      "new_nets": ["trial_match", "trial_step"],
      "spares": [
@@ -205,6 +219,8 @@ spare flop, and puts a spare buffer ahead of a third register's data pin:
 
 The file is ``tests/cases/change/opa_top_spares_trial.json``, and
 ``tests/cases/change/opa_slice_trial.json`` is its counterpart in the slice.
+Both were written against the release 1.1 databases, and they now name
+release 1.2, whose base the stage compares with that release's manifest.
 
 A change of the top is usually needed in both revisions. The second
 revision carries the base's clusters under the same names, but a

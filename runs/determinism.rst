@@ -1,5 +1,397 @@
-Builds on another host
-======================
+Rebuilds that repeat
+====================
+
+A rebuild of commit 2cf2d7b or later is meant to give the same bytes in
+every stage database, layout and hand-off view in any clone, at any path,
+with any ``HOME`` and under any load. This page gives the sources that were
+found and taken out (design review S14 to S28), the builds that were
+compared, and what has not been tried. The tables give the first 16 hex
+digits of each file's SHA-256, as ``scripts/compare_builds.py`` prints them.
+
+Sources taken out
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - What it changed
+     - Now
+   * - ``optimize_mirroring`` (S14)
+     - every stage from the slice's ``3_place`` on, across clones, paths,
+       ``HOME`` and runs
+     - left out; ``3_place`` and ``4_cts`` on four threads again
+   * - dates in the GDS (S15)
+     - every GDS and its manifest line
+     - KLayout's ``gds2_write_timestamps`` off for the slice; zeros in the
+       top's date fields where the slice is merged in
+   * - ``*DATE`` in the SPEF (S16)
+     - the final SPEF of each level
+     - a fixed text
+   * - the kit's absolute path in the database (S17)
+     - every database from the slice's ``5_2_eco`` and the tops' ``6_eco``
+     - the rules through the link ``build/kit``
+   * - OpenMP's thread count and the locale (S18, S27)
+     - any parallel region without its own count; none was seen to differ
+     - pinned in every recipe
+   * - the caller's ``FLOW_SDC``, ``FLOW_RTL``, ``FLOW_THREADS`` and KLayout
+       macros in ``HOME`` (S21, S22)
+     - the tops' stages and GDS
+     - set by the recipes; KLayout with ``-rx``
+   * - the run's own lines in the manifest (S26)
+     - the manifest of ``make signoff`` against that of ``make handoff``
+     - moved to ``run.txt``
+
+The tool lines (S19, S20) do not make a build repeat; they make a stamp and a
+manifest show a change of tool or kit. ``scripts/tool_versions.sh`` was seen
+to stop with exit 1 with the kit folder missing and with the tools off the
+``PATH``.
+
+Scratch trials
+--------------
+
+Two clones of commit a4f6f6b with ``optimize_mirroring`` taken out and the
+mirroring stages on four threads, seeded with the whole run of commit
+042939c's slice up to ``3_2_scan.odb`` (``4dcb7dc8c52f5b72``): clone a at a
+path of 24 characters with an empty ``HOME``, clone b at a path of 84
+characters with a ``HOME`` of 71 characters holding a ``.bashrc``. Both ran
+``make`` side by side, the slice up to ``5_1_global_route``, then the base top
+up to ``5_grt`` on the run's slice views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Clone a
+     - Clone b
+   * - ``opa_slice/3_place.odb``
+     - ``daa26b7b5247246f``
+     - ``daa26b7b5247246f``
+   * - ``opa_slice/4_1_cts.odb``
+     - ``7d6684ebc1b655a3``
+     - ``7d6684ebc1b655a3``
+   * - ``opa_slice/4_cts.odb``
+     - ``4c2a39f727e4e634``
+     - ``4c2a39f727e4e634``
+   * - ``opa_slice/5_1_global_route.odb``
+     - ``a350814b33102dda``
+     - ``a350814b33102dda``
+   * - ``opa_top/2_floorplan.odb``
+     - ``80e8151d0951cbf5``
+     - ``80e8151d0951cbf5``
+   * - ``opa_top/3_place.odb``
+     - ``0adeac09ab1e68ed``
+     - ``0adeac09ab1e68ed``
+   * - ``opa_top/4_cts.odb``
+     - ``eccd14f5ba035054``
+     - ``eccd14f5ba035054``
+   * - ``opa_top/5_grt.odb``
+     - ``62ebe33fd0b221e5``
+     - ``62ebe33fd0b221e5``
+
+The slice's stages of proof builds A and B below have the same bytes up to
+``5_1_global_route``, so pinning OpenMP in commit 2cf2d7b changed none of
+them. The slice GDS of the run of 042939c, streamed twice with the new
+script, gave the same bytes (``eb4fde225dbc8c92``).
+
+Proof builds A and B
+--------------------
+
+Two clean clones of commit 2cf2d7b were built side by side from empty build
+folders, with the thread counts of the make files, by the steps of ``make
+signoff`` without its sign-off runs and checks: ``make slice-final``,
+``slice-views`` and ``top-place``; then ``make top-gds``, with ``make
+top-rev2-gds`` beside it in build A; then ``make handoff-base``. Both started
+at 02:02:53 UTC on 2026-12-28.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Clone's path
+     - ``HOME``
+   * - A
+     - 26 characters
+     - an empty folder, 29 characters
+   * - B
+     - 92 characters
+     - 57 characters, holding a ``.bashrc``, a ``.gitconfig`` and a KLayout
+       autorun macro that writes a file into ``HOME`` whenever it runs
+
+Beside them ran, from 02:03 to 02:22, a CI run of commit 2cf2d7b
+(``.ci/run`` in a clean clone, passed) and, until 02:30, the detailed
+routing of the slice in both scratch clones; the load average stood between
+15 and 31 on the 15 cores at the times that it was read. From 04:02 the base top of both builds and the
+second revision of build A were built side by side. Three top builds are as
+many as the memory allows: the top's detailed routing and repair stage peak
+at 10.7 to 13.6 GB each (run of 042939c), against 47 GB. Build B therefore
+did not build the second revision, whose files are not compared here.
+
+All 74 files that both builds wrote have the same bytes: every stage
+database of the slice and of the base top, both final databases, the DEFs,
+netlists and SPEFs, both GDS files, the slice's views and the whole base
+hand-off set, its ``manifest.txt`` included. The autorun macro in build B's
+``HOME`` never ran. The table was written by ``scripts/compare_builds.py
+--label "Build A" --label "Build B" --only opa_slice/ --only opa_top/ --only
+handoff/opa_slice/ --only handoff/base/``, which exits 1 when a file differs
+or is missing from a build; it did so when build A was compared with the
+whole run of commit 042939c. Build A finished its base hand-off set at
+05:45 and build B at 05:44 UTC. The slice's repair stage on the routed
+database ran its second round in both builds, the first build in which that
+round has run (design review S12).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Build A
+     - Build B
+   * - ``opa_slice/synth.v``
+     - ``85730621dda9dc51``
+     - ``85730621dda9dc51``
+   * - ``opa_slice/1_synth.odb``
+     - ``dca46fa94e85c1ae``
+     - ``dca46fa94e85c1ae``
+   * - ``opa_slice/2_1_floorplan.odb``
+     - ``fa13a6372996037f``
+     - ``fa13a6372996037f``
+   * - ``opa_slice/2_2_pdn.odb``
+     - ``7e9cdbbea85bb418``
+     - ``7e9cdbbea85bb418``
+   * - ``opa_slice/2_floorplan.odb``
+     - ``451cd8d0cd6a6a0d``
+     - ``451cd8d0cd6a6a0d``
+   * - ``opa_slice/3_1_global_place.odb``
+     - ``a7e55ebfaf2a66bb``
+     - ``a7e55ebfaf2a66bb``
+   * - ``opa_slice/3_2_scan.odb``
+     - ``4dcb7dc8c52f5b72``
+     - ``4dcb7dc8c52f5b72``
+   * - ``opa_slice/3_place.odb``
+     - ``daa26b7b5247246f``
+     - ``daa26b7b5247246f``
+   * - ``opa_slice/4_1_cts.odb``
+     - ``7d6684ebc1b655a3``
+     - ``7d6684ebc1b655a3``
+   * - ``opa_slice/4_cts.odb``
+     - ``4c2a39f727e4e634``
+     - ``4c2a39f727e4e634``
+   * - ``opa_slice/5_1_global_route.odb``
+     - ``a350814b33102dda``
+     - ``a350814b33102dda``
+   * - ``opa_slice/5_route.odb``
+     - ``1d3df3329b0c65ec``
+     - ``1d3df3329b0c65ec``
+   * - ``opa_slice/5_2_eco.odb``
+     - ``35ecb31acdc331ba``
+     - ``35ecb31acdc331ba``
+   * - ``opa_slice/6_final.odb``
+     - ``206cffcfe1996f92``
+     - ``206cffcfe1996f92``
+   * - ``opa_slice/final.odb``
+     - ``206cffcfe1996f92``
+     - ``206cffcfe1996f92``
+   * - ``opa_slice/final.def``
+     - ``e3b561a34ec8bdd5``
+     - ``e3b561a34ec8bdd5``
+   * - ``opa_slice/final.v``
+     - ``56d355ba2d0a3c36``
+     - ``56d355ba2d0a3c36``
+   * - ``opa_slice/final.spef``
+     - ``548f6c6614910e46``
+     - ``548f6c6614910e46``
+   * - ``opa_slice/final.gds``
+     - ``55d1efb8059e0ee3``
+     - ``55d1efb8059e0ee3``
+   * - ``opa_slice/views/opa_slice.lef``
+     - ``80aeff1a78a1a1fc``
+     - ``80aeff1a78a1a1fc``
+   * - ``opa_slice/views/opa_slice_slow.lib``
+     - ``b13a38a22228e8dc``
+     - ``b13a38a22228e8dc``
+   * - ``opa_slice/views/opa_slice_typical.lib``
+     - ``7967de7111d915cb``
+     - ``7967de7111d915cb``
+   * - ``opa_slice/views/opa_slice_fast.lib``
+     - ``ccd38d794b6bb476``
+     - ``ccd38d794b6bb476``
+   * - ``opa_top/1_synth.v``
+     - ``cdfbe3e76a6f1fcf``
+     - ``cdfbe3e76a6f1fcf``
+   * - ``opa_top/2_floorplan.odb``
+     - ``80e8151d0951cbf5``
+     - ``80e8151d0951cbf5``
+   * - ``opa_top/3_place.odb``
+     - ``4bd8c580fe6f6a23``
+     - ``4bd8c580fe6f6a23``
+   * - ``opa_top/4_cts.odb``
+     - ``046d9580a59fd0ca``
+     - ``046d9580a59fd0ca``
+   * - ``opa_top/5_grt.odb``
+     - ``05f2e7a789e2e2c7``
+     - ``05f2e7a789e2e2c7``
+   * - ``opa_top/6_route.odb``
+     - ``a08209a9cd8630ad``
+     - ``a08209a9cd8630ad``
+   * - ``opa_top/6_eco.odb``
+     - ``62d2ef55283312c7``
+     - ``62d2ef55283312c7``
+   * - ``opa_top/6_vt.odb``
+     - ``62d2ef55283312c7``
+     - ``62d2ef55283312c7``
+   * - ``opa_top/final.odb``
+     - ``62d2ef55283312c7``
+     - ``62d2ef55283312c7``
+   * - ``opa_top/final.def``
+     - ``8a1f4f27d1aea80a``
+     - ``8a1f4f27d1aea80a``
+   * - ``opa_top/final.v``
+     - ``47f1cdea19be1405``
+     - ``47f1cdea19be1405``
+   * - ``opa_top/final.spef``
+     - ``4d38124c8e286a76``
+     - ``4d38124c8e286a76``
+   * - ``opa_top/final.gds``
+     - ``3e849031070581ce``
+     - ``3e849031070581ce``
+   * - ``handoff/base/clocks.txt``
+     - ``8200e7bd57d7c574``
+     - ``8200e7bd57d7c574``
+   * - ``handoff/base/manifest.txt``
+     - ``7da3ae73b857138c``
+     - ``7da3ae73b857138c``
+   * - ``handoff/base/opa_slice/opa_slice.func.sdc``
+     - ``cef3eff54b74fd91``
+     - ``cef3eff54b74fd91``
+   * - ``handoff/base/opa_slice/opa_slice.gds``
+     - ``55d1efb8059e0ee3``
+     - ``55d1efb8059e0ee3``
+   * - ``handoff/base/opa_slice/opa_slice.lef``
+     - ``80aeff1a78a1a1fc``
+     - ``80aeff1a78a1a1fc``
+   * - ``handoff/base/opa_slice/opa_slice.pins.csv``
+     - ``2d3d54359c607571``
+     - ``2d3d54359c607571``
+   * - ``handoff/base/opa_slice/opa_slice.pins.def``
+     - ``20d03e01c1ab9e55``
+     - ``20d03e01c1ab9e55``
+   * - ``handoff/base/opa_slice/opa_slice.shift.sdc``
+     - ``8198a7dd6fc4c46a``
+     - ``8198a7dd6fc4c46a``
+   * - ``handoff/base/opa_slice/opa_slice.spares.txt``
+     - ``3a746589606a06ea``
+     - ``3a746589606a06ea``
+   * - ``handoff/base/opa_slice/opa_slice.spef``
+     - ``548f6c6614910e46``
+     - ``548f6c6614910e46``
+   * - ``handoff/base/opa_slice/opa_slice.v``
+     - ``56d355ba2d0a3c36``
+     - ``56d355ba2d0a3c36``
+   * - ``handoff/base/opa_slice/opa_slice_fast.lib``
+     - ``ccd38d794b6bb476``
+     - ``ccd38d794b6bb476``
+   * - ``handoff/base/opa_slice/opa_slice_slow.lib``
+     - ``b13a38a22228e8dc``
+     - ``b13a38a22228e8dc``
+   * - ``handoff/base/opa_slice/opa_slice_typical.lib``
+     - ``7967de7111d915cb``
+     - ``7967de7111d915cb``
+   * - ``handoff/base/opa_top/opa_top.func.sdc``
+     - ``c1351fb11127eb7a``
+     - ``c1351fb11127eb7a``
+   * - ``handoff/base/opa_top/opa_top.gds``
+     - ``3e849031070581ce``
+     - ``3e849031070581ce``
+   * - ``handoff/base/opa_top/opa_top.lef``
+     - ``2ce80f9a9aaa856c``
+     - ``2ce80f9a9aaa856c``
+   * - ``handoff/base/opa_top/opa_top.pins.csv``
+     - ``c52304c4a56c9c81``
+     - ``c52304c4a56c9c81``
+   * - ``handoff/base/opa_top/opa_top.pins.def``
+     - ``0198aeeeff8f1434``
+     - ``0198aeeeff8f1434``
+   * - ``handoff/base/opa_top/opa_top.shift.sdc``
+     - ``9052b269acbe4ce7``
+     - ``9052b269acbe4ce7``
+   * - ``handoff/base/opa_top/opa_top.spares.txt``
+     - ``48799ec8576eb4a4``
+     - ``48799ec8576eb4a4``
+   * - ``handoff/base/opa_top/opa_top.spef``
+     - ``4d38124c8e286a76``
+     - ``4d38124c8e286a76``
+   * - ``handoff/base/opa_top/opa_top.v``
+     - ``47f1cdea19be1405``
+     - ``47f1cdea19be1405``
+   * - ``handoff/base/opa_top/opa_top_fast.lib``
+     - ``4365ccd1c3f5591f``
+     - ``4365ccd1c3f5591f``
+   * - ``handoff/base/opa_top/opa_top_slow.lib``
+     - ``23511af7e14cbbe1``
+     - ``23511af7e14cbbe1``
+   * - ``handoff/base/opa_top/opa_top_typical.lib``
+     - ``80e41ed201cb13b4``
+     - ``80e41ed201cb13b4``
+   * - ``handoff/opa_slice/opa_slice.func.sdc``
+     - ``cef3eff54b74fd91``
+     - ``cef3eff54b74fd91``
+   * - ``handoff/opa_slice/opa_slice.gds``
+     - ``55d1efb8059e0ee3``
+     - ``55d1efb8059e0ee3``
+   * - ``handoff/opa_slice/opa_slice.lef``
+     - ``80aeff1a78a1a1fc``
+     - ``80aeff1a78a1a1fc``
+   * - ``handoff/opa_slice/opa_slice.pins.csv``
+     - ``2d3d54359c607571``
+     - ``2d3d54359c607571``
+   * - ``handoff/opa_slice/opa_slice.pins.def``
+     - ``20d03e01c1ab9e55``
+     - ``20d03e01c1ab9e55``
+   * - ``handoff/opa_slice/opa_slice.shift.sdc``
+     - ``8198a7dd6fc4c46a``
+     - ``8198a7dd6fc4c46a``
+   * - ``handoff/opa_slice/opa_slice.spares.txt``
+     - ``3a746589606a06ea``
+     - ``3a746589606a06ea``
+   * - ``handoff/opa_slice/opa_slice.spef``
+     - ``548f6c6614910e46``
+     - ``548f6c6614910e46``
+   * - ``handoff/opa_slice/opa_slice.v``
+     - ``56d355ba2d0a3c36``
+     - ``56d355ba2d0a3c36``
+   * - ``handoff/opa_slice/opa_slice_fast.lib``
+     - ``ccd38d794b6bb476``
+     - ``ccd38d794b6bb476``
+   * - ``handoff/opa_slice/opa_slice_slow.lib``
+     - ``b13a38a22228e8dc``
+     - ``b13a38a22228e8dc``
+   * - ``handoff/opa_slice/opa_slice_typical.lib``
+     - ``7967de7111d915cb``
+     - ``7967de7111d915cb``
+
+What has not been tried
+-----------------------
+
+- The second revision has been built once (build A), so its bytes have not
+  been compared.
+- No whole ``make signoff`` has been run of a commit with these changes, so
+  the manifests that it gives have not been compared with those of builds
+  A and B.
+- Commit 7fac138 changes the slice's repair stage on the routed database
+  (design review S29), so every file from the slice's ``5_2_eco`` on, and
+  every top file, differs from builds A and B at that commit; it has not been
+  built.
+- No other host, no other core count or CPU limit (``taskset``), no CPU of
+  another kind and no other system library (design review S18, S23). Thread
+  counts other than the make files' were not tried; they are pinned.
+
+
+Before release 1.2: builds on another host
+------------------------------------------
+
+This section is the record made before commit 2cf2d7b. The one-thread
+setting of the mirroring stages (``SERIAL_STAGES``) that it describes is
+gone from the flow, with the mirroring itself.
 
 A whole ``make signoff`` of commit 6fa4d59 on another host (AMD EPYC, 15
 cores, 47 GB, the thread counts that the make files pin) gave the verdicts of
@@ -8,7 +400,7 @@ run of commit f1fa018 on this host (runs/make_signoff.rst). The slice was
 another layout.
 
 First stage that differs
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slice's stage databases of the two runs, by the first 16 hex digits of
 their SHA-256 (the flow of the two commits is the same):
@@ -50,7 +442,7 @@ in what follows from it:
    [INFO DPL-0020] Mirrored 7042 instances      other host's database
 
 Cause
------
+~~~~~
 
 ``3_place`` was run again on this host from the run's own ``3_2_scan.odb``,
 with the stage script of f1fa018, several times and side by side:
@@ -93,7 +485,7 @@ from host to host. On one thread it is always the same, and it is the other
 host's database.
 
 Fix
----
+~~~
 
 The stages that mirror cells (``3_place`` and ``4_cts`` of the slice, and
 ``3_place`` and ``4_cts`` of both tops) now run with ``OMP_NUM_THREADS=1``
@@ -139,7 +531,7 @@ Which one was not found, and runs that repeat exactly are therefore not
 claimed for the build as a whole.
 
 Mirroring on four threads
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The whole ``make signoff`` of commit 18d65ce, started on this host and
 stopped during the slice's detailed routing for a later commit, built the
@@ -199,7 +591,7 @@ took 78 s, from the stage-by-stage build's floorplan. Whether a host of
 another kind gives the same database on one thread was not tried.
 
 Mirroring on one thread
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The whole ``make signoff`` of commit 404a51e built the slice's ``3_place``
 on one thread from the same ``3_2_scan.odb`` (4dcb7dc8c52f5b72) and

@@ -56,3 +56,9 @@ opa_slice,slice_ad1e42c,signoff,13.4,0.0,4.1,,0,3451.7,,ad1e42c,make signoff-sli
 opa_slice,make_signoff_042939c,signoff,12.5,0.0,3.8,,0,3452.7,23408,042939c,whole run (release 1.1); SIGNOFF PASS
 opa_top,make_signoff_042939c,signoff,75.3,0.0,2.5,,0,1299.7,7199,042939c,whole run (release 1.1); SIGNOFF OPEN on ir alone (tool item); clock check 7 of 7
 opa_top_rev2,make_signoff_042939c,signoff,79.1,0.0,10.3,,0,1296.0,7196,042939c,whole run (release 1.1); SIGNOFF OPEN on ir alone (tool item); clock check 7 of 7
+opa_slice,proof_2cf2d7b_A,5_2_eco,16.0,0.0,1.5,,0,3447.0,,2cf2d7b,proof build A (bytes equal to build B); flow figures after the repair stage's round 2; SDC read on estimated wires
+opa_slice,proof_2cf2d7b_A,signoff_slack,5.8,,1.5,,,,,2cf2d7b,signoff run --only slack on proof build A; not a sign-off
+opa_top,proof_2cf2d7b_A,7_final,89.2,0.0,8.5,,,,,2cf2d7b,proof build A (bytes equal to build B); flow figures on the extracted wires
+opa_top,proof_2cf2d7b_A,signoff_slack,91.6,,7.8,,,,,2cf2d7b,signoff run --only slack on proof build A; not a sign-off
+opa_top_rev2,proof_2cf2d7b_A,7_final,74.9,0.0,8.8,,,,,2cf2d7b,proof build A (built once); flow figures on the extracted wires
+opa_top_rev2,proof_2cf2d7b_A,signoff_slack,74.8,,8.2,,,,,2cf2d7b,signoff run --only slack on proof build A; not a sign-off

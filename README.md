@@ -143,6 +143,40 @@ mend: the second revision's clock check missed slew at a spare flop (33.4 ps
 against 33 ps) until the top's spare flops were placed beside registers of
 their own clock, and the slice failed on hold and slew as above.
 
+## Rebuilds that repeat
+
+From commit 2cf2d7b a rebuild is meant to give the same bytes in every stage
+database, GDS and hand-off view in any clone, at any path, with any `HOME`
+and under load (runs/determinism.rst, design review S14 to S28). Cell
+mirroring is left out, since the cells that it flipped followed the thread
+interleaving and the length of `HOME` or of the clone's path; the GDS and
+SPEF carry no date; the databases name the kit's rules by a path in the
+build folder; OpenMP, the locale and the tops' environment are pinned; every
+stamp and each hand-off manifest name the tools, the kit and the flow
+utilities by version and checksum, and the manifest names both final
+databases. The metal-only change stage compares its base with the manifest
+of the release that the change names, and stops on any difference
+(doc/metal_only_changes.rst). `scripts/compare_builds.py` compares the files
+of build folders.
+
+Two clean builds of commit 2cf2d7b, side by side beside other work, in
+clones at paths of 26 and 92 characters with an empty and a filled `HOME`,
+gave the same bytes in all 74 files that both wrote: every stage database
+of the slice and the base top, both GDS files, the slice's views and the
+whole base hand-off set with its manifest (runs/determinism.rst, proof
+builds A and B). The second revision was built in one of them only. Leaving
+the mirroring out cost 1.2% of the slice's HPWL at placement and 0.3% at the
+base top; the slice's routed wire length did not grow (doc/floorplan.rst,
+Placement without mirroring). The slice's sign-off margins fell in that
+build, to setup +5.8 ps and hold +1.5 ps (`signoff run --only slack`,
+against +12.5 ps and +3.8 ps in release 1.1), at a halo input whose hold
+delay cell costs 127 ps at SS and at a scan path; the base top's rose to
++91.6 ps and +7.8 ps, and the second revision's fell to +74.8 ps and +8.2 ps
+(against +79.1 ps and +10.3 ps). Commit 7fac138 makes the slice's repair stage read the
+SDC on the extracted wires and trim such delay cells (design review S29);
+it has not been built. No whole `make signoff` has been run with these
+changes, and no release has been made of them.
+
 ## RTL freeze
 
 The RTL was frozen at commit eaaee80. Flat timing of the routed levels then
@@ -189,7 +223,8 @@ slice, the second revision's floorplan and its comparison with the base,
 `signoff run --early` on each level, the floorplan and scan-target check with
 its planted faults, the model's own tests, and the own checks that need no
 routed layout (four-state reset simulation, cell and SRAM count, Vt share,
-and their planted faults).
+and their planted faults), and the planted faults of the change stage's base
+check.
 
 The back end is built stage by stage, for example `make slice-final`,
 `make slice-views`, `make top-place`, `make top-gds` or `make top-rev2-gds`.
@@ -198,7 +233,10 @@ of its inputs changes. Both levels end in a repair stage on the routed
 database (`5_2_eco` at the slice, `6_eco` at the top), which repairs on
 extracted parasitics at SS and FF and routes again where it changed anything;
 at the slice, a round whose own routed wires still miss is repaired and
-routed again, for two rounds at most.
+routed again, for two rounds at most. From commit 7fac138 the slice's stage
+reads the SDC on the extracted wires and, in each round, trims delay cells
+that hold more than they need on paths short of setup slack (design review
+S29).
 At the top it also trims the clock trunk's leaves and the sink groups' delay
 chains on the extracted wires (doc/floorplan.rst, Clock trees). The top then
 has a threshold-voltage ECO stage (`6_vt`): the driver of any pin over its
@@ -239,12 +277,23 @@ Also open, outside the list:
 - The slice's repair stage after routing routes every net again, which
   moves hold by up to 14 ps (design review S12). A round that still misses
   on its own wires is now repaired and routed again, for two rounds at most;
-  no build has yet needed the second round, so it has not run.
+  the second round ran for the first time in the proof builds of commit
+  2cf2d7b (hold -0.5 ps after round 1, +1.5 ps after round 2 at FF), and
+  not yet in a whole run.
 - The top's repair stage repairs the routed wires again when a round meets
   the trim's aim but misses timing. In the run of commit 042939c every round
   either trimmed or met timing, so that path has not run in a whole run.
-- The mirroring stages are not reproducible across clones or hosts
-  (runs/determinism.rst): a build in another clone or on another host does
-  not repeat the bytes or the exact figures.
+- Rebuilds that repeat (runs/determinism.rst): two builds of commit 2cf2d7b
+  gave the same bytes for the slice and the base top; the second revision
+  has been built once, no whole `make signoff` has been run with the
+  changes, and no other host, core count or CPU kind has been tried
+  (design review S18, S23). Until a release is built so and its manifests
+  are committed, a rebuild of release 1.1 or earlier does not repeat its
+  manifest's bytes.
+- The slice's margins at commit 2cf2d7b (setup +5.8 ps, hold +1.5 ps with
+  `signoff run --only slack`) are below release 1.1's. The repair stage of
+  commit 7fac138 aims at the setup path (design review S29) and has not
+  been built; the hold path is a scan path that the last routing of the
+  repair stage moved (design review S12).
 - The base revision's receive leg detours at global routing; the repair
   stages close it.
