@@ -12,7 +12,14 @@
 proc trim_hold_cells {setup_ps hold_ps} {
   set family {HB4xp67 HB3xp67 HB2xp67 HB1xp67}
   set trimmed 0
-  foreach inst [lsort [get_cells *]] {
+  # Take the cells by name: a list of the instances themselves would sort by
+  # their handles, which carry memory addresses
+  set by_name [dict create]
+  foreach inst [get_cells *] {
+    dict set by_name [get_full_name $inst] $inst
+  }
+  foreach name [lsort [dict keys $by_name]] {
+    set inst [dict get $by_name $name]
     set master [get_property $inst ref_name]
     if {![regexp {^(HB[1-4]xp67)_(ASAP7_75t_[A-Z]+)$} $master -> kind suffix]} {
       continue
