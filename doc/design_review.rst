@@ -250,4 +250,4 @@ comes from the builds that compared the bytes of commit 2cf2d7b.
      - The slice's repair stage on the routed database reads the SDC before it extracts the wires, so each port budget takes as its reference the register nearest the mean clock arrival of the placement-estimated tree. On the extracted wires that register lies away from the mean, and the stage times the port paths against other budgets than sign-off. In proof build A it read setup +16.0 ps at SS after its repair, where sign-off read +5.8 ps, at the halo input ``halo_w_in_phase[50]`` to ``u_halo.west_q[50]``. The same database with the SDC read after extraction reads +6.3 ps.
      - medium
      - From commit 7fac138 the stage extracts first and reads the SDC on the extracted wires. The halo input paths also carry the hold buffers of their early window: a ``HB4xp67`` of 127 ps at SS on that path, whose register is clocked 59 ps ahead of the budget's reference, and 28 to 36 ps of hold slack at FF on the extracted wires. Each round of the stage therefore takes the next smaller cell of the family for a delay cell on a path with less than 20 ps of setup slack, while every path through it keeps 10 ps of hold slack (``flow/scripts/trim_hold.tcl``).
-     - a scratch session on proof build A's ``5_2_eco.odb`` (SDC on extracted wires: +6.3 ps; with the trim, 8 cells, +20.3 ps); the stage run on proof build A's ``5_route.odb`` and stopped ahead of its detailed routing: 7 cells trimmed, setup +20.1 ps and hold +5.0 ps at that point. The routed result of commit 7fac138 has not been built.
+     - a scratch session on proof build A's ``5_2_eco.odb`` (SDC on extracted wires: +6.3 ps; with the trim, 8 cells, +20.3 ps); the stage run on proof build A's ``5_route.odb`` and stopped ahead of its detailed routing: 7 cells trimmed, setup +20.1 ps and hold +5.0 ps at that point. The first version took the cells in the order of their handles, which carry memory addresses (a scratch session and the stage's own run tried them in other orders, with the same seven cells trimmed to the same masters); commit 639f4d2 takes them by name. The stage of commit 639f4d2, run in a scratch folder on proof build A's ``5_route.odb`` with the make files' settings (eight threads), trimmed the seven cells, routed with 0 violations and met in round 1: setup +18.4 ps at SS and hold +2.7 ps at FF on its own extracted wires, against +16.0 ps (+5.8 ps at sign-off) and +1.5 ps for commit 2cf2d7b. Its sign-off has not been run, and the tops have not been built on it.

@@ -641,7 +641,9 @@ review S29). Sign-off's ``slack`` check, run alone on proof build A's
 slice, passes at both margins; the whole sign-off of that slice has not
 been run. From commit 7fac138 the repair stage reads the SDC on the
 extracted wires and trims the halo inputs' delay cells where hold allows
-(design review S29); its routed result has not been built.
+(design review S29). On proof build A's routed slice, in a scratch folder,
+that stage met in its first round at setup +18.4 ps and hold +2.7 ps on
+its own extracted wires; its sign-off has not been run.
 
 Routing and streaming
 ---------------------

@@ -173,8 +173,11 @@ against +12.5 ps and +3.8 ps in release 1.1), at a halo input whose hold
 delay cell costs 127 ps at SS and at a scan path; the base top's rose to
 +91.6 ps and +7.8 ps, and the second revision's fell to +74.8 ps and +8.2 ps
 (against +79.1 ps and +10.3 ps). Commit 7fac138 makes the slice's repair stage read the
-SDC on the extracted wires and trim such delay cells (design review S29);
-it has not been built. No whole `make signoff` has been run with these
+SDC on the extracted wires and trim such delay cells (design review S29).
+Run in a scratch folder on that build's routed slice, the stage of commit
+639f4d2 met in one round at setup +18.4 ps and hold +2.7 ps on its own
+extracted wires; its sign-off has not been run, and no top has been built
+on it. No whole `make signoff` has been run with these
 changes, and no release has been made of them.
 
 ## RTL freeze
@@ -291,9 +294,10 @@ Also open, outside the list:
   are committed, a rebuild of release 1.1 or earlier does not repeat its
   manifest's bytes.
 - The slice's margins at commit 2cf2d7b (setup +5.8 ps, hold +1.5 ps with
-  `signoff run --only slack`) are below release 1.1's. The repair stage of
-  commit 7fac138 aims at the setup path (design review S29) and has not
-  been built; the hold path is a scan path that the last routing of the
-  repair stage moved (design review S12).
+  `signoff run --only slack`) are below release 1.1's, and so are the second
+  revision's (+74.8 ps and +8.2 ps). The slice's repair stage of commit
+  639f4d2 read +18.4 ps and +2.7 ps on its own wires in a scratch run
+  (design review S29); the hold path is a scan path that the last routing
+  of the repair stage moves (design review S12).
 - The base revision's receive leg detours at global routing; the repair
   stages close it.
