@@ -133,7 +133,11 @@ set decap(max_density) 0.5
 
 # Repair on the routed database (stage 5_2_eco), with extracted parasitics
 # at both corners
-set eco(hold_margin_ps) 5
+# Hold is repaired to 10 ps. The round's routing of every net moves hold
+# (design review S12): on the routed slice of commit 2cf2d7b (proof build A)
+# a round of commit 639f4d2 repaired to 5.0 ps and its routed wires gave
+# 2.7 ps at FF, below release 1.1's 3.8 ps.
+set eco(hold_margin_ps) 10
 # Setup is repaired to no margin, as in release 1.0. The routed slice of
 # release 1.1 meets setup with 11.9 ps to spare, but misses hold by 0.6 ps
 # and the FF slew limit at 10 pins, so the stage repairs and routes every
