@@ -164,8 +164,8 @@ comes from the builds that compared the bytes of commit 2cf2d7b.
    * - S12
      - The slice's repair stage on the routed database repairs on the extracted wires and then routes every net again. That second routing moves hold by up to 14 ps and FF slew by up to 10 ps, more than the stage's 5 ps hold margin covers. With a 20 ps setup margin, two more setup repairs sent it elsewhere, and the whole run of commit 404a51e failed the slice's sign-off: hold -8.6 ps at FF at a halo input, and 7 pins of one 58-load net over the FF slew limit.
      - high
-     - The setup margin is 0 again, as in release 1.0, and the same routed database then gives the stage-by-stage build's signed-off slice byte for byte. A larger hold margin, clock wires kept through the second routing and a fanout limit at placement were tried and did not serve. The stage now judges each round on its own routed wires, and a round that still misses setup, hold or the electrical limits is repaired and routed again, for two rounds at most. The second routing's movement itself stays open: a round can still land on a miss, and a second round costs about half an hour.
-     - runs/make_signoff_404a51e.rst, Cause; the whole run of commit 042939c, whose first round took hold from -3.0 to +3.8 ps and met, so no second round ran (runs/make_signoff_042939c.rst); proof builds A and B of commit 2cf2d7b, whose first round took hold from -15.7 to -0.5 ps at FF and whose second round took it to +1.5 ps and met (runs/determinism.rst)
+     - The setup margin is 0 again, as in release 1.0, and the same routed database then gives the stage-by-stage build's signed-off slice byte for byte. A larger hold margin, clock wires kept through the second routing and a fanout limit at placement were tried and did not serve. The stage now judges each round on its own routed wires, and a round that still misses setup, hold or the electrical limits is repaired and routed again, for two rounds at most. The second routing's movement itself stays open: a round can still land on a miss, and a second round costs about half an hour. From commit 5c0c83e the stage repairs hold to 10 ps: on proof build A's routed slice a round of commit 639f4d2 had repaired to +5.0 ps and its routed wires gave +2.7 ps at FF, below release 1.1's +3.8 ps. With 10 ps the repair reached +6.0 ps (RSZ-0064 at 363 buffers for 368 endpoints) and the routed wires gave +4.9 ps.
+     - runs/make_signoff_404a51e.rst, Cause; the whole run of commit 042939c, whose first round took hold from -3.0 to +3.8 ps and met, so no second round ran (runs/make_signoff_042939c.rst); proof builds A and B of commit 2cf2d7b, whose first round took hold from -15.7 to -0.5 ps at FF and whose second round took it to +1.5 ps and met (runs/determinism.rst); the stage of commit 5c0c83e run in a scratch folder on proof build A's ``5_route.odb`` (eight threads): hold -13.7 ps ahead of the repair, +6.0 ps after it and +4.9 ps at FF on the routed wires, setup +17.9 ps at SS, met in round 1 (runs/runs.csv, row eco_5c0c83e_on_A)
    * - S13
      - One net of the slice, the select of the access read multiplexer, drives 58 OA222 ``C1`` pins over 19 x 28 um from one ``BUFx10``. On the routed wires its far pins read 325 to 339 ps of slew against the kit's 320 ps in every build: 10 pins at FF ahead of the repair after routing in the stage-by-stage build and in the whole run of commit 404a51e, 9 in the slice of commit ad1e42c. The repair after routing reported that net repaired without a buffer or a resize (RSZ-0034, one violation), and whether the second routing then brings the pins under the limit is chance: none over in the stage-by-stage build, 7 at FF in the whole run, 13 at SS and TT and 18 at FF (up to 355.0 ps) in the slice of ad1e42c.
      - high

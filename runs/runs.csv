@@ -63,3 +63,4 @@ opa_top,proof_2cf2d7b_A,signoff_slack,91.6,,7.8,,,,,2cf2d7b,signoff run --only s
 opa_top_rev2,proof_2cf2d7b_A,7_final,74.9,0.0,8.8,,,,,2cf2d7b,proof build A (built once); flow figures on the extracted wires
 opa_top_rev2,proof_2cf2d7b_A,signoff_slack,74.8,,8.2,,,,,2cf2d7b,signoff run --only slack on proof build A; not a sign-off
 opa_slice,eco_639f4d2_on_A,5_2_eco,18.4,0.0,2.7,,0,,,639f4d2,scratch run of the repair stage of 639f4d2 on proof build A's 5_route.odb (8 threads); SDC read on extracted wires; 7 delay cells trimmed; met in round 1
+opa_slice,eco_5c0c83e_on_A,5_2_eco,17.9,0.0,4.9,,0,,,5c0c83e,scratch run of the repair stage of 5c0c83e (hold margin 10 ps) on proof build A's 5_route.odb (8 threads); SDC read on extracted wires; 7 delay cells trimmed; 363 hold buffers; met in round 1
