@@ -369,18 +369,405 @@ round has run (design review S12).
      - ``7967de7111d915cb``
      - ``7967de7111d915cb``
 
+Release builds of commit 5c0c83e
+--------------------------------
+
+Commit 5c0c83e is the release commit of release 1.2. It adds to commit
+2cf2d7b the slice's repair stage of commits 7fac138 and 639f4d2 (design
+review S29) and its 10 ps hold margin (S12). Two clean clones of it were
+built side by side from empty build folders, with the thread counts of the
+make files, both started at 07:21 UTC on 2026-12-28:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Clone's path
+     - ``HOME``
+     - Steps
+   * - W, the whole run
+     - 42 characters
+     - an empty folder, 38 characters
+     - ``make signoff`` (runs/make_signoff_5c0c83e.rst)
+   * - B
+     - 93 characters
+     - 57 characters, the ``HOME`` of build B of commit 2cf2d7b, with its
+       ``.bashrc``, ``.gitconfig`` and KLayout autorun macro
+     - ``make slice-final``, ``slice-views``, ``top-place``, ``top-gds``,
+       ``handoff-base``, ``top-rev2-gds``, ``handoff``
+
+Beside them ran, from 07:21 to 08:14, the slice's repair stage of commit
+5c0c83e in a scratch folder on proof build A's ``5_route.odb`` (eight
+threads), and from 08:16 to 08:34 a CI run of commit fee48b3 (``.ci/run`` in
+a clean clone with an empty ``HOME``, passed); from 09:09 build W built the
+base top and the second revision and signed off the slice while build B
+built its base top. The load average stood between 13 and 23 on the 15
+cores at the times that it was read.
+
+The slice's ``5_route.odb`` of both builds has the bytes of proof build A's
+(``1d3df3329b0c65ec``), since no stage ahead of the repair stage changed
+since commit 2cf2d7b, and the scratch run of the repair stage wrote the
+``5_2_eco.odb`` of both builds (``985953c0a659ac3d``). Yosys writes one
+empty file into ``HOME`` (``.local/state/yosys/history``) in both builds;
+nothing else was written there, and build B's autorun macro did not run.
+
+All 113 files that both builds wrote have the same bytes: every stage
+database of the slice, the base top and the second revision, the final
+databases, DEFs, netlists and SPEFs, the three GDS files, the slice's views
+and both hand-off sets with their manifests (``scripts/compare_builds.py
+--label "Build W" --label "Build B"``). Build W ended at 12:11 and build B
+at about 12:40 UTC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Build W
+     - Build B
+   * - ``opa_slice/synth.v``
+     - ``85730621dda9dc51``
+     - ``85730621dda9dc51``
+   * - ``opa_slice/1_synth.odb``
+     - ``dca46fa94e85c1ae``
+     - ``dca46fa94e85c1ae``
+   * - ``opa_slice/2_1_floorplan.odb``
+     - ``fa13a6372996037f``
+     - ``fa13a6372996037f``
+   * - ``opa_slice/2_2_pdn.odb``
+     - ``7e9cdbbea85bb418``
+     - ``7e9cdbbea85bb418``
+   * - ``opa_slice/2_floorplan.odb``
+     - ``451cd8d0cd6a6a0d``
+     - ``451cd8d0cd6a6a0d``
+   * - ``opa_slice/3_1_global_place.odb``
+     - ``a7e55ebfaf2a66bb``
+     - ``a7e55ebfaf2a66bb``
+   * - ``opa_slice/3_2_scan.odb``
+     - ``4dcb7dc8c52f5b72``
+     - ``4dcb7dc8c52f5b72``
+   * - ``opa_slice/3_place.odb``
+     - ``daa26b7b5247246f``
+     - ``daa26b7b5247246f``
+   * - ``opa_slice/4_1_cts.odb``
+     - ``7d6684ebc1b655a3``
+     - ``7d6684ebc1b655a3``
+   * - ``opa_slice/4_cts.odb``
+     - ``4c2a39f727e4e634``
+     - ``4c2a39f727e4e634``
+   * - ``opa_slice/5_1_global_route.odb``
+     - ``a350814b33102dda``
+     - ``a350814b33102dda``
+   * - ``opa_slice/5_route.odb``
+     - ``1d3df3329b0c65ec``
+     - ``1d3df3329b0c65ec``
+   * - ``opa_slice/5_2_eco.odb``
+     - ``985953c0a659ac3d``
+     - ``985953c0a659ac3d``
+   * - ``opa_slice/6_final.odb``
+     - ``bcdc284f025b1e49``
+     - ``bcdc284f025b1e49``
+   * - ``opa_slice/final.odb``
+     - ``bcdc284f025b1e49``
+     - ``bcdc284f025b1e49``
+   * - ``opa_slice/final.def``
+     - ``cb8f0588317f5c4b``
+     - ``cb8f0588317f5c4b``
+   * - ``opa_slice/final.v``
+     - ``91138f0a06882f96``
+     - ``91138f0a06882f96``
+   * - ``opa_slice/final.spef``
+     - ``9a4a6d2db4bb6914``
+     - ``9a4a6d2db4bb6914``
+   * - ``opa_slice/final.gds``
+     - ``859fd2137aeb580b``
+     - ``859fd2137aeb580b``
+   * - ``opa_slice/views/opa_slice.lef``
+     - ``80aeff1a78a1a1fc``
+     - ``80aeff1a78a1a1fc``
+   * - ``opa_slice/views/opa_slice_slow.lib``
+     - ``618484c330d69c28``
+     - ``618484c330d69c28``
+   * - ``opa_slice/views/opa_slice_typical.lib``
+     - ``45fb6e1feb80b294``
+     - ``45fb6e1feb80b294``
+   * - ``opa_slice/views/opa_slice_fast.lib``
+     - ``6100fe1d202a750d``
+     - ``6100fe1d202a750d``
+   * - ``opa_top/1_synth.v``
+     - ``cdfbe3e76a6f1fcf``
+     - ``cdfbe3e76a6f1fcf``
+   * - ``opa_top/2_floorplan.odb``
+     - ``80e8151d0951cbf5``
+     - ``80e8151d0951cbf5``
+   * - ``opa_top/3_place.odb``
+     - ``55992bdc0680f44a``
+     - ``55992bdc0680f44a``
+   * - ``opa_top/4_cts.odb``
+     - ``06fb5ec42fd610e4``
+     - ``06fb5ec42fd610e4``
+   * - ``opa_top/5_grt.odb``
+     - ``c1c8e41972905c55``
+     - ``c1c8e41972905c55``
+   * - ``opa_top/6_route.odb``
+     - ``62b6d5a4a1763c42``
+     - ``62b6d5a4a1763c42``
+   * - ``opa_top/6_eco.odb``
+     - ``8c2f355daac6f1ba``
+     - ``8c2f355daac6f1ba``
+   * - ``opa_top/6_vt.odb``
+     - ``8c2f355daac6f1ba``
+     - ``8c2f355daac6f1ba``
+   * - ``opa_top/final.odb``
+     - ``8c2f355daac6f1ba``
+     - ``8c2f355daac6f1ba``
+   * - ``opa_top/final.def``
+     - ``2cff7f05dd7965ba``
+     - ``2cff7f05dd7965ba``
+   * - ``opa_top/final.v``
+     - ``d834a6520a8e420e``
+     - ``d834a6520a8e420e``
+   * - ``opa_top/final.spef``
+     - ``b83c6665049f017b``
+     - ``b83c6665049f017b``
+   * - ``opa_top/final.gds``
+     - ``d4bd6add7298bd81``
+     - ``d4bd6add7298bd81``
+   * - ``opa_top_rev2/1_synth.v``
+     - ``cdfbe3e76a6f1fcf``
+     - ``cdfbe3e76a6f1fcf``
+   * - ``opa_top_rev2/2_floorplan.odb``
+     - ``58d81cd39f47c62c``
+     - ``58d81cd39f47c62c``
+   * - ``opa_top_rev2/3_place.odb``
+     - ``b22bd620d0365d4a``
+     - ``b22bd620d0365d4a``
+   * - ``opa_top_rev2/4_cts.odb``
+     - ``269008b844d9f107``
+     - ``269008b844d9f107``
+   * - ``opa_top_rev2/5_grt.odb``
+     - ``48cee4f161fb5e65``
+     - ``48cee4f161fb5e65``
+   * - ``opa_top_rev2/6_route.odb``
+     - ``84edcc8880bb9baa``
+     - ``84edcc8880bb9baa``
+   * - ``opa_top_rev2/6_eco.odb``
+     - ``08b0f7ef77173757``
+     - ``08b0f7ef77173757``
+   * - ``opa_top_rev2/6_vt.odb``
+     - ``08b0f7ef77173757``
+     - ``08b0f7ef77173757``
+   * - ``opa_top_rev2/final.odb``
+     - ``08b0f7ef77173757``
+     - ``08b0f7ef77173757``
+   * - ``opa_top_rev2/final.def``
+     - ``f87a74a6176820a9``
+     - ``f87a74a6176820a9``
+   * - ``opa_top_rev2/final.v``
+     - ``fede38c07f8440ec``
+     - ``fede38c07f8440ec``
+   * - ``opa_top_rev2/final.spef``
+     - ``e8950e9c814bc334``
+     - ``e8950e9c814bc334``
+   * - ``opa_top_rev2/final.gds``
+     - ``1257ae761e647db2``
+     - ``1257ae761e647db2``
+   * - ``handoff/base/clocks.txt``
+     - ``dd63e5cbea22b7b2``
+     - ``dd63e5cbea22b7b2``
+   * - ``handoff/base/manifest.txt``
+     - ``96ef96ab3661bcee``
+     - ``96ef96ab3661bcee``
+   * - ``handoff/base/opa_slice/opa_slice.func.sdc``
+     - ``cef3eff54b74fd91``
+     - ``cef3eff54b74fd91``
+   * - ``handoff/base/opa_slice/opa_slice.gds``
+     - ``859fd2137aeb580b``
+     - ``859fd2137aeb580b``
+   * - ``handoff/base/opa_slice/opa_slice.lef``
+     - ``80aeff1a78a1a1fc``
+     - ``80aeff1a78a1a1fc``
+   * - ``handoff/base/opa_slice/opa_slice.pins.csv``
+     - ``2d3d54359c607571``
+     - ``2d3d54359c607571``
+   * - ``handoff/base/opa_slice/opa_slice.pins.def``
+     - ``20d03e01c1ab9e55``
+     - ``20d03e01c1ab9e55``
+   * - ``handoff/base/opa_slice/opa_slice.shift.sdc``
+     - ``8198a7dd6fc4c46a``
+     - ``8198a7dd6fc4c46a``
+   * - ``handoff/base/opa_slice/opa_slice.spares.txt``
+     - ``3a746589606a06ea``
+     - ``3a746589606a06ea``
+   * - ``handoff/base/opa_slice/opa_slice.spef``
+     - ``9a4a6d2db4bb6914``
+     - ``9a4a6d2db4bb6914``
+   * - ``handoff/base/opa_slice/opa_slice.v``
+     - ``91138f0a06882f96``
+     - ``91138f0a06882f96``
+   * - ``handoff/base/opa_slice/opa_slice_fast.lib``
+     - ``6100fe1d202a750d``
+     - ``6100fe1d202a750d``
+   * - ``handoff/base/opa_slice/opa_slice_slow.lib``
+     - ``618484c330d69c28``
+     - ``618484c330d69c28``
+   * - ``handoff/base/opa_slice/opa_slice_typical.lib``
+     - ``45fb6e1feb80b294``
+     - ``45fb6e1feb80b294``
+   * - ``handoff/base/opa_top/opa_top.func.sdc``
+     - ``c1351fb11127eb7a``
+     - ``c1351fb11127eb7a``
+   * - ``handoff/base/opa_top/opa_top.gds``
+     - ``d4bd6add7298bd81``
+     - ``d4bd6add7298bd81``
+   * - ``handoff/base/opa_top/opa_top.lef``
+     - ``2ce80f9a9aaa856c``
+     - ``2ce80f9a9aaa856c``
+   * - ``handoff/base/opa_top/opa_top.pins.csv``
+     - ``c52304c4a56c9c81``
+     - ``c52304c4a56c9c81``
+   * - ``handoff/base/opa_top/opa_top.pins.def``
+     - ``0198aeeeff8f1434``
+     - ``0198aeeeff8f1434``
+   * - ``handoff/base/opa_top/opa_top.shift.sdc``
+     - ``9052b269acbe4ce7``
+     - ``9052b269acbe4ce7``
+   * - ``handoff/base/opa_top/opa_top.spares.txt``
+     - ``7bd6674d8247df63``
+     - ``7bd6674d8247df63``
+   * - ``handoff/base/opa_top/opa_top.spef``
+     - ``b83c6665049f017b``
+     - ``b83c6665049f017b``
+   * - ``handoff/base/opa_top/opa_top.v``
+     - ``d834a6520a8e420e``
+     - ``d834a6520a8e420e``
+   * - ``handoff/base/opa_top/opa_top_fast.lib``
+     - ``9dc5ebf4005f056f``
+     - ``9dc5ebf4005f056f``
+   * - ``handoff/base/opa_top/opa_top_slow.lib``
+     - ``13d14291c1f5f4e8``
+     - ``13d14291c1f5f4e8``
+   * - ``handoff/base/opa_top/opa_top_typical.lib``
+     - ``699799e193318a11``
+     - ``699799e193318a11``
+   * - ``handoff/opa_slice/opa_slice.func.sdc``
+     - ``cef3eff54b74fd91``
+     - ``cef3eff54b74fd91``
+   * - ``handoff/opa_slice/opa_slice.gds``
+     - ``859fd2137aeb580b``
+     - ``859fd2137aeb580b``
+   * - ``handoff/opa_slice/opa_slice.lef``
+     - ``80aeff1a78a1a1fc``
+     - ``80aeff1a78a1a1fc``
+   * - ``handoff/opa_slice/opa_slice.pins.csv``
+     - ``2d3d54359c607571``
+     - ``2d3d54359c607571``
+   * - ``handoff/opa_slice/opa_slice.pins.def``
+     - ``20d03e01c1ab9e55``
+     - ``20d03e01c1ab9e55``
+   * - ``handoff/opa_slice/opa_slice.shift.sdc``
+     - ``8198a7dd6fc4c46a``
+     - ``8198a7dd6fc4c46a``
+   * - ``handoff/opa_slice/opa_slice.spares.txt``
+     - ``3a746589606a06ea``
+     - ``3a746589606a06ea``
+   * - ``handoff/opa_slice/opa_slice.spef``
+     - ``9a4a6d2db4bb6914``
+     - ``9a4a6d2db4bb6914``
+   * - ``handoff/opa_slice/opa_slice.v``
+     - ``91138f0a06882f96``
+     - ``91138f0a06882f96``
+   * - ``handoff/opa_slice/opa_slice_fast.lib``
+     - ``6100fe1d202a750d``
+     - ``6100fe1d202a750d``
+   * - ``handoff/opa_slice/opa_slice_slow.lib``
+     - ``618484c330d69c28``
+     - ``618484c330d69c28``
+   * - ``handoff/opa_slice/opa_slice_typical.lib``
+     - ``45fb6e1feb80b294``
+     - ``45fb6e1feb80b294``
+   * - ``handoff/rev2/clocks.txt``
+     - ``fe4e99c8e8ffacf4``
+     - ``fe4e99c8e8ffacf4``
+   * - ``handoff/rev2/manifest.txt``
+     - ``e2671dfb7fb1e644``
+     - ``e2671dfb7fb1e644``
+   * - ``handoff/rev2/opa_slice/opa_slice.func.sdc``
+     - ``cef3eff54b74fd91``
+     - ``cef3eff54b74fd91``
+   * - ``handoff/rev2/opa_slice/opa_slice.gds``
+     - ``859fd2137aeb580b``
+     - ``859fd2137aeb580b``
+   * - ``handoff/rev2/opa_slice/opa_slice.lef``
+     - ``80aeff1a78a1a1fc``
+     - ``80aeff1a78a1a1fc``
+   * - ``handoff/rev2/opa_slice/opa_slice.pins.csv``
+     - ``2d3d54359c607571``
+     - ``2d3d54359c607571``
+   * - ``handoff/rev2/opa_slice/opa_slice.pins.def``
+     - ``20d03e01c1ab9e55``
+     - ``20d03e01c1ab9e55``
+   * - ``handoff/rev2/opa_slice/opa_slice.shift.sdc``
+     - ``8198a7dd6fc4c46a``
+     - ``8198a7dd6fc4c46a``
+   * - ``handoff/rev2/opa_slice/opa_slice.spares.txt``
+     - ``3a746589606a06ea``
+     - ``3a746589606a06ea``
+   * - ``handoff/rev2/opa_slice/opa_slice.spef``
+     - ``9a4a6d2db4bb6914``
+     - ``9a4a6d2db4bb6914``
+   * - ``handoff/rev2/opa_slice/opa_slice.v``
+     - ``91138f0a06882f96``
+     - ``91138f0a06882f96``
+   * - ``handoff/rev2/opa_slice/opa_slice_fast.lib``
+     - ``6100fe1d202a750d``
+     - ``6100fe1d202a750d``
+   * - ``handoff/rev2/opa_slice/opa_slice_slow.lib``
+     - ``618484c330d69c28``
+     - ``618484c330d69c28``
+   * - ``handoff/rev2/opa_slice/opa_slice_typical.lib``
+     - ``45fb6e1feb80b294``
+     - ``45fb6e1feb80b294``
+   * - ``handoff/rev2/opa_top/opa_top.func.sdc``
+     - ``c1351fb11127eb7a``
+     - ``c1351fb11127eb7a``
+   * - ``handoff/rev2/opa_top/opa_top.gds``
+     - ``1257ae761e647db2``
+     - ``1257ae761e647db2``
+   * - ``handoff/rev2/opa_top/opa_top.lef``
+     - ``2d36d4ec1b4d76a5``
+     - ``2d36d4ec1b4d76a5``
+   * - ``handoff/rev2/opa_top/opa_top.pins.csv``
+     - ``96f6d36ccc13cc3e``
+     - ``96f6d36ccc13cc3e``
+   * - ``handoff/rev2/opa_top/opa_top.pins.def``
+     - ``68613187972a3314``
+     - ``68613187972a3314``
+   * - ``handoff/rev2/opa_top/opa_top.shift.sdc``
+     - ``9052b269acbe4ce7``
+     - ``9052b269acbe4ce7``
+   * - ``handoff/rev2/opa_top/opa_top.spares.txt``
+     - ``88e1ab69efce028c``
+     - ``88e1ab69efce028c``
+   * - ``handoff/rev2/opa_top/opa_top.spef``
+     - ``e8950e9c814bc334``
+     - ``e8950e9c814bc334``
+   * - ``handoff/rev2/opa_top/opa_top.v``
+     - ``fede38c07f8440ec``
+     - ``fede38c07f8440ec``
+   * - ``handoff/rev2/opa_top/opa_top_fast.lib``
+     - ``a60b7131df410c5b``
+     - ``a60b7131df410c5b``
+   * - ``handoff/rev2/opa_top/opa_top_slow.lib``
+     - ``65cb381767be377a``
+     - ``65cb381767be377a``
+   * - ``handoff/rev2/opa_top/opa_top_typical.lib``
+     - ``b3cfdfe679e79c9f``
+     - ``b3cfdfe679e79c9f``
+
+
 What has not been tried
 -----------------------
 
-- The second revision has been built once (build A), so its bytes have not
-  been compared.
-- No whole ``make signoff`` has been run of a commit with these changes, so
-  the manifests that it gives have not been compared with those of builds
-  A and B.
-- Commit 7fac138 changes the slice's repair stage on the routed database
-  (design review S29), so every file from the slice's ``5_2_eco`` on, and
-  every top file, differs from builds A and B at that commit; it has not been
-  built.
 - No other host, no other core count or CPU limit (``taskset``), no CPU of
   another kind and no other system library (design review S18, S23). Thread
   counts other than the make files' were not tried; they are pinned.

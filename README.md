@@ -143,6 +143,36 @@ mend: the second revision's clock check missed slew at a spare flop (33.4 ps
 against 33 ps) until the top's spare flops were placed beside registers of
 their own clock, and the slice failed on hold and slew as above.
 
+## Release 1.2
+
+The release commit of Release 1.2 is 5c0c83e. It rests on the whole `make
+signoff` run of that commit (runs/make_signoff_5c0c83e.rst), run in a clean
+clone with an empty build folder and an empty `HOME`, in which every step
+passed, and on build B of the same commit beside it, in a clone at a path of
+93 characters with a `HOME` of 57 characters holding dotfiles. The two gave
+the same bytes in all 113 files that both wrote: every stage database of the
+slice, the base top and the second revision, the three GDS files, the
+slice's views and both hand-off sets with their manifests
+(runs/determinism.rst, Release builds of commit 5c0c83e). Its manifests are
+runs/handoff_manifest_1.2_base.txt and runs/handoff_manifest_1.2_rev2.txt.
+Release 1.2 changes no RTL and no target; it is not a signed-off release
+(both tops SIGNOFF OPEN on the ir tool rows alone).
+
+| Figure | Release 1.1 (run of 042939c) | Release 1.2 (run of 5c0c83e) |
+|---|---|---|
+| Slice | SIGNOFF PASS, setup +12.5 ps, hold +3.8 ps | SIGNOFF PASS, setup +17.1 ps, hold +4.3 ps |
+| Base top | OPEN on ir, setup +75.3 ps, hold +2.5 ps | OPEN on ir, setup +54.3 ps, hold +8.2 ps |
+| Second revision | OPEN on ir, setup +79.1 ps, hold +10.3 ps | OPEN on ir, setup +66.5 ps, hold +11.4 ps |
+
+Open in release 1.2: the tops' setup margins fell below release 1.1's and
+their paths have not been read; the change trials on the 1.2 base did not
+complete (the slice's stopped on DRT-1231 at `row_wd[210]$_DFF_P_/SI`, the
+top's was ended by the host's out-of-memory killer beside the other runs), so
+`signoff run --only frozen` on them has not run; the change stage refused
+the bases of commit 2cf2d7b (real databases) against the 1.2 manifest,
+naming both files; the targets table and the layout pictures still quote
+release 1.1; another host has not been tried.
+
 ## Rebuilds that repeat
 
 From commit 2cf2d7b a rebuild is meant to give the same bytes in every stage
