@@ -223,18 +223,59 @@ foreach {name entry} $touched_nets {
 }
 
 # Take the wires off every changed net and route those nets again
-set rerouted 0
-foreach {name entry} $touched_nets {
-  set wire [[lindex $entry 0] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+proc unroute_touched_nets {} {
+  global touched_nets
+  set rerouted 0
+  foreach {name entry} $touched_nets {
+    set wire [[lindex $entry 0] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
   }
-  incr rerouted
+  return $rerouted
 }
+set rerouted [unroute_touched_nets]
 puts "change: $rerouted nets to route: [join [dict keys $touched_nets] {, }]"
 global_route -end_incremental -congestion_report_file $out/reports/change_${round}_congestion.rpt
 
-detailed_route -droute_end_iter $route(end_iteration) -output_drc $out/reports/change_${round}_drc.rpt -verbose 1
+# The router reroutes neighbours of the changed nets in its later sweeps,
+# and it stops with DRT-1231 on a neighbour's pin that has no access point,
+# since it found access points only for the pins of the nets without wires.
+# Take the wires off the nets of those pins too and route again, a few
+# times at most. Any other error stops the stage.
+set access_attempts 4
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -droute_end_iter $route(end_iteration) -output_drc $out/reports/change_${round}_drc.rpt -verbose 1
+  } result]
+  set messages [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+) does not have access point$} $messages]
+  if {[llength $pins] == 0 || $attempt >= $access_attempts} {
+    error "change: detailed routing stopped on attempt $attempt: $result"
+  }
+  global_route -start_incremental
+  foreach {line pin_name} $pins {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "change: DRT-1231 names $pin_name, whose instance is not in the database"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "change: DRT-1231 names $pin_name, which is not a connected pin"
+    }
+    note_net [$iterm getNet]
+    puts "change: attempt $attempt stopped on DRT-1231 at $pin_name; its net [[$iterm getNet] getName] is routed again too"
+  }
+  set rerouted [unroute_touched_nets]
+  puts "change: $rerouted nets to route: [join [dict keys $touched_nets] {, }]"
+  global_route -end_incremental -congestion_report_file $out/reports/change_${round}_congestion.rpt
+}
 set violations [detailed_route_num_drvs]
 puts "change: $violations violations after detailed routing"
 if {$violations > 0 || ![design_is_routed -verbose]} {
