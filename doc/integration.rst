@@ -405,30 +405,33 @@ Rebuilds
 --------
 
 The hand-off manifest names the SHA-256 of each level's final database and
-GDS and of every view. From commit 2cf2d7b the flow is built so that a
-rebuild of a commit gives the same bytes in any clone, at any path, with any
-``HOME`` and under any load (runs/determinism.rst): no stage mirrors cells,
-no view carries a date, no database carries the kit's install path, and
-OpenMP, the locale and the stages' environment are pinned. A metal-only
+GDS and of every view, and the version and checksum of every tool that built
+the set. A rebuild of the release 1.2 commit, 5c0c83e, gives the bytes that
+its manifests name (runs/handoff_manifest_1.2_base.txt and
+runs/handoff_manifest_1.2_rev2.txt): no stage mirrors cells, no view carries
+a date, no database carries the kit's install path, and OpenMP, the locale
+and the stages' environment are pinned (runs/determinism.rst). A metal-only
 change checks its base against the manifest of the release that it names
 and stops on any difference (doc/metal_only_changes.rst), so that it is
 metal-only against that release's masks.
 
-What was tried: two clean builds of commit 2cf2d7b, side by side and beside
-other work (load average up to 31 on 15 cores), in clones at paths of 26
-and 92 characters, one with an empty ``HOME`` and one with a ``HOME`` of 57
-characters holding dotfiles and a KLayout autorun macro, at the thread
-counts that the make files pin (four, eight for the slice's detailed
-routing, six for the top's). The two builds gave the same bytes in all 74
-files that both wrote: every stage database of the slice and the base top,
-both GDS files, the slice's views and the base hand-off set with its
-manifest.
+What was tried on commit 5c0c83e, on one host (15 cores): the whole ``make
+signoff`` run (runs/make_signoff_5c0c83e.rst), in a clone at a path of 42
+characters with an empty build folder and an empty ``HOME``, and build B
+beside it, in a clone at a path of 93 characters with a ``HOME`` of 57
+characters holding dotfiles and a KLayout autorun macro. The two ran side by
+side, each at the thread counts that the make files pin (four, eight for the
+slice's detailed routing, six for the top's), on a machine whose load
+average ran from 13 to 23. They gave the same bytes in all 113 files that
+both wrote: every stage database of the slice, the base top and the second
+revision, the three GDS files, the slice's views and both hand-off sets with
+their manifests. Before that, two builds of commit 2cf2d7b at paths of 26
+and 92 characters did the same for the slice and the base top.
 
-What was not tried: a second build of the second revision, the whole
-``make signoff`` of such a commit, another host, another core count or CPU
-limit, a CPU of another kind and other system libraries. Until a release is
-built so and its manifests are committed, a rebuild of release 1.1 or
-earlier does not repeat its manifest's bytes.
+What was not tried: another host, another core count or CPU limit, a CPU of
+another kind, other system libraries and other tool builds; a rebuild at
+other thread counts than the pinned ones is not expected to repeat. A
+rebuild of release 1.1 or earlier does not repeat its manifest's bytes.
 
 Estimates
 ---------

@@ -16,58 +16,62 @@ south pins.
 |---|---|
 | ![Base revision](doc/layout_top.png) | ![Second revision](doc/layout_top_rev2.png) |
 
-The pictures are drawn from the whole `make signoff` run of release 1.1
-(runs/make_signoff_042939c.rst), with the spare cells in gold.
+The pictures are drawn from the whole `make signoff` run of release 1.2
+(runs/make_signoff_5c0c83e.rst), with the spare cells in gold.
 doc/layout_slice.png shows the slice.
 
-The slice is signed off. The whole `make signoff` run of commit 042939c
-(runs/make_signoff_042939c.rst), built from an empty folder, gives SIGNOFF
-PASS at `opa_slice` and SIGNOFF OPEN at both tops, `opa_top` and
-`opa_top_rev2`, open only on the static drop. The static drop is a tool item
-at both tops: the command puts each slice's current on one node, and an own
-check that spreads it along the slice's pins stands in and passes. Every
-step of that run passed in the run itself, and every own check passes for
-both revisions: flat timing across the hierarchy, the clock distribution
-against its seven targets, scan, reset, cell count, Vt share, north legs,
-the slices' drop and `make check-rev2`. The design is **not signed off**: no
-top has SIGNOFF PASS. Every open item stands in `signoff/pending` with its
-figure and cause.
+The slice is signed off. The whole `make signoff` run of commit 5c0c83e
+(runs/make_signoff_5c0c83e.rst), release 1.2, built from an empty folder
+with an empty `HOME`, gives SIGNOFF PASS at `opa_slice` and SIGNOFF OPEN at
+both tops, `opa_top` and `opa_top_rev2`, open only on the static drop. The
+static drop is a tool item at both tops: the command puts each slice's
+current on one node, and an own check that spreads it along the slice's pins
+stands in and passes. Every step of that run passed in the run itself, and
+every own check passes for both revisions: flat timing across the hierarchy,
+the clock distribution against its seven targets, scan, reset, cell count,
+Vt share, north legs, the slices' drop and `make check-rev2`. A rebuild of
+that commit gives the bytes that its hand-off manifests name (Release 1.2,
+below). The design is **not signed off**: no top has SIGNOFF PASS. Every
+open item stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 | Target | Specification | Base revision | Second revision |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | slice PASS; top OPEN on ir (tool item) | top OPEN on ir (tool item) |
-| Core clock, slice | 943 ps at SS, 5% derates | setup +12.5 ps at SS, hold +3.8 ps at FF | same slice |
-| Core clock, top | 943 ps at SS | setup +75.3 ps at SS, hold +2.5 ps at FF | setup +79.1 ps at SS, hold +10.3 ps at FF |
-| Flat timing across the hierarchy | every mode, SS and FF | func: setup +29.9 ps at SS, hold +3.8 ps at FF; shift passes | func: setup +29.9 ps at SS, hold +3.8 ps at FF; shift passes |
-| North legs into the slices | 450 ps (slice budget) | 251.5 ps worst | 257.7 ps worst |
+| Core clock, slice | 943 ps at SS, 5% derates | setup +17.1 ps at SS, hold +4.3 ps at FF | same slice |
+| Core clock, top | 943 ps at SS | setup +54.3 ps at SS, hold +8.2 ps at FF | setup +66.5 ps at SS, hold +11.4 ps at FF |
+| Flat timing across the hierarchy | every mode, SS and FF | func: setup +30.6 ps at SS, hold +8.5 ps at FF; shift passes | func: setup +30.6 ps at SS, hold +8.5 ps at FF; shift passes |
+| North legs into the slices | 450 ps (slice budget) | 244.8 ps worst | 242.5 ps worst |
 | Update interval | at most 384 cycles | 384 cycles | same RTL |
 | Command to last drive code | interval + 40 | interval + 22 (406 cycles) | same RTL |
 | Lanes | 3, 4, 5 or 8, placed count nearest 22,000 | 5 lanes, 21,319 placed cells a slice (runs/lanes.rst) | same slice |
-| Cells and SRAMs | about 190,000 and 24 | 194,463 and 24 (slice 23,408, top 7,199), and 3,133 spares (1.61%) | 194,460 and 24 (top 7,196), and 3,144 spares (1.62%) |
-| SLVT share | at most 32% | slice 5.0%, top 0.9%, total 4.9% | top 1.0%, total 4.9% |
+| Cells and SRAMs | about 190,000 and 24 | 196,470 and 24 (slice 23,661, top 7,182), and 3,133 spares (1.59%) | 196,453 and 24 (top 7,165), and 3,144 spares (1.60%) |
+| SLVT share | at most 32% | slice 4.6%, top 0.8%, total 4.5% | top 0.9%, total 4.5% |
 | Outline | about 2 : 1; 137,300 um2; second revision 129,050 um2 | 508.464 x 270.0 um, 137,285 um2 (1.88 : 1) | 508.464 x 253.8 um, 129,048 um2 (2.00 : 1) |
 | Channels between slices | at most 12 um | 8.208 um | 8.208 um |
 | Receive bus | two cycles, each leg a third of the width | two stages at 0.335 and 0.664 of the width | the same fences |
-| Static IR drop, slice | 2.0% (of the 3% per rail) | 0.33% at 24.1 mW (estimate) | same slice |
+| Static IR drop, slice | 2.0% (of the 3% per rail) | 0.33% at 24.2 mW (estimate) | same slice |
 | Static IR drop, top | 1.0% (of the 3% per rail) | own check 0.584% of VDD and 0.552% of VSS; the command's single-node figure 2.64% (tool item) | the same figures |
 | Static IR drop, slice and top together | 3% per rail | 0.91% of VDD and 0.88% of VSS | the same |
-| Clock distribution, top | doc/floorplan.rst, Clock trees | all 7 pass: skew 24.0 ps, slew 28.9 ps, slice pin spread 12.1 ps, balance 12.8 ps at SS; slew 22.7 ps, balance 4.2 ps, earliest register 13.7 ps at FF | all 7 pass: skew 18.9 ps, slew 27.3 ps, slice pin spread 3.6 ps, balance 13.6 ps at SS; slew 20.7 ps, balance 1.6 ps, earliest register 15.0 ps at FF |
-| Port skew and clock-pin slew (sign-off) | 47.2 ps and 60 ps | 9.8 ps and 18.6 ps | 8.6 ps and 22.3 ps |
+| Clock distribution, top | doc/floorplan.rst, Clock trees | all 7 pass: skew 18.5 ps, slew 28.5 ps, slice pin spread 5.6 ps, balance 15.9 ps at SS; slew 21.5 ps, balance 3.5 ps, earliest register 12.2 ps at FF | all 7 pass: skew 19.7 ps, slew 27.9 ps, slice pin spread 10.6 ps, balance 13.2 ps at SS; slew 22.2 ps, balance 5.2 ps, earliest register 13.4 ps at FF |
+| Port skew and clock-pin slew (sign-off) | 47.2 ps and 60 ps | top 8.0 ps and 19.6 ps; slice 21.2 ps and 33.9 ps | top 9.4 ps and 23.8 ps |
 | Slices and kept pins of the second revision | identical | - | `make check-rev2` passes: slice cells byte-identical, slices in place, west, east and south pins exact, north pins in x and order |
 | DRC and LVS | no marker beyond a stock block's | pass at both levels | pass |
 | Mutants | 26 of 30 and 14 of 20 | top 28 and 20, slice 29 and 20 | same RTL |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | same RTL |
 
-Every figure above comes from the whole `make signoff` run of commit 042939c
-and its own checks (runs/make_signoff_042939c.rst), and from the `--record`
+Every figure above comes from the whole `make signoff` run of commit 5c0c83e
+and its own checks (runs/make_signoff_5c0c83e.rst), and from the `--record`
 rows in runs/signoff.csv; the lane trial is runs/lanes.rst. Figures that
 rest on the SRAMs' timing and power views are estimates, because the kit's
 SRAM views exist for the typical corner only. The slice's drop (0.33%) and
 the top's own check (0.584% and 0.552%) add to 0.91% of VDD and 0.88% of VSS
-against the 3% per rail that the specification allows. Release 1.0's
-figures stand in its own run record (runs/make_signoff.rst).
+against the 3% per rail that the specification allows. The tops' setup
+margins and the second revision's slice pin spread are worse than release
+1.1's; their causes, read from the paths, stand under Release 1.2. Release
+1.0's and 1.1's figures stand in their own run records
+(runs/make_signoff.rst, runs/make_signoff_042939c.rst).
 
 ## Release 1.0
 
@@ -164,14 +168,37 @@ Release 1.2 changes no RTL and no target; it is not a signed-off release
 | Base top | OPEN on ir, setup +75.3 ps, hold +2.5 ps | OPEN on ir, setup +54.3 ps, hold +8.2 ps |
 | Second revision | OPEN on ir, setup +79.1 ps, hold +10.3 ps | OPEN on ir, setup +66.5 ps, hold +11.4 ps |
 
-Open in release 1.2: the tops' setup margins fell below release 1.1's and
-their paths have not been read; the change trials on the 1.2 base did not
-complete (the slice's stopped on DRT-1231 at `row_wd[210]$_DFF_P_/SI`, the
-top's was ended by the host's out-of-memory killer beside the other runs), so
-`signoff run --only frozen` on them has not run; the change stage refused
-the bases of commit 2cf2d7b (real databases) against the 1.2 manifest,
-naming both files; the targets table and the layout pictures still quote
-release 1.1; another host has not been tried.
+What a rebuild repeats: a build of commit 5c0c83e from a clean clone, with
+the thread counts that the make files pin, gives the bytes of every stage
+database of the slice, the base top and the second revision, the three GDS
+files, the slice's timing views and abstract, and every hand-off view that
+the two manifests name, at the clone paths, `HOME` values and load that
+were tried (doc/integration.rst, Rebuilds). The manifests also name the
+version and checksum of Yosys, OpenROAD, KLayout, the signoff command,
+Python, the kit and the flow utilities that built the set.
+
+Figures of release 1.2 that are worse than release 1.1's, with the causes
+read from the paths (runs/make_signoff_5c0c83e.rst, Figures that got worse):
+
+- Base top setup +54.3 ps against +75.3 ps, at one receive bus output,
+  `rx_out_data[142]`, whose leg the top's repair at global routing buffered
+  along a detour 39 um to the south; the next endpoint reads +76.8 ps.
+- Second revision setup +66.5 ps against +79.1 ps, at the enable of the
+  first receive stage's clock gate: its clock arrives 9.6 ps sooner and the
+  enable's slower slew (124.5 against 62.5 ps) adds 9.3 ps of setup time.
+- Second revision slice pin spread 10.6 ps against 3.6 ps (target 15 ps):
+  the trunk's leaf trims delay the four west slices and none of the east
+  ones. The base top's spread fell from 12.1 to 5.6 ps.
+- Slice port skew 21.2 ps against 17.3 ps and clock-pin slew 33.9 ps
+  against 30.1 ps, far inside 47.2 ps and 60 ps; slice cell area +0.8%
+  from the hold buffers of the 10 ps margin; 129 fewer decap cells; spares'
+  reach 19.6 um against 19.5 um; slice clock power +0.028 mW; base top wire
+  +0.7%.
+
+These misses of release 1.1's margins are not repaired in this release,
+since a change to any base stage changes the base's bytes.
+
+Open in release 1.2: the misses above; another host has not been tried.
 
 ## Rebuilds that repeat
 
@@ -191,24 +218,17 @@ of build folders.
 
 Two clean builds of commit 2cf2d7b, side by side beside other work, in
 clones at paths of 26 and 92 characters with an empty and a filled `HOME`,
-gave the same bytes in all 74 files that both wrote: every stage database
-of the slice and the base top, both GDS files, the slice's views and the
-whole base hand-off set with its manifest (runs/determinism.rst, proof
-builds A and B). The second revision was built in one of them only. Leaving
-the mirroring out cost 1.2% of the slice's HPWL at placement and 0.3% at the
-base top; the slice's routed wire length did not grow (doc/floorplan.rst,
-Placement without mirroring). The slice's sign-off margins fell in that
-build, to setup +5.8 ps and hold +1.5 ps (`signoff run --only slack`,
-against +12.5 ps and +3.8 ps in release 1.1), at a halo input whose hold
-delay cell costs 127 ps at SS and at a scan path; the base top's rose to
-+91.6 ps and +7.8 ps, and the second revision's fell to +74.8 ps and +8.2 ps
-(against +79.1 ps and +10.3 ps). Commit 7fac138 makes the slice's repair stage read the
-SDC on the extracted wires and trim such delay cells (design review S29).
-Run in a scratch folder on that build's routed slice, the stage of commit
-639f4d2 met in one round at setup +18.4 ps and hold +2.7 ps on its own
-extracted wires; its sign-off has not been run, and no top has been built
-on it. No whole `make signoff` has been run with these
-changes, and no release has been made of them.
+gave the same bytes in all 74 files that both wrote (runs/determinism.rst,
+proof builds A and B). Leaving the mirroring out cost 1.2% of the slice's
+HPWL at placement and 0.3% at the base top; the slice's routed wire length
+did not grow (doc/floorplan.rst, Placement without mirroring). The slice's
+margins fell in those builds, to setup +5.8 ps and hold +1.5 ps, until the
+slice's repair stage read the SDC on the extracted wires and trimmed delay
+cells (commit 7fac138, design review S29), in the order of their names
+(commit 639f4d2), with a hold margin of 10 ps (commit 5c0c83e, design review
+S12). The whole run and build B of commit 5c0c83e then gave the same bytes
+in all 113 files, the second revision's included, and that commit is
+release 1.2 (Release 1.2, above).
 
 ## RTL freeze
 
@@ -300,34 +320,31 @@ cannot judge as the design is built, and the own check named there stands in
 for it. At this commit the list holds:
 
 - `opa_top:ir` and `opa_top_rev2:ir` (tool): the drop analysis puts each
-  slice's 24.0 mW on one node at the slice's centre and reads 2.64% of VDD
-  (2.6433% and 2.6431% in the run of commit 042939c, with signoff 1.6d).
-  `make check-ir-slices` spreads each slice's current along its M5 pins and
-  reads 0.584% at each revision.
+  slice's 24.0 mW on one node at the slice's centre and reads 2.6433% of
+  VDD at both revisions in the run of commit 5c0c83e, with signoff 1.6d,
+  the installed command, as in every earlier run. `make check-ir-slices`
+  spreads each slice's current along its M5 pins and reads 0.584% at each
+  revision.
 
 Also open, outside the list:
 
 - The slice's repair stage after routing routes every net again, which
   moves hold by up to 14 ps (design review S12). A round that still misses
-  on its own wires is now repaired and routed again, for two rounds at most;
-  the second round ran for the first time in the proof builds of commit
-  2cf2d7b (hold -0.5 ps after round 1, +1.5 ps after round 2 at FF), and
-  not yet in a whole run.
+  on its own wires is repaired and routed again, for two rounds at most;
+  the second round ran in the proof builds of commit 2cf2d7b (hold -0.5 ps
+  after round 1, +1.5 ps after round 2 at FF), and not yet in a whole run:
+  the run of commit 5c0c83e met in its first round.
 - The top's repair stage repairs the routed wires again when a round meets
-  the trim's aim but misses timing. In the run of commit 042939c every round
-  either trimmed or met timing, so that path has not run in a whole run.
-- Rebuilds that repeat (runs/determinism.rst): two builds of commit 2cf2d7b
-  gave the same bytes for the slice and the base top; the second revision
-  has been built once, no whole `make signoff` has been run with the
-  changes, and no other host, core count or CPU kind has been tried
-  (design review S18, S23). Until a release is built so and its manifests
-  are committed, a rebuild of release 1.1 or earlier does not repeat its
+  the trim's aim but misses timing. In the runs of commits 042939c and
+  5c0c83e every round either trimmed or met timing, so that path has not
+  run in a whole run.
+- Release 1.2's tops' setup margins (+54.3 and +66.5 ps) and the second
+  revision's slice pin spread (10.6 ps) are worse than release 1.1's
+  (+75.3 and +79.1 ps, 3.6 ps); the causes stand under Release 1.2.
+- Rebuilds have been tried on one host only, at the pinned thread counts;
+  another host, core count or CPU kind has not been tried (design review
+  S18, S23). A rebuild of release 1.1 or earlier does not repeat its
   manifest's bytes.
-- The slice's margins at commit 2cf2d7b (setup +5.8 ps, hold +1.5 ps with
-  `signoff run --only slack`) are below release 1.1's, and so are the second
-  revision's (+74.8 ps and +8.2 ps). The slice's repair stage of commit
-  639f4d2 read +18.4 ps and +2.7 ps on its own wires in a scratch run
-  (design review S29); the hold path is a scan path that the last routing
-  of the repair stage moves (design review S12).
 - The base revision's receive leg detours at global routing; the repair
-  stages close it.
+  stages close it, and in release 1.2 one receive bus output,
+  `rx_out_data[142]`, keeps a detour of its own at +54.3 ps.
