@@ -6,6 +6,8 @@ CHANGE_BASE ?= build/$(LEVEL)/final.odb
 CHANGE_BASE_GDS ?= $(dir $(CHANGE_BASE))final.gds
 CHANGE_OUT ?= build/$(LEVEL)_change
 CHANGE_ROUNDS ?= 3
+# Sessions of one round that may stop on DRT-1231 before the round fails
+CHANGE_ACCESS_ATTEMPTS ?= 4
 CHANGE_PATCH = $(patsubst %.json,%.patch,$(CHANGE))
 
 CHANGE_LEVELS := opa_slice opa_top opa_top_rev2
@@ -30,7 +32,7 @@ change-arguments:
 	@if [ -z "$(CHANGE)" ] || [ ! -f "$(CHANGE)" ]; then echo "change: give a change description, CHANGE=eco/NAME.json"; exit 1; fi
 	@if [ -z "$(filter $(CHANGE_LEVELS),$(LEVEL))" ]; then echo "change: LEVEL must be one of $(CHANGE_LEVELS)"; exit 1; fi
 
-$(CHANGE_OUT)/stamps/change: private STAMP_EXTRA := level $(LEVEL), change $(CHANGE), base $(CHANGE_BASE), rounds $(CHANGE_ROUNDS)
+$(CHANGE_OUT)/stamps/change: private STAMP_EXTRA := level $(LEVEL), change $(CHANGE), base $(CHANGE_BASE), rounds $(CHANGE_ROUNDS), access attempts $(CHANGE_ACCESS_ATTEMPTS)
 $(CHANGE_OUT)/stamps/change: $(CHANGE) $(CHANGE_BASE) $(CHANGE_BASE_GDS) scripts/change_base_check.py $(wildcard runs/handoff_manifest_*.txt) $(CHANGE_CONFIG) flow/change/load.tcl flow/change/change.tcl \
   flow/change/timing.tcl flow/scripts/platform.tcl flow/scripts/load.tcl flow/scripts/spares.tcl flow/top/libraries.tcl \
   flow/top/timing_setup.tcl FORCE | change-arguments
@@ -43,7 +45,8 @@ $(CHANGE_OUT)/stamps/change: $(CHANGE) $(CHANGE_BASE) $(CHANGE_BASE_GDS) scripts
 $(CHANGE_OUT)/final.odb: $(CHANGE_OUT)/stamps/change
 	@mkdir -p $(CHANGE_OUT)/logs $(CHANGE_OUT)/reports
 	@rm -f $(addprefix $(CHANGE_OUT)/final.,odb def v spef) $(CHANGE_OUT)/change.* $(CHANGE_OUT)/repair_*.json \
-	  $(CHANGE_OUT)/changed_nets.txt $(CHANGE_OUT)/reports/verdict.txt
+	  $(CHANGE_OUT)/changed_nets.txt $(CHANGE_OUT)/reports/verdict.txt $(CHANGE_OUT)/reports/change_*_access_nets.txt \
+	  $(CHANGE_OUT)/logs/change_*.attempt*.log
 	@echo "make: $(LEVEL) change $(CHANGE) on $(CHANGE_BASE)"
 	@release=$$(jq -r '.release // empty' $(CHANGE)); \
 	if [ -z "$$release" ]; then echo "change: $(CHANGE) names no release, so its base cannot be checked"; exit 1; fi; \
@@ -51,8 +54,19 @@ $(CHANGE_OUT)/final.odb: $(CHANGE_OUT)/stamps/change
 	  --gds $(CHANGE_BASE_GDS) 2>&1 | tee $(CHANGE_OUT)/logs/base_check.log
 	@start=$$SECONDS; round=0; description=$(CHANGE); input=$(CHANGE_BASE); \
 	while true; do \
-	  env $(CHANGE_ENV) CHANGE_ROUND=$$round CHANGE_FILE=$$description CHANGE_INPUT=$$input \
-	    $(OPENROAD) flow/change/change.tcl 2>&1 | tee $(CHANGE_OUT)/logs/change_$$round.log | $(PROGRESS); \
+	  attempt=1; \
+	  while true; do \
+	    status=0; \
+	    env $(CHANGE_ENV) CHANGE_ROUND=$$round CHANGE_FILE=$$description CHANGE_INPUT=$$input \
+	      $(OPENROAD) flow/change/change.tcl 2>&1 | tee $(CHANGE_OUT)/logs/change_$$round.log | $(PROGRESS) || status=$$?; \
+	    if [ $$status -eq 0 ]; then break; fi; \
+	    if [ $$status -ne 3 ] || [ $$attempt -ge $(CHANGE_ACCESS_ATTEMPTS) ]; then \
+	      echo "make: $(LEVEL) change round $$round stopped in attempt $$attempt (status $$status)"; exit 1; \
+	    fi; \
+	    mv $(CHANGE_OUT)/logs/change_$$round.log $(CHANGE_OUT)/logs/change_$$round.attempt$$attempt.log; \
+	    echo "make: $(LEVEL) change round $$round, attempt $$attempt stopped on a pin without access point; routing again"; \
+	    attempt=$$((attempt + 1)); \
+	  done; \
 	  if [ $$round -eq 0 ]; then \
 	    env $(CHANGE_ENV) CHANGE_ROUND=0 CHANGE_LABEL=base CHANGE_TIMING_DB=$(CHANGE_BASE) \
 	      $(OPENROAD) flow/change/timing.tcl 2>&1 | tee $(CHANGE_OUT)/logs/timing_base.log | $(PROGRESS); \

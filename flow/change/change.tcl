@@ -222,44 +222,49 @@ foreach {name entry} $touched_nets {
   }
 }
 
-# Take the wires off every changed net and route those nets again
-proc unroute_touched_nets {} {
-  global touched_nets
-  set rerouted 0
-  foreach {name entry} $touched_nets {
-    set wire [[lindex $entry 0] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
+# The router reroutes neighbours of the changed nets in its later sweeps,
+# and it can stop with DRT-1231 on a neighbour's pin that has no access
+# point, since it finds access points only for the pins of the nets without
+# wires. Each net that stopped an earlier attempt of this round is listed in
+# the access file and loses its wires too. A second detailed_route in the
+# same session, after one that stopped, left 6,947 markers after its first
+# sweep against 339 in the first, so each attempt is a session of its own:
+# this one lists the net and exits with status 3, and the make rule starts
+# the round again, a few times at most.
+set access_file $out/reports/change_${round}_access_nets.txt
+if {[file exists $access_file]} {
+  set channel [open $access_file]
+  foreach name [split [string trim [read $channel]] \n] {
+    note_net [find_net $name]
+    puts "change: net $name stopped an earlier attempt on DRT-1231 and is routed again too"
   }
-  return $rerouted
+  close $channel
 }
-set rerouted [unroute_touched_nets]
+
+# Take the wires off every changed net and route those nets again
+set rerouted 0
+foreach {name entry} $touched_nets {
+  set wire [[lindex $entry 0] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
 puts "change: $rerouted nets to route: [join [dict keys $touched_nets] {, }]"
 global_route -end_incremental -congestion_report_file $out/reports/change_${round}_congestion.rpt
 
-# The router reroutes neighbours of the changed nets in its later sweeps,
-# and it stops with DRT-1231 on a neighbour's pin that has no access point,
-# since it found access points only for the pins of the nets without wires.
-# Take the wires off the nets of those pins too and route again, a few
-# times at most. Any other error stops the stage.
-set access_attempts 4
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -droute_end_iter $route(end_iteration) -output_drc $out/reports/change_${round}_drc.rpt -verbose 1
-  } result]
-  set messages [utl::teeStringEnd]
-  if {!$failed} {
-    break
+utl::teeStringBegin
+set failed [catch {
+  detailed_route -droute_end_iter $route(end_iteration) -output_drc $out/reports/change_${round}_drc.rpt -verbose 1
+} result]
+set messages [utl::teeStringEnd]
+if {$failed} {
+  set access_pins [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+) does not have access point$} $messages]
+  if {[llength $access_pins] == 0} {
+    error "change: detailed routing stopped: $result"
   }
-  set pins [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+) does not have access point$} $messages]
-  if {[llength $pins] == 0 || $attempt >= $access_attempts} {
-    error "change: detailed routing stopped on attempt $attempt: $result"
-  }
-  global_route -start_incremental
-  foreach {line pin_name} $pins {
+  set channel [open $access_file a]
+  foreach {line pin_name} $access_pins {
     set slash [string last / $pin_name]
     set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL"} {
@@ -269,12 +274,15 @@ for {set attempt 1} {1} {incr attempt} {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "change: DRT-1231 names $pin_name, which is not a connected pin"
     }
-    note_net [$iterm getNet]
-    puts "change: attempt $attempt stopped on DRT-1231 at $pin_name; its net [[$iterm getNet] getName] is routed again too"
+    set net_name [[$iterm getNet] getName]
+    if {[dict exists $touched_nets $net_name]} {
+      error "change: DRT-1231 at $pin_name, whose net $net_name had lost its wires already"
+    }
+    puts $channel $net_name
+    puts "change: detailed routing stopped on DRT-1231 at $pin_name; its net $net_name is listed in $access_file"
   }
-  set rerouted [unroute_touched_nets]
-  puts "change: $rerouted nets to route: [join [dict keys $touched_nets] {, }]"
-  global_route -end_incremental -congestion_report_file $out/reports/change_${round}_congestion.rpt
+  close $channel
+  exit 3
 }
 set violations [detailed_route_num_drvs]
 puts "change: $violations violations after detailed routing"
