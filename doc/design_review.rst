@@ -15,7 +15,8 @@ release 1.1, both levels and both revisions, from synthesis to the hand-off
 views, for every input of a stage that is not a committed file or a pinned
 setting; the reading also searched the built files of the whole run of
 commit 042939c and tried the flow's commands on two small blocks. Row S29
-comes from the builds that compared the bytes of commit 2cf2d7b.
+comes from the builds that compared the bytes of commit 2cf2d7b, and row
+S30 from the change trials on the release 1.2 bases.
 
 .. list-table::
    :header-rows: 1
@@ -251,3 +252,8 @@ comes from the builds that compared the bytes of commit 2cf2d7b.
      - medium
      - From commit 7fac138 the stage extracts first and reads the SDC on the extracted wires. The halo input paths also carry the hold buffers of their early window: a ``HB4xp67`` of 127 ps at SS on that path, whose register is clocked 59 ps ahead of the budget's reference, and 28 to 36 ps of hold slack at FF on the extracted wires. Each round of the stage therefore takes the next smaller cell of the family for a delay cell on a path with less than 20 ps of setup slack, while every path through it keeps 10 ps of hold slack (``flow/scripts/trim_hold.tcl``).
      - a scratch session on proof build A's ``5_2_eco.odb`` (SDC on extracted wires: +6.3 ps; with the trim, 8 cells, +20.3 ps); the stage run on proof build A's ``5_route.odb`` and stopped ahead of its detailed routing: 7 cells trimmed, setup +20.1 ps and hold +5.0 ps at that point. The first version took the cells in the order of their handles, which carry memory addresses (a scratch session and the stage's own run tried them in other orders, with the same seven cells trimmed to the same masters); commit 639f4d2 takes them by name. The stage of commit 639f4d2, run in a scratch folder on proof build A's ``5_route.odb`` with the make files' settings (eight threads), trimmed the seven cells, routed with 0 violations and met in round 1: setup +18.4 ps at SS and hold +2.7 ps at FF on its own extracted wires, against +16.0 ps (+5.8 ps at sign-off) and +1.5 ps for commit 2cf2d7b. Its sign-off has not been run, and the tops have not been built on it.
+   * - S30
+     - The metal-only change stage unroutes only the changed nets, so the router finds access points only for their pins. Its later sweeps reroute neighbours in dense regions, and on the release 1.2 bases it stopped with DRT-1231 on a neighbour's pin: ``row_wd[210]$_DFF_P_/SI`` in the slice's third sweep, ``u_access_bridge.request_wdata[25]$_DFFE_PP_/SE`` in the top's first. A second ``detailed_route`` in the same session, with that net unrouted too, left 6,947 markers after its first sweep against 339.
+     - medium
+     - From commit 91ab3d1 a round that stops on DRT-1231 lists the pin's net and exits with status 3, and make starts the round again in a new session that takes that net's wires off too, four times at most (``CHANGE_ACCESS_ATTEMPTS``). Any other router error still stops the stage, and a pin whose net had lost its wires already stops it too.
+     - runs/change_trial.rst, Release 1.2: each trial stopped once on DRT-1231 and closed in its second attempt with 0 markers, in round 0; ``signoff run --only frozen`` passed all five items on both.

@@ -115,6 +115,16 @@ net, or if any instance was added, removed, resized or moved. The tie cells
 stay in place, and so do the tie nets of the spares that the change leaves
 unused.
 
+The router finds access points only for the pins of the nets without wires,
+and its later sweeps reroute neighbours, so it can stop with DRT-1231 on a
+neighbour's pin. The session then lists that pin's net in
+``reports/change_N_access_nets.txt`` and exits with status 3, and make runs
+the round's first session again, which takes the listed nets' wires off
+too (``logs/change_N.attemptK.log`` keeps the stopped attempt). After
+``CHANGE_ACCESS_ATTEMPTS`` attempts (four by default), or on any other
+router error, the stage stops. Both trials on the release 1.2 bases needed
+one such attempt (design review S30).
+
 The second session (``flow/change/timing.tcl``) extracts the changed layout
 with the kit's rules, reads the SPEF at both corners and times it with the
 level's constraints. In the first round the base database is timed in the same

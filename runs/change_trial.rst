@@ -314,6 +314,162 @@ the FF view reads 216.2 to 321.4 ps over its slew index, and that of the SS
 view 364.1 to 595.8 ps, so the fast view does not carry slow delays. No top
 was built or timed on these views.
 
+Release 1.2
+-----------
+
+The trials on the slice and on the top with spares were run again on the
+release 1.2 bases: the slice's and the base top's ``final.odb`` and
+``final.gds`` of build B of commit 5c0c83e, whose bytes equal those of the
+release's whole run (runs/determinism.rst). Each ran as
+``make change-gds`` in a clean clone of commit 91ab3d1, with
+``CHANGE_BASE`` on build B's database and ``CHANGE_OUT`` in a scratch folder,
+the slice at eight threads and the top at six, side by side; the top took
+its slice views and GDS from build B (``OPA_SLICE_VIEWS``,
+``OPA_SLICE_GDS``). Both started with the base check against the committed
+1.2 manifest:
+
+.. code-block:: text
+
+   change_base: PASS: the base is release 1.2's layout of opa_slice (runs/handoff_manifest_1.2_base.txt)
+   change_base: PASS: the base is release 1.2's layout of opa_top (runs/handoff_manifest_1.2_base.txt)
+
+The base check was also given real databases that are not the release's:
+the slice and base top of proof build A of commit 2cf2d7b, built before the
+slice's repair stage read its SDC on the extracted wires, trimmed delay
+cells and took a hold margin of 10 ps (runs/determinism.rst). With the same
+descriptions, it stopped both runs before any change and named both files:
+
+.. code-block:: text
+
+   change_base: opa_slice database .../build/opa_slice/final.odb: 88572001 bytes, sha256 206cffcfe1996f92; release 1.2: 88639989 bytes, sha256 bcdc284f025b1e49: DIFFERS
+   change_base: opa_slice gds .../build/opa_slice/final.gds: 39895140 bytes, sha256 55d1efb8059e0ee3; release 1.2: 40020840 bytes, sha256 859fd2137aeb580b: DIFFERS
+   change_base: FAIL: the base is not release 1.2's layout of opa_slice; these files differ from runs/handoff_manifest_1.2_base.txt: .../build/opa_slice/final.odb, .../build/opa_slice/final.gds
+   change_base: opa_top database .../build/opa_top/final.odb: 293272662 bytes, sha256 62d2ef55283312c7; release 1.2: 293588943 bytes, sha256 8c2f355daac6f1ba: DIFFERS
+   change_base: opa_top gds .../build/opa_top/final.gds: 137939042 bytes, sha256 3e849031070581ce; release 1.2: 138285000 bytes, sha256 d4bd6add7298bd81: DIFFERS
+   change_base: FAIL: the base is not release 1.2's layout of opa_top; these files differ from runs/handoff_manifest_1.2_base.txt: .../build/opa_top/final.odb, .../build/opa_top/final.gds
+
+The first tries did not finish. With the stage of commit 5c0c83e, on a
+loaded machine, the top's was ended by the host's out-of-memory killer
+beside two other top-size runs, and the slice's detailed routing stopped in
+its third sweep, about 50 minutes in,
+with ``[ERROR DRT-1231] Pin row_wd\[210\]$_DFF_P_/SI does not have access
+point``; the router had found access points only for the pins of the six
+nets without wires (2,709 pins), and its later sweeps reroute neighbours.
+The top's stopped in its first sweep with the same error at
+``u_access_bridge.request_wdata\[25\]$_DFFE_PP_/SE`` (design review S30).
+The stage of commit 7f96324 ran a second ``detailed_route`` in the same
+session, with the net of the pin unrouted too; on the slice it left 6,947
+markers after its first sweep, against 339 in the first, and was stopped,
+and on the top it failed on a variable name that the top's configuration
+already used. From commit 91ab3d1 the stage lists the pin's net,
+exits with status 3, and make starts the round again in a new session that
+takes that net's wires off too, four times at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Attempts
+     - Nets routed
+     - Router markers after the first sweep
+     - Detailed routing
+     - Whole stage
+   * - slice (release 1.2)
+     - 164,549
+     - 2 (``_01604_`` added after DRT-1231)
+     - 7
+     - 339, then 327, 327, 3, 0
+     - 15.8 min (attempt 2)
+     - 2,105 s
+   * - top (release 1.2)
+     - 1,013,827
+     - 2 (``net2683`` added after DRT-1231)
+     - 7
+     - 87, then 47, 47, 2, 2, 0
+     - 19.1 min (attempt 2)
+     - 1,791 s
+
+Both closed in round 0, with no repair and no reserve spare, and both GDS
+files were written. Timing (ps) from the stage's own sessions on the base
+and the changed layout, extracted with the kit's rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - Slice 1.2 base
+     - Slice 1.2 changed
+     - Top 1.2 base
+     - Top 1.2 changed
+   * - setup WNS at SS
+     - 18.1
+     - 18.2
+     - 50.9
+     - 50.1
+   * - setup WNS at FF
+     - 161.6
+     - 161.6
+     - 219.9
+     - 219.2
+   * - hold WNS at FF
+     - 3.7
+     - 3.8
+     - 9.1
+     - 8.4
+   * - hold WNS at SS
+     - 10.3
+     - 10.3
+     - 19.7
+     - 18.9
+   * - changed paths, setup at SS
+     - 374.2
+     - 363.4
+     - 241.4
+     - 211.5
+   * - changed paths, hold at FF
+     - 18.6
+     - 18.7
+     - 10.2
+     - 20.7
+   * - slew and capacitance violators
+     - 0
+     - 0
+     - 0
+     - 0
+
+These are the stage's own figures with its own extraction, not sign-off's:
+the base top reads +50.9 ps here and +54.3 ps in the release's sign-off.
+
+Each level's change configuration was copied with ``[frozen]`` ``start`` on
+build B's final database of that level, ``files`` on the trial's outputs
+and ``keep`` as committed, and run with ``signoff run --only frozen`` and an
+``--out`` folder of its own:
+
+.. code-block:: text
+
+   frozen_slice: PASS  frozen       5 of 5 items passed, 44 s
+   base_layers, ports, pins, pin_order, outline: pass, 0 changes
+   cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 190
+
+   frozen_top:   PASS  frozen       5 of 5 items passed, 104 s
+   base_layers, ports, pins, pin_order, outline: pass, 0 changes
+   cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 44
+
+The limit was tried once on the top trial with ``CHANGE_ACCESS_ATTEMPTS=1``
+in another scratch folder; the stage stopped after the first attempt and
+wrote nothing to ``final.*``:
+
+.. code-block:: text
+
+   change: detailed routing stopped on DRT-1231 at u_access_bridge.request_wdata\[25\]$_DFFE_PP_/SE; its net net2683 is listed in .../reports/change_0_access_nets.txt
+   make: opa_top change round 0 stopped in attempt 1 (status 3)
+
+No cell, filler or decap cell moved. Besides the seven nets that the stage
+unrouted, the router routed 183 neighbouring nets again in the slice and 37
+in the top. Not run on these trials: the second revision, every sign-off
+check other than ``frozen``, and the views of the changed slice.
+
 Not checked
 -----------
 

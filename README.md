@@ -198,6 +198,15 @@ read from the paths (runs/make_signoff_5c0c83e.rst, Figures that got worse):
 These misses of release 1.1's margins are not repaired in this release,
 since a change to any base stage changes the base's bytes.
 
+The metal-only change stage checks its base against the 1.2 manifest: it
+passed build B's slice and base top, and stopped on the slice and top of
+commit 2cf2d7b, naming both their final database and GDS. The trial changes
+of runs/change_trial.rst, run again on the 1.2 slice and base top, each
+stopped once on DRT-1231 at a neighbour's pin and closed in a second
+attempt, which the stage now makes by itself (commit 91ab3d1, design review
+S30); `signoff run --only frozen` passed all five items on both, base_layers
+included, with no cell moved (runs/change_trial.rst, Release 1.2).
+
 Open in release 1.2: the misses above; another host has not been tried.
 
 ## Rebuilds that repeat
