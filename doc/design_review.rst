@@ -176,27 +176,27 @@ S30 from the change trials on the release 1.2 bases.
      - ``optimize_mirroring`` (slice and top, ``3_place`` and ``4_cts``) flips a set of cells that follows the thread interleaving on four threads and, on one thread, the length of ``HOME`` or of the clone's path, as an order taken from addresses would (runs/determinism.rst, Mirroring on one thread). Every later stage, the GDS and the views then differ from the release's.
      - high
      - The command is left out, and the four stages run on four threads again. Its cost is given in doc/floorplan.rst, Placement without mirroring.
-     - scratch trial from release 1.1's ``3_2_scan.odb``: ``3_place`` to ``5_1_global_route`` of the slice, and the base top's ``2_floorplan`` to ``5_grt``, gave the same bytes in two clones at paths of other lengths with other ``HOME``, side by side; proof builds A and B (runs/determinism.rst)
+     - scratch trial from release 1.1's ``3_2_scan.odb``: ``3_place`` to ``5_1_global_route`` of the slice, and the base top's ``2_floorplan`` to ``5_grt``, gave the same bytes in two clones at paths of other lengths with other ``HOME``, side by side; proof builds A and B, and the whole run and build B of release 1.2, commit 5c0c83e, the second revision included (runs/determinism.rst, Release builds of commit 5c0c83e) (runs/determinism.rst)
    * - S15
      - KLayout writes the time of writing into the GDS library header and every structure header. Two streams of the same layout differ, and so do the hand-off GDS and its manifest line.
      - high
      - The slice's stream sets KLayout's own ``gds2_write_timestamps`` to false, which writes zeros. The top is streamed by the flow's own utility, which has no such setting, so the merge that copies the slice into it writes zeros into the top's date fields.
-     - the slice GDS of release 1.1 streamed twice with the new script: the same bytes; proof builds A and B
+     - the slice GDS of release 1.1 streamed twice with the new script: the same bytes; proof builds A and B, and the whole run and build B of release 1.2, commit 5c0c83e, the second revision included (runs/determinism.rst, Release builds of commit 5c0c83e)
    * - S16
      - The SPEF writer puts a ``*DATE`` line into the final SPEF, and so into the hand-off SPEF.
      - high
      - OpenROAD's writer has no setting for it, so the final SPEF of each level, and of a change, is written with a fixed ``*DATE`` text (``write_spef_repeatable``). The SPEFs that only their own session reads keep their date.
-     - proof builds A and B
+     - proof builds A and B, and the whole run and build B of release 1.2, commit 5c0c83e, the second revision included (runs/determinism.rst, Release builds of commit 5c0c83e)
    * - S17
      - ``extract_parasitics`` keeps the absolute path of the kit's rules file in the database, from the slice's ``5_2_eco`` and the tops' ``6_eco`` on. A host with the kit installed at another path gives other bytes.
      - high
      - The rules are given through the link ``build/kit`` to the kit, made by ``kit_rc_rules``.
-     - proof builds A and B: no path of the kit's install folder in any stage database
+     - proof builds A and B, and the whole run and build B of release 1.2, commit 5c0c83e, the second revision included (runs/determinism.rst, Release builds of commit 5c0c83e): no path of the kit's install folder in any stage database
    * - S18
      - OpenMP was on one thread only in the mirroring stages. Elsewhere a parallel region that sets no count takes the host's core count or the count of an earlier command.
      - medium
      - Every recipe sets ``OMP_NUM_THREADS`` to the stage's thread count and ``OMP_DYNAMIC`` to false, and every stamp names them.
-     - proof builds A and B on this host's 15 cores; a host with another core count has not been tried
+     - proof builds A and B, and the whole run and build B of release 1.2, commit 5c0c83e, the second revision included (runs/determinism.rst, Release builds of commit 5c0c83e) on this host's 15 cores; a host with another core count has not been tried
    * - S19
      - The four SDCs source the sign-off tool's SDC library from outside the checkout, and no stamp held it.
      - medium
@@ -211,12 +211,12 @@ S30 from the change trials on the release 1.2 bases.
      - The top's GDS is streamed with ``klayout -zz``, which runs autorun macros from ``HOME``.
      - low
      - ``-rx`` as well, in the top's and the change's stream.
-     - proof build B, whose ``HOME`` holds an autorun macro that writes a file when it runs
+     - proof build B and build B of release 1.2, commit 5c0c83e (runs/determinism.rst, Release builds of commit 5c0c83e), whose ``HOME`` each held an autorun macro that writes a file when it runs
    * - S22
      - The top's stages read ``FLOW_SDC`` and ``FLOW_RTL`` from the caller's shell, and its ``6_vt`` and final stages its ``FLOW_THREADS``.
      - low
      - The top's recipes set all three.
-     - proof builds A and B
+     - proof builds A and B, and the whole run and build B of release 1.2, commit 5c0c83e, the second revision included (runs/determinism.rst, Release builds of commit 5c0c83e)
    * - S23
      - The system's maths, OpenMP and C++ libraries and the CPU's instruction set are not pinned. Another glibc or a CPU without FMA can round a result in the last bit.
      - medium
@@ -241,12 +241,12 @@ S30 from the change trials on the release 1.2 bases.
      - The locale of the caller's shell reached every tool.
      - low
      - ``LC_ALL`` is ``C.UTF-8`` in every recipe.
-     - proof builds A and B
+     - proof builds A and B, and the whole run and build B of release 1.2, commit 5c0c83e, the second revision included (runs/determinism.rst, Release builds of commit 5c0c83e)
    * - S28
      - The top's KLayout technology file names the LEFs by paths relative to the clone's depth.
      - low
      - None: the file is not handed off, and the GDS reads the same LEFs.
-     - proof builds A and B (the GDS)
+     - proof builds A and B (the GDS), and the whole run and build B of release 1.2, commit 5c0c83e, the second revision included (runs/determinism.rst, Release builds of commit 5c0c83e)
    * - S29
      - The slice's repair stage on the routed database reads the SDC before it extracts the wires, so each port budget takes as its reference the register nearest the mean clock arrival of the placement-estimated tree. On the extracted wires that register lies away from the mean, and the stage times the port paths against other budgets than sign-off. In proof build A it read setup +16.0 ps at SS after its repair, where sign-off read +5.8 ps, at the halo input ``halo_w_in_phase[50]`` to ``u_halo.west_q[50]``. The same database with the SDC read after extraction reads +6.3 ps.
      - medium
