@@ -205,7 +205,10 @@ of runs/change_trial.rst, run again on the 1.2 slice and base top, each
 stopped once on DRT-1231 at a neighbour's pin and closed in a second
 attempt, which the stage now makes by itself (commit 91ab3d1, design review
 S30); `signoff run --only frozen` passed all five items on both, base_layers
-included, with no cell moved (runs/change_trial.rst, Release 1.2).
+included, with no cell moved (runs/change_trial.rst, Release 1.2). A
+metal-only change on release 1.2 therefore takes its base from a build of
+commit 5c0c83e and runs the change stage of commit 91ab3d1 or later; no
+later commit changes a base stage.
 
 Open in release 1.2: the misses above; another host has not been tried.
 
