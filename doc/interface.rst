@@ -253,7 +253,9 @@ cycles per element. ``LANES`` is 5 in this design, so ``E = 3`` and
 Drive-code streams
 ------------------
 
-Each slice sends one stream to the heater DAC array. For every update, stream
+Each slice sends one stream to the heater DAC array. This section gives the
+streams with every bit of ``DRIVE_MASK`` at 0, as after a core reset; the
+section Drive mask gives what a set bit changes. For every update, stream
 ``s`` carries exactly 128 codes, one for each element ``j = 0..127`` of slice
 ``s`` in increasing order. For each code ``drv_valid[s]`` is 1 for exactly one
 cycle, with ``drv_index`` equal to ``j`` and ``drv_code`` equal to
@@ -318,6 +320,11 @@ The AHB-Lite slave decodes ``ahb_haddr[19:0]``. Every access is a 32-bit word
      - RW
      - 0
      - free for the host
+   * - ``0x00014``
+     - ``DRIVE_MASK``
+     - RW
+     - 0
+     - added in release 1.3: bits ``7:0`` ``mask``, bit ``s`` holds stream ``s`` off (see Drive mask); bits ``31:8`` read 0 and ignore writes
    * - ``0x10000`` + offset
      - matrix
      - RW
@@ -337,7 +344,8 @@ A write with the broadcast bit set writes the same word in all eight slices
 ERROR response.
 
 A write to a read-only register is ignored and ends OKAY. Every other address
-(including a calibration address with offset bits ``[4:3]`` not zero), any size
+(including ``0x00018`` and ``0x0001C``, and a calibration address with offset
+bits ``[4:3]`` not zero), any size
 other than 32 bits and any address with ``ahb_haddr[1:0]`` not zero end with
 the two-cycle ERROR response of AHB-Lite, and have no effect.
 
@@ -377,6 +385,43 @@ Host writes and updates on the same word
 - A read during an update returns the stored word and does not disturb the
   update.
 
+Drive mask
+----------
+
+Added in release 1.3. ``DRIVE_MASK`` lets the host hold one or more streams
+off, for example while one bank of the heater DAC array is brought up or
+calibrated, while updates go on in the other slices.
+
+- While bit ``s`` of ``DRIVE_MASK`` is 1, ``drv_valid[s]`` is 0 at the port.
+  Stream ``s``'s fields of ``drv_code`` and ``drv_index`` are not changed:
+  they carry what they carry with the bit at 0. A code whose cycle falls
+  while its bit is 1 is dropped, never delayed: it does not appear later,
+  and every code that is not masked appears in its own cycle.
+- While bit ``s`` is 0, stream ``s`` is as the section Drive-code streams
+  gives.
+- The mask acts on the ports alone. The updates, ``cmd_ready``, ``STATUS``,
+  ``UPDATE_COUNT``, the update interval ``T`` (384 cycles) and the delay
+  from the acceptance edge to the last code (at most ``T + 40`` cycles) are
+  the same with any mask: the sequencer watches slice 0's stream ahead of
+  the mask, so an update completes as before, also with bit 0 set.
+- Bits ``31:8`` read 0, and a write ignores them.
+
+A write of ``DRIVE_MASK`` takes effect at one rising edge of ``core_clk``
+between the write's address phase and its response, and the ports show the
+new mask from the edge after that. The new mask holds at the ports at the
+first rising edge of ``core_clk`` after ``ahb_hreadyout`` rises to end the
+write, and at every later edge until the next write or core reset. At the
+edges from the end of the write's address phase to that edge, either the
+old or the new mask may hold, and once the new mask holds, the old one does
+not return. A mask that changes while an update runs therefore holds off,
+or lets through, each code of that update whole: each ``drv_valid[s]``
+pulse is either sent in its cycle or dropped.
+
+A read returns the mask as last written. Software tells release 1.3 from
+earlier releases by ``DRIVE_MASK``: an access to ``0x00014`` ends OKAY on
+release 1.3 and with ERROR on releases 1.0 to 1.2. ``ID`` and ``CONFIG``
+are the same in all releases.
+
 Resets
 ------
 
@@ -396,7 +441,10 @@ A core reset alone:
   while the slices reload their edge calibration words, and is 1 at most 64
   cycles after the rise. A command offered meanwhile is not taken.
 - clears ``STATUS`` (but ``loaded`` and ``cmd_ready`` follow the above),
-  ``UPDATE_COUNT`` and ``SCRATCH``.
+  ``UPDATE_COUNT``, ``SCRATCH`` and ``DRIVE_MASK`` (release 1.3). Like
+  ``SCRATCH``, ``DRIVE_MASK`` is cleared when the design's internal reset
+  starts, and is 0 at the first access that the slave takes after the
+  reset.
 - ends a host access that is in progress with an ERROR response. A write that
   ends so may or may not have taken effect. Any transfer that starts while the
   slave sees the core in reset ends with ERROR at once. The slave sees the core
@@ -416,7 +464,9 @@ is taken. A transfer whose address phase is in the first ``hclk`` cycle after
   access, so a write may take effect. No answer of it is ever taken as the
   answer of a later access.
 - leaves the core domain untouched: updates, commands, drive codes and the
-  receive pipeline go on.
+  receive pipeline go on, and ``SCRATCH`` and ``DRIVE_MASK`` keep their
+  values. A write to either that the host reset abandons may still take
+  effect.
 
 Both resets may be asserted together, in either order and at any time relative
 to each other, with the same results as above.
