@@ -196,7 +196,7 @@ S30 from the change trials on the release 1.2 bases.
      - OpenMP was on one thread only in the mirroring stages. Elsewhere a parallel region that sets no count takes the host's core count or the count of an earlier command.
      - medium
      - Every recipe sets ``OMP_NUM_THREADS`` to the stage's thread count and ``OMP_DYNAMIC`` to false, and every stamp names them.
-     - proof builds A and B, and the whole run and build B of release 1.2, commit 5c0c83e, the second revision included (runs/determinism.rst, Release builds of commit 5c0c83e) on this host's 15 cores; a host with another core count has not been tried
+     - proof builds A and B, and the whole run and build B of release 1.2, commit 5c0c83e, the second revision included (runs/determinism.rst, Release builds of commit 5c0c83e) on this host's 15 cores, and the build of commit 5c0c83e on another host of 15 cores; a host with another core count has not been tried
    * - S19
      - The four SDCs source the sign-off tool's SDC library from outside the checkout, and no stamp held it.
      - medium
@@ -221,7 +221,7 @@ S30 from the change trials on the release 1.2 bases.
      - The system's maths, OpenMP and C++ libraries and the CPU's instruction set are not pinned. Another glibc or a CPU without FMA can round a result in the last bit.
      - medium
      - None in the flow. A build on a host of another kind is compared with the committed manifests.
-     - not yet run: a build on another host
+     - the whole ``make signoff`` of commit 5c0c83e on another host, an Intel Xeon at 2.0 GHz (runs/determinism.rst, Build of commit 5c0c83e on another host): the same bytes in all 113 files and both manifests; other system libraries and tool builds have not been tried
    * - S24
      - Two makes side by side could build the same stage at once, and the stages write fixed scratch names in their output folders.
      - low

@@ -428,9 +428,17 @@ revision, the three GDS files, the slice's views and both hand-off sets with
 their manifests. Before that, two builds of commit 2cf2d7b at paths of 26
 and 92 characters did the same for the slice and the base top.
 
-What was not tried: another host, another core count or CPU limit, a CPU of
-another kind, other system libraries and other tool builds; a rebuild at
-other thread counts than the pinned ones is not expected to repeat. A
+A whole ``make signoff`` of commit 5c0c83e on another host, an Intel Xeon
+at 2.0 GHz with 15 cores and 47 GB, in a clean clone at a path of 27
+characters with an empty build folder, an empty ``HOME`` and a bare
+environment, passed every step in 5 h 56 min with the same verdicts and
+figures. It gave the same bytes in all 113 files, and both hand-off
+manifests were byte-identical to release 1.2's (runs/determinism.rst, Build
+of commit 5c0c83e on another host).
+
+What was not tried: another core count or CPU limit, other system libraries
+and other tool builds; a rebuild at other thread counts than the pinned ones
+is not expected to repeat. A
 rebuild of release 1.1 or earlier does not repeat its manifest's bytes.
 
 Estimates

@@ -765,12 +765,52 @@ at about 12:40 UTC.
      - ``b3cfdfe679e79c9f``
 
 
+Build of commit 5c0c83e on another host
+---------------------------------------
+
+A whole ``make signoff`` of commit 5c0c83e was run on another host, an Intel
+Xeon at 2.0 GHz with 15 cores and 47 GB, as a new user would run it: a clean
+clone at a path of 27 characters, an empty build folder, an empty ``HOME``
+of 27 characters and a bare environment that held only ``PATH``, ``HOME``,
+``TERM``, ``LANG``, ``PYTHON_EXE``, ``FLOW_HOME`` and ``PDK_ROOT``. Every
+step passed, in 21,376 s (5 h 56 min).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time on the other host
+     - Time in build W
+   * - ``slice-final``
+     - 7,850 s
+     - 6,183 s
+   * - ``signoff-slice`` with ``top-gds`` and ``top-rev2-gds``
+     - 8,408 s
+     - 5,973 s
+   * - ``signoff-top`` with ``signoff-top-rev2``
+     - 3,560 s
+     - 3,662 s
+   * - whole run
+     - 21,376 s
+     - 17,404 s
+
+The verdicts and figures were those of build W (runs/make_signoff_5c0c83e.rst):
+the slice SIGNOFF PASS at +17.1 ps setup and +4.3 ps hold, the base top
+SIGNOFF OPEN on ``ir`` at +54.3 and +8.2 ps, and the second revision
+SIGNOFF OPEN on ``ir`` at +66.5 and +11.4 ps. All 113 files of the table
+above had the same first 16 hex digits as in builds W and B, and both
+hand-off manifests were byte-identical to
+runs/handoff_manifest_1.2_base.txt (SHA-256 ``96ef96ab3661bcee``) and
+runs/handoff_manifest_1.2_rev2.txt (``e2671dfb7fb1e644``). Yosys wrote one
+empty file into ``HOME`` (``.local/state/yosys/history``) and nothing else.
+Another host thus gave the release's bytes.
+
 What has not been tried
 -----------------------
 
-- No other host, no other core count or CPU limit (``taskset``), no CPU of
-  another kind and no other system library (design review S18, S23). Thread
-  counts other than the make files' were not tried; they are pinned.
+- No core count other than 15 and no CPU limit (``taskset``), and no other
+  system library or tool build (design review S18, S23). Thread counts other
+  than the make files' were not tried; they are pinned.
 
 
 Before release 1.2: builds on another host
