@@ -151,7 +151,7 @@ CHANGE_SYNTH_SCRIPT = $(if $(filter opa_slice,$(LEVEL)),flow/yosys/synth.tcl,flo
 CHANGE_SYNTH_NETLIST = $(if $(filter opa_slice,$(LEVEL)),synth.v,1_synth.v)
 
 $(CHANGE_OUT)/stamps/synth: private STAMP_EXTRA := level $(LEVEL), patch $(wildcard $(CHANGE_PATCH))
-$(CHANGE_OUT)/stamps/synth: $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv) $(wildcard $(CHANGE_PATCH)) $(CHANGE_CONFIG) \
+$(CHANGE_OUT)/stamps/synth: $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv model/*.py) $(wildcard $(CHANGE_PATCH)) $(CHANGE_CONFIG) \
   designs/opa_slice.json design.json $(CHANGE_SYNTH_SCRIPT) flow/scripts/platform.tcl FORCE | change-arguments
 	$(stamp)
 
@@ -159,7 +159,7 @@ $(CHANGE_OUT)/synth.v: $(CHANGE_OUT)/stamps/synth
 	@mkdir -p $(CHANGE_OUT)/logs
 	@rm -rf $(CHANGE_OUT)/source $(CHANGE_OUT)/synth
 	@mkdir -p $(CHANGE_OUT)/source $(CHANGE_OUT)/synth
-	@cp -r rtl tb designs design.json flow $(CHANGE_OUT)/source/
+	@cp -r rtl tb model designs design.json flow $(CHANGE_OUT)/source/
 	@if [ -f "$(CHANGE_PATCH)" ]; then \
 	  echo "make: $(LEVEL) change applies $(CHANGE_PATCH) to the copy"; \
 	  patch -p1 --no-backup-if-mismatch -d $(CHANGE_OUT)/source < $(CHANGE_PATCH); \
@@ -177,7 +177,7 @@ $(CHANGE_OUT)/synth.v: $(CHANGE_OUT)/stamps/synth
 # Sign-off of the change, with its own configuration
 CHANGE_SIGNOFF_THREADS ?= 6
 change-signoff: $(CHANGE_OUT)/final.gds $(CHANGE_OUT)/synth.v
-	signoff run signoff/$(LEVEL)_change.toml -j $(CHANGE_SIGNOFF_THREADS) --out build/signoff/$(LEVEL)_change
+	signoff run signoff/$(LEVEL)_change.toml -j $(CHANGE_SIGNOFF_THREADS) $(CHANGE_SIGNOFF_RECORD) --out build/signoff/$(LEVEL)_change
 
 clean-change:
 	rm -rf $(CHANGE_OUT)

@@ -105,8 +105,8 @@ max = 129050
 # A metal-only change keeps every cell, filler and decap cell where it is.
 [frozen]
 start = "build/opa_top_rev2/final.odb"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "A metal-only change rewires spare cells and moves existing pins in the metal layers, and keeps every cell, filler and decap cell of the release's final database in its place."
+keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+reason = "A metal-only change rewires spare cells and moves existing pins in the metal layers, and keeps every cell, filler and decap cell of the release's final database in its place. Its spare flops hang on the clock tree as sinks from the start, so the tree keeps its cells, places and sinks."
 
 # Nets that the change routed again, recorded with each run
 [[goal]]

@@ -24,7 +24,7 @@ proc check_keys {what entry allowed required} {
     }
   }
 }
-check_keys "the description" $description {level release title new_nets spares moves reserve} {level spares}
+check_keys "the description" $description {level release title new_nets spares moves reroute reserve} {level spares}
 foreach spare [dict get $description spares] {
   check_keys "a spare entry" $spare {instance kind pins} {instance kind pins}
 }
@@ -38,6 +38,7 @@ if {[dict get $description level] ne $level} {
 }
 set new_nets [expr {[dict exists $description new_nets] ? [dict get $description new_nets] : {}}]
 set moves [expr {[dict exists $description moves] ? [dict get $description moves] : {}}]
+set reroute [expr {[dict exists $description reroute] ? [dict get $description reroute] : {}}]
 set spare_entries [dict get $description spares]
 puts "change: round $round, $change_file, [llength $spare_entries] spares, [llength $moves] moved pins, [llength $new_nets] new nets"
 if {[dict exists $description title]} {
@@ -84,6 +85,11 @@ foreach spare $spare_entries {
 foreach name $new_nets {
   if {[$block findNet $name] ne "NULL"} {
     lappend faults "new net $name already exists"
+  }
+}
+foreach name $reroute {
+  if {[$block findNet $name] eq "NULL"} {
+    lappend faults "net $name to route again is not in the database"
   }
 }
 foreach move $moves {
@@ -239,6 +245,14 @@ if {[file exists $access_file]} {
     puts "change: net $name stopped an earlier attempt on DRT-1231 and is routed again too"
   }
   close $channel
+}
+
+# Route again the nets that the description names, most often nets whose
+# pins stopped an earlier run of the same change on DRT-1231, so that the
+# run needs no second attempt
+foreach name $reroute {
+  note_net [find_net $name]
+  puts "change: net $name is routed again, as the description asks"
 }
 
 # Take the wires off every changed net and route those nets again
