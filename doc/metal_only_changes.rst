@@ -122,7 +122,10 @@ neighbour's pin. The session then lists that pin's net in
 the round's first session again, which takes the listed nets' wires off
 too (``logs/change_N.attemptK.log`` keeps the stopped attempt). After
 ``CHANGE_ACCESS_ATTEMPTS`` attempts (four by default), or on any other
-router error, the stage stops. Both trials on the release 1.2 bases needed
+router error, the stage stops. A description can name such nets under
+``reroute`` from the start, so that the stage routes them in its first
+attempt and does not repeat the router's first sweeps over the whole
+layout. Both trials on the release 1.2 bases needed
 one such attempt (design review S30).
 
 The second session (``flow/change/timing.tcl``) extracts the changed layout
@@ -195,6 +198,10 @@ which JSON doubles (``"u_sequencer.step_stage\\[1\\]$_DFFE_PP_"``).
    * - ``moves``
      - one entry for each existing pin that moves: ``instance``, ``pin``,
        ``from`` and ``to``
+   * - ``reroute``
+     - optional, existing nets whose wires the stage takes off and routes
+       again with the changed nets, most often the nets that an earlier run
+       of the same change listed in ``reports/change_N_access_nets.txt``
    * - ``reserve``
      - optional, spares that the stage may use to repair timing
 
@@ -260,7 +267,7 @@ scripts as they are, so that make still rebuilds the release's databases.
 Each change keeps its files in ``eco/`` under one name. ``eco/NAME.json`` is
 its description. Where the function changes, ``eco/NAME.patch`` holds the RTL
 and bench change as a patch for ``patch -p1`` from the repository's root.
-``make change-synth`` copies ``rtl/``, ``tb/``, ``designs/``, ``design.json``
+``make change-synth`` copies ``rtl/``, ``tb/``, ``model/``, ``designs/``, ``design.json``
 and ``flow/`` into ``build/LEVEL_change/source/``, applies the patch to the
 copy and synthesizes the copy with the level's own script into
 ``build/LEVEL_change/synth.v``. It also writes ``build/LEVEL_change/design.json``,
@@ -288,3 +295,99 @@ recorded with each run. ``make change-signoff`` runs it into
 The second revision's own configuration holds it against the base revision.
 Its change configuration holds it only against its own final database, since
 ``[frozen]`` takes one start.
+
+Release 1.3: drive mask
+-----------------------
+
+Release 1.3 adds ``DRIVE_MASK`` (interface specification, section Drive
+mask) to both revisions of the top in metal alone, on the masks of release
+1.2. The slice does not change. The RTL and bench change is
+``eco/drive_mask.patch``, and ``scripts/eco_drive_mask.py`` writes the two
+change descriptions, ``eco/drive_mask_base.json`` and
+``eco/drive_mask_rev2.json``, from each revision's release 1.2 database:
+
+.. code-block:: sh
+
+   ECO_DB=build/opa_top/final.odb ECO_LEVEL=opa_top ECO_OUT=eco/drive_mask_base.json \
+     ECO_PLAN=eco/drive_mask_base_plan.tsv openroad -python -no_splash -exit scripts/eco_drive_mask.py
+
+The script finds the release's registers and gates by their function, not
+by fixed names, takes for each new gate the nearest free spare of a kind
+that can build it, and stops if any of them is missing. The plan table
+beside each description lists every spare with its place and its distance
+from the logic that it serves.
+
+The new logic, with ``core_clear`` the active-high internal core reset and
+``_n`` marking an inverted signal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Function
+     - Spares
+   * - ``drive_mask_load``, ``_n``
+     - write of word 5: ``request_address[2:0] = 5``, ``request_write`` and
+       the register-access term of the ``SCRATCH`` write
+     - two NAND2, two NOR2 and an inverter, or their AOI21 and OAI21 forms
+   * - ``drive_mask_n_s``
+     - the mask flop of bit ``s`` (``QN``), on a ``core_clk`` leaf ahead
+       of every clock gate
+     - one spare flop each
+   * - ``drive_mask_d_s``
+     - ``load ? wdata[s] : mask[s]``, and 0 while ``core_clear`` is 1
+     - an AO22 and a NOR2, or an inverter, an OAI21 and an AOI21 as in
+       ``SCRATCH``
+   * - ``drive_mask_far_s``, ``drive_mask_south_s``
+     - the mask, driven to the south edge
+     - one or two ``BUFx4f``: one beside the flop and one over slice
+       ``s`` where the leg along the north strip is longer than 60 um
+   * - ``slice_valid_s``
+     - slice ``s``'s ``drv_valid`` pin, ahead of the mask; slice 0's also
+       feeds the sequencer
+     - none (the pin and the sequencer's load move to it)
+   * - old ``drv_valid`` net of slice ``s``
+     - ``slice_valid_s & ~mask[s]``, into the port's buffer
+     - one AO22 at the south edge, its second pair tied low
+   * - ``scratch_select_n``
+     - ``~(request_address[2] & ~request_address[0])``: the read gates of
+       ``SCRATCH`` bits 31:8 move to it, so words 5 and 7 read 0 there
+     - one NAND2
+   * - ``drive_mask_read_s``
+     - ``request_address[0] ? ~mask[s] : ~scratch[s]`` into the read gate
+       of bit ``s``, so words 5 and 7 read the mask in bits 7:0
+     - an AO22, or an inverter, a NAND2 and an OAI21
+
+On the host side, the register decode refuses word addresses 5 to 7 with
+``(haddr[2] | haddr[3]) & haddr[4]``; the pin of ``haddr[2]`` moves to
+``haddr[3]``, so only 6 and 7 are refused. No spare is needed there. The
+patched RTL says the same: word 5 and word 7 read ``{24'd0, mask}`` and
+words 4 and 6 read ``SCRATCH``, and only word 5 reaches the fabric.
+
+The mask flops are spare flops and stay outside the scan chains, since
+restitching a chain would change cells and the chains' order. Their next
+state logic, the read gates of bits 7:0 and the eight stream gates are
+therefore reached by no scan pattern through the mask flops: about 60
+spare gates and the eight flops are tested by the functional bench alone.
+No fault coverage figure was measured for the top, before or after.
+
+Every new path is a ``core_clk`` path in the functional mode, timed with
+the release's uncertainty (28 ps setup, 8 ps hold) and 5% derates, and no
+exception is added. The budgets at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - request registers to a mask flop (decode, load net across the
+       flops, next state)
+     - one period, 915 ps
+   * - mask flop to ``drv_valid[s]``
+     - 943 - 380 (output delay) - 28 = 535 ps from the mean clock arrival
+   * - slice ``s``'s ``drv_valid`` pin through the stream gate to the port
+     - as above, less the slice's own clock-to-pin time
+   * - mask flop to ``response_rdata`` (read-back)
+     - one period, 915 ps
+   * - host decode (``haddr`` to ``ahb_hresp``)
+     - ``hclk``, 4.0 ns less the input delay
