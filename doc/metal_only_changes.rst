@@ -97,10 +97,13 @@ of the release that it names, not against whatever layout the clone holds.
 ``make check-change-base-faults`` runs the check on stand-in files with one
 byte changed and on missing or incomplete manifests, and expects each to
 stop. The stage then runs in
-rounds of two OpenROAD sessions, and ``logs/`` holds the log of each. A round
-takes 36 to 42 minutes on four threads at either level, nearly all of it in
-detailed routing, because the router sweeps the whole layout in its first
-iterations however few nets changed (run records, metal-only change trial).
+rounds of two OpenROAD sessions, and ``logs/`` holds the log of each. Both
+sessions run on six threads (``CHANGE_THREADS``, pinned in the make file),
+so that the two revisions' changes can run side by side. In the trials,
+on four threads, a round took 36 to 42 minutes at either level, nearly all
+of it in detailed routing, because the router sweeps the whole layout in
+its first iterations however few nets changed (run records, metal-only
+change trial).
 
 The first session (``flow/change/change.tcl``) checks the description
 against the database and stops on any mismatch: a spare that is missing,

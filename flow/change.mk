@@ -9,12 +9,16 @@ CHANGE_ROUNDS ?= 3
 # Sessions of one round that may stop on DRT-1231 before the round fails
 CHANGE_ACCESS_ATTEMPTS ?= 4
 CHANGE_PATCH = $(patsubst %.json,%.patch,$(CHANGE))
+# Threads of the change's sessions, pinned like every stage's. Six let the
+# two revisions' changes run side by side in the whole sign-off.
+CHANGE_THREADS := 6
+CHANGE_OPENROAD := openroad -no_init -no_splash -threads $(CHANGE_THREADS) -exit
 
 CHANGE_LEVELS := opa_slice opa_top opa_top_rev2
 CHANGE_CONFIG = $(if $(filter opa_slice,$(LEVEL)),flow/opa_slice.cfg.tcl,flow/opa_top.cfg.tcl)
 CHANGE_REVISION = $(if $(filter opa_top_rev2,$(LEVEL)),2,1)
 CHANGE_ENV = CHANGE_LEVEL=$(LEVEL) CHANGE=$(CHANGE) FLOW_CONFIG=$(CHANGE_CONFIG) FLOW_OUT=$(CHANGE_OUT) \
-  FLOW_THREADS=$(THREADS) FLOW_SDC= OPA_REVISION=$(CHANGE_REVISION)
+  FLOW_THREADS=$(CHANGE_THREADS) OMP_NUM_THREADS=$(CHANGE_THREADS) FLOW_SDC= OPA_REVISION=$(CHANGE_REVISION)
 
 # The slice's final stage writes final.odb beside 6_final.odb
 build/opa_slice/final.odb: build/opa_slice/6_final.odb
@@ -32,7 +36,7 @@ change-arguments:
 	@if [ -z "$(CHANGE)" ] || [ ! -f "$(CHANGE)" ]; then echo "change: give a change description, CHANGE=eco/NAME.json"; exit 1; fi
 	@if [ -z "$(filter $(CHANGE_LEVELS),$(LEVEL))" ]; then echo "change: LEVEL must be one of $(CHANGE_LEVELS)"; exit 1; fi
 
-$(CHANGE_OUT)/stamps/change: private STAMP_EXTRA := level $(LEVEL), change $(CHANGE), base $(CHANGE_BASE), rounds $(CHANGE_ROUNDS), access attempts $(CHANGE_ACCESS_ATTEMPTS)
+$(CHANGE_OUT)/stamps/change: private STAMP_EXTRA := level $(LEVEL), change $(CHANGE), base $(CHANGE_BASE), rounds $(CHANGE_ROUNDS), access attempts $(CHANGE_ACCESS_ATTEMPTS), change threads $(CHANGE_THREADS)
 $(CHANGE_OUT)/stamps/change: $(CHANGE) $(CHANGE_BASE) $(CHANGE_BASE_GDS) scripts/change_base_check.py $(wildcard runs/handoff_manifest_*.txt) $(CHANGE_CONFIG) flow/change/load.tcl flow/change/change.tcl \
   flow/change/timing.tcl flow/scripts/platform.tcl flow/scripts/load.tcl flow/scripts/spares.tcl flow/top/libraries.tcl \
   flow/top/timing_setup.tcl FORCE | change-arguments
@@ -58,7 +62,7 @@ $(CHANGE_OUT)/final.odb: $(CHANGE_OUT)/stamps/change
 	  while true; do \
 	    status=0; \
 	    env $(CHANGE_ENV) CHANGE_ROUND=$$round CHANGE_FILE=$$description CHANGE_INPUT=$$input \
-	      $(OPENROAD) flow/change/change.tcl 2>&1 | tee $(CHANGE_OUT)/logs/change_$$round.log | $(PROGRESS) || status=$$?; \
+	      $(CHANGE_OPENROAD) flow/change/change.tcl 2>&1 | tee $(CHANGE_OUT)/logs/change_$$round.log | $(PROGRESS) || status=$$?; \
 	    if [ $$status -eq 0 ]; then break; fi; \
 	    if [ $$status -ne 3 ] || [ $$attempt -ge $(CHANGE_ACCESS_ATTEMPTS) ]; then \
 	      echo "make: $(LEVEL) change round $$round stopped in attempt $$attempt (status $$status)"; exit 1; \
@@ -69,10 +73,10 @@ $(CHANGE_OUT)/final.odb: $(CHANGE_OUT)/stamps/change
 	  done; \
 	  if [ $$round -eq 0 ]; then \
 	    env $(CHANGE_ENV) CHANGE_ROUND=0 CHANGE_LABEL=base CHANGE_TIMING_DB=$(CHANGE_BASE) \
-	      $(OPENROAD) flow/change/timing.tcl 2>&1 | tee $(CHANGE_OUT)/logs/timing_base.log | $(PROGRESS); \
+	      $(CHANGE_OPENROAD) flow/change/timing.tcl 2>&1 | tee $(CHANGE_OUT)/logs/timing_base.log | $(PROGRESS); \
 	  fi; \
 	  env $(CHANGE_ENV) CHANGE_ROUND=$$round CHANGE_LABEL=change CHANGE_TIMING_DB=$(CHANGE_OUT)/change.odb \
-	    $(OPENROAD) flow/change/timing.tcl 2>&1 | tee $(CHANGE_OUT)/logs/timing_$$round.log | $(PROGRESS); \
+	    $(CHANGE_OPENROAD) flow/change/timing.tcl 2>&1 | tee $(CHANGE_OUT)/logs/timing_$$round.log | $(PROGRESS); \
 	  read verdict repair < $(CHANGE_OUT)/reports/verdict.txt; \
 	  if [ "$$verdict" = closed ]; then break; fi; \
 	  if [ "$$verdict" != repair ] || [ $$round -ge $(CHANGE_ROUNDS) ]; then \
@@ -133,7 +137,7 @@ $(CHANGE_OUT)/stamps/view_$(1): $(CHANGE_OUT)/final.odb $(CHANGE_OUT)/final.spef
 $(CHANGE_OUT)/views/opa_slice_$(1).lib: $(CHANGE_OUT)/stamps/view_$(1)
 	@mkdir -p $(CHANGE_OUT)/logs
 	@echo "make: opa_slice change $(1) view"
-	@env $(CHANGE_ENV) FLOW_CORNER=$(1) $(OPENROAD) flow/change/views.tcl 2>&1 | tee $(CHANGE_OUT)/logs/view_$(1).log | $(PROGRESS)
+	@env $(CHANGE_ENV) FLOW_CORNER=$(1) $(CHANGE_OPENROAD) flow/change/views.tcl 2>&1 | tee $(CHANGE_OUT)/logs/view_$(1).log | $(PROGRESS)
 	@test -s $$@ || { echo "make: opa_slice change $(1) view not written"; exit 1; }
 endef
 $(foreach corner,$(CHANGE_VIEW_CORNERS),$(eval $(call change_view_rule,$(corner))))
