@@ -304,7 +304,7 @@ The AHB-Lite slave decodes ``ahb_haddr[19:0]``. Every access is a 32-bit word
      - ``STATUS``
      - RO
      - 0
-     - bit 0 ``busy``: a taken command's last drive code has not appeared yet; bit 1 ``cmd_ready``: the value of the port; bit 2 ``loaded``: every slice holds its edge calibration words; bits ``15:8`` ``last_tag``: frame tag of the last completed update; other bits 0
+     - bit 0 ``busy``: a taken command's last drive code has not been sent yet; bit 1 ``cmd_ready``: the value of the port; bit 2 ``loaded``: every slice holds its edge calibration words; bits ``15:8`` ``last_tag``: frame tag of the last completed update; other bits 0
    * - ``0x00008``
      - ``UPDATE_COUNT``
      - RO
@@ -336,7 +336,9 @@ The AHB-Lite slave decodes ``ahb_haddr[19:0]``. Every access is a 32-bit word
      -
      - offset ``[15]`` broadcast, ``[14:12]`` slice, ``[11:5]`` element ``j``, ``[2]`` word; ``[4:3]`` must be 0
 
-An update is complete when its last drive code appears. ``STATUS`` and
+An update is complete when its last drive code is sent, that is, in the
+cycle in which slice 0 sends its code for element 127, whether or not
+``DRIVE_MASK`` lets that code through to the ports. ``STATUS`` and
 ``UPDATE_COUNT`` change two cycles after that code.
 
 A write with the broadcast bit set writes the same word in all eight slices
@@ -418,9 +420,11 @@ or lets through, each code of that update whole: each ``drv_valid[s]``
 pulse is either sent in its cycle or dropped.
 
 A read returns the mask as last written. Software tells release 1.3 from
-earlier releases by ``DRIVE_MASK``: an access to ``0x00014`` ends OKAY on
-release 1.3 and with ERROR on releases 1.0 to 1.2. ``ID`` and ``CONFIG``
-are the same in all releases.
+earlier releases by ``DRIVE_MASK``. While the core is out of reset (once an
+access to ``ID`` has ended OKAY), an access to ``0x00014`` ends OKAY on
+release 1.3 and with ERROR on releases 1.0 to 1.2. During a core reset
+every access ends with ERROR, so the test means nothing then. ``ID`` and
+``CONFIG`` are the same in all releases.
 
 Resets
 ------

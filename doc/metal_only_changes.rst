@@ -368,11 +368,15 @@ patched RTL says the same: word 5 and word 7 read ``{24'd0, mask}`` and
 words 4 and 6 read ``SCRATCH``, and only word 5 reaches the fabric.
 
 The mask flops are spare flops and stay outside the scan chains, since
-restitching a chain would change cells and the chains' order. Their next
-state logic, the read gates of bits 7:0 and the eight stream gates are
-therefore reached by no scan pattern through the mask flops: about 60
-spare gates and the eight flops are tested by the functional bench alone.
-No fault coverage figure was measured for the top, before or after.
+restitching a chain would change cells and the chains' order. Their
+contents follow no scan pattern, so each stream gate passes an unknown
+value to ``drv_valid`` during a pattern. Faults in the mask's next-state
+logic, its drivers and read gates, the stream gates, the stream inputs of
+those gates, the eight slices' ``drv_valid`` pins and the eight port
+buffers of ``drv_valid`` can therefore no longer be observed at the ports
+by scan (slice 0's pin stays observable through the sequencer). They are
+tested by the functional bench alone. No fault coverage figure was measured
+for the top, before or after the change.
 
 Every new path is a ``core_clk`` path in the functional mode, timed with
 the release's uncertainty (28 ps setup, 8 ps hold) and 5% derates, and no

@@ -224,6 +224,16 @@ def slices_pin_at(index):
 
 REPEAT_UM = 60
 
+# A weaker form counts as this much farther
+PENALTY_UM = {("driver", "buf"): 25}
+
+# Mask legs: the lowest rows of the north strip, the heights at which a
+# channel cluster can split a leg, and how far from the leg it may lie
+LEG_TOP_UM = 215
+LEG_MIDDLE_UM = (60, 180)
+MIDDLE_REACH_UM = 20
+MOST_GAINED = 3
+
 # Spares: free ones by kind, with their places
 def tie_net(cluster):
     return f"spare_c{cluster}_lo"
@@ -284,6 +294,7 @@ FORMS = {
     "oai21": [("oai21", {"A1": 0, "A2": 1, "B": 2})],
     "dff": [("dff", {"D": 0})],
     "drv": [("drv", {"A": 0})],
+    "driver": [("drv", {"A": 0}), ("buf", {"A": 0})],
 }
 OUTPUT = {"dff": "QN"}
 
@@ -294,7 +305,7 @@ def nearest(function, target, taken, accept=None):
         for spare in spares:
             if spare["kind"] != kind or spare["name"] in used or spare["name"] in taken or (accept and not accept(spare)):
                 continue
-            cost = distance(spare["at"], target)
+            cost = distance(spare["at"], target) + PENALTY_UM.get((function, kind), 0)
             if best is None or cost < best[0]:
                 best = (cost, spare, pins)
     return best
@@ -383,33 +394,57 @@ plan[:] = [row for row in plan if row[0] != "mask flop"] + \
     [(f"mask flop {bit}", name, "dff", spare["at"], distance(spare["at"], fabric_write_at))
      for bit, (_, name, entry, spare) in enumerate(flops)]
 
-# Drive each mask to its stream's gate at the south edge: a strong driver
-# beside the flop, and a second one over the slice where the leg along the
-# north strip is long, so that no leg runs much over 250 um
-mask_far = {}
-for bit in range(BITS):
-    pin = slices_pin_at(bit)
-    name = new_net(f"drive_mask_far_{bit}")
-    entry, _ = take("drv", [mask_q[bit]], name, mask_at[bit], f"mask {bit} driver")
-    entries.append(entry)
-    if abs(pin[0] - mask_at[bit][0]) > REPEAT_UM:
-        second = new_net(f"drive_mask_south_{bit}")
-        entry, _ = take("drv", [name], second, (pin[0], mask_at[bit][1]), f"mask {bit} driver over slice {bit}")
-        entries.append(entry)
-        name = second
-    mask_far[bit] = name
+# Nets of a buffer tree, with the place of each net's driver
+def tree(net_name):
+    found = []
+    pending = [source(net_name)]
+    while pending:
+        name = pending.pop()
+        net = block.findNet(name)
+        drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if drivers:
+            found.append((name, centre(drivers[0])))
+        for instance, _ in loads(name):
+            if is_buffer(instance):
+                pending.append(pin_net(instance, "Y"))
+    return found
 
-# Write enable of DRIVE_MASK, select 5 of the register space
-address_at = mean([centre(address[bit]) for bit in (0, 1, 2)] + [centre(write)])
-for function, inputs, output in (
-    ("nand", [a2, a0], "drive_mask_sel_n"),
-    ("nor", ["drive_mask_sel_n", a1], "drive_mask_sel"),
-    ("nor", [write_n, local_n], "drive_mask_write"),
-    ("nand", ["drive_mask_sel", "drive_mask_write"], "drive_mask_load_n"),
-    ("inv", ["drive_mask_load_n"], "drive_mask_load"),
-):
-    entry, _ = take(function, inputs, new_net(output), address_at, output)
+
+# The copy of a signal whose driver lies nearest a place, so that the new
+# loads of a release net spread over its existing buffers
+reset_copies = set()
+
+
+def nearest_copy(net_name, at):
+    name = min(tree(net_name), key=lambda entry: distance(entry[1], at))[0]
+    reset_copies.add(name)
+    return name
+
+
+def one_gate(function, inputs, output, target, why):
+    entry, spare = take(function, inputs, new_net(output), target, why)
     entries.append(entry)
+    return spare["at"]
+
+
+mask_centre = mean(list(mask_at.values()))
+mask_far = {}
+
+# A strong driver beside each mask flop takes the mask's far loads
+first_at = {}
+for bit in range(BITS):
+    first_at[bit] = one_gate("drv", [mask_q[bit]], f"drive_mask_far_{bit}", mask_at[bit], f"mask {bit} driver")
+
+# Write enable of DRIVE_MASK, select 5 of the register space, driven to the
+# mask flops by two strong drivers
+address_at = mean([centre(address[bit]) for bit in (0, 1, 2)] + [centre(write)])
+one_gate("nand", [a2, a0], "drive_mask_sel_n", address_at, "write select")
+one_gate("nor", ["drive_mask_sel_n", a1], "drive_mask_sel", address_at, "write select")
+one_gate("nor", [write_n, local_n], "drive_mask_write", address_at, "register write")
+one_gate("nand", ["drive_mask_sel", "drive_mask_write"], "drive_mask_strobe_n", address_at, "write strobe")
+one_gate("inv", ["drive_mask_strobe_n"], "drive_mask_strobe", address_at, "write strobe")
+one_gate("driver", ["drive_mask_strobe_n"], "drive_mask_load_n", mask_centre, "load driver")
+one_gate("driver", ["drive_mask_strobe"], "drive_mask_load", mask_centre, "load driver")
 
 # Next state of each mask flop: the write data, else the mask, and 0 in reset
 # Either an AO22 of both terms and a NOR with the clear, or the AOI21 and
@@ -417,11 +452,13 @@ for function, inputs, output in (
 for bit in range(BITS):
     keep = f"drive_mask_keep_{bit}"
     true = f"drive_mask_{bit}"
+    clear_near = nearest_copy(clear, mask_at[bit])
+    reset_near = nearest_copy(reset_n, mask_at[bit])
     ways = [
         [("ao22", [flop_out(wdata[bit]), "drive_mask_load", mask_q[bit], "drive_mask_load_n"], keep, f"mask {bit} next state"),
-         ("nor", [keep, clear], f"drive_mask_d_{bit}", f"mask {bit} reset")],
+         ("nor", [keep, clear_near], f"drive_mask_d_{bit}", f"mask {bit} reset")],
         [("inv", [mask_q[bit]], true, f"mask {bit} true"),
-         ("oai21", [true, "drive_mask_load", reset_n], keep, f"mask {bit} hold or reset"),
+         ("oai21", [true, "drive_mask_load", reset_near], keep, f"mask {bit} hold or reset"),
          ("aoi21", [flop_out(wdata[bit]), "drive_mask_load", keep], f"drive_mask_d_{bit}", f"mask {bit} next state")],
     ]
     way = take_cheapest(ways, mask_at[bit], f"mask {bit} next state")
@@ -429,63 +466,80 @@ for bit in range(BITS):
     if way == 1:
         new_net(true)
 
-# Read path: select 4 and 6 read SCRATCH, 5 and 7 the mask and zeros above bit 7
-pairs_at = mean([centre(read_pairs[bit][0]) for bit in range(BITS, 32)])
-entry, _ = take("nand", [a2, a0_n], new_net("scratch_select_n"), pairs_at, "scratch select")
-entries.append(entry)
-for bit in range(BITS, 32):
-    gate, _, address_pin = read_pairs[bit]
-    moves.append({"instance": gate.getName(), "pin": address_pin, "from": pin_net(gate, address_pin), "to": "scratch_select_n"})
+# Read path: words 4 and 6 read SCRATCH, 5 and 7 the mask and zeros above
+# bit 7. The word select comes from strong drivers among the read gates.
+read_at = mean([centre(read_pairs[bit][0]) for bit in range(BITS)] + list(mask_at.values()))
+one_gate("driver", [a0], "drive_mask_word", read_at, "read select driver")
+one_gate("driver", [a0_n], "drive_mask_word_n", read_at, "read select driver")
+upper = sorted(range(BITS, 32), key=lambda bit: centre(read_pairs[bit][0])[0])
+halves = [upper[:len(upper) // 2], upper[len(upper) // 2:]]
+pairs_at = mean([centre(read_pairs[bit][0]) for bit in upper])
+one_gate("nand", [a2, "drive_mask_word_n"], "scratch_select_raw_n", pairs_at, "scratch select")
+for half, bits in enumerate(halves):
+    name = f"scratch_select_n_{half}"
+    one_gate("driver", ["scratch_select_raw_n"], name, mean([centre(read_pairs[bit][0]) for bit in bits]),
+             f"scratch select driver {half}")
+    for bit in bits:
+        gate, _, address_pin = read_pairs[bit]
+        moves.append({"instance": gate.getName(), "pin": address_pin, "from": pin_net(gate, address_pin), "to": name})
 for bit in range(BITS):
     gate, scratch_pin, _ = read_pairs[bit]
     name = new_net(f"drive_mask_read_{bit}")
     true = f"drive_mask_read_true_{bit}"
     either = f"drive_mask_read_scratch_{bit}"
     ways = [
-        [("ao22", [a0, mask_q[bit], a0_n, flop_out(scratch[bit])], name, f"mask {bit} read")],
-        [("inv", [mask_q[bit]], true, f"mask {bit} read true"),
-         ("nand", [a0_n, flop_out(scratch[bit])], either, f"mask {bit} read scratch"),
-         ("oai21", [a0_n, true, either], name, f"mask {bit} read")],
+        [("ao22", ["drive_mask_word", f"drive_mask_far_{bit}", "drive_mask_word_n", flop_out(scratch[bit])], name,
+          f"mask {bit} read")],
+        [("inv", [f"drive_mask_far_{bit}"], true, f"mask {bit} read true"),
+         ("nand", ["drive_mask_word_n", flop_out(scratch[bit])], either, f"mask {bit} read scratch"),
+         ("oai21", ["drive_mask_word_n", true, either], name, f"mask {bit} read")],
     ]
     if take_cheapest(ways, mean([centre(gate), mask_at[bit]]), f"mask {bit} read") == 1:
         new_net(true)
         new_net(either)
     moves.append({"instance": gate.getName(), "pin": scratch_pin, "from": pin_net(gate, scratch_pin), "to": name})
 
-# A buffer chain from this instance to the port
-def drives_port(instance, port, depth=4):
-    if not instance.getMaster().getName().startswith(("BUF", "HB")) or depth == 0:
-        return False
-    net = block.findNet(pin_net(instance, "Y"))
-    if any(bterm.getName() == port for bterm in net.getBTerms()):
-        return True
-    return any(drives_port(load, port, depth - 1) for load, _ in loads(net.getName()))
-
-
-# Gate each stream at its slice, after the sequencer's watch point
+# Gate each stream at the input of its port buffer, after every other load
+# of the stream, the sequencer's watch of slice 0 among them
 gates_at = {}
-for index, (instance, net) in slices.items():
-    stream = new_net(f"slice_valid_{index}")
-    pin_at = slices_pin_at(index)
-    entry, spare = take("and", [stream, mask_far[index]], net, pin_at, f"stream {index} gate")
-    entries.append(entry)
-    gates_at[index] = spare["at"]
-    moves.append({"instance": instance.getName(), "pin": "drv_valid", "from": net, "to": stream})
-
-    # Keep the port's path on the gated net and move every other load, the
-    # sequencer's among them, to the slice's own stream
+for index in range(BITS):
     port = f"drv_valid[{index}]"
-    port_loads = []
-    if not any(bterm.getName() == port for bterm in block.findNet(net).getBTerms()):
-        for load, pin in loads(net):
-            if drives_port(load, port):
-                port_loads.append(load.getName())
-        if len(port_loads) != 1:
-            fail(f"{net}: {len(port_loads)} loads drive the port {port}")
-    for load, pin in loads(net):
-        if load.getName() not in port_loads:
-            moves.append({"instance": load.getName(), "pin": pin, "from": net, "to": stream})
-            print(f"{TAG}: {load.getName()}/{pin} takes slice {index}'s stream ahead of the mask", flush=True)
+    drivers = [iterm for iterm in block.findBTerm(port).getNet().getITerms() if iterm.isOutputSignal()]
+    if len(drivers) != 1 or not is_buffer(drivers[0].getInst()):
+        fail(f"the port {port} is not driven by a buffer")
+    port_buffer = drivers[0].getInst()
+    stream = pin_net(port_buffer, "A")
+    if source(stream) != source(slices[index][1]):
+        fail(f"the buffer of {port} does not take slice {index}'s stream")
+    gated = f"drive_valid_gated_{index}"
+    gates_at[index] = one_gate("and", [stream, f"drive_mask_leg_{index}"], gated, centre(port_buffer), f"stream {index} gate")
+    moves.append({"instance": port_buffer.getName(), "pin": "A", "from": stream, "to": gated})
+
+# Carry each mask down to its stream's gate: over the gate from the north
+# strip's lowest rows, and through a driver at mid height where a cluster
+# lies within a channel's reach of the leg
+for bit in range(BITS):
+    leg = f"drive_mask_far_{bit}"
+    if abs(gates_at[bit][0] - first_at[bit][0]) > REPEAT_UM:
+        one_gate("drv", [leg], f"drive_mask_south_{bit}", (gates_at[bit][0], LEG_TOP_UM),
+                 f"mask {bit} driver over slice {bit}")
+        leg = f"drive_mask_south_{bit}"
+    middle = [spare for spare in spares if spare["kind"] == "drv" and spare["name"] not in used
+              and abs(spare["at"][0] - gates_at[bit][0]) < MIDDLE_REACH_UM and LEG_MIDDLE_UM[0] < spare["at"][1] < LEG_MIDDLE_UM[1]]
+    if middle:
+        names = {spare["name"] for spare in middle}
+        entry, _ = take("drv", [leg], new_net(f"drive_mask_middle_{bit}"), (gates_at[bit][0], sum(LEG_MIDDLE_UM) / 2),
+                        f"mask {bit} driver at mid height", accept=lambda spare: spare["name"] in names)
+        entries.append(entry)
+        leg = f"drive_mask_middle_{bit}"
+    mask_far[bit] = leg
+
+# Give each stream gate the end of its mask's leg
+for entry in entries:
+    for pin, net_name in entry["pins"].items():
+        match = re.fullmatch(r"drive_mask_leg_(\d)", net_name)
+        if match:
+            entry["pins"][pin] = mask_far[int(match.group(1))]
 
 # Register decode of the host side: word address 5 is a register
 moves.append({"instance": decode[0].getName(), "pin": decode_pin, "from": pin_net(decode[0], decode_pin), "to": haddr[3]})
@@ -500,6 +554,19 @@ for at in list(mask_at.values()) + list(gates_at.values()):
             nearest = min(free, key=lambda spare: distance(spare["at"], at))
             used.add(nearest["name"])
             reserve.append(nearest["name"])
+
+# Count the loads that each release net gains; a few at most, since the
+# new logic reaches far nets through its own drivers, and one per mask bit
+# on a branch of the reset tree
+gained = {}
+for entry in entries:
+    for pin, net_name in entry["pins"].items():
+        if pin not in ("Y", "QN") and net_name != "tie" and net_name not in new_nets:
+            gained[net_name] = gained.get(net_name, 0) + 1
+for net_name, count in sorted(gained.items(), key=lambda item: -item[1]):
+    print(f"{TAG}: release net {net_name} gains {count} loads", flush=True)
+    if count > (BITS if net_name in reset_copies else MOST_GAINED):
+        fail(f"release net {net_name} gains {count} loads, more than {MOST_GAINED}")
 
 description = {
     "level": level,
