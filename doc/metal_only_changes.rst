@@ -332,30 +332,34 @@ The new logic, with ``core_clear`` the active-high internal core reset and
    * - ``drive_mask_load``, ``_n``
      - write of word 5: ``request_address[2:0] = 5``, ``request_write`` and
        the register-access term of the ``SCRATCH`` write
-     - two NAND2, two NOR2 and an inverter, or their AOI21 and OAI21 forms
+     - two NAND2, two NOR2 and an inverter, or their AOI21 and OAI21 forms,
+       and a driver for each polarity among the mask flops
    * - ``drive_mask_n_s``
      - the mask flop of bit ``s`` (``QN``), on a ``core_clk`` leaf ahead
        of every clock gate
      - one spare flop each
    * - ``drive_mask_d_s``
-     - ``load ? wdata[s] : mask[s]``, and 0 while ``core_clear`` is 1
+     - ``load ? wdata[s] : mask[s]``, and 0 while ``core_clear`` (from the
+       nearest branch of its tree) is 1
      - an AO22 and a NOR2, or an inverter, an OAI21 and an AOI21 as in
        ``SCRATCH``
-   * - ``drive_mask_far_s``, ``drive_mask_south_s``
-     - the mask, driven to the south edge
-     - one or two ``BUFx4f``: one beside the flop and one over slice
-       ``s`` where the leg along the north strip is longer than 60 um
-   * - ``slice_valid_s``
-     - slice ``s``'s ``drv_valid`` pin, ahead of the mask; slice 0's also
-       feeds the sequencer
-     - none (the pin and the sequencer's load move to it)
-   * - old ``drv_valid`` net of slice ``s``
-     - ``slice_valid_s & ~mask[s]``, into the port's buffer
-     - one AO22 at the south edge, its second pair tied low
-   * - ``scratch_select_n``
+   * - ``drive_mask_far_s``, ``_south_s``, ``_middle_s``
+     - the mask, carried to the south edge
+     - a ``BUFx4f`` beside the flop, one over the stream gate where the leg
+       along the north strip is longer than 60 um, and one at mid height
+       where a channel cluster lies within 20 um of the leg
+   * - ``drive_valid_gated_s``
+     - ``stream & ~mask[s]`` at the input of the port buffer of
+       ``drv_valid[s]``; every other load of the stream, the sequencer's
+       watch of slice 0 among them, stays ahead of the gate
+     - one AO22 beside the port buffer, its second pair tied low
+   * - ``drive_mask_word``, ``_n``
+     - ``request_address[0]`` and its inverse, driven among the read gates
+     - two drivers
+   * - ``scratch_select_n_0``, ``_1``
      - ``~(request_address[2] & ~request_address[0])``: the read gates of
        ``SCRATCH`` bits 31:8 move to it, so words 5 and 7 read 0 there
-     - one NAND2
+     - one NAND2 and a driver for each half of the 24 gates
    * - ``drive_mask_read_s``
      - ``request_address[0] ? ~mask[s] : ~scratch[s]`` into the read gate
        of bit ``s``, so words 5 and 7 read the mask in bits 7:0
