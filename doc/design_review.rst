@@ -16,7 +16,11 @@ views, for every input of a stage that is not a committed file or a pinned
 setting; the reading also searched the built files of the whole run of
 commit 042939c and tried the flow's commands on two small blocks. Row S29
 comes from the builds that compared the bytes of commit 2cf2d7b, and row
-S30 from the change trials on the release 1.2 bases.
+S30 from the change trials on the release 1.2 bases. Rows D1 to D6 come
+from a review of release 1.3's drive mask by a reader who had no part in
+it: the specification change, the RTL patch and the change descriptions as
+first generated on the placed base revision, timed there with placement
+parasitics and, for the mask's legs, with the kit's layer RC.
 
 .. list-table::
    :header-rows: 1
@@ -257,3 +261,33 @@ S30 from the change trials on the release 1.2 bases.
      - medium
      - From commit 91ab3d1 a round that stops on DRT-1231 lists the pin's net and exits with status 3, and make starts the round again in a new session that takes that net's wires off too, four times at most (``CHANGE_ACCESS_ATTEMPTS``). Any other router error still stops the stage, and a pin whose net had lost its wires already stops it too.
      - runs/change_trial.rst, Release 1.2: each trial stopped once on DRT-1231 and closed in its second attempt with 0 markers, in round 0; ``signoff run --only frozen`` passed all five items on both.
+   * - D1
+     - The read gates of bits 7:0 and the scratch select took their word select straight from the inverted output of the ``request_address[0]`` scan flop. With the plan applied on the placed base revision that pin drove 20 loads over 118 by 52 um, 60 fF against its 46 fF limit, with 704 ps of slew, and the write of the mask missed setup at SS by 106 ps. Worst setup went from +14 ps to -106 ps and slew violators from 0 to 68.
+     - high
+     - The generator feeds the word select and its inverse through two spare drivers placed among the read gates, takes the reset from the nearest branch of its tree, and stops when a release net gains more than three loads (eight on a reset branch).
+     - The regenerated plan on the same placed database: no release net gains more than three loads and no slew violator remains off the mask legs (placement parasitics); change stage timing on both revisions' final databases (to be run)
+   * - D2
+     - One spare ``NAND2x1`` drove ``scratch_select_n`` into the 24 read gates of ``SCRATCH`` bits 31:8, which the release fed from four buffered copies. The gates saw 400 ps of slew against 320 ps. The change stage repairs only setup and hold misses, so it would count more slew violators than the base and fail in both revisions.
+     - high
+     - The NAND2 drives two spare drivers, each placed among one half of the 24 gates.
+     - The regenerated plan on the same placed database, with no slew violator on those nets (placement parasitics); change stage electrical count on both revisions (to be run)
+   * - D3
+     - Each mask reached its stream gate over one leg of 236 to 272 um on one ``BUFx4f``, and the second driver was decided from the flop's place, so bit 3's leg ran to 272 um. Slice 0's gate sat ahead of the release's port buffer chain. Timed with the kit's M6 and M7 RC the legs had about 70 ps of slack to the 535 ps port budget, but with the flow's average wire RC streams 0, 1 and 7 missed by 74, 19 and 28 ps with 403 to 523 ps of slew. The stage cannot split a leg.
+     - medium
+     - The gate sits at the input of each port buffer, so every other load of the stream, the sequencer's included, stays ahead of it. The second driver is decided from the first driver's place and placed over the gate in the north strip's lowest rows, and a third goes at mid height where a channel cluster lies within 20 um of the leg (streams 0 to 2 of the base revision). The legs over the slices can only use M6 and M7, which the slices leave free.
+     - change stage timing and electrical count at SS and FF on both revisions (to be run); with placement parasitics the regenerated plan still shows slew over 320 ps on five legs, which the routed extraction decides
+   * - D4
+     - The mask flops stay outside the scan chains, so each stream gate passes an unknown value during a scan pattern. Besides the spare gates, the slices' ``drv_valid`` pins, the gates' stream inputs and the eight port buffers can no longer be observed at the ports by scan. The plan listed only the spare gates.
+     - low
+     - The metal-only change notes (Release 1.3: drive mask) state the whole loss. No fault coverage figure exists for the top before or after the change.
+     - not measured
+   * - D5
+     - The register map defined ``busy`` and the completion of an update by the last drive code appearing. With bit 0 of ``DRIVE_MASK`` set that code never appears at the ports, so read literally ``busy`` would stay 1 and ``UPDATE_COUNT`` would stop.
+     - low
+     - The specification defines completion by the cycle in which slice 0 sends its code for element 127, whether or not the mask lets it through.
+     - the bench's sustained workload under a mask with bit 0 set (to be run on the changed tops)
+   * - D6
+     - Software that tells release 1.3 from earlier ones by an access to ``0x00014`` gets ERROR during or just after a core reset on every release, and would take release 1.3 for an earlier one.
+     - low
+     - The specification says that the test holds only while the core is out of reset, for example once an access to ``ID`` has ended OKAY.
+     - the bench's accesses in the first cycle after a core reset
