@@ -410,7 +410,8 @@ calibrated, while updates go on in the other slices.
 
 A write of ``DRIVE_MASK`` takes effect at one rising edge of ``core_clk``
 between the write's address phase and its response, and the ports show the
-new mask from the edge after that. The new mask holds at the ports at the
+new mask from the edge after that. As elsewhere in this specification, a
+mask holds at an edge when the ports show its effect at that rising edge. The new mask holds at the ports at the
 first rising edge of ``core_clk`` after ``ahb_hreadyout`` rises to end the
 write, and at every later edge until the next write or core reset. At the
 edges from the end of the write's address phase to that edge, either the
@@ -418,6 +419,12 @@ old or the new mask may hold, and once the new mask holds, the old one does
 not return. A mask that changes while an update runs therefore holds off,
 or lets through, each code of that update whole: each ``drv_valid[s]``
 pulse is either sent in its cycle or dropped.
+
+A write that a core reset ends is never carried out after the reset. A
+write that a host reset abandons takes effect, if at all, before the next
+access is carried out. At the five edges after ``core_rst_n`` falls, at
+which codes of the interrupted update may still appear, either the old mask
+or 0 may hold.
 
 A read returns the mask as last written. Software tells release 1.3 from
 earlier releases by ``DRIVE_MASK``. While the core is out of reset (once an

@@ -193,6 +193,10 @@ which JSON doubles (``"u_sequencer.step_stage\\[1\\]$_DFFE_PP_"``).
      - the level that the change is written for, checked against ``LEVEL``
    * - ``title``
      - optional, one line that the log prints
+   * - ``patch``
+     - optional, the RTL and bench patch that ``make change-synth`` applies
+       (default: the description's name with ``.patch``), so that the
+       descriptions of both revisions can share one patch
    * - ``new_nets``
      - names of the nets that the change creates
    * - ``spares``

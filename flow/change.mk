@@ -8,7 +8,8 @@ CHANGE_OUT ?= build/$(LEVEL)_change
 CHANGE_ROUNDS ?= 3
 # Sessions of one round that may stop on DRT-1231 before the round fails
 CHANGE_ACCESS_ATTEMPTS ?= 4
-CHANGE_PATCH = $(patsubst %.json,%.patch,$(CHANGE))
+# The description may name its patch, which several descriptions can share
+CHANGE_PATCH = $(or $(if $(wildcard $(CHANGE)),$(shell jq -r '.patch // empty' $(CHANGE))),$(patsubst %.json,%.patch,$(CHANGE)))
 # Threads of the change's sessions, pinned like every stage's. Six let the
 # two revisions' changes run side by side in the whole sign-off.
 CHANGE_THREADS := 6
@@ -174,7 +175,7 @@ $(CHANGE_OUT)/synth.v: $(CHANGE_OUT)/stamps/synth
 	@cd $(CHANGE_OUT)/source && env FLOW_CONFIG=$(CHANGE_CONFIG) FLOW_OUT=$(abspath $(CHANGE_OUT)/synth) FLOW_THREADS=$(THREADS) \
 	  OPA_REVISION=$(CHANGE_REVISION) OPA_SLICE_VIEWS=$(abspath $(OPA_SLICE_VIEWS)) \
 	  $(YOSYS) -q -l $(abspath $(CHANGE_OUT)/logs/synth.log) -c $(CHANGE_SYNTH_SCRIPT) 2>&1 | $(PROGRESS)
-	@jq --arg copy "$(CHANGE_OUT)/source/" '.files |= map($$copy + .) | .inc |= map($$copy + .) | .bench.files |= map($$copy + .) | .bench.inc |= map($$copy + .)' \
+	@jq --arg copy "$(CHANGE_OUT)/source/" '.files |= map($$copy + .) | .inc |= map($$copy + .) | .bench.files |= map($$copy + .) | .bench.inc |= map($$copy + .) | .model |= (if . then $$copy + . else . end)' \
 	  $(CHANGE_OUT)/source/$(CHANGE_DESIGN) > $(CHANGE_OUT)/design.json
 	@cp $(CHANGE_OUT)/synth/$(CHANGE_SYNTH_NETLIST) $@
 

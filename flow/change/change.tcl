@@ -24,7 +24,7 @@ proc check_keys {what entry allowed required} {
     }
   }
 }
-check_keys "the description" $description {level release title new_nets spares moves reroute reserve} {level spares}
+check_keys "the description" $description {level release title patch new_nets spares moves reroute reserve} {level spares}
 foreach spare [dict get $description spares] {
   check_keys "a spare entry" $spare {instance kind pins} {instance kind pins}
 }
