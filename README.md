@@ -212,6 +212,36 @@ later commit changes a base stage.
 
 Open in release 1.2: the misses above; another host has not been tried.
 
+## Release 1.3 (in progress)
+
+Release 1.3 adds the register `DRIVE_MASK` at `0x00014` (interface
+specification, section Drive mask) to both revisions of the top, in metal
+alone on the masks of release 1.2: while bit `s` is set, `drv_valid[s]` is
+0 at the port, and the sequencer, `STATUS`, `UPDATE_COUNT`, the interval
+and the latency do not change. The slice does not change, and `make` still
+rebuilds release 1.2.
+
+- The change is `eco/drive_mask.patch` (RTL, model and bench), which
+  `make change-synth` applies to a copy. `scripts/eco_drive_mask.py` writes
+  each revision's change description from its release 1.2 database
+  (doc/metal_only_changes.rst, Release 1.3: drive mask). Design review rows
+  D1 to D6 come from a reading of the specification change, the patch and
+  the first generated plan.
+- The patched bench passes its ten runs on the patched RTL, with 100% of
+  lines and branches and 28 of 30 mutants (20 of 20 in control logic);
+  the runs of release 1.2's twelve are folded into ten, each test kept.
+  The new tests fail on release 1.2's RTL at their first `DRIVE_MASK`
+  access.
+- On the placed databases of both revisions (a build with views of the
+  placed slice), the generated change, applied without routing, passed
+  `signoff run --only equiv` against the patched RTL's netlist (1,211 of
+  1,211 registers) and `--only frozen` (base revision), and the patched
+  bench passed `--only gatesim` on it (20 of 20).
+- Not yet run: the change stage on the release 1.2 final databases, the
+  change sign-off, the own checks on the changed tops, the two builds of
+  the change, and the whole `make signoff` of a release commit. Release
+  1.3 has no release commit yet.
+
 ## Rebuilds that repeat
 
 From commit 2cf2d7b a rebuild is meant to give the same bytes in every stage
@@ -309,15 +339,22 @@ slew limit on the extracted wires takes the next faster flavour of the same
 footprint, so that no wire moves.
 
 `make signoff` rebuilds the slice and both revisions of the top from a clean
-checkout to GDS, runs `signoff run --record` on the slice and then on both
-tops, and then every own check on the routed layouts of both revisions:
+checkout to GDS, makes release 1.3's drive mask change on both revisions of
+the top (Release 1.3 in progress, below), runs `signoff run --record` on the
+slice and then on both changed tops, and then every own check on the
+routed layouts of both changed revisions:
 floorplan and receive legs, `make check-rev2` with its planted faults, scan
 shift through every chain (with cut chains that must fail), the four-state
 reset simulation on the gate netlists, cell and SRAM count, Vt share, flat
 timing across the hierarchy, the slices' supply drop across the top grid
 (with its planted faults), the clock distribution against its targets (with
-planted faults), and the north legs into the slices against their budget. It
-ends with `make handoff`. Steps joined in `SIGNOFF_STEPS` by a `+` run side by
+planted faults), the north legs into the slices against their budget, and
+a layer-by-layer comparison of each revision's GDS of release 1.2 and 1.3
+(with planted faults). It ends with `make handoff`, which writes release
+1.2's sets, `make handoff-1.3`, which writes the changed tops' sets, and a
+comparison of the 1.2 sets with release 1.2's manifests. The tops of
+release 1.2 are not signed off again in that run: the change stage holds
+their databases and GDS to release 1.2's manifests. Steps joined in `SIGNOFF_STEPS` by a `+` run side by
 side. It reports each step with its time and fails at the end if one failed.
 
 `make handoff` writes the hand-off views of each revision into
