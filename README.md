@@ -227,11 +227,14 @@ rebuilds release 1.2.
   (doc/metal_only_changes.rst, Release 1.3: drive mask). Design review rows
   D1 to D6 come from a reading of the specification change, the patch and
   the first generated plan.
-- The patched bench passes its ten runs on the patched RTL, with 100% of
-  lines and branches and 28 of 30 mutants (20 of 20 in control logic);
-  the runs of release 1.2's twelve are folded into ten, each test kept.
-  The new tests fail on release 1.2's RTL at their first `DRIVE_MASK`
-  access.
+- The patched bench passes its ten runs on the patched RTL
+  (`signoff run signoff/opa_top_change.toml --only design,bench` on the
+  copy that `make change-synth` writes), and `--only coverage,mutants` on
+  the same copy gives 100% of lines (482) and branches (188) and 28 of 30
+  mutants, 20 of 20 in control logic; the one mutant drawn in the mask's
+  logic is caught. The runs of release 1.2's twelve are folded into ten,
+  each test kept. The new tests fail on release 1.2's RTL at their first
+  `DRIVE_MASK` access.
 - On the placed databases of both revisions (a build with views of the
   placed slice), the generated change, applied without routing, passed
   `signoff run --only equiv` against the patched RTL's netlist (1,211 of
