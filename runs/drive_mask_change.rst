@@ -111,6 +111,19 @@ for the base revision, ``08b0f7ef77173757`` and ``1257ae761e647db2`` for
 the second). The change descriptions in ``eco/`` were generated from these
 databases.
 
+Change stage
+------------
+
+The change stage of commit 17dd9f9 was started at 04:45 UTC on both
+revisions side by side, in a clean clone with an empty ``HOME``, on the
+rebuilt bases (``CHANGE_BASE`` and the slice's views and GDS taken from
+that build). Its base check passed, and its first session accepted both
+descriptions: 76 spares, 41 moved pins and 76 new nets in the base
+revision, 77 spares, 41 moved pins and 77 new nets in the second, with 145
+and 148 nets to route. Both were in the router's first sweep at 04:58 UTC
+and had not ended when this record was written, so no timing, router or
+sign-off result of the change exists yet.
+
 Whole run time
 --------------
 

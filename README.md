@@ -240,10 +240,17 @@ rebuilds release 1.2.
   `signoff run --only equiv` against the patched RTL's netlist (1,211 of
   1,211 registers) and `--only frozen` (base revision), and the patched
   bench passed `--only gatesim` on it (20 of 20).
-- Not yet run: the change stage on the release 1.2 final databases, the
-  change sign-off, the own checks on the changed tops, the two builds of
-  the change, and the whole `make signoff` of a release commit. Release
-  1.3 has no release commit yet.
+- The release 1.2 bases, rebuilt on this host from an empty folder
+  (4 h 50 min), passed the change stage's base check against release 1.2's
+  manifests, and `eco/drive_mask_base.json` and `eco/drive_mask_rev2.json`
+  were generated from them (runs/drive_mask_change.rst). The change stage
+  accepted both descriptions (76 and 77 spares, 41 moved pins each) and was
+  still routing when this record was written; it has no result yet.
+- Not yet run to an end: the change stage, the change sign-off, the own
+  checks on the changed tops, the two builds of the change, and the whole
+  `make signoff` of a release commit, which on this host would take about
+  6.5 h (runs/drive_mask_change.rst, Whole run time). Release 1.3 has no
+  release commit yet.
 
 ## Rebuilds that repeat
 
