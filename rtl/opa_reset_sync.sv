@@ -3,6 +3,7 @@
 module opa_reset_sync (
   input  logic clk,
   input  logic async_reset_n,
+  output logic early_reset_n,
   output logic reset_n
 );
 
@@ -23,6 +24,10 @@ module opa_reset_sync (
   always_ff @(posedge clk) begin
     hold_stage <= {hold_stage[0], release_stage[1]};
   end
+
+  // The synchronizer's last stage, low at once when async_reset_n falls, for
+  // the few registers that must not wait for the retimed assertion
+  assign early_reset_n = release_stage[1];
 
   assign reset_n = hold_stage[1];
 

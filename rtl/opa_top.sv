@@ -40,6 +40,7 @@ module opa_top (
   localparam int COPIES = 4;
 
   logic         core_reset_n;
+  logic         core_early_reset_n;
   logic [COPIES-1:0]        slice_reset_n;
   logic         access_wait;
   logic         access_write;
@@ -81,6 +82,7 @@ module opa_top (
   opa_reset_sync u_core_reset_sync (
     .clk           (core_clk),
     .async_reset_n (core_rst_n),
+    .early_reset_n (core_early_reset_n),
     .reset_n       (core_reset_n)
   );
 
@@ -168,6 +170,7 @@ module opa_top (
   opa_cmd_port u_cmd_port (
     .clk           (core_clk),
     .reset_n       (core_reset_n),
+    .early_reset_n (core_early_reset_n),
     .cmd_valid     (cmd_valid),
     .cmd_data      (cmd_data),
     .cmd_ready     (cmd_ready),
