@@ -218,7 +218,6 @@ include scripts/backend_checks.mk
 -include scripts/clock_checks.mk
 -include scripts/rev2.mk
 -include scripts/handoff.mk
-include scripts/release.mk
 
 # Leakage and capacitance of the kit's decap cells at SS, from its transistor models
 .PHONY: decap-estimate

@@ -35,25 +35,21 @@ REV2_STEPS := check-reset-sim check-scan-top check-cell-count check-vt-share che
 $(addsuffix -rev2,$(REV2_STEPS)): %-rev2:
 	$(MAKE) --no-print-directory $(REV2_CHECKS) $*
 
-# Rebuild every level to GDS, make release 1.3's change on both revisions of
-# the top, run the command on the slice and on each changed top, then every
-# own check on the routed layouts. The tops of release 1.2 are not signed off
-# again, since the change stage holds their databases and GDS to release
-# 1.2's manifests, and their hand-off sets are compared with those manifests. A step of several targets joined by + runs them side
+# Rebuild every level to GDS, run the command on each, then every own check
+# on the routed layouts. A step of several targets joined by + runs them side
 # by side in makes of their own, so every stage that two of them share is
 # built in an earlier step. Each step runs whatever an earlier one gave, and
 # the target fails at the end if any step failed. Once a step has failed,
 # the targets of later steps run one after another: a stage that the failed
 # step left unbuilt would otherwise be rebuilt by two makes at once, as in
 # the whole run of commit 404a51e.
-SIGNOFF_STEPS := slice-final slice-views top-place signoff-slice+change-chain-base+change-chain-rev2 \
-  change-signoff-base+change-signoff-rev2+check-reset-sim-change-base+check-reset-sim-change-rev2+check-gds-layers-base \
-  check-floorplan+check-rev2-change+check-rev2-faults+check-gds-layers-rev2+check-gds-layers-faults \
-  check-scan-slice+check-scan-slice-faults+check-scan-top-change-base+check-scan-top-faults+check-scan-top-change-rev2 \
-  check-cell-count-change-base+check-cell-count-change-rev2+check-vt-share-change-base+check-vt-share-change-rev2+check-flat-timing-change-base+check-flat-timing-change-rev2 \
-  check-ir-slices-change-base+check-ir-slices-change-rev2 check-ir-slices-faults \
-  check-clock-distribution-change-base+check-clock-distribution-change-rev2+check-north-legs-change-base+check-north-legs-change-rev2 \
-  check-clock-distribution-faults+check-north-legs-faults handoff handoff-1.3+check-handoff-1.2+check-handoff-1.2-faults
+SIGNOFF_STEPS := slice-final slice-views top-place signoff-slice+top-gds+top-rev2-gds signoff-top+signoff-top-rev2 \
+  check-floorplan+check-rev2+check-rev2-faults+check-reset-sim+check-reset-sim-rev2 \
+  check-scan-slice+check-scan-slice-faults+check-scan-top+check-scan-top-faults+check-scan-top-rev2 \
+  check-cell-count+check-cell-count-rev2+check-vt-share+check-vt-share-rev2+check-flat-timing+check-flat-timing-rev2 \
+  check-ir-slices+check-ir-slices-rev2 check-ir-slices-faults \
+  check-clock-distribution+check-clock-distribution-rev2+check-north-legs+check-north-legs-rev2 \
+  check-clock-distribution-faults+check-north-legs-faults handoff
 SIGNOFF_LOG ?= build/signoff_steps
 
 signoff:
