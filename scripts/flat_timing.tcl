@@ -157,6 +157,11 @@ if {!$ideal_clocks} {
   set ::clock_tree_built 1
 }
 
+# Time through asynchronous clears
+# cmd_ready falls through two clear arcs when core_rst_n falls, which
+# OpenSTA skips by default.
+set ::sta_preset_clear_arcs_enabled 1
+
 # Read the constraints
 source /opt/signoff/sdc.tcl
 sta::redirect_string_begin
@@ -231,6 +236,17 @@ foreach {kind text} [list setup $boundary_setup_report hold $boundary_hold_repor
     puts "flat_timing: $tag: no $kind path through a slice port"
   }
 }
+
+# Report the fall of cmd_ready with core_rst_n
+set ready_paths [find_timing_paths -from [get_ports core_rst_n] -to [get_ports cmd_ready] -path_delay max]
+if {[llength $ready_paths] == 0} {
+  finish FAIL "no timed path from core_rst_n to cmd_ready"
+}
+report_checks -from [get_ports core_rst_n] -to [get_ports cmd_ready] -path_delay max -digits 1 -fields {slew cap} \
+  > $out/${mode}_${corner}_reset_to_ready.txt
+set ready_path [lindex $ready_paths 0]
+puts [format "flat_timing: %s: core_rst_n to cmd_ready arrival %.1f ps, slack %.1f ps" $tag \
+  [sta::time_sta_ui [$ready_path data_arrival_time]] [sta::time_sta_ui [$ready_path slack]]]
 
 puts [format "flat_timing: %s: RESULT setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f parasitics %s" \
   $tag $setup_wns $setup_tns $hold_wns $hold_tns [expr {$top_spef ne "" ? "read" : "none"}]]

@@ -18,6 +18,12 @@ foreach path $sdc_files {
   puts "timing_setup: read $path"
 }
 
+# Time through asynchronous clears
+# cmd_ready falls through two clear arcs when core_rst_n falls, and the
+# constraints bound that path. OpenSTA skips clear arcs by default, so the
+# path would be left to no stage's repair.
+set ::sta_preset_clear_arcs_enabled 1
+
 # Free the scan controls
 # The functional constraints hold scan_en and scan_mode at 0, which keeps
 # repair from buffering their nets. The flow lets them switch instead, so that
