@@ -915,18 +915,23 @@ module opa_tb;
 
   // Check cmd_ready and take commands
   function automatic void check_command_port();
+    string taken;
     if (cmd_ready != ready_sampled) begin
       ready_changes++;
     end
     ready_sampled = cmd_ready;
-    // The internal reset takes hold within the same five cycles that stop drv_valid
-    if (!core_rst_n && core_cycle > fall_cycle + DRIVE_STOP_LIMIT) begin
-      if (cmd_ready && core_cycle > 2) begin
-        fail($sformatf("cmd_ready is 1 at core cycle %0d, %0d cycles after core_rst_n fell", core_cycle, core_cycle - fall_cycle));
-      end
-      return;
-    end
+
+    // Require cmd_ready 0 from the first edge after the fall. An edge in the same time step as the fall is not after it, and the
+    // first two edges after power-up come before the reset has acted.
     if (!core_rst_n) begin
+      if (cmd_ready && core_cycle > 2 && $realtime != fall_time) begin
+        taken = "";
+        if (cmd_valid) begin
+          taken = ", with cmd_valid 1, so the port takes a command during the reset";
+        end
+        fail($sformatf("cmd_ready is 1 at core_clk edge %0d after core_rst_n fell (core cycle %0d)%s", core_cycle - fall_cycle, core_cycle,
+                       taken));
+      end
       if (cmd_valid && cmd_ready) begin
         accept_cycle_q.push_back(core_cycle);
         accept_time_q.push_back($realtime);
