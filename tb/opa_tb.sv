@@ -482,6 +482,8 @@ module opa_tb;
   longint ready_at = 0;
   longint ready_changes = 0;
   longint ready_delay_max = 0;
+  longint ready_return_cycle = 0;
+  longint last_accept_cycle = 0;
   longint reset_falls = 0;
   longint accept_total = 0;
   longint complete_total = 0;
@@ -937,6 +939,7 @@ module opa_tb;
         accept_time_q.push_back($realtime);
         accept_command_q.push_back(cmd_data);
         accept_total++;
+        last_accept_cycle = core_cycle;
       end
       return;
     end
@@ -948,6 +951,7 @@ module opa_tb;
         return;
       end
       ready_recovering = 1'b0;
+      ready_return_cycle = core_cycle;
       if (core_cycle - rise_cycle > ready_delay_max) begin
         ready_delay_max = core_cycle - rise_cycle;
       end
@@ -965,6 +969,7 @@ module opa_tb;
       accept_time_q.push_back($realtime);
       accept_command_q.push_back(cmd_data);
       accept_total++;
+      last_accept_cycle = core_cycle;
       ready_at = core_cycle + INTERVAL;
     end
   endfunction
@@ -2103,6 +2108,117 @@ module opa_tb;
       wait_idle();
       expect_idle_status();
     end
+    check_registers();
+
+    sweep_offers_around_fall();
+  endtask
+
+  // Commands offered around the fall of core_rst_n
+  localparam int OFFER_FIRST = -3;
+  localparam int OFFER_LAST = 8;
+  localparam int FALL_LEAD = 4;
+  localparam int FALL_PHASES = 5;
+
+  int offer_cases = 0;
+  int offer_updates = 0;
+
+  function automatic string offer_name(real phase, int offer, bit hold);
+    string source;
+    string side;
+    source = "offered for one cycle at";
+    if (hold) begin
+      source = "held from";
+    end
+    side = "after";
+    if (offer < 0) begin
+      side = "before";
+    end
+    return $sformatf("a command %s edge %0d %s a fall %0.2f ns after a core_clk edge", source, offer < 0 ? -offer : offer, side, phase);
+  endfunction
+
+  // Edge offer is counted from the fall, -1 being the last edge before it and 1 the first after it
+  task automatic offer_around_fall(real phase, int offer, bit hold);
+    logic [31:0] command;
+    longint accepts_before;
+    longint completes_before;
+    longint expected_cycle;
+    bit kept;
+    int waited;
+    string name;
+    name = offer_name(phase, offer, hold);
+    kept = hold && offer > 0;
+
+    // Start idle, long after the last reload
+    wait_idle();
+    wait_command_ready();
+    core_step(8);
+    command = next_command();
+    accepts_before = accept_total;
+    completes_before = complete_total;
+    fork
+      begin
+        repeat (FALL_LEAD) @(posedge core_clk);
+        #(phase);
+        core_reset_hold(CORE_RESET_CYCLES);
+      end
+      begin
+        core_step(FALL_LEAD + (offer < 0 ? offer : offer - 1));
+        cmd_valid = 1'b1;
+        cmd_data = command;
+        waited = 0;
+        do begin
+          core_step();
+          waited++;
+        end while (hold && accept_total == accepts_before && waited < OFFER_LAST + CORE_RESET_CYCLES + READY_LIMIT + 8);
+        cmd_valid = 1'b0;
+      end
+    join
+    wait_command_ready();
+    wait_idle();
+
+    // Compare the handshake with the edge at which the port must take the command
+    expected_cycle = offer < 0 ? fall_cycle + offer + 1 : kept ? ready_return_cycle : -1;
+    if (expected_cycle < 0 && accept_total != accepts_before) begin
+      fail($sformatf("%s is taken at core_clk edge %0d after the fall, expected never", name, last_accept_cycle - fall_cycle));
+    end else if (expected_cycle >= 0 && accept_total != accepts_before + 1) begin
+      fail($sformatf("%s is taken %0d times, expected once", name, accept_total - accepts_before));
+    end else if (expected_cycle >= 0 && last_accept_cycle != expected_cycle) begin
+      fail($sformatf("%s is taken at core_clk edge %0d after the fall, expected at edge %0d", name, last_accept_cycle - fall_cycle,
+                     expected_cycle - fall_cycle));
+    end
+
+    // Require the codes of the kept command's update and none of an interrupted one
+    if (complete_total - completes_before != (kept ? 1 : 0)) begin
+      fail($sformatf("%s gives %0d complete updates, expected %0d", name, complete_total - completes_before, kept ? 1 : 0));
+    end
+    if (count_since_reset != (kept ? 1 : 0) || (kept && last_tag != int'(command[31:24]))) begin
+      fail($sformatf("%s leaves %0d updates since the reset with tag %02x, expected %0d", name, count_since_reset, last_tag, kept ? 1 : 0));
+    end
+    expect_idle_status();
+    offer_cases++;
+    offer_updates += kept;
+  endtask
+
+  task automatic sweep_offers_around_fall();
+    real phases [FALL_PHASES];
+    phases = '{0.1, 0.25, 0.4, 0.7, 0.9};
+    receive_mode = RECEIVE_RANDOM;
+    foreach (phases[p]) begin
+      if (phases[p] >= core_period) begin
+        continue;
+      end
+      $display("core reset: commands offered at edges %0d before to %0d after a fall %0.2f ns after a core_clk edge", -OFFER_FIRST,
+               OFFER_LAST, phases[p]);
+      for (int hold = 0; hold < 2; hold++) begin
+        for (int offer = OFFER_FIRST; offer <= OFFER_LAST; offer++) begin
+          if (offer != 0) begin
+            offer_around_fall(phases[p], offer, hold == 1);
+          end
+        end
+      end
+    end
+    $display("core reset: %0d cases around the fall, %0d commands kept through the reset and taken after the reload", offer_cases,
+             offer_updates);
     check_registers();
   endtask
 
