@@ -232,10 +232,11 @@ Resets
    * - ``hresetn``
      - synchronous to ``hclk``, active low
      - synchronous to ``hclk``
-     - 16 ``hclk`` cycles
+     - 16 ``hclk`` cycles, with ``core_clk`` running at least twice as fast as ``hclk`` until ``hresetn`` rises
      - an AHB-Lite input, 2.0 ns budget
 
-After ``core_rst_n`` rises, ``cmd_ready`` rises within 64 ``core_clk``
+``cmd_ready`` falls asynchronously with ``core_rst_n``, at most 473 ps after
+it. After ``core_rst_n`` rises, ``cmd_ready`` rises within 64 ``core_clk``
 cycles, once the slices have reloaded their edge calibration words. What each
 reset alone does is given in the interface specification, section Resets.
 

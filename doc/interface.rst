@@ -29,9 +29,11 @@ Clocks and modes
      - 4.0 ns
      - AHB-Lite slave, host half of the access bridge
 
-The two clocks are asynchronous. In the shift mode ``scan_en`` and
-``scan_mode`` are 1 and both clocks run at 10 ns. In the functional mode both
-are 0.
+The two clocks are asynchronous. Either clock may be slowed or stopped.
+While ``core_clk`` is stopped, a host access waits until it runs, also during
+a core reset; before ``core_clk`` has first run, it may instead end with
+ERROR. In the shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks
+run at 10 ns. In the functional mode both are 0.
 
 Top-level ports
 ---------------
@@ -236,7 +238,9 @@ Steering command and update
 
 A command is taken at a rising edge of ``core_clk`` at which ``cmd_valid`` and
 ``cmd_ready`` are both 1. Call that edge the command's acceptance edge ``a``.
-Each taken command starts one update of all 1,024 elements.
+Each taken command starts one update of all 1,024 elements. ``cmd_valid`` may
+fall, and ``cmd_data`` change, before a command is taken; only their values
+at the acceptance edge count.
 
 ``cmd_ready`` is a register output. After a command is taken at edge ``a``,
 ``cmd_ready`` is 0 at edges ``a + 1`` to ``a + T - 1`` and 1 again at edge
@@ -265,7 +269,8 @@ updates ``drv_valid`` is 0, and ``drv_code`` and ``drv_index`` are only
 meaningful while ``drv_valid`` is 1.
 
 The last code of an update (``drv_index = 127``) appears at most ``T + 40``
-cycles after the acceptance edge. In this design the delay from the acceptance
+cycles after the acceptance edge, counted to the rising edge at which the
+ports hold the code. In this design the delay from the acceptance
 edge to each code is a constant, so with commands taken every ``T`` cycles the
 last codes of consecutive updates are exactly ``T`` cycles apart.
 
@@ -339,7 +344,11 @@ The AHB-Lite slave decodes ``ahb_haddr[19:0]``. Every access is a 32-bit word
 An update is complete when its last drive code is sent, that is, in the
 cycle in which slice 0 sends its code for element 127, whether or not
 ``DRIVE_MASK`` lets that code through to the ports. ``STATUS`` and
-``UPDATE_COUNT`` change two cycles after that code.
+``UPDATE_COUNT`` change two cycles after that code. A read of ``STATUS`` or
+``UPDATE_COUNT`` returns their values at one rising edge of ``core_clk``
+between the end of its address phase and its response. ``busy`` rises one
+cycle after the acceptance edge, and after a core reset ``loaded`` rises one
+cycle before ``cmd_ready``.
 
 A write with the broadcast bit set writes the same word in all eight slices
 (the slice field is ignored). A read with the broadcast bit set ends with an
@@ -357,9 +366,11 @@ Host access timing
 The slave holds one access at a time. It takes a transfer in the address phase
 (``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` all 1) and holds
 ``ahb_hreadyout`` at 0 in the data phase until the access has been carried out
-in the ``core_clk`` domain and its answer has crossed back. A typical access
-takes 8 to 14 ``hclk`` cycles; every access ends within 40 ``hclk`` cycles
-while both clocks run. With no transfer in progress ``ahb_hreadyout`` is 1 and
+in the ``core_clk`` domain and its answer has crossed back. At the rated clocks
+``ahb_hreadyout`` is low for 4 or 5 ``hclk`` cycles of a register access and
+6 or 7 of a matrix or calibration word access, the longer when the access
+waits for an update, and every access ends within 40 ``hclk`` cycles while
+both clocks run. With no transfer in progress ``ahb_hreadyout`` is 1 and
 ``ahb_hresp`` is 0. ``ahb_hrdata`` is only meaningful in the last cycle of a
 read's data phase.
 
@@ -429,7 +440,7 @@ or 0 may hold.
 A read returns the mask as last written. Software tells release 1.3 from
 earlier releases by ``DRIVE_MASK``. While the core is out of reset (once an
 access to ``ID`` has ended OKAY), an access to ``0x00014`` ends OKAY on
-release 1.3 and with ERROR on releases 1.0 to 1.2. During a core reset
+release 1.3 and with ERROR on releases 1.0 to 1.2.1. During a core reset
 every access ends with ERROR, so the test means nothing then. ``ID`` and
 ``CONFIG`` are the same in all releases.
 
@@ -438,8 +449,9 @@ Resets
 
 ``core_rst_n`` is asserted asynchronously and released synchronously inside
 the design, through a synchronizer and two further register stages, so that
-every register sees the reset start and end in the same cycle. It must be held
-low for at least 24 ``core_clk`` cycles, which is more than three ``hclk``
+every register sees the reset start and end in the same cycle. Only
+``cmd_ready`` is cleared at once, from the synchronizer, as below. It must
+be held low for at least 24 ``core_clk`` cycles, which is more than three ``hclk``
 periods, with ``core_clk`` running.
 
 A core reset alone:
@@ -447,28 +459,38 @@ A core reset alone:
 - stops any update at once. ``drv_valid`` is 0 at every rising edge from the
   sixth after ``core_rst_n`` falls until the first code of an update taken
   after the reset. No code of an interrupted update appears after the reset.
-- sets ``cmd_ready`` to 0 by the same sixth edge. A command taken at one of
-  the first five edges after the fall is lost with the update it would start. After ``core_rst_n`` rises, ``cmd_ready`` stays 0
-  while the slices reload their edge calibration words, and is 1 at most 64
-  cycles after the rise. A command offered meanwhile is not taken.
+- sets ``cmd_ready`` to 0 asynchronously as ``core_rst_n`` falls, at most
+  473 ps later at the port (one period less the port's 470 ps output
+  budget). No command is taken at a rising edge after ``cmd_ready`` has
+  fallen, and a source whose path takes the whole budget sees 0 at every
+  edge from one period after the fall. A command taken at an earlier edge
+  starts an update that the reset stops. After ``core_rst_n`` rises,
+  ``cmd_ready`` stays 0 while the slices reload their edge calibration
+  words, and is 1 at most 64 cycles after the rise. A command that the
+  source keeps offering is taken at the first edge at which ``cmd_ready``
+  is 1, and starts its update.
 - clears ``STATUS`` (but ``loaded`` and ``cmd_ready`` follow the above),
   ``UPDATE_COUNT``, ``SCRATCH`` and ``DRIVE_MASK`` (release 1.3). Like
   ``SCRATCH``, ``DRIVE_MASK`` is cleared when the design's internal reset
   starts, and is 0 at the first access that the slave takes after the
   reset.
-- ends a host access that is in progress with an ERROR response. A write that
-  ends so may or may not have taken effect. Any transfer that starts while the
+- ends a host access that is in progress with an ERROR response, unless the
+  slave has taken its answer before it sees the reset. Such an access ends
+  OKAY and has taken effect. A write that ends with ERROR may or may not
+  have taken effect. Any transfer that starts while the
   slave sees the core in reset ends with ERROR at once. The slave sees the core
-  reset, through a synchronizer, at most four ``hclk`` cycles after
-  ``core_rst_n`` falls, and sees its end at most four ``hclk`` cycles after the
-  design's internal reset ends, which is three ``core_clk`` cycles after
-  ``core_rst_n`` rises.
+  reset, through a synchronizer and with ``core_clk`` running, at most four
+  ``hclk`` cycles after ``core_rst_n`` falls, and sees its end at most four
+  ``hclk`` cycles after the design's internal reset ends, which is three
+  ``core_clk`` cycles after ``core_rst_n`` rises.
 - leaves the memories, the ``hclk`` side and the receive pipeline untouched.
 
 ``hresetn`` is synchronous to ``hclk`` and resets the slave and the host half
 of the access bridge directly. It must be held low for at least 16 ``hclk``
-cycles. During it ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0, and no transfer
-is taken. A transfer whose address phase is in the first ``hclk`` cycle after
+cycles. It may be asserted only while ``core_clk`` runs at least twice as fast
+as ``hclk``, and ``core_clk`` must keep running until ``hresetn`` rises.
+During it ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0, and no transfer is
+taken. A transfer whose address phase is in the first ``hclk`` cycle after
 ``hresetn`` rises is taken and carried out normally. A host reset alone:
 
 - abandons an access in progress. The core domain may still carry out such an

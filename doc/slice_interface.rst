@@ -105,8 +105,16 @@ Rules between the top and the slices
   register. A second bank, chosen by update parity, would be needed only if the
   capture moved to cycle ``4 - E`` or earlier.
 - The top holds at most one request to each slice until its answer. A slice
-  answers within ``4 * E + 8`` cycles while updates run.
+  answers within ``4 * E + 8`` cycles while updates run, and a request made
+  during the reload after a reset within ``4 * E + 8`` cycles after
+  ``seq_ready`` rises.
+- A write that the slice answers before the edge at which it samples
+  ``seq_start`` is seen by that update and every later one. A write answered
+  later may or may not be seen by the running update, field by field, and is
+  seen by every later update.
 - On a core reset a slice drops ``drv_valid`` and ``seq_ready``, clears its
   edge buffer and reloads words 0 to 7 and 121 to 127 from the calibration
-  SRAM. ``seq_ready`` rises once all fifteen are loaded, at most 40 cycles
+  SRAM. ``drv_valid``, ``seq_ready`` and ``acc_rsp_valid`` are 0 from the
+  second rising edge after the one at which the slice samples ``core_rst_n``
+  low, and a request not answered by then gets no answer. ``seq_ready`` rises once all fifteen are loaded, at most 40 cycles
   after the slice's reset ends.

@@ -44,7 +44,7 @@ open item stands in `signoff/pending` with its figure and cause.
 | Flat timing across the hierarchy | every mode, SS and FF | func: setup +30.6 ps at SS, hold +8.5 ps at FF; shift passes | func: setup +30.6 ps at SS, hold +8.5 ps at FF; shift passes |
 | North legs into the slices | 450 ps (slice budget) | 244.8 ps worst | 242.5 ps worst |
 | Update interval | at most 384 cycles | 384 cycles | same RTL |
-| Command to last drive code | interval + 40 | interval + 22 (406 cycles) | same RTL |
+| Command to last drive code | interval + 40 | interval + 23 (407 cycles, to the edge at which the ports hold the code) | same RTL |
 | Lanes | 3, 4, 5 or 8, placed count nearest 22,000 | 5 lanes, 21,319 placed cells a slice (runs/lanes.rst) | same slice |
 | Cells and SRAMs | about 190,000 and 24 | 196,470 and 24 (slice 23,661, top 7,182), and 3,133 spares (1.59%) | 196,453 and 24 (top 7,165), and 3,144 spares (1.60%) |
 | SLVT share | at most 32% | slice 4.6%, top 0.8%, total 4.5% | top 0.9%, total 4.5% |
