@@ -242,8 +242,10 @@ Scan chains
 -----------
 
 The top's own flops are swapped for scan flops at the floorplan, except the
-synchronizer stages and the two reset synchronizer flops with an
-asynchronous reset. After global placement they are stitched into two chains,
+synchronizer stages and the three flops with an asynchronous reset: the two
+reset synchronizer flops and ``cmd_ready``'s flop. Faults of ``cmd_ready``'s
+next-state logic are therefore not observed by scan, and the functional
+bench alone tests them. After global placement they are stitched into two chains,
 one for each clock, so that no chain crosses between ``core_clk`` and
 ``hclk``. The slices' chains pass through the RTL from ``scan_in[s]`` to the
 slice and from the slice to ``scan_out[s]``.

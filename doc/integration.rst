@@ -107,28 +107,32 @@ cells, and the slice's netlist contains its filler, tap and decap cells. The GDS
 (``fakeram7_64x256`` and ``fakeram7_128x64``, three in each slice) as empty
 cells, because the kit ships no layout of them.
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is a new layout of both revisions of the top, with the slice
+of release 1.2 unchanged. For chip integration:
+
+- ``cmd_ready`` falls asynchronously with ``core_rst_n``, at most 473 ps
+  after it at the port, so no command is taken once a core reset has
+  begun (interface specification, section Resets). Its flop has an
+  asynchronous clear and is outside the scan chains.
+- Every port, pin position, budget and constraint file stays as in release
+  1.2. The timing views carry no arc from ``core_rst_n`` to ``cmd_ready``,
+  because the views are written with the kit's clear arcs left out as
+  OpenSTA does by default. The constraints bound that path, and the flat
+  timing check reports it.
+- Every file of the top's hand-off sets changes, since the top is laid out
+  again. The slice's files keep release 1.2's bytes.
+
 Release 1.3
 -----------
 
-Release 1.3 changes the top of both revisions in metal alone and keeps the
-slice of release 1.2, byte for byte. For chip integration:
-
-- The register map gains ``DRIVE_MASK`` at ``0x00014`` (interface
-  specification, section Drive mask). An access to ``0x00014`` ended with
-  ERROR on releases 1.0 to 1.2.
-- ``drv_valid[s]`` is 0 at the port while bit ``s`` of ``DRIVE_MASK`` is 1.
-  ``drv_code`` and ``drv_index`` are unchanged, and so are every port, pin,
-  budget and constraint file.
-- ``make handoff-1.3`` writes the changed tops' sets into
-  ``build/handoff/base_1.3/`` and ``build/handoff/rev2_1.3/``, from
-  ``build/opa_top_change/final.odb`` and ``build/opa_top_rev2_change/final.odb``.
-  The slice's files are release 1.2's. Which ``opa_top`` files differ
-  from release 1.2's is read from the two sets' manifests; that comparison
-  has not been made yet.
-- Only metal and via layers of the top differ between release 1.2 and 1.3.
-  ``scripts/gds_layers.py`` compares the two streams of each revision layer
-  by layer, holds every cell below the top and every instance of the top to
-  its release 1.2 layout, and fails on any other layer.
+Release 1.3 is to add ``DRIVE_MASK`` at ``0x00014`` (interface
+specification, section Drive mask) in metal alone. It has not been built.
+Its change descriptions were generated for release 1.2's tops, so they must
+be generated again from release 1.2.1's databases before it is made
+(Metal-only changes, Release 1.3: drive mask).
 
 Clocks
 ------

@@ -143,7 +143,8 @@ clock. The gates' test enable is ``scan_mode``.
 In the shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at
 10 ns. Each scan chain stays in one clock domain, and synchronizer flops are
 left out of the chains. The kit's scan flop has no asynchronous reset, so only
-the reset synchronizer uses flops with one.
+the reset synchronizer and ``cmd_ready``, which falls at once with the core
+reset, use flops with one.
 
 Resets
 ------

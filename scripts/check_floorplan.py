@@ -424,8 +424,8 @@ def check_layers(report, block, tech, settings, limits):
                 f"signals up to {top_name} (flow {flow_top}, database {stored_text}), {supply_wires} supply shapes up to {supply_name}")
 
 
-# Every flop a scan flop but the synchronizer stages and the spare flops,
-# which the flow keeps out
+# Every flop a scan flop but the synchronizer stages, the spare flops and
+# the flops with an asynchronous set or reset, which the flow keeps out
 def check_scan(report, block, settings):
     excluded = settings["scan(exclude)"]
     faults = []
@@ -433,6 +433,7 @@ def check_scan(report, block, settings):
     kept = 0
     spares = 0
     stitched = 0
+    asynchronous = []
     for inst in block.getInsts():
         master = inst.getMaster()
         name = master.getName()
@@ -448,12 +449,16 @@ def check_scan(report, block, settings):
             kept += 1
         elif inst.getName().startswith("spare_"):
             spares += 1
+        elif master.findMTerm("RESETN") is not None or master.findMTerm("SETN") is not None:
+            asynchronous.append(inst.getName())
         else:
             faults.append(f"{inst.getName()} is still {name}")
     if scan == 0:
         faults.append("no scan flop found")
+    named = f" ({', '.join(sorted(asynchronous))})" if asynchronous else ""
     report.item("scan flops", faults,
-                f"{scan} scan flops ({stitched} stitched), {kept} synchronizer stages and {spares} spare flops kept out of the chains")
+                f"{scan} scan flops ({stitched} stitched), {kept} synchronizer stages, {spares} spare flops "
+                f"and {len(asynchronous)} flops with an asynchronous set or reset{named} kept out of the chains")
 
 
 def main():
