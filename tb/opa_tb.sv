@@ -1325,10 +1325,13 @@ module opa_tb;
 
   function automatic logic [31:0] next_command();
     logic [31:0] command;
+    logic [7:0] tag;
     if (command_list.size() > 0) begin
       return command_list.pop_front();
     end
-    command = {8'(next_tag), 12'(random_below(TURN)), 12'(random_below(TURN))};
+    // Rotate the count right by one, so that bit 7 of the tag alternates from command to command and every tag stays nonzero
+    tag = 8'(next_tag);
+    command = {{tag[0], tag[7:1]}, 12'(random_below(TURN)), 12'(random_below(TURN))};
     next_tag = next_tag % 255 + 1;
     return command;
   endfunction
