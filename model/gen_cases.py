@@ -18,6 +18,7 @@ FILE_NAMES = ("vectors_matrix.hex", "vectors_calib.hex", "vectors_commands.hex",
 MASK64 = (1 << 64) - 1
 FULL_SCALE = 0xFFFF
 PROBES_PER_COMMAND = 16
+PLACEMENT_TRIES = 10000
 WINDOWS = ((0, 382, 0x7FFF), (1, 641, -0x8000), (2, 895, -0x8000))
 
 
@@ -81,6 +82,7 @@ class CaseSet:
         self.row_reserved = [0] * model.ELEMENTS
         self.claimed = set()
         self.probes = []
+        self.product_probes = []
 
     # Choose the commands
     def make_commands(self):
@@ -215,6 +217,43 @@ class CaseSet:
                     self.claimed.add(i)
                     placed += 1
 
+    def probe_window(self, command, i):
+        """Give element i an own phase coprime to its strongest neighbour's.
+
+        Returns the phases of its window, the partner tap and both phases,
+        or None when no neighbour's phase is large enough.
+        """
+        draw = self.stream
+        phase_list = self.phase_list(command)
+        neighbours = [t for t in range(model.TAPS) if t != model.REACH]
+        partner = max(neighbours, key=lambda t: phase_list[i + t - model.REACH])
+        partner_phase = phase_list[i + partner - model.REACH]
+        if partner_phase < 1024:
+            return None
+
+        # Pick an own phase coprime to the partner's
+        own_phase = draw.between(2048, 4095)
+        while math.gcd(own_phase, partner_phase) != 1:
+            own_phase = draw.between(2048, 4095)
+        self.align_offset(i, command, own_phase)
+        phase_list[i] = own_phase
+        window = [phase_list[i + t - model.REACH] for t in range(model.TAPS)]
+        return window, partner, partner_phase, own_phase
+
+    def solve_row(self, window, partner, partner_phase, own_phase, target):
+        """Spread the power over the other taps and solve the last two, or give None."""
+        draw = self.stream
+        neighbours = [t for t in range(model.TAPS) if t != model.REACH]
+        share = target / (0x7FFF * sum(window))
+        for _ in range(20):
+            row = [clip16(round(share * 0x7FFF) + draw.between(-100, 100)) for _ in range(model.TAPS)]
+            rest = sum(row[t] * window[t] for t in neighbours if t != partner)
+            solution = solve_pair(target - rest, own_phase, partner_phase)
+            if solution is not None:
+                row[model.REACH], row[partner] = solution
+                return row
+        return None
+
     def place_probe(self, command_index, command, i, number):
         """Set element i so that its heat is k*k or k*k - 1 under one command.
 
@@ -224,20 +263,10 @@ class CaseSet:
         carry a probe.
         """
         draw = self.stream
-        phase_list = self.phase_list(command)
-        neighbours = [t for t in range(model.TAPS) if t != model.REACH]
-        partner = max(neighbours, key=lambda t: phase_list[i + t - model.REACH])
-        partner_phase = phase_list[i + partner - model.REACH]
-        if partner_phase < 1024:
+        found = self.probe_window(command, i)
+        if found is None:
             return False
-
-        # Pick an own phase coprime to the partner's
-        own_phase = draw.between(2048, 4095)
-        while math.gcd(own_phase, partner_phase) != 1:
-            own_phase = draw.between(2048, 4095)
-        self.align_offset(i, command, own_phase)
-        phase_list[i] = own_phase
-        window = [phase_list[i + t - model.REACH] for t in range(model.TAPS)]
+        window, partner, partner_phase, own_phase = found
         reach = 0x7FFF * sum(window) * 8 // 10
 
         # Pick the root and the heat
@@ -255,18 +284,9 @@ class CaseSet:
         while (target * FULL_SCALE) >> 16 < heat:
             target += 1
 
-        # Spread the power over the other taps and solve the last two
-        share = target / (0x7FFF * sum(window))
-        for _ in range(20):
-            row = [clip16(round(share * 0x7FFF) + draw.between(-100, 100)) for _ in range(model.TAPS)]
-            rest = sum(row[t] * window[t] for t in neighbours if t != partner)
-            solution = solve_pair(target - rest, own_phase, partner_phase)
-            if solution is not None:
-                row[model.REACH], row[partner] = solution
-                break
-        else:
+        row = self.solve_row(window, partner, partner_phase, own_phase, target)
+        if row is None:
             return False
-
         self.coefficients[i] = row
         self.scales[i] = FULL_SCALE
         exact = math.isqrt(heat)
@@ -274,11 +294,75 @@ class CaseSet:
         self.probes.append((command_index, i, heat))
         return True
 
+    # Place the product probes, two in each slice under different commands
+    def make_product_probes(self):
+        draw = self.stream
+        for slice_index in range(model.SLICES):
+            low = max(model.REACH, model.SLICE_ELEMENTS * slice_index)
+            high = min(model.ELEMENTS - model.REACH - 1, model.SLICE_ELEMENTS * (slice_index + 1) - 1)
+            for below in (False, True):
+                command_index = (slice_index + below) % len(self.commands)
+                for _ in range(PLACEMENT_TRIES):
+                    i = draw.between(low, high)
+                    span = range(i - model.REACH, i + model.REACH + 1)
+                    if any(j in self.claimed for j in span):
+                        continue
+                    if self.place_product_probe(command_index, self.commands[command_index], i, below):
+                        self.claimed.add(i)
+                        break
+                else:
+                    raise RuntimeError(f"no room for a product probe in slice {slice_index}")
+
+    def place_product_probe(self, command_index, command, i, below):
+        """Set element i so that power times scale lies next to a whole square heat.
+
+        The product is 65536 * k * k, or one count less when below is set,
+        so that a product one count low in the first case, or one count high
+        in the second, moves the code by one. The scale is a divisor of the
+        product, which fixes the low 16 bits that the mapper drops.
+        """
+        draw = self.stream
+        found = self.probe_window(command, i)
+        if found is None:
+            return False
+        window, partner, partner_phase, own_phase = found
+        reach = 0x7FFF * sum(window) * 8 // 10
+        largest = math.isqrt((reach * FULL_SCALE) >> 16)
+        if largest < 2:
+            return False
+
+        # Pick a root whose product has a divisor that serves as the scale
+        for _ in range(20):
+            root = draw.between(2, largest)
+            if below:
+                product = (root * root << 16) - 1
+                factors = merge_factors(factorize(256 * root - 1), factorize(256 * root + 1))
+            else:
+                product = root * root << 16
+                factors = merge_factors({2: 16}, square_factors(factorize(root)))
+            scales = [scale for scale in divisors(factors, FULL_SCALE) if product // scale <= reach]
+            if scales:
+                break
+        else:
+            return False
+        scale = draw.choice(sorted(scales))
+        target = product // scale
+
+        row = self.solve_row(window, partner, partner_phase, own_phase, target)
+        if row is None:
+            return False
+        self.coefficients[i] = row
+        self.scales[i] = scale
+        self.ceilings[i] = 0xFFFF
+        self.product_probes.append((command_index, i, product))
+        return True
+
     def build(self):
         self.make_commands()
         self.make_calibration()
         self.make_rows()
         self.make_windows()
+        self.make_product_probes()
         self.make_probes()
 
     def rows(self):
@@ -289,6 +373,38 @@ class CaseSet:
             model.pack_calibration(self.offsets[i], self.scales[i], self.ceilings[i], self.reserved_low[i], self.reserved_high[i])
             for i in range(model.ELEMENTS)
         ]
+
+
+def factorize(value):
+    factors = {}
+    divisor = 2
+    while divisor * divisor <= value:
+        while value % divisor == 0:
+            factors[divisor] = factors.get(divisor, 0) + 1
+            value //= divisor
+        divisor += 1
+    if value > 1:
+        factors[value] = factors.get(value, 0) + 1
+    return factors
+
+
+def square_factors(factors):
+    return {prime: 2 * power for prime, power in factors.items()}
+
+
+def merge_factors(first, second):
+    merged = dict(first)
+    for prime, power in second.items():
+        merged[prime] = merged.get(prime, 0) + power
+    return merged
+
+
+def divisors(factors, limit):
+    """List the divisors up to limit of the number with these prime factors."""
+    found = [1]
+    for prime, power in factors.items():
+        found = [d * prime**k for d in found for k in range(power + 1) if d * prime**k <= limit]
+    return found
 
 
 def solve_pair(total, own_phase, partner_phase):
@@ -324,6 +440,12 @@ def build_cases(seed=SEED):
         found = results[command_index][2][i].heat
         if found != heat:
             raise RuntimeError(f"probe at element {i} gives heat {found}, not {heat}")
+
+    # Confirm every product probe landed on its product
+    for command_index, i, product in cases.product_probes:
+        found = results[command_index][1][i] * cases.scales[i]
+        if found != product:
+            raise RuntimeError(f"product probe at element {i} gives power times scale {found}, not {product}")
 
     codes = [mapping.code for _, _, mappings in results for mapping in mappings]
     files = {
@@ -381,6 +503,11 @@ def summarize(cases, rows, calibration, results):
         f"ceiling 0: {cases.ceilings.count(0)}, ceiling 0xffff: {cases.ceilings.count(0xFFFF)}"
     )
     report.append(f"square-root probes: {len(cases.probes)}, full-scale windows: {len(WINDOWS)}")
+    under = sum(1 for _, _, product in cases.product_probes if product & 0xFFFF)
+    report.append(
+        f"product probes: {len(cases.product_probes)}, {under} one count under a square heat, "
+        f"{len(cases.product_probes) - under} on one"
+    )
 
     # Count array-end codes that wrapped neighbours would change
     edges = [i for i in range(model.ELEMENTS) if array_edge(i)]
