@@ -2234,6 +2234,16 @@ module opa_tb;
     return address;
   endfunction
 
+  // Another word of the same memory in the same slice
+  function automatic logic [19:0] sibling_address(logic [19:0] address);
+    logic [19:0] sibling;
+    do begin
+      sibling = address[17] ? calibration_address(int'(address[14:12]), random_below(SLICE_ELEMENTS), random_below(2))
+                            : matrix_address(int'(address[14:12]), random_below(SLICE_ELEMENTS), random_below(8));
+    end while (sibling == address);
+    return sibling;
+  endfunction
+
   task automatic host_reset_during_access(int offset, bit write, int length);
     logic [19:0] address;
     logic [19:0] blocked_address;
@@ -2241,7 +2251,9 @@ module opa_tb;
     transfer_t result;
     transfer_t blocked;
     address = random_memory_address(20);
-    blocked_address = other_address(address, address);
+    // Aim the refused write at the abandoned access's own SRAM, where a core half that took the refused transfer's fields for
+    // the abandoned access would write
+    blocked_address = sibling_address(address);
     first_address = other_address(address, blocked_address);
     host_align();
     fork
