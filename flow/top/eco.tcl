@@ -18,6 +18,32 @@ proc report_eco {stage} {
     $stage [lindex $values 0] $corner [lindex $values 1] $timing(hold_corner) [lindex $values 2] $corner]
   return $values
 }
+# List the input pins over their slew limit whose driver is a slice
+# A slice's output driver has no faster flavour, so the threshold-voltage
+# stage cannot mend such a net, and this stage buffers it.
+proc slice_slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set report [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $report \n] {
+    if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)\s*$} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    foreach candidate [get_pins -of_objects [get_nets -of_objects $pin]] {
+      if {[get_property $candidate direction] eq "output"
+          && [[[[sta::sta_to_db_pin $candidate] getInst] getMaster] isBlock]} {
+        lappend pins $name
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
 # Read the extracted wires at each corner
 # No placement estimate is made, since the repairs below then stop on an
 # inconsistent parasitics state (EST-0104) once global routing is incremental.
@@ -73,7 +99,9 @@ for {set trim_round 1} {1} {incr trim_round} {
   # than the top's own view of the slices.
   set eco(hold_margin_ps) 8
   set eco(setup_margin_ps) 10
-  if {$trim_round == 1 && $setup >= 0 && $hold >= 0 && $slow_hold >= 0 && $trimmed == 0} {
+  set slice_violators [slice_slew_violators]
+  if {$trim_round == 1 && $setup >= 0 && $hold >= 0 && $slow_hold >= 0 && $trimmed == 0
+      && [llength $slice_violators] == 0} {
     file copy -force $out/6_route.odb $out/6_eco.odb
     file mtime $out/6_eco.odb [clock seconds]
     puts "eco: nothing to repair, $out/6_route.odb passed on"
@@ -83,6 +111,27 @@ for {set trim_round 1} {1} {incr trim_round} {
   # Repair hold, then setup, with the fill taken out
   repair_timing -hold -hold_margin $eco(hold_margin_ps) -setup_margin $eco(setup_margin_ps)
   repair_timing -setup -setup_margin $eco(setup_margin_ps) -skip_buffer_removal
+
+  # Buffer each slice output over its slew limit next to the slice's pin
+  # In the build of commit ba369a2 the routed wire from slice 1's
+  # acc_rsp_rdata[24] to the read multiplexer in the north strip reached
+  # 340.6 ps at SS against 320 ps.
+  set buffered 0
+  foreach name $slice_violators {
+    set net [get_nets -of_objects [get_pins $name]]
+    foreach candidate [get_pins -of_objects $net] {
+      if {[get_property $candidate direction] eq "output"} {
+        set driver [sta::sta_to_db_pin $candidate]
+      }
+    }
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -location [list $x $y] \
+      -buffer_name slice_slew_buffer_$buffered -net_name slice_slew_net_$buffered
+    puts "eco: $name over its slew limit, buffered next to [[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    incr buffered
+  }
 
   # Legalize only the new and resized cells
   set locked {}
