@@ -71,7 +71,7 @@ signoff:
 	  done; \
 	  for entry in $$pids; do \
 	    target=$${entry#*:}; \
-	    if [ "$${entry%%:*}" != 0 ]; then wait $${entry%%:*}; fi; \
+	    if [ "$${entry%%:*}" != 0 ]; then wait $${entry%%:*} || true; fi; \
 	    if [ "$$(cat $(SIGNOFF_LOG)/$$target.status 2>/dev/null)" = 0 ]; then \
 	      echo "signoff: $$target passed ($$((SECONDS - start)) s in its step)"; \
 	    else \
