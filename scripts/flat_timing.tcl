@@ -242,11 +242,17 @@ set ready_paths [find_timing_paths -from [get_ports core_rst_n] -to [get_ports c
 if {[llength $ready_paths] == 0} {
   finish FAIL "no timed path from core_rst_n to cmd_ready"
 }
-report_checks -from [get_ports core_rst_n] -to [get_ports cmd_ready] -path_delay max -digits 1 -fields {slew cap} \
-  > $out/${mode}_${corner}_reset_to_ready.txt
-set ready_path [lindex $ready_paths 0]
-puts [format "flat_timing: %s: core_rst_n to cmd_ready arrival %.1f ps, slack %.1f ps" $tag \
-  [sta::time_sta_ui [$ready_path data_arrival_time]] [sta::time_sta_ui [$ready_path slack]]]
+sta::redirect_string_begin
+report_checks -from [get_ports core_rst_n] -to [get_ports cmd_ready] -path_delay max -digits 1 -fields {slew cap}
+set ready_report [sta::redirect_string_end]
+set channel [open $out/${mode}_${corner}_reset_to_ready.txt w]
+puts $channel $ready_report
+close $channel
+if {![regexp -line {^\s*(-?[0-9.]+)\s+data arrival time} $ready_report -> ready_arrival]
+    || ![regexp -line {^\s*(-?[0-9.]+)\s+slack} $ready_report -> ready_slack]} {
+  finish FAIL "no arrival or slack in the report of core_rst_n to cmd_ready"
+}
+puts [format "flat_timing: %s: core_rst_n to cmd_ready arrival %.1f ps, slack %.1f ps" $tag $ready_arrival $ready_slack]
 
 puts [format "flat_timing: %s: RESULT setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f parasitics %s" \
   $tag $setup_wns $setup_tns $hold_wns $hold_tns [expr {$top_spef ne "" ? "read" : "none"}]]
