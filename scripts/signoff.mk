@@ -60,8 +60,9 @@ signoff:
 	    echo "signoff: $$target started at $$(date -u +%H:%M:%S)"; \
 	    rm -f $(SIGNOFF_LOG)/$$target.status; \
 	    if [ -n "$$failed" ]; then \
-	      $(MAKE) --no-print-directory $(ROUTED_CHECKS) $$target > $(SIGNOFF_LOG)/$$target.log 2>&1; \
-	      echo $$? > $(SIGNOFF_LOG)/$$target.status; \
+	      status=0; \
+	      $(MAKE) --no-print-directory $(ROUTED_CHECKS) $$target > $(SIGNOFF_LOG)/$$target.log 2>&1 || status=$$?; \
+	      echo $$status > $(SIGNOFF_LOG)/$$target.status; \
 	      pids="$$pids 0:$$target"; \
 	    else \
 	      { $(MAKE) --no-print-directory $(ROUTED_CHECKS) $$target > $(SIGNOFF_LOG)/$$target.log 2>&1; \
