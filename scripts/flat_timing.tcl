@@ -157,10 +157,13 @@ if {!$ideal_clocks} {
   set ::clock_tree_built 1
 }
 
-# Time through asynchronous clears
+# Time through asynchronous clears in the functional mode
 # cmd_ready falls through two clear arcs when core_rst_n falls, which
-# OpenSTA skips by default.
-set ::sta_preset_clear_arcs_enabled 1
+# OpenSTA skips by default. The shift mode leaves them out: its 4 ns output
+# budget on cmd_ready belongs to the 10 ns shift clock, against which the
+# one-period bound on core_rst_n can never be met, and no source takes
+# commands while the chains shift.
+set ::sta_preset_clear_arcs_enabled [expr {$mode eq "func"}]
 
 # Read the constraints
 source /opt/signoff/sdc.tcl
@@ -238,21 +241,23 @@ foreach {kind text} [list setup $boundary_setup_report hold $boundary_hold_repor
 }
 
 # Report the fall of cmd_ready with core_rst_n
-set ready_paths [find_timing_paths -from [get_ports core_rst_n] -to [get_ports cmd_ready] -path_delay max]
-if {[llength $ready_paths] == 0} {
-  finish FAIL "no timed path from core_rst_n to cmd_ready"
+if {$mode eq "func"} {
+  set ready_paths [find_timing_paths -from [get_ports core_rst_n] -to [get_ports cmd_ready] -path_delay max]
+  if {[llength $ready_paths] == 0} {
+    finish FAIL "no timed path from core_rst_n to cmd_ready"
+  }
+  sta::redirect_string_begin
+  report_checks -from [get_ports core_rst_n] -to [get_ports cmd_ready] -path_delay max -digits 1 -fields {slew cap}
+  set ready_report [sta::redirect_string_end]
+  set channel [open $out/${mode}_${corner}_reset_to_ready.txt w]
+  puts $channel $ready_report
+  close $channel
+  if {![regexp -line {^\s*(-?[0-9.]+)\s+data arrival time} $ready_report -> ready_arrival]
+      || ![regexp -line {^\s*(-?[0-9.]+)\s+slack} $ready_report -> ready_slack]} {
+    finish FAIL "no arrival or slack in the report of core_rst_n to cmd_ready"
+  }
+  puts [format "flat_timing: %s: core_rst_n to cmd_ready arrival %.1f ps, slack %.1f ps" $tag $ready_arrival $ready_slack]
 }
-sta::redirect_string_begin
-report_checks -from [get_ports core_rst_n] -to [get_ports cmd_ready] -path_delay max -digits 1 -fields {slew cap}
-set ready_report [sta::redirect_string_end]
-set channel [open $out/${mode}_${corner}_reset_to_ready.txt w]
-puts $channel $ready_report
-close $channel
-if {![regexp -line {^\s*(-?[0-9.]+)\s+data arrival time} $ready_report -> ready_arrival]
-    || ![regexp -line {^\s*(-?[0-9.]+)\s+slack} $ready_report -> ready_slack]} {
-  finish FAIL "no arrival or slack in the report of core_rst_n to cmd_ready"
-}
-puts [format "flat_timing: %s: core_rst_n to cmd_ready arrival %.1f ps, slack %.1f ps" $tag $ready_arrival $ready_slack]
 
 puts [format "flat_timing: %s: RESULT setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f parasitics %s" \
   $tag $setup_wns $setup_tns $hold_wns $hold_tns [expr {$top_spef ne "" ? "read" : "none"}]]
