@@ -64,3 +64,6 @@ opa_top_rev2,proof_2cf2d7b_A,7_final,74.9,0.0,8.8,,,,,2cf2d7b,proof build A (bui
 opa_top_rev2,proof_2cf2d7b_A,signoff_slack,74.8,,8.2,,,,,2cf2d7b,signoff run --only slack on proof build A; not a sign-off
 opa_slice,eco_639f4d2_on_A,5_2_eco,18.4,0.0,2.7,,0,,,639f4d2,scratch run of the repair stage of 639f4d2 on proof build A's 5_route.odb (8 threads); SDC read on extracted wires; 7 delay cells trimmed; met in round 1
 opa_slice,eco_5c0c83e_on_A,5_2_eco,17.9,0.0,4.9,,0,,,5c0c83e,scratch run of the repair stage of 5c0c83e (hold margin 10 ps) on proof build A's 5_route.odb (8 threads); SDC read on extracted wires; 7 delay cells trimmed; 363 hold buffers; met in round 1
+opa_slice,release_1_2_1,6_final,17.1,,4.3,,0,3479.1,,9f81569,stage-by-stage build on an AMD EPYC host; final.odb and final.gds equal release 1.2's manifest; SIGNOFF PASS
+opa_top,release_1_2_1,6_vt,68.0,,-0.3,,0,1301.3,,6b033d5,stage-by-stage build; repair stage two rounds with one slice output buffered for slew; sign-off FAIL on one hold path (scan_in[3]) and open on ir
+opa_top_rev2,release_1_2_1,6_vt,61.2,,5.5,,0,1300.6,,6b033d5,stage-by-stage build; repair stage one round; SIGNOFF OPEN on ir alone

@@ -19,35 +19,35 @@ opa_top,bench_update_cycles,384
 opa_top,bench_update_latency_cycles,406
 opa_top,bench_workload_end_ns,68988
 opa_top,bench_workload_start_ns,60271
-opa_top,cell_area_um2,1297.78
+opa_top,cell_area_um2,1301.29
 opa_top,core_area_um2,137011
 opa_top,die_area_um2,137285
 opa_top,excepted_endpoints,344
 opa_top,exceptions,16
-opa_top,hold_slack_ns,0.008236
+opa_top,hold_slack_ns,-0.000289
 opa_top,max_delays_ns,0.943
 opa_top,period_ns,0.943
-opa_top,power_mw,195.334
-opa_top,setup_slack_ns,0.05434
-opa_top,synth_cells,3085
+opa_top,power_mw,195.373
+opa_top,setup_slack_ns,0.068005
+opa_top,synth_cells,3087
 opa_top,timed_endpoints,9290
 opa_top,update_overhead_cycles,22
-opa_top,wire_length_um,298142
+opa_top,wire_length_um,298410
 opa_top_rev2,bench_update_cycles,384
 opa_top_rev2,bench_update_latency_cycles,406
 opa_top_rev2,bench_workload_end_ns,68988
 opa_top_rev2,bench_workload_start_ns,60271
-opa_top_rev2,cell_area_um2,1293.3
+opa_top_rev2,cell_area_um2,1300.64
 opa_top_rev2,core_area_um2,128774
 opa_top_rev2,die_area_um2,129048
 opa_top_rev2,excepted_endpoints,344
 opa_top_rev2,exceptions,16
-opa_top_rev2,hold_slack_ns,0.011365
+opa_top_rev2,hold_slack_ns,0.005507
 opa_top_rev2,max_delays_ns,0.943
 opa_top_rev2,period_ns,0.943
-opa_top_rev2,power_mw,195.369
-opa_top_rev2,setup_slack_ns,0.066545
-opa_top_rev2,synth_cells,3085
+opa_top_rev2,power_mw,195.368
+opa_top_rev2,setup_slack_ns,0.061199
+opa_top_rev2,synth_cells,3087
 opa_top_rev2,timed_endpoints,9290
 opa_top_rev2,update_overhead_cycles,22
-opa_top_rev2,wire_length_um,288972
+opa_top_rev2,wire_length_um,291797

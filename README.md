@@ -16,62 +16,65 @@ south pins.
 |---|---|
 | ![Base revision](doc/layout_top.png) | ![Second revision](doc/layout_top_rev2.png) |
 
-The pictures are drawn from the whole `make signoff` run of release 1.2
-(runs/make_signoff_5c0c83e.rst), with the spare cells in gold.
+The pictures are drawn from the build of release 1.2.1
+(runs/release_1_2_1_build.rst), with the spare cells in gold.
 doc/layout_slice.png shows the slice.
 
-The slice is signed off. The whole `make signoff` run of commit 5c0c83e
-(runs/make_signoff_5c0c83e.rst), release 1.2, built from an empty folder
-with an empty `HOME`, gives SIGNOFF PASS at `opa_slice` and SIGNOFF OPEN at
-both tops, `opa_top` and `opa_top_rev2`, open only on the static drop. The
-static drop is a tool item at both tops: the command puts each slice's
-current on one node, and an own check that spreads it along the slice's pins
-stands in and passes. Every step of that run passed in the run itself, and
-every own check passes for both revisions: flat timing across the hierarchy,
-the clock distribution against its seven targets, scan, reset, cell count,
-Vt share, north legs, the slices' drop and `make check-rev2`. A rebuild of
-that commit gives the bytes that its hand-off manifests name (Release 1.2,
-below). The design is **not signed off**: no top has SIGNOFF PASS. Every
-open item stands in `signoff/pending` with its figure and cause.
+Release 1.2.1 repairs the command port, so that no command is taken once
+`core_rst_n` has fallen, and lays both tops out again on the unchanged
+slice (Release 1.2.1, below). The slice is signed off: it keeps release
+1.2's bytes and gives SIGNOFF PASS. In the sign-off of release 1.2.1 the
+second revision, `opa_top_rev2`, gives SIGNOFF OPEN, open only on the
+static drop, and the base top, `opa_top`, gives SIGNOFF FAIL on one hold
+path of 0.3 ps at FF besides the static drop. The static drop is a tool
+item at both tops: the command puts each slice's current on one node, and
+an own check that spreads it along the slice's pins stands in and passes.
+The design is **not signed off**: no top has SIGNOFF PASS. Every open item
+stands in `signoff/pending` with its figure and cause. Release 1.2.1 rests
+on a build made stage by stage as its commits landed, not on one whole
+`make signoff` run from an empty folder; release 1.2's whole run is
+runs/make_signoff_5c0c83e.rst.
 
 ## Targets and results
 
 | Target | Specification | Base revision | Second revision |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | slice PASS; top OPEN on ir (tool item) | top OPEN on ir (tool item) |
+| Sign-off verdict | SIGNOFF PASS | slice PASS; top FAIL on one hold path of 0.3 ps, open on ir (tool item) | top OPEN on ir (tool item) |
 | Core clock, slice | 943 ps at SS, 5% derates | setup +17.1 ps at SS, hold +4.3 ps at FF | same slice |
-| Core clock, top | 943 ps at SS | setup +54.3 ps at SS, hold +8.2 ps at FF | setup +66.5 ps at SS, hold +11.4 ps at FF |
-| Flat timing across the hierarchy | every mode, SS and FF | func: setup +30.6 ps at SS, hold +8.5 ps at FF; shift passes | func: setup +30.6 ps at SS, hold +8.5 ps at FF; shift passes |
-| North legs into the slices | 450 ps (slice budget) | 244.8 ps worst | 242.5 ps worst |
+| Core clock, top | 943 ps at SS | setup +68.0 ps at SS, hold -0.289 ps at FF (one path, `scan_in[3]` to slice 3) | setup +61.2 ps at SS, hold +5.5 ps at FF |
+| Flat timing across the hierarchy | every mode, SS and FF | func: setup +30.6 ps at SS, hold -0.4 ps at FF; shift: hold -4.4 ps at FF, both at `scan_in[3]` into slice 3 (miss); `cmd_ready` falls 407.7 ps after `core_rst_n` at SS (473 allowed) | func: setup +30.6 ps at SS, hold +6.9 ps at FF; shift: hold +2.5 ps at FF; `cmd_ready` 385.1 ps |
+| North legs into the slices | 450 ps (slice budget) | 258.2 ps worst | 253.8 ps worst |
 | Update interval | at most 384 cycles | 384 cycles | same RTL |
 | Command to last drive code | interval + 40 | interval + 23 (407 cycles, to the edge at which the ports hold the code) | same RTL |
 | Lanes | 3, 4, 5 or 8, placed count nearest 22,000 | 5 lanes, 21,319 placed cells a slice (runs/lanes.rst) | same slice |
-| Cells and SRAMs | about 190,000 and 24 | 196,470 and 24 (slice 23,661, top 7,182), and 3,133 spares (1.59%) | 196,453 and 24 (top 7,165), and 3,144 spares (1.60%) |
-| SLVT share | at most 32% | slice 4.6%, top 0.8%, total 4.5% | top 0.9%, total 4.5% |
+| Cells and SRAMs | about 190,000 and 24 | 196,499 and 24 (slice 23,661, top 7,211), and 3,131 spares (1.59%) | 196,473 and 24 (top 7,185), and 3,142 spares (1.60%) |
+| SLVT share | at most 32% | slice 4.6%, top 1.1%, total 4.5% | top 0.7%, total 4.5% |
 | Outline | about 2 : 1; 137,300 um2; second revision 129,050 um2 | 508.464 x 270.0 um, 137,285 um2 (1.88 : 1) | 508.464 x 253.8 um, 129,048 um2 (2.00 : 1) |
 | Channels between slices | at most 12 um | 8.208 um | 8.208 um |
 | Receive bus | two cycles, each leg a third of the width | two stages at 0.335 and 0.664 of the width | the same fences |
 | Static IR drop, slice | 2.0% (of the 3% per rail) | 0.33% at 24.2 mW (estimate) | same slice |
 | Static IR drop, top | 1.0% (of the 3% per rail) | own check 0.584% of VDD and 0.552% of VSS; the command's single-node figure 2.64% (tool item) | the same figures |
 | Static IR drop, slice and top together | 3% per rail | 0.91% of VDD and 0.88% of VSS | the same |
-| Clock distribution, top | doc/floorplan.rst, Clock trees | all 7 pass: skew 18.5 ps, slew 28.5 ps, slice pin spread 5.6 ps, balance 15.9 ps at SS; slew 21.5 ps, balance 3.5 ps, earliest register 12.2 ps at FF | all 7 pass: skew 19.7 ps, slew 27.9 ps, slice pin spread 10.6 ps, balance 13.2 ps at SS; slew 22.2 ps, balance 5.2 ps, earliest register 13.4 ps at FF |
-| Port skew and clock-pin slew (sign-off) | 47.2 ps and 60 ps | top 8.0 ps and 19.6 ps; slice 21.2 ps and 33.9 ps | top 9.4 ps and 23.8 ps |
+| Clock distribution, top | doc/floorplan.rst, Clock trees | 6 of 7 pass: skew 19.5 ps, slew 28.1 ps, slice pin spread 13.0 ps, balance 14.4 ps at SS; slew 21.2 ps, balance 3.0 ps at FF; earliest register 29.3 ps at FF against 20 (miss) | all 7 pass: skew 24.1 ps, slew 28.1 ps, slice pin spread 10.3 ps, balance 15.3 ps at SS; slew 21.1 ps, balance 3.5 ps, earliest register 15.1 ps at FF |
+| Port skew and clock-pin slew (sign-off) | 47.2 ps and 60 ps | top 14.1 ps and 18.7 ps; slice 21.2 ps and 33.9 ps | top 10.3 ps and 21.1 ps |
 | Slices and kept pins of the second revision | identical | - | `make check-rev2` passes: slice cells byte-identical, slices in place, west, east and south pins exact, north pins in x and order |
 | DRC and LVS | no marker beyond a stock block's | pass at both levels | pass |
 | Mutants | 26 of 30 and 14 of 20 | top 28 and 20, slice 29 and 20 | same RTL |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | same RTL |
 
-Every figure above comes from the whole `make signoff` run of commit 5c0c83e
-and its own checks (runs/make_signoff_5c0c83e.rst), and from the `--record`
-rows in runs/signoff.csv; the lane trial is runs/lanes.rst. Figures that
-rest on the SRAMs' timing and power views are estimates, because the kit's
-SRAM views exist for the typical corner only. The slice's drop (0.33%) and
-the top's own check (0.584% and 0.552%) add to 0.91% of VDD and 0.88% of VSS
-against the 3% per rail that the specification allows. The tops' setup
-margins and the second revision's slice pin spread are worse than release
-1.1's; their causes, read from the paths, stand under Release 1.2. Release
-1.0's and 1.1's figures stand in their own run records
-(runs/make_signoff.rst, runs/make_signoff_042939c.rst).
+Every figure of the tops above, and the slice's sign-off figures, come from
+the build of release 1.2.1 and its sign-off and own checks
+(runs/release_1_2_1_build.rst) and from the `--record` rows in
+runs/signoff.csv; the slice's layout, lanes, drop and clock figures are
+those of release 1.2's whole run of commit 5c0c83e
+(runs/make_signoff_5c0c83e.rst), whose slice bytes the build repeats; the
+lane trial is runs/lanes.rst. Figures that rest on the SRAMs' timing and
+power views are estimates, because the kit's SRAM views exist for the
+typical corner only. The slice's drop (0.33%) and the top's own check
+(0.584% and 0.552%) add to 0.91% of VDD and 0.88% of VSS against the 3% per
+rail that the specification allows. Release 1.0's to 1.2's figures stand in
+their own run records (runs/make_signoff.rst, runs/make_signoff_042939c.rst,
+runs/make_signoff_5c0c83e.rst).
 
 ## Release 1.0
 
@@ -208,49 +211,100 @@ S30); `signoff run --only frozen` passed all five items on both, base_layers
 included, with no cell moved (runs/change_trial.rst, Release 1.2). A
 metal-only change on release 1.2 therefore takes its base from a build of
 commit 5c0c83e and runs the change stage of commit 91ab3d1 or later; no
-later commit changes a base stage.
+commit before c2aa5ff changes a base stage.
 
-Open in release 1.2: the misses above; another host has not been tried.
+Open in release 1.2: the misses above.
 
-## Release 1.3 (in progress)
+## Release 1.2.1
 
-Release 1.3 adds the register `DRIVE_MASK` at `0x00014` (interface
+Release 1.2.1 repairs the command port. `cmd_ready` was a register with a
+synchronous clear from the retimed internal reset, so it stayed 1 at the
+first three `core_clk` edges after `core_rst_n` fell, and a command taken
+there was lost with no sign to its source. It now falls asynchronously with
+`core_rst_n`, from the reset synchronizer's last stage, at most 473 ps
+later at the port, and a command that the source keeps offering is taken
+after the reload (interface specification, section Resets; commit c2aa5ff).
+The AHB-Lite slave answers every transfer that it takes, with ERROR when a
+core reset meets it, and the receive bus has no handshake, so no other port
+had the fault. The bench's `core_reset` run now offers a command at every
+edge from three before to eight after the fall, at five phases, and the
+check of `cmd_ready` during a core reset is back to 0 from the first edge
+after the fall; four runs fail on the RTL of commit 9f81569.
+
+The slice does not change, and both revisions of the top were laid out
+again (runs/release_1_2_1_build.rst). Two flow changes came with it. The
+top's flow and the flat timing check time through the kit's clear arcs, so
+that the path from `core_rst_n` to `cmd_ready` is timed and repaired
+(commit ba369a2). The top's repair stage buffers a slice output that the
+routed wires take over its slew limit, which the base top's first layout
+did at slice 1's `acc_rsp_rdata[24]` (340.6 ps against 320 ps), since the
+threshold-voltage stage cannot mend a net that a slice drives (commit
+6b033d5). `cmd_ready`'s flop has an asynchronous clear, so it stays out of
+the scan chains, and the floorplan and scan-target check counts it apart
+(commit 9ad9d8b).
+
+Sign-off and own checks ran on the layouts of commit 6b033d5, in the build
+of runs/release_1_2_1_build.rst, at the release's thread counts:
+
+| Figure | Release 1.2 (run of 5c0c83e) | Release 1.2.1 |
+|---|---|---|
+| Slice | SIGNOFF PASS, setup +17.1 ps, hold +4.3 ps | the same bytes: SIGNOFF PASS, setup +17.1 ps, hold +4.3 ps |
+| Base top | OPEN on ir, setup +54.3 ps, hold +8.2 ps | FAIL on one hold path (-0.289 ps at FF, `scan_in[3]` to slice 3's `scan_in`) and open on ir, setup +68.0 ps |
+| Second revision | OPEN on ir, setup +66.5 ps, hold +11.4 ps | OPEN on ir, setup +61.2 ps, hold +5.5 ps |
+| Top port skew and clock-pin slew | 8.0 and 19.6 ps; 9.4 and 23.8 ps | 14.1 and 18.7 ps; 10.3 and 21.1 ps |
+| Top wire, base and second revision | 298,142 um and 288,972 um | 298,410 um and 291,797 um |
+| Mutants and coverage at the tops | 28 of 30, 20 of 20; 100% | 28 of 30, 20 of 20; 100% of 478 lines and 185 branches |
+| Cells (total, top's own) | 196,470 and 7,182; 196,453 and 7,165 | 196,499 and 7,211; 196,473 and 7,185 |
+| SLVT share, total | 4.5% | 4.5% (top 1.1%, second revision 0.7%) |
+
+The own checks pass at both revisions (floorplan and scan targets,
+`make check-rev2`, reset simulation, scan shift, cell count, Vt share, the
+slices' drop, north legs), except two at the base top: the clock
+distribution, whose earliest register at FF comes 29.3 ps before the
+slices' pins against 20 ps, and flat timing, which reads the same
+`scan_in[3]` path short of hold (-0.4 ps at FF in the functional mode and
+-4.4 ps in the shift mode, into slice 3's first scan flop). At the second
+revision flat timing passes (functional: setup +30.6 ps at SS, hold +6.9 ps
+at FF; shift: hold +2.5 ps at FF). Flat timing reads
+the fall of `cmd_ready` at 407.7 ps after `core_rst_n` at SS in the base
+top (385.1 ps at the second revision), 65.3 ps inside the 473 ps that the
+specification gives.
+
+The base top therefore misses sign-off by one hold path of 0.3 ps. It is
+listed in `signoff/pending` with its cause and the fix that comes next: an
+RVT flavour for the port buffer `input356` on that path, swapped on the
+routed database, which moves no wire. The second revision's hold margin
+fell from 11.4 to 5.5 ps and its setup margin from 66.5 to 61.2 ps with
+the new layout; the causes have not been read from the paths yet.
+
+## Release 1.3 (not built)
+
+Release 1.3 is to add the register `DRIVE_MASK` at `0x00014` (interface
 specification, section Drive mask) to both revisions of the top, in metal
-alone on the masks of release 1.2: while bit `s` is set, `drv_valid[s]` is
-0 at the port, and the sequencer, `STATUS`, `UPDATE_COUNT`, the interval
-and the latency do not change. The slice does not change, and `make` still
-rebuilds release 1.2.
+alone: while bit `s` is set, `drv_valid[s]` is 0 at the port, and the
+sequencer, `STATUS`, `UPDATE_COUNT`, the interval and the latency do not
+change. It was planned on the masks of release 1.2, and its work stopped
+there: release 1.2.1 (above) lays both tops out again, so the change must
+now be made on release 1.2.1's masks.
 
 - The change is `eco/drive_mask.patch` (RTL, model and bench), which
-  `make change-synth` applies to a copy. `scripts/eco_drive_mask.py` writes
-  each revision's change description from its release 1.2 database
-  (doc/metal_only_changes.rst, Release 1.3: drive mask). Design review rows
-  D1 to D6 come from a reading of the specification change, the patch and
-  the first generated plan.
-- The patched bench passes its ten runs on the patched RTL
-  (`signoff run signoff/opa_top_change.toml --only design,bench` on the
-  copy that `make change-synth` writes), and `--only coverage,mutants` on
-  the same copy gives 100% of lines (482) and branches (188) and 28 of 30
-  mutants, 20 of 20 in control logic; the one mutant drawn in the mask's
-  logic is caught. The runs of release 1.2's twelve are folded into ten,
-  each test kept. The new tests fail on release 1.2's RTL at their first
-  `DRIVE_MASK` access.
-- On the placed databases of both revisions (a build with views of the
-  placed slice), the generated change, applied without routing, passed
-  `signoff run --only equiv` against the patched RTL's netlist (1,211 of
-  1,211 registers) and `--only frozen` (base revision), and the patched
-  bench passed `--only gatesim` on it (20 of 20).
-- The release 1.2 bases, rebuilt on this host from an empty folder
-  (4 h 50 min), passed the change stage's base check against release 1.2's
-  manifests, and `eco/drive_mask_base.json` and `eco/drive_mask_rev2.json`
-  were generated from them (runs/drive_mask_change.rst). The change stage
-  accepted both descriptions (76 and 77 spares, 41 moved pins each) and was
-  still routing when this record was written; it has no result yet.
-- Not yet run to an end: the change stage, the change sign-off, the own
-  checks on the changed tops, the two builds of the change, and the whole
-  `make signoff` of a release commit, which on this host would take about
-  6.5 h (runs/drive_mask_change.rst, Whole run time). Release 1.3 has no
-  release commit yet.
+  `make change-synth` applies to a copy; it still applies to release
+  1.2.1's files. `scripts/eco_drive_mask.py` writes each revision's change
+  description from its final database (doc/metal_only_changes.rst, Release
+  1.3: drive mask). Design review rows D1 to D6 come from a reading of the
+  specification change, the patch and the first generated plan.
+- `eco/drive_mask_base.json`, `eco/drive_mask_rev2.json` and
+  `scripts/release.mk`, which put the change, its sign-off, its own checks
+  and its hand-off sets into `make signoff`, run at commit 9f81569 on
+  release 1.2's tops, and are outside the build and CI from commit 63155a1.
+  On release 1.2.1 the descriptions must be generated again, and the change
+  stage's base check, which takes release names of the form 1.2, must also
+  take 1.2.1.
+- On release 1.2 (runs/drive_mask_change.rst): the patched bench passed its
+  ten runs, with 100% of lines and branches and 28 of 30 mutants (20 of 20
+  in control logic); the generated change passed `--only equiv` (1,211
+  registers) on both placed revisions, `--only frozen` and `--only gatesim`
+  on the base. The change stage itself never ran to an end.
 
 ## Rebuilds that repeat
 
@@ -349,23 +403,18 @@ slew limit on the extracted wires takes the next faster flavour of the same
 footprint, so that no wire moves.
 
 `make signoff` rebuilds the slice and both revisions of the top from a clean
-checkout to GDS, makes release 1.3's drive mask change on both revisions of
-the top (Release 1.3 in progress, below), runs `signoff run --record` on the
-slice and then on both changed tops, and then every own check on the
-routed layouts of both changed revisions:
+checkout to GDS, runs `signoff run --record` on the slice and then on both
+tops, and then every own check on the routed layouts of both revisions:
 floorplan and receive legs, `make check-rev2` with its planted faults, scan
 shift through every chain (with cut chains that must fail), the four-state
 reset simulation on the gate netlists, cell and SRAM count, Vt share, flat
-timing across the hierarchy, the slices' supply drop across the top grid
-(with its planted faults), the clock distribution against its targets (with
-planted faults), the north legs into the slices against their budget, and
-a layer-by-layer comparison of each revision's GDS of release 1.2 and 1.3
-(with planted faults). It ends with `make handoff`, which writes release
-1.2's sets, `make handoff-1.3`, which writes the changed tops' sets, and a
-comparison of the 1.2 sets with release 1.2's manifests. The tops of
-release 1.2 are not signed off again in that run: the change stage holds
-their databases and GDS to release 1.2's manifests. Steps joined in `SIGNOFF_STEPS` by a `+` run side by
-side. It reports each step with its time and fails at the end if one failed.
+timing across the hierarchy (with the fall of `cmd_ready` with `core_rst_n`),
+the slices' supply drop across the top grid (with its planted faults), the
+clock distribution against its targets (with planted faults), and the north
+legs into the slices against their budget. It ends with `make handoff`.
+Steps joined in `SIGNOFF_STEPS` by a `+` run side by side. It reports each
+step with its time and fails at the end if one failed. The drive mask
+change of release 1.3 is not part of it (Release 1.3, below).
 
 `make handoff` writes the hand-off views of each revision into
 `build/handoff/base/` and `build/handoff/rev2/`; doc/integration.rst tells
@@ -380,30 +429,54 @@ for it. At this commit the list holds:
 
 - `opa_top:ir` and `opa_top_rev2:ir` (tool): the drop analysis puts each
   slice's 24.0 mW on one node at the slice's centre and reads 2.6433% of
-  VDD at both revisions in the run of commit 5c0c83e, with signoff 1.6d,
-  the installed command, as in every earlier run. `make check-ir-slices`
+  VDD at both revisions, in release 1.2.1's sign-off as in every earlier
+  run, with signoff 1.6d, the installed command. `make check-ir-slices`
   spreads each slice's current along its M5 pins and reads 0.584% at each
   revision.
+- `opa_top:slack:hold/func/FF` and `.../shift/FF`: hold -0.289 ps at FF
+  from `scan_in[3]` through the port buffer `input356` to slice 3's
+  `scan_in`, one of 4,147 endpoints, in release 1.2.1's sign-off. The next
+  fix is a slower flavour of that buffer, swapped on the routed database.
+- `opa_top-clock-distribution-earliest-top-fast`: at FF the base top's
+  earliest register is clocked 29.3 ps before the slices' pins, against
+  20 ps, in release 1.2.1's build; the second revision meets it.
 
 Also open, outside the list:
 
+- Release 1.2.1 rests on a build made stage by stage as its commits landed
+  (runs/release_1_2_1_build.rst), not on one whole `make signoff` from an
+  empty folder at one commit, and its bytes have not been compared with a
+  second build. Its hand-off manifests, runs/handoff_manifest_1.2.1_base.txt
+  and runs/handoff_manifest_1.2.1_rev2.txt, were written at commit 1f17b03
+  with the sign-off's rewrite of runs/signoff.csv not yet committed.
 - The slice's repair stage after routing routes every net again, which
   moves hold by up to 14 ps (design review S12). A round that still misses
   on its own wires is repaired and routed again, for two rounds at most;
   the second round ran in the proof builds of commit 2cf2d7b (hold -0.5 ps
   after round 1, +1.5 ps after round 2 at FF), and not yet in a whole run:
-  the run of commit 5c0c83e met in its first round.
+  the runs of commit 5c0c83e and of release 1.2.1 met in their first round.
 - The top's repair stage repairs the routed wires again when a round meets
   the trim's aim but misses timing. In the runs of commits 042939c and
   5c0c83e every round either trimmed or met timing, so that path has not
-  run in a whole run.
-- Release 1.2's tops' setup margins (+54.3 and +66.5 ps) and the second
-  revision's slice pin spread (10.6 ps) are worse than release 1.1's
-  (+75.3 and +79.1 ps, 3.6 ps); the causes stand under Release 1.2.
-- Rebuilds have been tried on one host only, at the pinned thread counts;
-  another host, core count or CPU kind has not been tried (design review
-  S18, S23). A rebuild of release 1.1 or earlier does not repeat its
-  manifest's bytes.
+  run in a whole run. In release 1.2.1's build the base top's stage ran a
+  second round.
+- The second revision's margins in release 1.2.1 (setup +61.2 ps, hold
+  +5.5 ps) are below release 1.2's (+66.5 and +11.4 ps); the causes have
+  not been read from the paths. Release 1.2's tops' setup margins were
+  below release 1.1's; those causes stand under Release 1.2.
+- Rebuilds: the slice of release 1.2 rebuilt to the same bytes on an AMD
+  EPYC host as on the Intel Xeon host of release 1.2's runs
+  (runs/release_1_2_1_build.rst); the tops have not been rebuilt on a
+  second host or CPU kind. A rebuild of release 1.1 or earlier does not
+  repeat its manifest's bytes.
+- Two mutants of the top's draw survive, `opa_csa_tree.sv:57` (bit 0 of
+  the scale tree's last sum, below the 16 bits that the mapper drops) and
+  `opa_access_bridge.sv:135` (the core half's capture of the request
+  fields, which the host half holds for longer than the capture window at
+  the rated clocks). Both are taken to be equivalent at the rated clocks by
+  reasoning, not by proof; the bench gained the closest stimuli it could
+  (product probes at the fraction boundary, a refused write to the
+  abandoned access's own SRAM).
 - The base revision's receive leg detours at global routing; the repair
   stages close it, and in release 1.2 one receive bus output,
-  `rx_out_data[142]`, keeps a detour of its own at +54.3 ps.
+  `rx_out_data[142]`, kept a detour of its own at +54.3 ps.
