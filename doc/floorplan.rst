@@ -668,6 +668,18 @@ the driver of any pin over its slew limit on the extracted wires the next
 faster flavour of the same footprint, so that no wire moves; without such a
 pin it passes the database on.
 
+The hold ECO stage (``6_hold``, ``flow/top/hold.tcl``) then times that
+database on its extracted wires at both corners. Where hold is under the
+repair stage's margin of 8 ps, it repairs hold to that margin with the same
+setup margin of 10 ps, legalizes only the new cells, and routes every net
+again from the guides, as the repair stage does. It fails
+on any router violation, an unrouted net, or a negative setup or hold slack
+after the new wires are extracted. Where hold meets the margin it passes the
+database on. Detailed routing takes part of the repair stage's margin away,
+and sign-off and flat timing read port paths a few ps worse than the flow's
+own timing, whose port budgets count from a register chosen at both corners
+at once.
+
 The final database (``build/opa_top/final.odb``), DEF and netlist are written
 before extraction. The GDS is streamed with the kit's cell layouts and the
 slice's own GDS, so that each slice is an instance of one ``opa_slice`` cell.
@@ -693,6 +705,12 @@ Building it
      - ``build/opa_top/5_grt.odb``: global routes, repair, fill
    * - ``make top-route``
      - ``build/opa_top/6_route.odb``: detailed routes, on six threads
+   * - ``make top-eco``
+     - ``build/opa_top/6_eco.odb``: clock trim and repair on the extracted wires, routed again
+   * - ``make top-vt``
+     - ``build/opa_top/6_vt.odb``: faster flavours for drivers over their slew limit
+   * - ``make top-hold``
+     - ``build/opa_top/6_hold.odb``: hold repaired to the margin on the extracted wires, routed again
    * - ``make top-final``
      - ``build/opa_top/final.odb``, ``final.def`` and ``final.v``, timed with extracted parasitics
    * - ``make top-gds``

@@ -80,10 +80,16 @@ $(2)/6_vt.odb: $(2)/stamps/6_vt
 	env $$($(1)_ENV) $$(OPENROAD) flow/top/vt_apply.tcl 2>&1 | tee $(2)/logs/6_vt_apply.log | $$(PROGRESS); \
 	echo "make: $(1) 6_vt took $$$$((SECONDS - start)) s" | tee -a $(2)/logs/6_vt_apply.log
 
-$(2)/stamps/7_final: $(2)/6_vt.odb $(TOP_COMMON) flow/top/final.tcl flow/top/slice_clock.tcl flow/top/clock_report.tcl FORCE
+# Hold ECO: hold under the repair stage's margin on the extracted wires is
+# repaired, and only the nets whose pins changed are routed again
+$(2)/stamps/6_hold: private STAMP_EXTRA += , detailed routing on $(TOP_ROUTE_THREADS) threads
+$(2)/stamps/6_hold: $(2)/6_vt.odb $(TOP_COMMON) flow/top/hold.tcl FORCE
 	$$(stamp)
 
-$(2)/2_floorplan.odb $(2)/3_place.odb $(2)/4_cts.odb $(2)/5_grt.odb $(2)/6_route.odb $(2)/6_eco.odb: $(2)/%.odb: $(2)/stamps/%
+$(2)/stamps/7_final: $(2)/6_hold.odb $(TOP_COMMON) flow/top/final.tcl flow/top/slice_clock.tcl flow/top/clock_report.tcl FORCE
+	$$(stamp)
+
+$(2)/2_floorplan.odb $(2)/3_place.odb $(2)/4_cts.odb $(2)/5_grt.odb $(2)/6_route.odb $(2)/6_eco.odb $(2)/6_hold.odb: $(2)/%.odb: $(2)/stamps/%
 	@mkdir -p $(2)/logs
 	@echo "make: $(1) $$*"
 	@start=$$$$SECONDS; \
@@ -150,7 +156,7 @@ doc/layout_top_rev2.png: build/opa_top_rev2/stamps/picture
 	  --highlight "u_rx_stage_0.*=receive stage 0" --highlight "u_rx_stage_1.*=receive stage 1" \
 	  --highlight "clk*=" --highlight "spare_*=spare cells"
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-vt top-final top-gds top-picture
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-vt top-hold top-final top-gds top-picture
 .PHONY: top-rev2-floorplan top-rev2-place top-rev2-final top-rev2-gds top-rev2-picture ci-top clean-top
 top-synth: build/opa_top/1_synth.v
 top-floorplan: build/opa_top/2_floorplan.odb
@@ -160,6 +166,7 @@ top-grt: build/opa_top/5_grt.odb
 top-route: build/opa_top/6_route.odb
 top-eco: build/opa_top/6_eco.odb
 top-vt: build/opa_top/6_vt.odb
+top-hold: build/opa_top/6_hold.odb
 top-final: build/opa_top/final.odb
 top-gds: build/opa_top/final.gds
 top-picture: doc/layout_top.png
@@ -179,7 +186,7 @@ ci: ci-top
 clean-top:
 	rm -rf $(foreach out,build/opa_top build/opa_top_rev2,$(out)/stamps $(out)/logs $(out)/reports \
 	  $(out)/1_synth.v $(out)/scan_exclude.txt $(out)/2_floorplan.odb $(out)/3_place.odb \
-	  $(out)/4_cts.odb $(out)/5_grt.odb $(out)/6_route.odb $(out)/6_eco.odb $(out)/6_vt.odb $(out)/maze.log $(out)/klayout.lyt \
+	  $(out)/4_cts.odb $(out)/5_grt.odb $(out)/6_route.odb $(out)/6_eco.odb $(out)/6_vt.odb $(out)/6_hold.odb $(out)/maze.log $(out)/klayout.lyt \
 	  $(out)/final.odb $(out)/final.def $(out)/final.v $(out)/final.gds)
 
 # Scan shift simulation of the top's own chains, of either revision

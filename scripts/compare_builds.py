@@ -21,7 +21,7 @@ SLICE = ["synth.v"] + [f"{stage}.odb" for stage in (
     "final.odb", "final.def", "final.v", "final.spef", "final.gds",
     "views/opa_slice.lef", "views/opa_slice_slow.lib", "views/opa_slice_typical.lib", "views/opa_slice_fast.lib"]
 TOP = ["1_synth.v"] + [f"{stage}.odb" for stage in (
-    "2_floorplan", "3_place", "4_cts", "5_grt", "6_route", "6_eco", "6_vt")] + [
+    "2_floorplan", "3_place", "4_cts", "5_grt", "6_route", "6_eco", "6_vt", "6_hold")] + [
     "final.odb", "final.def", "final.v", "final.spef", "final.gds"]
 LEVELS = [("opa_slice", SLICE), ("opa_top", TOP), ("opa_top_rev2", TOP)]
 # Hand-off files that name the run rather than the set

@@ -1,7 +1,7 @@
 # Top final database and report
 
 source flow/top/libraries.tcl
-read_db $out/6_vt.odb
+read_db $out/6_hold.odb
 set ::clock_tree_built 1
 source flow/top/timing_setup.tcl
 

@@ -400,7 +400,10 @@ At the top it also trims the clock trunk's leaves and the sink groups' delay
 chains on the extracted wires (doc/floorplan.rst, Clock trees). The top then
 has a threshold-voltage ECO stage (`6_vt`): the driver of any pin over its
 slew limit on the extracted wires takes the next faster flavour of the same
-footprint, so that no wire moves.
+footprint, so that no wire moves. A hold ECO stage (`6_hold`) follows: where
+hold on the extracted wires is under the repair stage's margin of 8 ps at
+either corner, it repairs hold to that margin, legalizes only the new cells
+and routes again.
 
 `make signoff` rebuilds the slice and both revisions of the top from a clean
 checkout to GDS, runs `signoff run --record` on the slice and then on both
