@@ -24,7 +24,11 @@ commits landed, and make reran only the stages whose inputs changed:
   its ``6_vt`` stage (below).
 - ``make top-gds`` and ``make top-rev2-gds`` again at commit 6b033d5, from
   each top's ``6_route`` database, then the sign-off and own-check steps of
-  ``make signoff`` at the release commit (Sign-off and own checks, below).
+  ``make signoff`` (Sign-off and own checks of the first layout, below).
+- ``make top-gds`` and ``make top-rev2-gds`` at commit c6fec91, which adds
+  the hold ECO stage ``6_hold``, from each top's ``6_vt`` database, then the
+  tops' sign-off and own-check steps again (Hold ECO stage, below). This is
+  the layout of release 1.2.1.
 
 This is not one whole ``make signoff`` from an empty folder at one commit,
 and no second build of the release was made to compare bytes with.
@@ -111,8 +115,8 @@ bytes as at commit ba369a2, so its later stages were not run again.
    eco: round 2, routed, setup WNS 60.0 ps at slow, hold WNS 3.3 ps at fast and 27.5 ps at slow
    vt_eco: 0 pins over their slew limit:
 
-Sign-off and own checks
------------------------
+Sign-off and own checks of the first layout
+-------------------------------------------
 
 ``make signoff-slice`` ran at 21:40 on the slice (commit 9ad9d8b; the
 clone moved to commit 04edbb7, which changes the bench and its vectors,
@@ -177,18 +181,150 @@ Own checks (make targets of ``make signoff``):
   base top (slack +65.3 ps against 473 ps) and 385.1 ps in the second
   revision (+87.9 ps); at FF 219.1 and 204.3 ps.
 
+Hold ECO stage
+--------------
+
+The first layout's base top missed hold at sign-off on the path from
+``scan_in[3]`` through ``input356`` to slice 3 (-0.289 ps), which the
+flow's final stage had read at +2.1 ps and flat timing at -4.4 ps in the
+shift mode. Two causes were read:
+
+- The port budgets count from the register nearest the mean clock arrival
+  (``at_mean_arrival`` in the command's SDC helper). With both corners
+  loaded the flow chose ``slice_reset_n[0]`` (275.5 ps at FF), sign-off at
+  FF alone ``u_rx_stage_0.out_data[138]`` (273.1 ps), so sign-off put the
+  input 2.4 ps earlier.
+- The repair stage repaired hold to 8 ps on the global routes' parasitics;
+  after detailed routing its second round read +3.3 ps at FF.
+
+Probes in OpenROAD on the first layout's final database, with its SPEF
+read at both corners, four threads, outside make: the RVT flavour of
+``input356`` and ``input355`` (``scan_in[2]``) took the path to +4.6 ps in
+the flow's timing, 2.5 ps gained, which would leave flat timing's shift
+mode about 2 ps short. So commit c6fec91 adds a stage that inserts cells.
+
+``6_hold`` (``flow/top/hold.tcl``) reads ``6_vt.odb``, extracts, and reads
+the SPEF at both corners. Where hold is under 8 ps at either corner it
+runs ``repair_timing -hold`` with the repair stage's margins (hold 8 ps,
+setup 10 ps), legalizes the new cells with every other cell locked, fills
+the rows again, routes every net again from the guides, and fails on any
+router violation, unrouted net or negative slack after extraction. A first
+version routed only the 28 nets whose pins had changed, over the kept wires
+of all others; its detailed route stood at 428,321 violations at 70% of
+the first pass and was stopped (scratch run outside make, 8 threads).
+
+Make at commit c6fec91, 6 threads for detailed routing, 4 otherwise:
+
+.. code-block:: text
+
+   hold_eco: routed, setup WNS 65.3 ps at slow, hold WNS 2.1 ps at fast and 22.2 ps at slow
+   hold_eco: 14 new or resized cells, 9265 nets to route again
+   hold_eco: 0 violations after detailed routing
+   hold_eco: repaired and routed, setup WNS 64.1 ps at slow, hold WNS 9.2 ps at fast and 33.7 ps at slow
+   (second revision)
+   hold_eco: routed, setup WNS 64.8 ps at slow, hold WNS 8.2 ps at fast and 36.6 ps at slow
+   hold_eco: hold meets the margin of 8 ps, build/opa_top_rev2/6_vt.odb passed on
+
+The 14 buffers (``BUFx2_ASAP7_75t_R``) sit on the nets of ``scan_in[2]``,
+``scan_in[3]``, ``cmd_valid``, ``cmd_data`` bits 0, 9, 14, 16, 23, 27, 29
+and 31, and three internal nets. The base stage took from 01:38 to 02:10
+UTC on 2026-12-30. The second revision's final database has the same bytes
+as in the first layout (``fce00c9e...``), so its GDS was not streamed
+again.
+
+Sign-off and own checks ran through ``make signoff`` with
+``SIGNOFF_STEPS`` set to the tops' sign-off and every own-check step after
+it (the slice's scan steps left out: the slice did not change), from 02:18
+to 03:22. The base top's sign-off then failed only its slack item, on the
+two pending rows of the first layout's hold miss, under which nothing
+failed any more; the rows were taken out (commit ee50a81), and
+``signoff run signoff/opa_top.toml --record`` ran again on the same
+layout, from 03:09, with an output folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Figures
+   * - ``opa_top``
+     - SIGNOFF OPEN: ir (run at commit ee50a81)
+     - setup +68.1 ps at SS, hold +5.9 ps at FF in both modes
+       (``cmd_data[24]`` into ``u_cmd_port.command_data[24]``; next
+       ``scan_in[1]`` into slice 1, +6.2 ps); 195.37 mW; port skew 13.5 ps,
+       clock-pin slew 18.6 ps; wire 298,436 um; DRC, LVS, equivalence,
+       mutants 28 of 30 and 20 of 20, coverage 100% pass
+   * - ``opa_top_rev2``
+     - SIGNOFF OPEN: ir
+     - the same layout bytes and figures as in the first layout: setup
+       +61.2 ps, hold +5.5 ps (``cmd_valid`` into
+       ``u_cmd_port.command_taken``), port skew 10.3 ps, clock-pin slew
+       21.1 ps
+
+The ``lock`` item reads N/A in the clone, which has no lock beside it;
+``signoff lock`` in the working checkout passes.
+
+Own checks:
+
+- Pass at both revisions: floorplan and scan targets, ``check-rev2``
+  (1,289 comparisons, 0 differ) and its planted faults, four-state reset
+  simulation, scan shift (1,536 bits, 0 wrong) with cut chains failing,
+  cell and SRAM count (base 196,513 cells, top 7,225; second revision
+  196,473 and 7,185), Vt share (4.5% SLVT), the slices' drop (0.584% and
+  0.552%) with its planted faults, north legs (258.8 and 253.8 ps against
+  450 ps), and the planted faults of the clock distribution and north legs
+  checks.
+- Flat timing passes at both revisions: base functional setup +30.6 ps at
+  SS, hold +6.9 ps at FF, shift hold +2.2 ps at FF; second revision +30.6,
+  +6.9 and +2.5 ps. ``cmd_ready`` falls 408.9 ps after ``core_rst_n`` at
+  SS in the base top (slack +64.1 ps against 473 ps), 219.5 ps at FF.
+- Clock distribution: the second revision passes all seven figures; the
+  base top misses one, its earliest register (``u_rx_stage_1.out_data[111]``,
+  282.9 ps at FF) 28.1 ps before the latest slice's mean register arrival
+  against 20 ps. The other figures: skew 18.0 ps, slew 28.1 ps, slice pin
+  spread 11.5 ps, balance 14.1 ps at SS; slew 21.2 ps, balance 3.2 ps at
+  FF.
+
+The clock distribution miss
+---------------------------
+
+The slice pins at FF in the base top read 157.9, 161.5, 166.8, 168.8,
+149.7, 150.8, 151.8 and 152.6 ps for slices 0 to 7. Read on the first
+layout (same trunk, 29.3 ps), arrivals at SS with the late derate at the
+trunk buffers' outputs showed the west half later by about 30 ps ahead of
+the trim: 22.2 ps of wire from the root to the west repeater against
+13.6 ps to the east one over the same 63 um, and 21.2 ps against 10.6 ps
+to the next level. In the DEF of both layouts the west repeater's net runs
+in short segments hopping between M3, M4 and M5 (60 segments in release
+1.2.1's), the east one's in 7, on M4 and M5 with short M2 and M3 stubs at
+its pins; the root's net hops likewise on its west leg and runs on M6 on
+its east leg. The trim
+delays the east leaves 4 to 7 with a ``BUFx4`` each to meet the pin spread
+at SS; at FF those buffers speed up more than the west wires, and slices 2
+and 3 remain the latest pins.
+
+Probes on the first layout's final database (masters swapped in
+OpenROAD, timed with its SPEF by ``make check-clock-distribution`` with an
+output folder of its own): SLVT flavours of ``clk_trunk_leaf_2`` and
+``clk_trunk_leaf_3`` took the figure from 29.3 to 27.3 ps; SLVT flavours
+of ``clk_trunk_repeater_west``, ``clk_trunk_1_0`` and ``clk_trunk_0_1``
+to 21.7 ps, still a miss, with the top skew at SS up from 19.5 to 34.7 ps
+(target 39). Neither went into the flow. The fix is the west trunk's
+routing, which needs a new layout.
+
 Hand-off
 --------
 
-``make handoff`` wrote both sets at commit 1f17b03, with the sign-off's
-rewrite of runs/signoff.csv not yet committed, as the manifests' headers
-say: runs/handoff_manifest_1.2.1_base.txt and
-runs/handoff_manifest_1.2.1_rev2.txt. The slice's files in them equal
-release 1.2's.
+``make handoff`` wrote both sets for the layout of commit c6fec91, at the
+commit that the manifests' headers name, with the sign-off's rewrite of
+runs/signoff.csv not yet committed: runs/handoff_manifest_1.2.1_base.txt
+and runs/handoff_manifest_1.2.1_rev2.txt replace those of the first
+layout. The slice's files in them equal release 1.2's; the second
+revision's database and GDS equal the first layout's.
 
 Not run
 -------
 
-A whole ``make signoff`` of one commit from an empty folder, a second
-build to compare bytes, and any repair of the base top's hold
-path or clock-distribution miss.
+A whole ``make signoff`` from an empty folder at one commit, and a second
+build to compare bytes. The clock distribution miss at the base top has no
+repair in this release.

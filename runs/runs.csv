@@ -67,3 +67,6 @@ opa_slice,eco_5c0c83e_on_A,5_2_eco,17.9,0.0,4.9,,0,,,5c0c83e,scratch run of the 
 opa_slice,release_1_2_1,6_final,17.1,,4.3,,0,3479.1,,9f81569,stage-by-stage build on an AMD EPYC host; final.odb and final.gds equal release 1.2's manifest; SIGNOFF PASS
 opa_top,release_1_2_1,6_vt,68.0,,-0.3,,0,1301.3,,6b033d5,stage-by-stage build; repair stage two rounds with one slice output buffered for slew; sign-off FAIL on one hold path (scan_in[3]) and open on ir
 opa_top_rev2,release_1_2_1,6_vt,61.2,,5.5,,0,1300.6,,6b033d5,stage-by-stage build; repair stage one round; SIGNOFF OPEN on ir alone
+opa_top,hold_keep_wires,6_hold,,,,,,,,c6fec91,scratch run outside make (8 threads) of a first hold stage that routed only the 28 changed nets over the kept wires: stopped at 428321 violations at 70% of the first pass
+opa_top,release_1_2_1_hold,6_hold,68.1,,5.9,,0,1302.3,7852,c6fec91,hold ECO stage on the first layout's 6_vt: 14 hold buffers; every net routed again; 0 violations; sign-off OPEN on ir (run at ee50a81 after the pending hold rows went)
+opa_top_rev2,release_1_2_1_hold,6_hold,61.2,,5.5,,0,1300.6,7823,c6fec91,hold +8.2 ps at FF in the flow meets the margin; database passed on; final.odb bytes as in the first layout; SIGNOFF OPEN on ir

@@ -39,15 +39,15 @@ runs/make_signoff_5c0c83e.rst.
 
 | Target | Specification | Base revision | Second revision |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | slice PASS; top FAIL on one hold path of 0.3 ps, open on ir (tool item) | top OPEN on ir (tool item) |
+| Sign-off verdict | SIGNOFF PASS | slice PASS; top OPEN on ir (tool item) | top OPEN on ir (tool item) |
 | Core clock, slice | 943 ps at SS, 5% derates | setup +17.1 ps at SS, hold +4.3 ps at FF | same slice |
-| Core clock, top | 943 ps at SS | setup +68.0 ps at SS, hold -0.289 ps at FF (one path, `scan_in[3]` to slice 3) | setup +61.2 ps at SS, hold +5.5 ps at FF |
-| Flat timing across the hierarchy | every mode, SS and FF | func: setup +30.6 ps at SS, hold -0.4 ps at FF; shift: hold -4.4 ps at FF, both at `scan_in[3]` into slice 3 (miss); `cmd_ready` falls 407.7 ps after `core_rst_n` at SS (473 allowed) | func: setup +30.6 ps at SS, hold +6.9 ps at FF; shift: hold +2.5 ps at FF; `cmd_ready` 385.1 ps |
-| North legs into the slices | 450 ps (slice budget) | 258.2 ps worst | 253.8 ps worst |
+| Core clock, top | 943 ps at SS | setup +68.1 ps at SS, hold +5.9 ps at FF | setup +61.2 ps at SS, hold +5.5 ps at FF |
+| Flat timing across the hierarchy | every mode, SS and FF | func: setup +30.6 ps at SS, hold +6.9 ps at FF; shift: hold +2.2 ps at FF; `cmd_ready` falls 408.9 ps after `core_rst_n` at SS (473 allowed) | func: setup +30.6 ps at SS, hold +6.9 ps at FF; shift: hold +2.5 ps at FF; `cmd_ready` 385.1 ps |
+| North legs into the slices | 450 ps (slice budget) | 258.8 ps worst | 253.8 ps worst |
 | Update interval | at most 384 cycles | 384 cycles | same RTL |
 | Command to last drive code | interval + 40 | interval + 23 (407 cycles, to the edge at which the ports hold the code) | same RTL |
 | Lanes | 3, 4, 5 or 8, placed count nearest 22,000 | 5 lanes, 21,319 placed cells a slice (runs/lanes.rst) | same slice |
-| Cells and SRAMs | about 190,000 and 24 | 196,499 and 24 (slice 23,661, top 7,211), and 3,131 spares (1.59%) | 196,473 and 24 (top 7,185), and 3,142 spares (1.60%) |
+| Cells and SRAMs | about 190,000 and 24 | 196,513 and 24 (slice 23,661, top 7,225), and 3,131 spares (1.59%) | 196,473 and 24 (top 7,185), and 3,142 spares (1.60%) |
 | SLVT share | at most 32% | slice 4.6%, top 1.1%, total 4.5% | top 0.7%, total 4.5% |
 | Outline | about 2 : 1; 137,300 um2; second revision 129,050 um2 | 508.464 x 270.0 um, 137,285 um2 (1.88 : 1) | 508.464 x 253.8 um, 129,048 um2 (2.00 : 1) |
 | Channels between slices | at most 12 um | 8.208 um | 8.208 um |
@@ -55,8 +55,8 @@ runs/make_signoff_5c0c83e.rst.
 | Static IR drop, slice | 2.0% (of the 3% per rail) | 0.33% at 24.2 mW (estimate) | same slice |
 | Static IR drop, top | 1.0% (of the 3% per rail) | own check 0.584% of VDD and 0.552% of VSS; the command's single-node figure 2.64% (tool item) | the same figures |
 | Static IR drop, slice and top together | 3% per rail | 0.91% of VDD and 0.88% of VSS | the same |
-| Clock distribution, top | doc/floorplan.rst, Clock trees | 6 of 7 pass: skew 19.5 ps, slew 28.1 ps, slice pin spread 13.0 ps, balance 14.4 ps at SS; slew 21.2 ps, balance 3.0 ps at FF; earliest register 29.3 ps at FF against 20 (miss) | all 7 pass: skew 24.1 ps, slew 28.1 ps, slice pin spread 10.3 ps, balance 15.3 ps at SS; slew 21.1 ps, balance 3.5 ps, earliest register 15.1 ps at FF |
-| Port skew and clock-pin slew (sign-off) | 47.2 ps and 60 ps | top 14.1 ps and 18.7 ps; slice 21.2 ps and 33.9 ps | top 10.3 ps and 21.1 ps |
+| Clock distribution, top | doc/floorplan.rst, Clock trees | 6 of 7 pass: skew 18.0 ps, slew 28.1 ps, slice pin spread 11.5 ps, balance 14.1 ps at SS; slew 21.2 ps, balance 3.2 ps at FF; earliest register 28.1 ps at FF against 20 (miss) | all 7 pass: skew 24.1 ps, slew 28.1 ps, slice pin spread 10.3 ps, balance 15.3 ps at SS; slew 21.1 ps, balance 3.5 ps, earliest register 15.1 ps at FF |
+| Port skew and clock-pin slew (sign-off) | 47.2 ps and 60 ps | top 13.5 ps and 18.6 ps; slice 21.2 ps and 33.9 ps | top 10.3 ps and 21.1 ps |
 | Slices and kept pins of the second revision | identical | - | `make check-rev2` passes: slice cells byte-identical, slices in place, west, east and south pins exact, north pins in x and order |
 | DRC and LVS | no marker beyond a stock block's | pass at both levels | pass |
 | Mutants | 26 of 30 and 14 of 20 | top 28 and 20, slice 29 and 20 | same RTL |
@@ -243,39 +243,58 @@ threshold-voltage stage cannot mend a net that a slice drives (commit
 the scan chains, and the floorplan and scan-target check counts it apart
 (commit 9ad9d8b).
 
-Sign-off and own checks ran on the layouts of commit 6b033d5, in the build
-of runs/release_1_2_1_build.rst, at the release's thread counts:
+The first layout, of commit 6b033d5, missed hold at FF at sign-off by
+0.289 ps on one path, from `scan_in[3]` through its port buffer to slice 3's
+`scan_in`, and flat timing read the same path 0.4 ps short in the
+functional mode and 4.4 ps short in the shift mode; the flow's own final
+timing had read it at +2.1 ps. A slower flavour of that one buffer gained
+only 2.5 ps on the routed database, so the top gained a hold ECO stage on
+the routed database (`6_hold`, commit c6fec91): where hold on the
+extracted wires is under the repair stage's 8 ps margin at either corner,
+it repairs hold to that margin, legalizes only the new cells and routes
+again. On the base top it added 14 hold buffers (on the nets of
+`scan_in[2]`, `scan_in[3]`, `cmd_valid`, eight `cmd_data` bits and three
+internal nets) and routed with no violation; the second revision
+met the margin (+8.2 ps) and passed through unchanged, to the same final
+database bytes as before. Release 1.2.1 is the layout of commit c6fec91.
+
+Sign-off and own checks ran on those layouts, in the build of
+runs/release_1_2_1_build.rst, at the release's thread counts:
 
 | Figure | Release 1.2 (run of 5c0c83e) | Release 1.2.1 |
 |---|---|---|
 | Slice | SIGNOFF PASS, setup +17.1 ps, hold +4.3 ps | the same bytes: SIGNOFF PASS, setup +17.1 ps, hold +4.3 ps |
-| Base top | OPEN on ir, setup +54.3 ps, hold +8.2 ps | FAIL on one hold path (-0.289 ps at FF, `scan_in[3]` to slice 3's `scan_in`) and open on ir, setup +68.0 ps |
+| Base top | OPEN on ir, setup +54.3 ps, hold +8.2 ps | OPEN on ir, setup +68.1 ps, hold +5.9 ps |
 | Second revision | OPEN on ir, setup +66.5 ps, hold +11.4 ps | OPEN on ir, setup +61.2 ps, hold +5.5 ps |
-| Top port skew and clock-pin slew | 8.0 and 19.6 ps; 9.4 and 23.8 ps | 14.1 and 18.7 ps; 10.3 and 21.1 ps |
-| Top wire, base and second revision | 298,142 um and 288,972 um | 298,410 um and 291,797 um |
+| Top port skew and clock-pin slew | 8.0 and 19.6 ps; 9.4 and 23.8 ps | 13.5 and 18.6 ps; 10.3 and 21.1 ps |
+| Top wire, base and second revision | 298,142 um and 288,972 um | 298,436 um and 291,797 um |
 | Mutants and coverage at the tops | 28 of 30, 20 of 20; 100% | 28 of 30, 20 of 20; 100% of 478 lines and 185 branches |
-| Cells (total, top's own) | 196,470 and 7,182; 196,453 and 7,165 | 196,499 and 7,211; 196,473 and 7,185 |
+| Cells (total, top's own) | 196,470 and 7,182; 196,453 and 7,165 | 196,513 and 7,225; 196,473 and 7,185 |
 | SLVT share, total | 4.5% | 4.5% (top 1.1%, second revision 0.7%) |
 
 The own checks pass at both revisions (floorplan and scan targets,
-`make check-rev2`, reset simulation, scan shift, cell count, Vt share, the
-slices' drop, north legs), except two at the base top: the clock
-distribution, whose earliest register at FF comes 29.3 ps before the
-slices' pins against 20 ps, and flat timing, which reads the same
-`scan_in[3]` path short of hold (-0.4 ps at FF in the functional mode and
--4.4 ps in the shift mode, into slice 3's first scan flop). At the second
-revision flat timing passes (functional: setup +30.6 ps at SS, hold +6.9 ps
-at FF; shift: hold +2.5 ps at FF). Flat timing reads
-the fall of `cmd_ready` at 407.7 ps after `core_rst_n` at SS in the base
-top (385.1 ps at the second revision), 65.3 ps inside the 473 ps that the
-specification gives.
+`make check-rev2`, reset simulation, scan shift, cell count, Vt share, flat
+timing, the slices' drop, north legs), except one at the base top: the
+clock distribution, whose earliest register at FF comes 28.1 ps before the
+latest slice's mean register arrival against 20 ps. The cause read from the
+layout is the clock trunk's west half, routed in short hops between M3, M4
+and M5 where the east half runs straight on M4 and M6, which makes slices
+2 and 3 the latest pins; its fix is a new layout of the trunk, listed in
+`signoff/pending`. Flat timing passes at both revisions (base: functional
+setup +30.6 ps at SS, hold +6.9 ps at FF, shift hold +2.2 ps at FF; second
+revision: +30.6, +6.9 and +2.5 ps) and reads the fall of `cmd_ready` at
+408.9 ps after `core_rst_n` at SS in the base top (385.1 ps at the second
+revision), inside the 473 ps that the specification gives.
 
-The base top therefore misses sign-off by one hold path of 0.3 ps. It is
-listed in `signoff/pending` with its cause and the fix that comes next: an
-RVT flavour for the port buffer `input356` on that path, swapped on the
-routed database, which moves no wire. The second revision's hold margin
-fell from 11.4 to 5.5 ps and its setup margin from 66.5 to 61.2 ps with
-the new layout; the causes have not been read from the paths yet.
+The tops' hold margins at sign-off (+5.9 and +5.5 ps) are below release
+1.2's. At both, the worst hold paths at FF start at input ports (base:
+`cmd_data[24]` into the command port, +5.9 ps, and `scan_in[1]` into slice
+1, +6.2 ps; second revision: `cmd_valid` into the command port, +5.5 ps,
+and `scan_in[2]` into slice 2, +6.2 ps). The flow repairs hold to 8 ps on
+its own timing, whose port budgets count from a register chosen at both
+corners at once, while sign-off chooses it at each corner alone: the flow's
+final timing read hold at FF at +9.2 and +8.2 ps, sign-off at +5.9 and
++5.5 ps.
 
 ## Release 1.3 (not built)
 
@@ -436,13 +455,12 @@ for it. At this commit the list holds:
   run, with signoff 1.6d, the installed command. `make check-ir-slices`
   spreads each slice's current along its M5 pins and reads 0.584% at each
   revision.
-- `opa_top:slack:hold/func/FF` and `.../shift/FF`: hold -0.289 ps at FF
-  from `scan_in[3]` through the port buffer `input356` to slice 3's
-  `scan_in`, one of 4,147 endpoints, in release 1.2.1's sign-off. The next
-  fix is a slower flavour of that buffer, swapped on the routed database.
 - `opa_top-clock-distribution-earliest-top-fast`: at FF the base top's
-  earliest register is clocked 29.3 ps before the slices' pins, against
-  20 ps, in release 1.2.1's build; the second revision meets it.
+  earliest register is clocked 28.1 ps before the latest slice's mean
+  register arrival, against 20 ps, in release 1.2.1; the second revision
+  meets it (15.1 ps). The clock trunk's west half is routed in short hops
+  between M3, M4 and M5, so slices 2 and 3 get the latest pins; the fix is
+  a new layout of the trunk.
 
 Also open, outside the list:
 
@@ -450,8 +468,9 @@ Also open, outside the list:
   (runs/release_1_2_1_build.rst), not on one whole `make signoff` from an
   empty folder at one commit, and its bytes have not been compared with a
   second build. Its hand-off manifests, runs/handoff_manifest_1.2.1_base.txt
-  and runs/handoff_manifest_1.2.1_rev2.txt, were written at commit 1f17b03
-  with the sign-off's rewrite of runs/signoff.csv not yet committed.
+  and runs/handoff_manifest_1.2.1_rev2.txt, were written by `make handoff`
+  at the commit that their headers name, with the sign-off's rewrite of
+  runs/signoff.csv not yet committed.
 - The slice's repair stage after routing routes every net again, which
   moves hold by up to 14 ps (design review S12). A round that still misses
   on its own wires is repaired and routed again, for two rounds at most;
@@ -463,9 +482,11 @@ Also open, outside the list:
   5c0c83e every round either trimmed or met timing, so that path has not
   run in a whole run. In release 1.2.1's build the base top's stage ran a
   second round.
-- The second revision's margins in release 1.2.1 (setup +61.2 ps, hold
-  +5.5 ps) are below release 1.2's (+66.5 and +11.4 ps); the causes have
-  not been read from the paths. Release 1.2's tops' setup margins were
+- The tops' hold margins in release 1.2.1 (+5.9 and +5.5 ps at FF) are
+  below release 1.2's (+8.2 and +11.4 ps); the worst paths start at input
+  ports, which sign-off times about 3 ps lower than the flow (Release
+  1.2.1). The second revision's setup margin (+61.2 ps against +66.5 ps)
+  has not been read from the paths. Release 1.2's tops' setup margins were
   below release 1.1's; those causes stand under Release 1.2.
 - Rebuilds: the slice of release 1.2 rebuilt to the same bytes on an AMD
   EPYC host as on the Intel Xeon host of release 1.2's runs
