@@ -228,7 +228,10 @@ Make at commit c6fec91, 6 threads for detailed routing, 4 otherwise:
 The 14 buffers (``BUFx2_ASAP7_75t_R``) sit on the nets of ``scan_in[2]``,
 ``scan_in[3]``, ``cmd_valid``, ``cmd_data`` bits 0, 9, 14, 16, 23, 27, 29
 and 31, and three internal nets. The base stage took from 01:38 to 02:10
-UTC on 2026-12-30. The second revision's final database has the same bytes
+UTC on 2026-12-30. A second run of the stage on the same ``6_vt.odb``,
+outside make but with its settings and thread counts (4, and 6 for
+detailed routing), from 03:53 to 04:24, wrote a ``6_hold.odb`` with the
+same bytes (``43671a7a...``, which the final database also has). The second revision's final database has the same bytes
 as in the first layout (``fce00c9e...``), so its GDS was not streamed
 again.
 
