@@ -190,7 +190,7 @@ flow's final stage had read at +2.1 ps and flat timing at -4.4 ps in the
 shift mode. Two causes were read:
 
 - The port budgets count from the register nearest the mean clock arrival
-  (``at_mean_arrival`` in the command's SDC helper). With both corners
+  (``at_mean_arrival``, the procedure that the command gives the SDC). With both corners
   loaded the flow chose ``slice_reset_n[0]`` (275.5 ps at FF), sign-off at
   FF alone ``u_rx_stage_0.out_data[138]`` (273.1 ps), so sign-off put the
   input 2.4 ps earlier.
