@@ -23,10 +23,9 @@ doc/layout_slice.png shows the slice.
 Release 1.2.1 repairs the command port, so that no command is taken once
 `core_rst_n` has fallen, and lays both tops out again on the unchanged
 slice (Release 1.2.1, below). The slice is signed off: it keeps release
-1.2's bytes and gives SIGNOFF PASS. In the sign-off of release 1.2.1 the
-second revision, `opa_top_rev2`, gives SIGNOFF OPEN, open only on the
-static drop, and the base top, `opa_top`, gives SIGNOFF FAIL on one hold
-path of 0.3 ps at FF besides the static drop. The static drop is a tool
+1.2's bytes and gives SIGNOFF PASS. In the sign-off of release 1.2.1 both
+tops, the base top `opa_top` and the second revision `opa_top_rev2`, give
+SIGNOFF OPEN, open only on the static drop. The static drop is a tool
 item at both tops: the command puts each slice's current on one node, and
 an own check that spreads it along the slice's pins stands in and passes.
 The design is **not signed off**: no top has SIGNOFF PASS. Every open item
