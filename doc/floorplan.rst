@@ -650,8 +650,12 @@ its own extracted wires; its sign-off has not been run.
 Routing and streaming
 ---------------------
 
-Signals route on M2 to M7 and clocks on M4 to M7, with the kit's layer
-adjustment of 0.25. The second revision gives global routing 0.15 on M4 and
+Signals route on M2 to M7 with the kit's layer adjustment of 0.25. Clock
+nets between buffers, the slices' trunk among them, route on M6 and M7, and
+clock nets that reach a register's clock pin on the signal layers: on M4
+to M7 the trunk's west half stepped between M3, M4 and M5 under the north
+strip's local wiring, and its wire delay at SS was 22.2 ps where the east
+half's was 13.6 ps. The second revision gives global routing 0.15 on M4 and
 M5 and 0.10 on M6 and M7. Its north strip has 17.0 um of rows where the base
 has 33.2 um, for the same traffic (the middle receive leg, the slices' read
 data to the access fabric and the distribution copies' inputs), and with 0.25

@@ -224,7 +224,17 @@ set cts(hold_margin_ps) 15
 
 # Routing
 set route(layers) {M2 M7}
-set route(clock_layers) {M4 M7}
+# Clock nets between buffers (the slices' trunk, the groups' delay chains and
+# the trees above their leaves) route on M6 and M7; nets that reach a
+# register's clock pin keep the signal layers. The trunk runs east to west
+# along the north strip, where M4 carries the strip's local wiring: on M4 to
+# M7, global routing gave the west half of the trunk guides that step
+# between M4, M5 and M6, and the routed west repeater net hopped between M3,
+# M4 and M5 in 60 segments against 7 on the east, so that its wire delay
+# was 22.2 ps at SS against 13.6 ps over the same 63 um and slices 2 and 3
+# became the latest pins. On M6 and M7 both halves get guides on M6 of the
+# same shape.
+set route(clock_layers) {M6 M7}
 set route(adjustment) 0.25
 # Layers whose adjustment differs from route(adjustment), by revision
 # The second revision's north strip has 17.0 um of rows where the base has
