@@ -370,8 +370,9 @@ in the ``core_clk`` domain and its answer has crossed back. At the rated clocks
 ``ahb_hreadyout`` is low for 4 or 5 ``hclk`` cycles of a register access and
 6 or 7 of a matrix or calibration word access, the longer when the access
 waits for an update, and one cycle more when its address phase lies in the
-last cycle of the previous access or it is the first access after a host
-reset. Every access ends within 40 ``hclk`` cycles while both clocks run. With no transfer in progress ``ahb_hreadyout`` is 1 and
+last cycle of a previous access that ended OKAY or in the first ``hclk``
+cycle after ``hresetn`` rises. Every access ends within 40 ``hclk`` cycles
+while both clocks run. With no transfer in progress ``ahb_hreadyout`` is 1 and
 ``ahb_hresp`` is 0. ``ahb_hrdata`` is only meaningful in the last cycle of a
 read's data phase.
 
