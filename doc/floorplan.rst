@@ -295,7 +295,9 @@ clock latency is set on any pin.
 any tree builder runs. A trunk of BUFx16f buffers runs east and west along the
 north strip, 40 rows (11.88 um with the slices' keep-out band) above the
 slices. The strip's cells gather along the slices' north edge, where the
-slice pins are, so the trunk's wires route straight above them. It is a binary tree over the eight slice clock
+slice pins are, and the trunk's wires route above them on M6 and M7, the
+layers of the clock nets between buffers (section Routing and streaming),
+so that its east and west halves get wires of the same shape. It is a binary tree over the eight slice clock
 pins, found by query and sorted west to east, with one repeater halfway along
 each of the two widest spans. Every slice pin therefore sees the same cells,
 loads and wire lengths from the port. Above each slice pin the trunk ends in
@@ -651,11 +653,10 @@ Routing and streaming
 ---------------------
 
 Signals route on M2 to M7 with the kit's layer adjustment of 0.25. Clock
-nets between buffers, the slices' trunk among them, route on M6 and M7, and
-clock nets that reach a register's clock pin on the signal layers: on M4
-to M7 the trunk's west half stepped between M3, M4 and M5 under the north
-strip's local wiring, and its wire delay at SS was 22.2 ps where the east
-half's was 13.6 ps. The second revision gives global routing 0.15 on M4 and
+nets between buffers, the slices' trunk among them, route on M6 and M7,
+above the north strip's local wiring, so that both halves of the trunk get
+straight wires of the same shape and the same delay; clock nets that reach
+a register's or a slice's clock pin route on the signal layers. The second revision gives global routing 0.15 on M4 and
 M5 and 0.10 on M6 and M7. Its north strip has 17.0 um of rows where the base
 has 33.2 um, for the same traffic (the middle receive leg, the slices' read
 data to the access fabric and the distribution copies' inputs), and with 0.25
