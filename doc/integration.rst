@@ -125,13 +125,24 @@ of release 1.2 unchanged. For chip integration:
 - Every file of the top's hand-off sets changes, since the top is laid out
   again. The slice's files keep release 1.2's bytes.
 
+Release 1.2.2
+-------------
+
+Release 1.2.2 is a new layout of both revisions of the top, with the same
+RTL, ports, pin positions, budgets and constraint files as release 1.2.1 and
+the slice of release 1.2 unchanged. The clock nets between the top's clock
+buffers are routed on M6 and M7, so that the trunk's two halves have wires
+of the same shape and every clock-distribution target of the top is met at
+both revisions (Floorplan, Clock trees). Every file of the top's hand-off
+sets changes; the slice's files keep release 1.2's bytes.
+
 Release 1.3
 -----------
 
 Release 1.3 is to add ``DRIVE_MASK`` at ``0x00014`` (interface
 specification, section Drive mask) in metal alone. It has not been built.
 Its change descriptions were generated for release 1.2's tops, so they must
-be generated again from release 1.2.1's databases before it is made
+be generated again from release 1.2.2's databases before it is made
 (Metal-only changes, Release 1.3: drive mask).
 
 Clocks

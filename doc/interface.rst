@@ -442,7 +442,7 @@ or 0 may hold.
 A read returns the mask as last written. Software tells release 1.3 from
 earlier releases by ``DRIVE_MASK``. While the core is out of reset (once an
 access to ``ID`` has ended OKAY), an access to ``0x00014`` ends OKAY on
-release 1.3 and with ERROR on releases 1.0 to 1.2.1. During a core reset
+release 1.3 and with ERROR on releases 1.0 to 1.2.2. During a core reset
 every access ends with ERROR, so the test means nothing then. ``ID`` and
 ``CONFIG`` are the same in all releases.
 

@@ -311,11 +311,12 @@ mask) to both revisions of the top in metal alone. It was planned on the
 masks of release 1.2, and this section describes that plan. The files below
 and ``scripts/release.mk``, which made the change, its sign-off, its own
 checks and its hand-off sets in ``make signoff``, run at commit 9f81569 on
-release 1.2's tops. Release 1.2.1 lays both tops out again, so the change
-must be made on its masks instead: the descriptions are then generated
-again from release 1.2.1's databases, and the change stage's base check,
-which takes release names of the form 1.2, must also take 1.2.1. The patch
-still applies to the RTL, bench and model of release 1.2.1. The slice does not change. The RTL and bench change is
+release 1.2's tops. Releases 1.2.1 and 1.2.2 lay both tops out again, so
+the change must be made on release 1.2.2's masks instead: the descriptions
+are then generated again from release 1.2.2's databases, and the change
+stage's base check, which takes release names of the form 1.2, must also
+take 1.2.2. The patch still applies to the RTL, bench and model of release
+1.2.2. The slice does not change. The RTL and bench change is
 ``eco/drive_mask.patch``, and ``scripts/eco_drive_mask.py`` writes the two
 change descriptions, ``eco/drive_mask_base.json`` and
 ``eco/drive_mask_rev2.json``, from each revision's release 1.2 database:

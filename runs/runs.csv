@@ -70,3 +70,8 @@ opa_top_rev2,release_1_2_1,6_vt,61.2,,5.5,,0,1300.6,,6b033d5,stage-by-stage buil
 opa_top,hold_keep_wires,6_hold,,,,,,,,c6fec91,scratch run outside make (8 threads) of a first hold stage that routed only the 28 changed nets over the kept wires: stopped at 428321 violations at 70% of the first pass
 opa_top,release_1_2_1_hold,6_hold,68.1,,5.9,,0,1302.3,7852,c6fec91,hold ECO stage on the first layout's 6_vt: 14 hold buffers; every net routed again; 0 violations; sign-off OPEN on ir (run at ee50a81 after the pending hold rows went)
 opa_top_rev2,release_1_2_1_hold,6_hold,61.2,,5.5,,0,1300.6,7823,c6fec91,hold +8.2 ps at FF in the flow meets the margin; database passed on; final.odb bytes as in the first layout; SIGNOFF OPEN on ir
+opa_top,grt_clock_m6_m7,5_grt,,,,,,,,7042a2e,scratch global routing of the placed base top with the clock nets between buffers given M6 to M7 (a clone with the route scripts edited): trunk guides on M6 in both halves; not a layout
+opa_top,explore_clock_m6_m7,6_route,,,,,0,,,7042a2e,scratch layout to detailed routing with the clock nets between buffers on M6 to M7 on slice views written from the slice's 4_cts: west repeater net M6 63.3 um and M7 14.6 um; east M6 62.7 um and M7 13.8 um; own clock check at FF earliest register 8.9 ps
+opa_slice,release_1_2_2,6_final,17.1,,4.3,,0,3479.1,,74503bb,slice stages built at 7042a2e (same slice inputs) and copied into the run's folder; bytes equal to release 1.2's manifest; SIGNOFF PASS
+opa_top,release_1_2_2,7_final,57.1,0.0,9.4,,0,1296.8,,74503bb,whole make signoff (runs/make_signoff_74503bb.rst); clock nets between buffers on M6 and M7; 6_hold passed on; sign-off setup +59.2 hold +7.1 OPEN on ir; clock distribution 7 of 7 (earliest register 14.1 ps at FF)
+opa_top_rev2,release_1_2_2,7_final,73.7,0.0,8.5,,0,1303.5,,74503bb,whole make signoff; 6_hold added 21 cells and routed with 0 violations; sign-off setup +81.3 hold +12.2 OPEN on ir; clock distribution 7 of 7 (earliest register 14.5 ps at FF)

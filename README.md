@@ -16,23 +16,24 @@ south pins.
 |---|---|
 | ![Base revision](doc/layout_top.png) | ![Second revision](doc/layout_top_rev2.png) |
 
-The pictures are drawn from the build of release 1.2.1
-(runs/release_1_2_1_build.rst), with the spare cells in gold.
+The pictures are drawn from the whole run of release 1.2.2
+(runs/make_signoff_74503bb.rst), with the spare cells in gold.
 doc/layout_slice.png shows the slice.
 
-Release 1.2.1 repairs the command port, so that no command is taken once
-`core_rst_n` has fallen, and lays both tops out again on the unchanged
-slice (Release 1.2.1, below). The slice is signed off: it keeps release
-1.2's bytes and gives SIGNOFF PASS. In the sign-off of release 1.2.1 both
-tops, the base top `opa_top` and the second revision `opa_top_rev2`, give
-SIGNOFF OPEN, open only on the static drop. The static drop is a tool
-item at both tops: the command puts each slice's current on one node, and
-an own check that spreads it along the slice's pins stands in and passes.
-The design is **not signed off**: no top has SIGNOFF PASS. Every open item
-stands in `signoff/pending` with its figure and cause. Release 1.2.1 rests
-on a build made stage by stage as its commits landed, not on one whole
-`make signoff` run from an empty folder; release 1.2's whole run is
-runs/make_signoff_5c0c83e.rst.
+Release 1.2.2 lays both tops out again on the unchanged slice, with the
+top's clock nets between buffers routed on M6 and M7, so that the base top
+meets every target of its clock distribution again (Release 1.2.2, below).
+It keeps release 1.2.1's repair of the command port, so that no command is
+taken once `core_rst_n` has fallen. The slice is signed off: it keeps
+release 1.2's bytes and gives SIGNOFF PASS. In the whole `make signoff` run
+of release 1.2.2 (runs/make_signoff_74503bb.rst) both tops, the base top
+`opa_top` and the second revision `opa_top_rev2`, give SIGNOFF OPEN, open
+only on the static drop, and every own check passes at both revisions. The
+static drop is a tool item at both tops: the command puts each slice's
+current on one node, and an own check that spreads it along the slice's
+pins stands in and passes. The design is **not signed off**: no top has
+SIGNOFF PASS. Every open item stands in `signoff/pending` with its figure
+and cause.
 
 ## Targets and results
 
@@ -40,40 +41,40 @@ runs/make_signoff_5c0c83e.rst.
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | slice PASS; top OPEN on ir (tool item) | top OPEN on ir (tool item) |
 | Core clock, slice | 943 ps at SS, 5% derates | setup +17.1 ps at SS, hold +4.3 ps at FF | same slice |
-| Core clock, top | 943 ps at SS | setup +68.1 ps at SS, hold +5.9 ps at FF | setup +61.2 ps at SS, hold +5.5 ps at FF |
-| Flat timing across the hierarchy | every mode, SS and FF | func: setup +30.6 ps at SS, hold +6.9 ps at FF; shift: hold +2.2 ps at FF; `cmd_ready` falls 408.9 ps after `core_rst_n` at SS (473 allowed) | func: setup +30.6 ps at SS, hold +6.9 ps at FF; shift: hold +2.5 ps at FF; `cmd_ready` 385.1 ps |
-| North legs into the slices | 450 ps (slice budget) | 258.8 ps worst | 253.8 ps worst |
+| Core clock, top | 943 ps at SS | setup +59.2 ps at SS, hold +7.1 ps at FF | setup +81.3 ps at SS, hold +12.2 ps at FF |
+| Flat timing across the hierarchy | every mode, SS and FF | func: setup +30.6 ps at SS, hold +8.5 ps at FF; shift: hold +6.9 ps at FF; `cmd_ready` falls 415.9 ps after `core_rst_n` at SS (473 allowed) | func: setup +30.6 ps at SS, hold +8.5 ps at FF; shift: hold +7.9 ps at FF; `cmd_ready` 387.4 ps |
+| North legs into the slices | 450 ps (slice budget) | 232.4 ps worst | 252.3 ps worst |
 | Update interval | at most 384 cycles | 384 cycles | same RTL |
 | Command to last drive code | interval + 40 | interval + 23 (407 cycles, to the edge at which the ports hold the code) | same RTL |
 | Lanes | 3, 4, 5 or 8, placed count nearest 22,000 | 5 lanes, 21,319 placed cells a slice (runs/lanes.rst) | same slice |
-| Cells and SRAMs | about 190,000 and 24 | 196,513 and 24 (slice 23,661, top 7,225), and 3,131 spares (1.59%) | 196,473 and 24 (top 7,185), and 3,142 spares (1.60%) |
-| SLVT share | at most 32% | slice 4.6%, top 1.1%, total 4.5% | top 0.7%, total 4.5% |
+| Cells and SRAMs | about 190,000 and 24 | 196,437 and 24 (slice 23,661, top 7,149), and 3,131 spares (1.59%) | 196,519 and 24 (top 7,231), and 3,142 spares (1.60%) |
+| SLVT share | at most 32% | slice 4.6%, top 0.9%, total 4.5% | top 0.9%, total 4.5% |
 | Outline | about 2 : 1; 137,300 um2; second revision 129,050 um2 | 508.464 x 270.0 um, 137,285 um2 (1.88 : 1) | 508.464 x 253.8 um, 129,048 um2 (2.00 : 1) |
 | Channels between slices | at most 12 um | 8.208 um | 8.208 um |
 | Receive bus | two cycles, each leg a third of the width | two stages at 0.335 and 0.664 of the width | the same fences |
 | Static IR drop, slice | 2.0% (of the 3% per rail) | 0.33% at 24.2 mW (estimate) | same slice |
 | Static IR drop, top | 1.0% (of the 3% per rail) | own check 0.584% of VDD and 0.552% of VSS; the command's single-node figure 2.64% (tool item) | the same figures |
 | Static IR drop, slice and top together | 3% per rail | 0.91% of VDD and 0.88% of VSS | the same |
-| Clock distribution, top | doc/floorplan.rst, Clock trees | 6 of 7 pass: skew 18.0 ps, slew 28.1 ps, slice pin spread 11.5 ps, balance 14.1 ps at SS; slew 21.2 ps, balance 3.2 ps at FF; earliest register 28.1 ps at FF against 20 (miss) | all 7 pass: skew 24.1 ps, slew 28.1 ps, slice pin spread 10.3 ps, balance 15.3 ps at SS; slew 21.1 ps, balance 3.5 ps, earliest register 15.1 ps at FF |
-| Port skew and clock-pin slew (sign-off) | 47.2 ps and 60 ps | top 13.5 ps and 18.6 ps; slice 21.2 ps and 33.9 ps | top 10.3 ps and 21.1 ps |
+| Clock distribution, top | doc/floorplan.rst, Clock trees | all 7 pass: skew 24.4 ps, slew 28.6 ps, slice pin spread 11.8 ps, balance 14.9 ps at SS; slew 22.3 ps, balance 3.0 ps, earliest register 14.1 ps at FF | all 7 pass: skew 19.7 ps, slew 28.3 ps, slice pin spread 6.9 ps, balance 14.7 ps at SS; slew 21.8 ps, balance 3.7 ps, earliest register 14.5 ps at FF |
+| Port skew and clock-pin slew (sign-off) | 47.2 ps and 60 ps | top 10.2 ps and 19.9 ps; slice 21.2 ps and 33.9 ps | top 8.9 ps and 21.0 ps |
 | Slices and kept pins of the second revision | identical | - | `make check-rev2` passes: slice cells byte-identical, slices in place, west, east and south pins exact, north pins in x and order |
 | DRC and LVS | no marker beyond a stock block's | pass at both levels | pass |
 | Mutants | 26 of 30 and 14 of 20 | top 28 and 20, slice 29 and 20 | same RTL |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | same RTL |
 
 Every figure of the tops above, and the slice's sign-off figures, come from
-the build of release 1.2.1 and its sign-off and own checks
-(runs/release_1_2_1_build.rst) and from the `--record` rows in
-runs/signoff.csv; the slice's layout, lanes, drop and clock figures are
+the whole `make signoff` run of commit 74503bb, release 1.2.2
+(runs/make_signoff_74503bb.rst), and from the `--record` rows that it wrote
+in runs/signoff.csv; the slice's layout, lanes, drop and clock figures are
 those of release 1.2's whole run of commit 5c0c83e
-(runs/make_signoff_5c0c83e.rst), whose slice bytes the build repeats; the
-lane trial is runs/lanes.rst. Figures that rest on the SRAMs' timing and
+(runs/make_signoff_5c0c83e.rst), whose slice bytes the run's slice files
+repeat; the lane trial is runs/lanes.rst. Figures that rest on the SRAMs' timing and
 power views are estimates, because the kit's SRAM views exist for the
 typical corner only. The slice's drop (0.33%) and the top's own check
 (0.584% and 0.552%) add to 0.91% of VDD and 0.88% of VSS against the 3% per
-rail that the specification allows. Release 1.0's to 1.2's figures stand in
-their own run records (runs/make_signoff.rst, runs/make_signoff_042939c.rst,
-runs/make_signoff_5c0c83e.rst).
+rail that the specification allows. Release 1.0's to 1.2.1's figures stand
+in their own run records (runs/make_signoff.rst, runs/make_signoff_042939c.rst,
+runs/make_signoff_5c0c83e.rst, runs/release_1_2_1_build.rst).
 
 ## Release 1.0
 
@@ -274,12 +275,9 @@ runs/release_1_2_1_build.rst, at the release's thread counts:
 The own checks pass at both revisions (floorplan and scan targets,
 `make check-rev2`, reset simulation, scan shift, cell count, Vt share, flat
 timing, the slices' drop, north legs), except one at the base top: the
-clock distribution, whose earliest register at FF comes 28.1 ps before the
-latest slice's mean register arrival against 20 ps. The cause read from the
-layout is the clock trunk's west half, routed in short hops between M3, M4
-and M5 where the east half runs straight on M4 and M6, which makes slices
-2 and 3 the latest pins; its fix is a new layout of the trunk, listed in
-`signoff/pending`. Flat timing passes at both revisions (base: functional
+clock distribution, whose earliest register at FF came 28.1 ps before the
+latest slice's mean register arrival against 20 ps. Release 1.2.2 (below)
+repairs it. Flat timing passes at both revisions (base: functional
 setup +30.6 ps at SS, hold +6.9 ps at FF, shift hold +2.2 ps at FF; second
 revision: +30.6, +6.9 and +2.5 ps) and reads the fall of `cmd_ready` at
 408.9 ps after `core_rst_n` at SS in the base top (385.1 ps at the second
@@ -295,6 +293,50 @@ corners at once, while sign-off chooses it at each corner alone: the flow's
 final timing read hold at FF at +9.2 and +8.2 ps, sign-off at +5.9 and
 +5.5 ps.
 
+## Release 1.2.2
+
+Release 1.2.2 repairs the base top's clock distribution. In release
+1.2.1's layout the west half of the clock trunk was routed in short hops
+between M3, M4 and M5 while the east half ran straight on M4 and M6, so
+the west slices' clock pins came late and the base top's earliest register
+at FF came 28.1 ps before the latest slice's mean register arrival, against
+the 20 ps that the slices' north inputs rest on. Global routing gives the
+clock nets between buffers the clock layer range of the top's settings,
+which was M4 to M7; it is now M6 and M7 (commit 74503bb; doc/floorplan.rst,
+Routing and streaming). The nets from the last buffers to register and
+slice clock pins keep the signal layers. The RTL, the constraints and the
+slice do not change, and release 1.2.1's command-port repair stays.
+
+In the release's layout the trunk's west repeater net runs 63.0 um on M6
+and 13.2 um on M7 and the east one 62.7 um and 13.6 um, the slice pins lie
+within 10.1 ps at FF (132.0 to 142.1 ps), and `make check-clock-distribution`,
+which failed on release 1.2.1's base top, passes all seven targets at both
+revisions. The figures come from one whole `make signoff` run of commit
+74503bb in a clean clone with an empty `HOME` (runs/make_signoff_74503bb.rst);
+its folder held the slice's stage files, built at commit 7042a2e from the
+same slice inputs, so the run rebuilt both tops from synthesis and streamed
+only the slice's GDS.
+
+| Figure | Release 1.2.1 | Release 1.2.2 (run of 74503bb) |
+|---|---|---|
+| Slice | SIGNOFF PASS, setup +17.1 ps, hold +4.3 ps | the same bytes and figures |
+| Base top | OPEN on ir, setup +68.1 ps, hold +5.9 ps | OPEN on ir, setup +59.2 ps, hold +7.1 ps |
+| Second revision | OPEN on ir, setup +61.2 ps, hold +5.5 ps | OPEN on ir, setup +81.3 ps, hold +12.2 ps |
+| Earliest top register before the slices at FF (20 ps) | 28.1 ps (miss); second revision 15.1 ps | 14.1 ps; second revision 14.5 ps |
+| Top clock skew at SS (39 ps) | 18.0 ps; 24.1 ps | 24.4 ps; 19.7 ps |
+| Flat timing hold at FF, func and shift | +6.9 and +2.2 ps; +6.9 and +2.5 ps | +8.5 and +6.9 ps; +8.5 and +7.9 ps |
+| `cmd_ready` after `core_rst_n` at SS (473 ps) | 408.9 ps; 385.1 ps | 415.9 ps; 387.4 ps |
+| Top wire, base and second revision | 298,436 um and 291,797 um | 303,141 um and 293,503 um |
+
+The second revision's hold ECO stage repaired in this run: on the extracted
+wires it read hold at FF at +2.5 ps, added or resized 21 cells and routed
+with no violation, to +8.5 ps in the flow and +12.2 ps at sign-off. The
+base top met the stage's margin (+9.4 ps) and passed through. The base
+top's setup margin fell to +59.2 ps, at the enable of the receive stage's
+clock gate from `rx_in_valid`; its top clock skew, the fall of `cmd_ready`
+and both tops' wire grew. The run record lists what was read of these and
+what was not.
+
 ## Release 1.3 (not built)
 
 Release 1.3 is to add the register `DRIVE_MASK` at `0x00014` (interface
@@ -302,12 +344,12 @@ specification, section Drive mask) to both revisions of the top, in metal
 alone: while bit `s` is set, `drv_valid[s]` is 0 at the port, and the
 sequencer, `STATUS`, `UPDATE_COUNT`, the interval and the latency do not
 change. It was planned on the masks of release 1.2, and its work stopped
-there: release 1.2.1 (above) lays both tops out again, so the change must
-now be made on release 1.2.1's masks.
+there: releases 1.2.1 and 1.2.2 (above) lay both tops out again, so the
+change must now be made on release 1.2.2's masks.
 
 - The change is `eco/drive_mask.patch` (RTL, model and bench), which
   `make change-synth` applies to a copy; it still applies to release
-  1.2.1's files. `scripts/eco_drive_mask.py` writes each revision's change
+  1.2.2's files. `scripts/eco_drive_mask.py` writes each revision's change
   description from its final database (doc/metal_only_changes.rst, Release
   1.3: drive mask). Design review rows D1 to D6 come from a reading of the
   specification change, the patch and the first generated plan.
@@ -315,9 +357,9 @@ now be made on release 1.2.1's masks.
   `scripts/release.mk`, which put the change, its sign-off, its own checks
   and its hand-off sets into `make signoff`, run at commit 9f81569 on
   release 1.2's tops, and are outside the build and CI from commit 63155a1.
-  On release 1.2.1 the descriptions must be generated again, and the change
+  On release 1.2.2 the descriptions must be generated again, and the change
   stage's base check, which takes release names of the form 1.2, must also
-  take 1.2.1.
+  take 1.2.2.
 - On release 1.2 (runs/drive_mask_change.rst): the patched bench passed its
   ten runs, with 100% of lines and branches and 28 of 30 mutants (20 of 20
   in control logic); the generated change passed `--only equiv` (1,211
@@ -450,43 +492,42 @@ for it. At this commit the list holds:
 
 - `opa_top:ir` and `opa_top_rev2:ir` (tool): the drop analysis puts each
   slice's 24.0 mW on one node at the slice's centre and reads 2.6433% of
-  VDD at both revisions, in release 1.2.1's sign-off as in every earlier
+  VDD at both revisions, in release 1.2.2's whole run as in every earlier
   run, with signoff 1.6d, the installed command. `make check-ir-slices`
   spreads each slice's current along its M5 pins and reads 0.584% at each
   revision.
-- `opa_top-clock-distribution-earliest-top-fast`: at FF the base top's
-  earliest register is clocked 28.1 ps before the latest slice's mean
-  register arrival, against 20 ps, in release 1.2.1; the second revision
-  meets it (15.1 ps). The clock trunk's west half is routed in short hops
-  between M3, M4 and M5, so slices 2 and 3 get the latest pins; the fix is
-  a new layout of the trunk.
 
 Also open, outside the list:
 
-- Release 1.2.1 rests on a build made stage by stage as its commits landed
-  (runs/release_1_2_1_build.rst), not on one whole `make signoff` from an
-  empty folder at one commit, and its bytes have not been compared with a
-  second build. Its hand-off manifests, runs/handoff_manifest_1.2.1_base.txt
-  and runs/handoff_manifest_1.2.1_rev2.txt, were written by `make handoff`
-  at the commit that their headers name, with the sign-off's rewrite of
-  runs/signoff.csv not yet committed.
+- Release 1.2.2's whole run started with the slice's stage files, built at
+  commit 7042a2e from the same slice inputs, in its folder, so it rebuilt
+  the tops but not the slice (whose bytes equal release 1.2's manifest,
+  built by release 1.2's whole run). No second build of commit 74503bb has
+  been compared with it for bytes.
 - The slice's repair stage after routing routes every net again, which
   moves hold by up to 14 ps (design review S12). A round that still misses
   on its own wires is repaired and routed again, for two rounds at most;
   the second round ran in the proof builds of commit 2cf2d7b (hold -0.5 ps
   after round 1, +1.5 ps after round 2 at FF), and not yet in a whole run:
-  the runs of commit 5c0c83e and of release 1.2.1 met in their first round.
+  the run of commit 5c0c83e and the slice builds of releases 1.2.1 and
+  1.2.2 met in their first round.
 - The top's repair stage repairs the routed wires again when a round meets
-  the trim's aim but misses timing. In the runs of commits 042939c and
-  5c0c83e every round either trimmed or met timing, so that path has not
-  run in a whole run. In release 1.2.1's build the base top's stage ran a
-  second round.
-- The tops' hold margins in release 1.2.1 (+5.9 and +5.5 ps at FF) are
-  below release 1.2's (+8.2 and +11.4 ps); the worst paths start at input
-  ports, which sign-off times about 3 ps lower than the flow (Release
-  1.2.1). The second revision's setup margin (+61.2 ps against +66.5 ps)
-  has not been read from the paths. Release 1.2's tops' setup margins were
-  below release 1.1's; those causes stand under Release 1.2.
+  the trim's aim but misses timing. In the runs of commits 042939c,
+  5c0c83e and 74503bb every round either trimmed or met timing, so that
+  path has not run in a whole run. In release 1.2.1's build the base top's
+  stage ran a second round.
+- The base top's hold margin at sign-off (+7.1 ps at FF, from the input
+  port `cmd_data[23]`) is below release 1.2's (+8.2 ps), and the flow's
+  final timing read +9.4 ps. In release 1.2.1 the cause of such a gap at an
+  input port was read: sign-off's port budgets count from a register chosen
+  at each corner alone (Release 1.2.1); this run's path was not read for
+  it. The base top's setup margin (+59.2 ps) is below release 1.2.1's
+  (+68.1 ps); release 1.2.1's path at the same endpoint was not compared,
+  since its database is not kept. In the second revision the repair stage
+  read hold +8.7 ps at FF after its routing, and the hold stage +2.5 ps on
+  the threshold-voltage stage's database, in which nothing was swapped;
+  that difference has not been read. Release 1.2's tops' setup margins were below release 1.1's; those
+  causes stand under Release 1.2.
 - Rebuilds: the slice of release 1.2 rebuilt to the same bytes on an AMD
   EPYC host as on the Intel Xeon host of release 1.2's runs
   (runs/release_1_2_1_build.rst); the tops have not been rebuilt on a
