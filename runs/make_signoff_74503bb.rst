@@ -52,8 +52,7 @@ Stages of the tops (flow figures on the extracted wires)
   214.4 to 220.9 ps (6.5 ps), setup +75.9 ps, hold +8.7 ps; ``6_vt``
   swapped nothing; ``6_hold``
   (1,779 s) read hold +2.5 ps at FF on ``6_vt``'s database, in which nothing
-  was swapped (the repair stage had read +8.7 ps after its routing; the
-  difference was not read), added or resized 21 cells
+  was swapped (the repair stage had read +8.7 ps after its routing), added or resized 21 cells
   (``BUFx2_ASAP7_75t_R``), routed 9,258 nets again with 0 violations, to
   setup +73.7 ps and hold +8.5 ps. This is the first whole run in which
   the hold stage repaired a top.
@@ -171,6 +170,18 @@ Figures that got worse than release 1.2.1's, and what was read
   (473 ps allowed).
 - Wire: base top 303,141 um against 298,436 um (+1.6%), second revision
   293,503 um against 291,797 um (+0.6%). The cause was not read.
+
+The second revision's hold at FF read +8.7 ps at the end of the repair
+stage and +2.5 ps at the start of the hold stage, on the same wires. The
+repair stage reads the constraints once, before its clock trim, so its port
+budgets rest on the tree before the trim put buffers ahead of four leaves;
+the hold stage reads them on the trimmed tree. Its 20 worst hold endpoints
+(``reports/6_hold_before.txt``) are the command port's data registers and
+the slices' scan inputs, which the input ports ``cmd_data`` and ``scan_in``
+feed:
+``u_cmd_port.command_data[0]`` +2.5 ps, ``u_slice_1/scan_in`` +3.0 ps,
+``u_slice_3/scan_in`` +3.3 ps. The stale budgets are the likely cause; no
+run read the constraints again after the trim to prove it.
 
 Better than release 1.2.1: the second revision's setup (+81.3 against
 +61.2 ps) and hold (+12.2 against +5.5 ps), the base top's hold (+7.1
