@@ -173,15 +173,31 @@ Figures that got worse than release 1.2.1's, and what was read
 
 The second revision's hold at FF read +8.7 ps at the end of the repair
 stage and +2.5 ps at the start of the hold stage, on the same wires. The
-repair stage reads the constraints once, before its clock trim, so its port
-budgets rest on the tree before the trim put buffers ahead of four leaves;
-the hold stage reads them on the trimmed tree. Its 20 worst hold endpoints
-(``reports/6_hold_before.txt``) are the command port's data registers and
-the slices' scan inputs, which the input ports ``cmd_data`` and ``scan_in``
-feed:
-``u_cmd_port.command_data[0]`` +2.5 ps, ``u_slice_1/scan_in`` +3.0 ps,
-``u_slice_3/scan_in`` +3.3 ps. The stale budgets are the likely cause; no
-run read the constraints again after the trim to prove it.
+hold stage's 20 worst hold endpoints (``reports/6_hold_before.txt``) are
+the command port's data registers and the slices' scan inputs, which the
+input ports ``cmd_data`` and ``scan_in`` feed: ``u_cmd_port.command_data[0]``
++2.5 ps, ``u_slice_1/scan_in`` +3.0 ps, ``u_slice_3/scan_in`` +3.3 ps. The
+port budgets count from a reference register (``-reference_pin``), the one
+nearest the mean register arrival when the constraints are read, and the
+repair stage reads them once, before its trim put buffers ahead of four
+leaves. A scratch probe outside make (OpenROAD on two threads, in the run's
+checkout, with the stage's loading and constraint scripts and the stages'
+own SPEF files) read:
+
+- ``6_route.odb`` with ``6_eco_routed.spef``, the repair stage's start:
+  reference register ``u_rx_stage_0.out_data[103]``, hold +9.4 ps at FF
+  (the stage's own figure);
+- ``6_vt.odb`` with ``6_hold_routed.spef``, the hold stage's start:
+  reference register ``u_rx_stage_1.out_data[116]``, hold +2.5 ps at FF
+  (``cmd_data[0]``), ``scan_in[1]`` +3.0 ps;
+- the same, with the minimum input delays of ``cmd_valid``, ``cmd_data``
+  and the core clock's ``scan_in`` ports set back to
+  ``u_rx_stage_0.out_data[103]``: hold +8.7 ps (``cmd_data[0]``),
+  ``scan_in[1]`` +9.3 ps, the repair stage's last figure.
+
+So the repair stage's last timing counts the port paths from a register
+that its own trim moved away from the mean. The hold stage repaired them
+here; the repair stage does not read the constraints again after its trim.
 
 Better than release 1.2.1: the second revision's setup (+81.3 against
 +61.2 ps) and hold (+12.2 against +5.5 ps), the base top's hold (+7.1

@@ -525,17 +525,19 @@ Also open, outside the list:
   (+68.1 ps); release 1.2.1's path at the same endpoint was not compared,
   since its database is not kept.
 - The top's repair stage (`flow/top/eco.tcl`) reads the constraints once,
-  before its clock trim, and the port budgets are fixed at that reading
-  from the mean register arrival of the tree as it was then. In the
-  second revision of release 1.2.2 the trim put a buffer ahead of the
-  leaves of slices 4 to 7, and the stage read hold +8.7 ps at FF after its
-  routing; the hold stage, which reads the constraints on the trimmed
-  tree, read +2.5 ps on the same database (nothing was swapped between),
-  with its 20 worst hold endpoints all fed from input ports (`cmd_data[0]`
-  into the command port +2.5 ps, `scan_in` into slice 1 +3.0 ps). The stale budgets
-  are the likely cause; it was not proven by a run that reads the
-  constraints again after the trim. The hold stage repairs what is left
-  (21 cells in that run). Release 1.2's tops' setup margins were below release 1.1's; those
+  before its clock trim. The port budgets count from a reference register,
+  the one nearest the mean register arrival, chosen when the constraints
+  are read; after the trim that register may no longer be near the mean,
+  and the stage's last timing of its routed wires counts the port paths
+  from it. In the second revision of release 1.2.2 the trim put a buffer
+  ahead of the leaves of slices 4 to 7; the stage read hold +8.7 ps at FF,
+  and the hold stage, which reads the constraints again and chose another
+  register, read +2.5 ps on the same database, at input ports
+  (`cmd_data[0]`, `scan_in[1]`). A probe on that database with the
+  reference register set back to the repair stage's choice read +8.7 ps
+  (runs/make_signoff_74503bb.rst). The hold stage repairs what is left (21
+  cells in that run); the repair stage itself does not yet read the
+  constraints again after its trim. Release 1.2's tops' setup margins were below release 1.1's; those
   causes stand under Release 1.2.
 - Rebuilds: the slice of release 1.2 rebuilt to the same bytes on an AMD
   EPYC host as on the Intel Xeon host of release 1.2's runs
