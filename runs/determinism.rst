@@ -805,6 +805,22 @@ runs/handoff_manifest_1.2_rev2.txt (``e2671dfb7fb1e644``). Yosys wrote one
 empty file into ``HOME`` (``.local/state/yosys/history``) and nothing else.
 Another host thus gave the release's bytes.
 
+Release builds of commit 74503bb
+--------------------------------
+
+Two whole ``make signoff`` runs of commit 74503bb (release 1.2.2) were made
+on the AMD EPYC host, each in a clean clone 36 characters deep with a build
+folder of its own and an empty ``HOME``, with the make files' thread counts
+(runs/make_signoff_74503bb.rst). Build A started with the slice's stage
+files copied in from a build of commit 7042a2e; build B, from 03:16:11 to
+06:41:49 UTC on 2026-12-31, started from an empty folder and built
+everything. ``scripts/compare_builds.py`` on the two build folders found all
+115 files that both wrote the same (every slice and top stage database,
+final DEF, netlist and SPEF, both GDS, the slice views and both hand-off
+sets), and both hand-off manifests and the rewritten runs/signoff.csv are
+byte-identical. The slice's files also equal release 1.2's and 1.2.1's
+manifest lines.
+
 What has not been tried
 -----------------------
 

@@ -204,14 +204,31 @@ Better than release 1.2.1: the second revision's setup (+81.3 against
 against +5.9 ps), flat timing's hold (+8.5 and +6.9 ps against +6.9 and
 +2.2 ps), the north legs (232.4 against 258.8 ps).
 
+Second build from an empty folder (build B)
+-------------------------------------------
+
+A second ``make signoff`` of commit 74503bb ran in another clean clone under
+``/var/cache`` (36 characters deep) with an empty build folder and an empty
+``HOME``, from 03:16:11 to 06:41:49 UTC on 2026-12-31 (3 h 26 min), on the
+same host with the make files' thread counts, beside CI runs and scratch
+probes for part of the time. It ended with ``make exit 0`` and
+``signoff: every step passed``. Step times (s): slice-final 3,311 (the
+slice's repair stage met in its first round), slice-views 71, top-place
+163, signoff-slice 1,857 beside top-gds 3,884 and top-rev2-gds 5,905,
+signoff-top with signoff-top-rev2 2,060, then every own check and
+``handoff`` (179).
+
+Verdicts: slice SIGNOFF PASS, both tops SIGNOFF OPEN on ir alone.
+``scripts/compare_builds.py`` on the two build folders: 115 files, 115 the
+same, 0 differ, 0 missing; both hand-off manifests and the rewritten
+runs/signoff.csv are byte-identical to the first run's, and the own checks'
+result lines of the clock distribution and flat timing are the same. The
+figures above therefore hold for a build from an empty folder too.
+
 Not done in this run
 --------------------
 
-- The slice was not rebuilt from synthesis in this run (see How the run was
-  made); its bytes equal release 1.2's manifest, which release 1.2's whole
-  run of commit 5c0c83e built.
-- No second build of commit 74503bb was made, so the tops' bytes were not
-  compared with another build.
+- The tops were not rebuilt on a second host or CPU kind.
 - The layout pictures were drawn afterwards from this run's databases with
   ``scripts/layout_picture.py`` and the arguments of the make file's
   picture rules.

@@ -76,3 +76,4 @@ opa_slice,release_1_2_2,6_final,17.1,,4.3,,0,3479.1,,74503bb,slice stages built 
 opa_top,release_1_2_2,7_final,57.1,0.0,9.4,,0,1296.8,,74503bb,whole make signoff (runs/make_signoff_74503bb.rst); clock nets between buffers on M6 and M7; 6_hold passed on; sign-off setup +59.2 hold +7.1 OPEN on ir; clock distribution 7 of 7 (earliest register 14.1 ps at FF)
 opa_top_rev2,release_1_2_2,7_final,73.7,0.0,8.5,,0,1303.5,,74503bb,whole make signoff; 6_hold added 21 cells and routed with 0 violations; sign-off setup +81.3 hold +12.2 OPEN on ir; clock distribution 7 of 7 (earliest register 14.5 ps at FF)
 opa_top_rev2,probe_reference_pin,6_vt,,,2.5,,,,,74503bb,scratch probe outside make on the run's 6_vt.odb: hold at FF +2.5 ps with the constraints' own reference register (u_rx_stage_1.out_data[116]) and +8.7 ps with the repair stage's pre-trim choice (u_rx_stage_0.out_data[103]) set back on the command and core scan input ports
+opa_top,release_1_2_2_B,7_final,57.1,0.0,9.4,,0,1296.8,,74503bb,second whole make signoff from an empty folder (build B); all 115 files equal to the first run's; SIGNOFF OPEN on ir

@@ -311,11 +311,13 @@ In the release's layout the trunk's west repeater net runs 63.0 um on M6
 and 13.2 um on M7 and the east one 62.7 um and 13.6 um, the slice pins lie
 within 10.1 ps at FF (132.0 to 142.1 ps), and `make check-clock-distribution`,
 which failed on release 1.2.1's base top, passes all seven targets at both
-revisions. The figures come from one whole `make signoff` run of commit
-74503bb in a clean clone with an empty `HOME` (runs/make_signoff_74503bb.rst);
-its folder held the slice's stage files, built at commit 7042a2e from the
-same slice inputs, so the run rebuilt both tops from synthesis and streamed
-only the slice's GDS.
+revisions. The figures come from a whole `make signoff` run of commit
+74503bb in a clean clone with an empty `HOME` (runs/make_signoff_74503bb.rst),
+whose folder held the slice's stage files, built at commit 7042a2e from the
+same slice inputs. A second whole run of the same commit from an empty
+folder gave the same bytes in all 115 files that both builds wrote, both
+hand-off sets included (runs/determinism.rst, Release builds of commit
+74503bb).
 
 | Figure | Release 1.2.1 | Release 1.2.2 (run of 74503bb) |
 |---|---|---|
@@ -394,7 +396,10 @@ cells (commit 7fac138, design review S29), in the order of their names
 (commit 639f4d2), with a hold margin of 10 ps (commit 5c0c83e, design review
 S12). The whole run and build B of commit 5c0c83e then gave the same bytes
 in all 113 files, the second revision's included, and that commit is
-release 1.2 (Release 1.2, above).
+release 1.2 (Release 1.2, above). The two whole runs of commit 74503bb,
+release 1.2.2, one of them from an empty folder, gave the same bytes in
+all 115 files that both wrote (runs/determinism.rst, Release builds of
+commit 74503bb).
 
 ## RTL freeze
 
@@ -499,11 +504,6 @@ for it. At this commit the list holds:
 
 Also open, outside the list:
 
-- Release 1.2.2's whole run started with the slice's stage files, built at
-  commit 7042a2e from the same slice inputs, in its folder, so it rebuilt
-  the tops but not the slice (whose bytes equal release 1.2's manifest,
-  built by release 1.2's whole run). No second build of commit 74503bb has
-  been compared with it for bytes.
 - The slice's repair stage after routing routes every net again, which
   moves hold by up to 14 ps (design review S12). A round that still misses
   on its own wires is repaired and routed again, for two rounds at most;
@@ -542,7 +542,7 @@ Also open, outside the list:
 - Rebuilds: the slice of release 1.2 rebuilt to the same bytes on an AMD
   EPYC host as on the Intel Xeon host of release 1.2's runs
   (runs/release_1_2_1_build.rst); the tops have not been rebuilt on a
-  second host or CPU kind. A rebuild of release 1.1 or earlier does not
+  second host or CPU kind (release 1.2.2's two builds ran on one host). A rebuild of release 1.1 or earlier does not
   repeat its manifest's bytes.
 - Two mutants of the top's draw survive, `opa_csa_tree.sv:57` (bit 0 of
   the scale tree's last sum, below the 16 bits that the mapper drops) and
